@@ -1,0 +1,159 @@
+============================
+harq_combiner design review
+============================
+
+1 Findings
+==========
+
+Before any RTL was written, the design was worked through concrete failing cases, for
+ordinary operation, for limits, errors and mode changes, and for the budgets. A second
+pass followed the changes that this made. Each case below was shown on the design as it
+then stood, and the design carries each fix. The findings, their severity, the fix or the
+reason for none, and the test or run that covers each are given in the following table.
+
+.. list-table:: Table 1. Findings
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - At 256QAM with E 4,096 the row length is 512 positions, so all eight rows complete
+       a word in the same beat on one engine, 16 cycles of work every eight beats. With
+       one full-word slot per row the input stalls far below one beat a cycle.
+     - serious
+     - More full-word slots per row (now three, see 17), and each engine takes the oldest
+       complete word (beat, then row).
+     - ``test=workload``, ``llr_words_per_kcycle``
+   * - 2
+     - At FF, with the SRAM clock 40 ps later than the registers, the SRAM inputs need
+       40 + 55 + 10 = 105 ps of hold against a launch of 30 to 42 ps, and all 1,104 inputs
+       miss by 60 to 75 ps.
+     - serious
+     - SRAM clock pins early by one tree stage (15 ps at FF, 40 ps at SS) inside the skew
+       window, with one or two hold buffers budgeted on each input.
+     - sign-off hold at SS and FF
+   * - 3
+     - One configuration shadow serves two blocks. While block A (BG1, Zc 384, Ncb
+       25,344) is read out, block B (BG2, Zc 104, Ncb 5,200, fillers 792 to 831) is
+       computed one descriptor ahead with the wrong set, so its row 1 starts at 1,000
+       instead of 1,040. Copying B's set early cuts A's read-out to 5,200 positions with
+       +127 at 792 to 831.
+     - serious
+     - A pending set loaded at the commit and made active at the next FIRST, with the
+       active set kept through the read-out of its block.
+     - ``test=config``, ``test=workload``
+   * - 4
+     - The configuration copy crosses clocks unqualified. Ncb rewritten from 0x6300 to
+       0x2100 in the cycle of the copy can be captured as 0x2300. An APB reset alone
+       after an odd number of toggled commits gives a spurious commit.
+     - serious
+     - Four-phase request and acknowledge, copy only on the synchronized rising request,
+       configuration writes refused with ``apb_pslverr`` until acknowledged.
+     - sign-off crossings, ``test=config``, ``test=apb_reset``
+   * - 5
+     - A beat can touch two or three words of one row. With BG2, Zc 104, Ncb 5,200,
+       fillers 792 to 831, QPSK, RV 0 and E 1,000, beat 36 of row 1 carries positions 788
+       to 791 and 832 to 835, and one rotation puts four LLRs in the wrong bytes. With
+       Zc 10, Ncb 500 and fillers 36 to 79 a beat touches three words.
+     - serious
+     - Byte index and word select for each LLR, up to three words of a row in a beat, the
+       word before a jump applied first.
+     - ``test=small_lift``, ``test=wrap``
+   * - 6
+     - The APB budgets of 5 ns in and 5 ns out fill the 10 ns period, so a decoded read
+       path from ``apb_paddr`` to ``apb_prdata`` misses by about 0.2 ns at SS.
+     - serious
+     - Read data and ``apb_pslverr`` registered in the setup phase and driven from flops
+       in the access phase, with no wait state.
+     - sign-off setup of ``apb_pclk``
+   * - 7
+     - The kit's SRAM model ORs writes, so writing zero never clears a bit. The sweep
+       leaves unknown data and the clear behind the reader leaves block A under block B.
+     - serious
+     - The project's plain-write model of the SRAM, used in all simulations and named
+       as the model for sign-off.
+     - ``test=workload``, ``test=config`` (back-to-back blocks)
+   * - 8
+     - Back-to-back repetitions of 60 beats at QM 8 with a sequential divider of about
+       160 cycles run at about 375 beats per thousand cycles, while a figure counted
+       inside each repetition reads 1,000. A clear sweep would be hidden the same way.
+     - serious
+     - The figure counts from the first beat of a block to its last. k0 computed at each
+       capture, row length by shift or constant multiply, row starts by one modulo and
+       seven modular additions, fast enough for repetitions of 16 beats.
+     - ``test=workload``, ``llr_words_per_kcycle``
+   * - 9
+     - At five or six engines the bank map left engines 4 and 5 without banks. Fixing
+       the count at 4 was also proposed.
+     - minor
+     - Bank w mod 8 and engine b mod ``NUM_ENGINES``, which gives each bank one engine at
+       any count from 2 to 6. The count is not fixed, because it is the sizing parameter
+       within 2 to 6. It is set nearest the planned size among counts that meet the
+       throughput target.
+     - first synthesis run, ``test=workload``
+   * - 10
+     - A stack of 84 + 45 + 84 = 213 um in a 215 um outline leaves no halo, and 205 by
+       215 um gives 41% utilization for about 6,700 um2 of cells.
+     - minor
+     - Height about 220 um from the rows, spine and halos, width from the synthesized
+       area at 46%.
+     - floorplan check
+   * - 11
+     - The crossbar and dispatch, about 2,400 um2 of cells, do not fit in the 765 um2 of
+       spine west of the first channel.
+     - minor
+     - Both placed in the middle of the west band, with the spine starting at the dispatch
+       registers.
+     - first placement run, congestion map
+   * - 12
+     - Block B's first descriptor arriving during block A's read-out was taken for a block
+       not read out and started a clear sweep.
+     - minor
+     - A FIRST waits for a read-out in progress. A sweep runs only after a core reset or a
+       block whose final repetition never came.
+     - ``test=workload``, ``test=abandon``
+   * - 13
+     - With ``soft_tready`` registered, a low cycle while the output register cannot hold
+       its word loses or repeats a word that is already cleared behind the reader.
+     - minor
+     - An output buffer with ``soft_tready`` steering only its pop (now four entries, see
+       16).
+     - ``test=stalls``
+   * - 14
+     - The read-out gap was not stated. Two repetitions of E 2,000 take 250 input cycles
+       and then at least 336 cycles of read-out in which no LLR is accepted.
+     - minor
+     - The interface specification states a read-out of ceil(Ncb / 16) cycles that is not
+       overlapped with the next block.
+     - ``test=workload`` (the figure counts inside blocks only)
+   * - 15
+     - A second COMMIT overwrote a pending configuration that no block had used yet, so
+       the block it was meant for ran with the later set.
+     - serious
+     - A COMMIT is refused while CONFIG_WAITING.
+     - ``test=config``
+   * - 16
+     - Under back-pressure from the decoder a two-entry output buffer lost a word whose
+       read was in flight, or, when it waited for space, halved the read-out rate.
+     - serious
+     - Four entries, and a read issued only into an entry reserved for it.
+     - ``test=stalls``, ``test=workload``
+   * - 17
+     - Two full-word slots per row cannot keep one word a cycle across repetition
+       boundaries. With BG1, Zc 104, RV 2, QM 8 and E 512 repeated, one engine gets the
+       first and last word of each row, and each 32 beats take at least 37 cycles, about
+       865 beats per thousand cycles.
+     - serious
+     - Three full-word slots besides the filling word in each row.
+     - ``test=workload``, ``llr_words_per_kcycle``
+   * - 18
+     - After a core reset the core could capture configuration registers that were half
+       written and never committed.
+     - serious
+     - The core captures only the COMMITTED copy in the APB domain, which only an accepted
+       COMMIT loads.
+     - ``test=core_reset``

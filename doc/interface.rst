@@ -1,0 +1,726 @@
+=======================
+harq_combiner interface
+=======================
+
+1 Design
+========
+
+``harq_combiner`` takes the LLRs of each repetition on a 128-bit AXI4-Stream port, each
+repetition announced in advance by a 64-bit descriptor on a valid/ready port. When the
+final repetition of a code block has been combined, it returns the combined soft bits on a
+128-bit AXI4-Stream port. An APB3 slave on its own clock holds the configuration of the code
+block, the events and the counters. The function that relates the output to the input is
+given in the specification, section 2.
+
+A transfer on a stream or the descriptor port takes place at a rising edge of ``clk`` at
+which both valid and ready are 1. Each input except the clocks, resets and scan pins feeds
+a register before any logic, and each output is driven by a flop. ``llr_tready``,
+``desc_ready`` and ``soft_tvalid`` are therefore registered.
+
+2 Ports
+=======
+
+The ports are given in the following table.
+
+.. list-table:: Table 1. Ports
+   :header-rows: 1
+   :widths: 26 7 8 12 9 38
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - core clock, 0.904 ns
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - west
+     - core reset, active low, asynchronous at the pin
+   * - ``llr_tdata``
+     - in
+     - 128
+     - ``clk``
+     - west
+     - 16 LLR lanes (section 3)
+   * - ``llr_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - beat valid
+   * - ``llr_tready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - beat ready
+   * - ``llr_tlast``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - last beat of a repetition
+   * - ``desc_data``
+     - in
+     - 64
+     - ``clk``
+     - west
+     - descriptor (section 4)
+   * - ``desc_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - descriptor valid
+   * - ``desc_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - descriptor ready
+   * - ``soft_tdata``
+     - out
+     - 128
+     - ``clk``
+     - east
+     - 16 soft bits (section 5)
+   * - ``soft_tkeep``
+     - out
+     - 16
+     - ``clk``
+     - east
+     - byte i holds a position below Ncb
+   * - ``soft_tlast``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - last word of the read-out
+   * - ``soft_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - word valid
+   * - ``soft_tready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - word ready
+   * - ``apb_pclk``
+     - in
+     - 1
+     -
+     - north
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``apb_presetn``
+     - in
+     - 1
+     -
+     - north
+     - APB reset, active low, asynchronous at the pin
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``apb_pclk``
+     - north
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``apb_pclk``
+     - north
+     - byte address, bits 1 and 0 ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``apb_pclk``
+     - north
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``apb_pclk``
+     - north
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``apb_pclk``
+     - north
+     - 1 outside reset, no wait state
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``apb_pclk``
+     - north
+     - refused access (section 7)
+   * - ``apb_irq``
+     - out
+     - 1
+     - ``apb_pclk``
+     - north
+     - interrupt, level, active high
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - south
+     - 1 during any scan test, resets taken from the pins
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - shift enable and test enable of all clock gates
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - south
+     - chains 0 to 6 core flops, chain 7 APB flops
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - south
+     - chain outputs, tied low in the RTL until the chains are stitched
+
+In functional use ``scan_mode`` and ``scan_en`` are held at 0.
+
+3 LLR stream
+============
+
+A beat carries 16 LLR lanes. Lane i is ``llr_tdata[8i+7:8i]``, an int8 in two's complement
+that is positive for bit 0. At QM 6 a beat carries 12 LLRs in lanes 0 to 11, and lanes 12
+to 15 are ignored. A repetition of E LLRs occupies B = ceil(E / Lanes) beats, with 16 lanes
+or 12 at QM 6. Only beat B can be partial. It holds the last E - (B - 1) Lanes LLRs in lanes
+0 upwards, and its other lanes are ignored. ``llr_tlast`` is 1 on beat B and 0 on the
+other beats. The row and index of each lane are given in the specification, section 2.3.
+
+The repetitions follow one another on the port in the order of their descriptors, with no
+marker other than ``llr_tlast``. The LLR port and the descriptor port are independent. The
+beats of a repetition can be sent before or after its descriptor, and the block holds
+whichever comes first until the other is there.
+
+4 Descriptor
+============
+
+Each accepted descriptor announces the next repetition on the LLR port. Its fields are
+given in the following table.
+
+.. list-table:: Table 2. Descriptor fields (``desc_data``)
+   :header-rows: 1
+   :widths: 12 14 64
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [19:0]
+     - E
+     - number of LLRs in the repetition
+   * - [21:20]
+     - RV
+     - redundancy version, 0 to 3
+   * - [25:22]
+     - QM
+     - modulation order, legal values 2, 4, 6 and 8
+   * - [30:26]
+     - WEIGHT
+     - unsigned Q1.4 weight, 0 to 31 (0 to 1.9375)
+   * - [31]
+     - TRP
+     - TRP index, no effect on the data
+   * - [32]
+     - FIRST
+     - first repetition of a code block
+   * - [33]
+     - LAST
+     - final repetition of a code block
+   * - [63:34]
+     -
+     - reserved, ignored
+
+A descriptor is processed when the block takes it from its queue, in order and at most one
+repetition ahead of the LLR port. A code block is open from the processing of its FIRST
+descriptor until the processing of its LAST descriptor. A descriptor with both FIRST and
+LAST forms a code block of one repetition. The descriptor port holds a queue of four
+descriptors behind its input register, and descriptors can be sent ahead of their
+repetitions.
+
+5 Soft-bit stream
+=================
+
+After the final repetition of a code block has been combined, the block reads the buffer
+out as words w = 0 to ceil(Ncb / 16) - 1 in order, with ``soft_tlast`` on the last word.
+Byte i of a word (``soft_tdata[8i+7:8i]``) stands for position q = 16 w + i, with the
+content given in the following table.
+
+.. list-table:: Table 3. Soft-bit bytes
+   :header-rows: 1
+   :widths: 34 30 16
+
+   * - Position q
+     - Byte
+     - ``soft_tkeep[i]``
+   * - q >= Ncb
+     - 0x00
+     - 0
+   * - FS <= q < FE (filler)
+     - 0x7F (+127)
+     - 1
+   * - any other
+     - combined soft bit, int8
+     - 1
+
+With ``soft_tready`` held at 1 the read-out takes ceil(Ncb / 16) cycles, one word a cycle,
+which is 1,584 cycles at Ncb = 25,344 and at most 2,048. When ``soft_tready`` is 0 the word
+on the port is held, and no word is lost or repeated. The read-out starts only when all
+words of the final repetition have been applied.
+
+The read-out is not overlapped with the next code block. A FIRST descriptor of the next
+block is processed only after the read-out has read and cleared its last word. No LLR of
+the next block is therefore combined during the gap of ceil(Ncb / 16) cycles. The LLR and
+descriptor ports can accept a few beats and descriptors into their input buffers during
+the gap, and the source must follow ``llr_tready`` and ``desc_ready``.
+
+6 Registers
+===========
+
+The registers are 32 bits wide at byte addresses, and ``apb_paddr[1:0]`` is ignored. The
+register map is given in the following table. Reads of unmapped addresses return 0, and
+writes to unmapped addresses or to read-only registers are ignored without an error.
+
+.. list-table:: Table 4. Register map
+   :header-rows: 1
+   :widths: 9 20 9 16 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - ID
+     - RO
+     - 0x4851_0100
+     - identification
+   * - 0x004
+     - CONTROL
+     - WO
+     - reads 0
+     - bit 0 COMMIT, write 1 to commit the configuration (section 7)
+   * - 0x008
+     - STATUS
+     - RO
+     - 0x0000_0000
+     - table 5
+   * - 0x00C
+     - BASE_GRAPH
+     - RW
+     - 0
+     - bit 0, 0 for base graph 1, 1 for base graph 2
+   * - 0x010
+     - LIFT_SIZE
+     - RW
+     - 384
+     - [8:0] Zc
+   * - 0x014
+     - NCB
+     - RW
+     - 25,344
+     - [15:0] Ncb
+   * - 0x018
+     - FILL_START
+     - RW
+     - 0
+     - [15:0] FS, first filler position
+   * - 0x01C
+     - FILL_END
+     - RW
+     - 0
+     - [15:0] FE, first position after the fillers
+   * - 0x020
+     - EVENT
+     - RW1C
+     - 0
+     - [9:0] events, table 6, write 1 to clear
+   * - 0x024
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - [9:0] enable of each event
+   * - 0x028
+     - BLOCK_COUNT
+     - RO
+     - 0
+     - [15:0] code blocks read out, wrapping
+   * - 0x02C
+     - REPETITION_COUNT
+     - RO
+     - 0
+     - [15:0] repetitions combined, not counting discarded ones, wrapping
+
+The bits of STATUS are given in the following table. Bits 1, 3, 4 and 5 come from the core
+through two-flop synchronizers and follow it a few APB cycles late.
+
+.. list-table:: Table 5. STATUS bits
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - COMMIT_BUSY
+     - a commit handshake is in flight (request or synchronized acknowledge high)
+   * - 1
+     - CONFIG_WAITING
+     - the core holds a captured configuration that has not yet been made active
+   * - 2
+     - CONFIG_VALID
+     - a commit has been accepted since the last APB reset
+   * - 3
+     - CORE_READY
+     - the core is out of reset and its clear sweep is done
+   * - 4
+     - BLOCK_OPEN
+     - a code block is open
+   * - 5
+     - READOUT
+     - a read-out is running
+
+The bits of EVENT are given in the following table. Bits 0 to 7 are raised in the core and
+reach EVENT by a snapshot handshake that loses no event. Bits 8 and 9 are raised by the APB
+side. An event that arrives in the same cycle as a write that clears its bit stays set.
+``apb_irq`` is the OR of EVENT AND IRQ_ENABLE, registered, and follows a change one APB
+cycle later.
+
+.. list-table:: Table 6. EVENT bits
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - Bit
+     - Name
+     - Raised when
+   * - 0
+     - BAD_QM
+     - a descriptor has a QM other than 2, 4, 6 or 8
+   * - 1
+     - BAD_LENGTH
+     - a descriptor has E = 0 or E not a multiple of QM
+   * - 2
+     - NO_FIRST
+     - a descriptor without FIRST arrives while no code block is open
+   * - 3
+     - NO_CONFIG
+     - a FIRST descriptor arrives before the core has captured any configuration
+   * - 4
+     - TLAST_EARLY
+     - ``llr_tlast`` comes on a beat before beat B
+   * - 5
+     - TLAST_MISSING
+     - ``llr_tlast`` is missing on beat B
+   * - 6
+     - ABANDONED
+     - a FIRST descriptor arrives while a code block is open
+   * - 7
+     - BLOCK_DONE
+     - a read-out has read and cleared its last word
+   * - 8
+     - BAD_CONFIG
+     - a COMMIT found the configuration out of range
+   * - 9
+     - REFUSED
+     - a write was refused (section 7)
+
+BLOCK_COUNT and REPETITION_COUNT show the counts of the core as of its last snapshot. A
+repetition counts when it is combined, and a code block when its read-out ends.
+
+An access takes two cycles with no wait state. Read data and ``apb_pslverr`` are
+registered in the setup phase (``apb_psel`` 1, ``apb_penable`` 0) and driven from flops in
+the access phase. A write takes effect at the access phase. Reads never report an error.
+
+7 Configuration and commit
+==========================
+
+The configuration registers BASE_GRAPH, LIFT_SIZE, NCB, FILL_START and FILL_END are loaded
+into the core by a commit. An accepted COMMIT copies the five registers into a COMMITTED
+copy held in the APB domain, sets CONFIG_VALID and starts a four-phase handshake. The
+request rises, and the core, on the synchronized rising request, copies the COMMITTED copy
+into its pending set and raises the acknowledge. The APB side then drops the request, and
+the core drops the acknowledge. COMMIT_BUSY is 1 from the request until the acknowledge has
+dropped. The core copies only the COMMITTED copy, which changes only at an accepted COMMIT.
+
+The pending set becomes the active set at the next FIRST descriptor that is processed. If no
+set was captured since the last FIRST, the active set stays. CONFIG_WAITING is 1 from the
+capture until that FIRST. After each capture the core computes the starting offsets of the
+four redundancy versions in a few tens of cycles, and a FIRST descriptor waits for them. The
+active set serves the code block from its FIRST descriptor to the end of its read-out.
+
+A COMMIT checks the configuration against the limits given in the following table. An
+out-of-range configuration is not committed, the access returns ``apb_pslverr`` = 1, and
+EVENT.BAD_CONFIG is set. With NFILL = FE - FS and NP = Ncb - NFILL, the limits allow at most
+one jump among eight consecutive LLRs of a row.
+
+.. list-table:: Table 7. Configuration limits checked at COMMIT
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Value
+     - Limit
+   * - BG
+     - 0 or 1
+   * - Zc
+     - 2 to 384
+   * - Ncb
+     - 16 to N and at most 32,768, with N = 66 Zc for BG 0 and 50 Zc for BG 1
+   * - FS, FE
+     - FS <= FE <= Ncb
+   * - NP
+     - at least 16
+   * - fillers
+     - when NFILL > 0, FS >= 8 and Ncb - FE >= 8
+
+Some accesses are refused while a commit is in progress. A refused access returns
+``apb_pslverr`` = 1 in its access phase, sets EVENT.REFUSED and writes nothing. The cases
+are given in the following table. A COMMIT is checked for refusal before its range.
+
+.. list-table:: Table 8. Refused accesses
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Access
+     - Refused while
+   * - write to BASE_GRAPH, LIFT_SIZE, NCB, FILL_START or FILL_END
+     - COMMIT_BUSY = 1
+   * - COMMIT
+     - COMMIT_BUSY = 1 or CONFIG_WAITING = 1
+
+Software therefore writes the five registers, commits, and commits again only after
+CONFIG_WAITING has returned to 0, that is after a FIRST descriptor has taken the set.
+Writes to the configuration registers while CONFIG_WAITING = 1 and COMMIT_BUSY = 0 are
+accepted and affect only the next COMMIT.
+
+When the core leaves a reset and finishes its clear sweep, it raises ``core_ready``. On the
+synchronized rising ``core_ready`` with CONFIG_VALID = 1, the APB side starts the same
+handshake once it is idle, so the core captures the COMMITTED copy again. The core accepts
+no descriptor after its sweep until it has captured a set or the synchronized CONFIG_VALID
+is 0.
+
+8 Requests that meet
+====================
+
+Requests can meet on one SRAM word, on the buffer, on the configuration or on the ports.
+The outcome of each case, or the freedom of its order, is given in the following table.
+
+.. list-table:: Table 9. Outcome where requests meet
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - Two row words on one SRAM word (adjacent rows share a word, or a short buffer
+       wraps within a repetition)
+     - Applied in completion order (specification, section 2.4) by one engine, the second
+       on the result of the first. The read-out shows the saturating sums in that order.
+   * - Updates of different soft bits
+     - Order free, not visible at the ports.
+   * - Buffer reader and combine engines
+     - Never overlap. The read-out starts only when the tracker, the crossbar and the
+       engines are empty after the final repetition.
+   * - FIRST descriptor during a read-out
+     - Waits until the read-out has read and cleared its last word, then is processed.
+       No event.
+   * - Other descriptor during a read-out
+     - Processed in order behind any waiting FIRST. Without FIRST and with no block open
+       it is discarded with NO_FIRST.
+   * - Descriptor and its beats
+     - Order of arrival free (section 3).
+   * - COMMIT during a code block or its read-out
+     - Captured into the pending set, active at the next FIRST. The open block and its
+       read-out keep the active set.
+   * - COMMIT while CONFIG_WAITING or COMMIT_BUSY
+     - Refused (section 7). The COMMITTED copy and the pending set are unchanged.
+   * - Configuration write while COMMIT_BUSY
+     - Refused (section 7).
+   * - COMMIT and a FIRST descriptor close together
+     - The FIRST takes the new set if the capture came before it was processed, and
+       otherwise the set waits for the following FIRST. To bind a set to a block, software
+       waits for CONFIG_WAITING = 1 before the FIRST descriptor is sent.
+   * - Event and a clearing write to its bit in one cycle
+     - The event stays set.
+   * - APB access during a core reset
+     - Served normally. The registers are kept and readable, CORE_READY reads 0, and a
+       COMMIT accepted then stays in flight until the core leaves reset and captures the
+       COMMITTED copy.
+   * - APB reset during a commit handshake
+     - The request drops. A capture that the core has made stands, and no new capture
+       follows.
+   * - Descriptor or beat while the core is in reset, sweeping or waiting to recapture
+     - Not accepted (``desc_ready`` and ``llr_tready`` are 0).
+
+9 Malformed input
+=================
+
+A descriptor is checked when it is processed, in the order of the following table. The
+first check that fails decides the outcome.
+
+.. list-table:: Table 10. Descriptor checks
+   :header-rows: 1
+   :widths: 8 44 16 32
+
+   * - Order
+     - Condition
+     - Event
+     - Outcome
+   * - 1
+     - QM not 2, 4, 6 or 8
+     - BAD_QM
+     - repetition discarded
+   * - 2
+     - E = 0, or E not a multiple of QM
+     - BAD_LENGTH
+     - repetition discarded
+   * - 3
+     - FIRST = 0 and no code block open
+     - NO_FIRST
+     - repetition discarded
+   * - 4
+     - FIRST = 1 and the core has captured no configuration since its reset
+     - NO_CONFIG
+     - repetition discarded
+
+A discarded repetition consumes LLR beats up to and including the next beat with
+``llr_tlast``, and nothing is combined. A discarded descriptor does not change the state of
+the code block. A discarded LAST leaves the block open, and a discarded FIRST neither
+opens a block nor abandons one.
+
+The other malformed cases and their outcomes are given in the following table.
+
+.. list-table:: Table 11. Other malformed input
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Case
+     - Event
+     - Outcome
+   * - FIRST = 1 while a code block is open (its final repetition never came)
+     - ABANDONED
+     - The words already accepted for the open block are applied, a clear sweep of 256
+       cycles runs, and the new block starts. Nothing is read out for the abandoned
+       block.
+   * - ``llr_tlast`` on a beat before beat B
+     - TLAST_EARLY
+     - The repetition ends with that beat, with all its lanes used. Each row closes its
+       word at its last LLR in that beat.
+   * - ``llr_tlast`` missing on beat B
+     - TLAST_MISSING
+     - The repetition ends after beat B as normal. The beats that follow are discarded up
+       to and including the next beat with ``llr_tlast``.
+
+10 Resets
+=========
+
+Each reset pin must be held low for at least two cycles of its own clock. A reset of one
+domain alone leaves the other running, with the outcome given in the following table.
+
+.. list-table:: Table 12. Reset of one domain alone
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Core reset (``rst_n``)
+     - APB reset (``apb_presetn``)
+   * - Code block in progress
+     - aborted, nothing read out
+     - continues and is read out
+   * - Read-out in progress
+     - aborted, ``soft_tvalid`` drops, the words in flight are lost
+     - continues
+   * - Beats and descriptors accepted but not combined
+     - dropped
+     - kept
+   * - Buffer
+     - cleared by a sweep of 256 cycles
+     - kept
+   * - Configuration sets of the core
+     - lost, the COMMITTED copy is captured again after the sweep when CONFIG_VALID = 1
+     - kept
+   * - Configuration registers, COMMITTED copy, CONFIG_VALID, IRQ_ENABLE
+     - kept and accessible
+     - reset values
+   * - EVENT
+     - kept, core events not yet sent by a snapshot are lost
+     - cleared, core events raised afterwards are delivered when the reset ends
+   * - BLOCK_COUNT, REPETITION_COUNT
+     - the core counts restart from 0 and replace the registers at the next snapshot
+     - read 0 until the next snapshot of the core
+   * - Commit handshake in flight
+     - completes after the core leaves reset
+     - request dropped without a capture
+   * - ``llr_tready``, ``desc_ready``
+     - 0 from the third ``clk`` edge after ``rst_n`` falls until the sweep and the
+       recapture are done
+     - unchanged
+   * - ``soft_tvalid``
+     - 0 from the third ``clk`` edge after ``rst_n`` falls until the next read-out
+     - unchanged
+   * - ``apb_prdata``, ``apb_pslverr``, ``apb_irq``, ``apb_pready``
+     - unchanged
+     - 0 from the third ``apb_pclk`` edge after ``apb_presetn`` falls until the third
+       edge after it rises
+
+Each synchronizer holds its reset for two cycles after the pin rises. No port accepts a
+transfer while the logic behind it is in reset. ``llr_tready`` and ``desc_ready`` rise only
+when the core can accept, and an APB access that starts while the APB reset is still held
+sees ``apb_pready`` = 0 until the reset ends and is then served normally. A transfer in the
+first cycle after a reset ends is therefore accepted or served like any other. After an
+APB reset alone CONFIG_VALID is 0, so a later core reset finds no configuration to capture,
+and FIRST descriptors are discarded with NO_CONFIG until the next commit. After an APB
+reset alone the core may still hold a pending set, and a COMMIT is then refused until a
+FIRST descriptor takes it.
+
+11 Port timing
+==============
+
+The port budgets are the delays outside the block, counted from the mean clock arrival at
+the registers of the block. They are given in the following table. The registers on port
+paths are clocked within 30 ps of that mean at all corners. All minimum delays are 0.
+
+.. list-table:: Table 13. Port budgets
+   :header-rows: 1
+   :widths: 36 12 14 19 19
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``llr_*``, ``desc_*``, ``soft_*``
+     - ``func``
+     - ``clk``
+     - 360 ps
+     - 400 ps
+   * - ``apb_*``
+     - ``func``
+     - ``apb_pclk``
+     - 5 ns
+     - 5 ns
+   * - ``scan_*`` and all other ports
+     - ``shift``
+     - 10 ns clocks
+     - 3 ns
+     - 3 ns
+
+The reset pins are asynchronous, and their paths to the first synchronizer flop are held
+within one core period. ``scan_mode`` is static in each mode.
