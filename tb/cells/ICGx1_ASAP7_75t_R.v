@@ -1,0 +1,30 @@
+// ----------------------------------------------------------------------------
+// ICGx1_ASAP7_75t_R.v : behavioural clock gate cell for simulation
+// ----------------------------------------------------------------------------
+
+module ICGx1_ASAP7_75t_R (
+    GCLK,
+    ENA,
+    SE,
+    CLK
+);
+
+    output GCLK;
+    input  ENA;
+    input  SE;
+    input  CLK;
+
+    // Enable latch, transparent while CLK is low
+    reg enable_latched;
+
+    /* verilator lint_off LATCH */
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            enable_latched = ENA | SE;
+        end
+    end
+    /* verilator lint_on LATCH */
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
