@@ -1,0 +1,168 @@
+// ----------------------------------------------------------------------------
+// engine_dispatch.v : age-ordered dispatch of full row words
+// ----------------------------------------------------------------------------
+
+module engine_dispatch #(
+    parameter NUM_ENGINES = 4
+) (
+    input                          clk,
+    input                          reset,
+    input                          test_enable,
+
+    input  [31:0]                  full,
+    input  [31:0]                  new_full,
+    input  [63:0]                  new_order,
+    input  [351:0]                 entry_addr,
+    input  [4095:0]                entry_data,
+    input  [511:0]                 entry_mask,
+
+    output [31:0]                  taken,
+
+    input  [NUM_ENGINES-1:0]       engine_ready,
+    output [NUM_ENGINES-1:0]       disp_valid,
+    output [NUM_ENGINES*11-1:0]    disp_addr,
+    output [NUM_ENGINES*128-1:0]   disp_data,
+    output [NUM_ENGINES*16-1:0]    disp_mask
+);
+
+    // ========================================================================
+    // Engine of each entry
+    // ========================================================================
+
+    function [2:0] engine_of;
+        input [2:0] bank;
+        begin
+            engine_of = bank % NUM_ENGINES[2:0];
+        end
+    endfunction
+
+    wire [95:0]                   entry_engine;
+    wire [32*NUM_ENGINES-1:0]     engine_own;
+    reg  [31:0]                   entry_ready;
+
+    genvar entry;
+    genvar other;
+    genvar engine;
+
+    generate
+        for (entry = 0; entry < 32; entry = entry + 1) begin : g_engine_of
+            assign entry_engine[3*entry +: 3] = engine_of(entry_addr[11*entry +: 3]);
+        end
+
+        for (engine = 0; engine < NUM_ENGINES; engine = engine + 1) begin : g_own
+            for (entry = 0; entry < 32; entry = entry + 1) begin : g_entry
+                assign engine_own[32*engine + entry] = entry_engine[3*entry +: 3] == engine;
+            end
+        end
+    endgenerate
+
+    integer ready_engine;
+
+    always @(*) begin
+        entry_ready = 32'd0;
+        for (ready_engine = 0; ready_engine < NUM_ENGINES; ready_engine = ready_engine + 1) begin
+            entry_ready = entry_ready | (engine_own[32*ready_engine +: 32] & {32{engine_ready[ready_engine]}});
+        end
+    end
+
+    // ========================================================================
+    // Age matrix
+    // ========================================================================
+
+    // Only pairs i < j are stored, older(j, i) is the complement. A word that
+    // became full at this edge is not in the matrix yet, so its order is
+    // formed here and written back at the same edge.
+
+    wire [495:0] older_now;
+    wire [1023:0] blocked_by;
+    reg  [495:0] age;
+
+    wire age_clk;
+
+    clock_gate u_gate_age (
+        .clk         (clk),
+        .enable      (|new_full),
+        .test_enable (test_enable),
+        .gated_clk   (age_clk)
+    );
+
+    always @(posedge age_clk) begin
+        age <= older_now;
+    end
+
+    generate
+        for (entry = 0; entry < 32; entry = entry + 1) begin : g_first
+            assign blocked_by[33*entry] = 1'b0;
+
+            for (other = entry + 1; other < 32; other = other + 1) begin : g_second
+                localparam integer PAIR = entry * 32 - (entry * (entry + 1)) / 2 + (other - entry - 1);
+
+                wire first_new  = new_full[entry];
+                wire second_new = new_full[other];
+
+                // same edge: lower row first, then word order
+                wire same_edge_older = (entry / 4 < other / 4) ||
+                                       (new_order[2*entry +: 2] < new_order[2*other +: 2]);
+
+                assign older_now[PAIR] =
+                    (first_new && second_new) ? same_edge_older :
+                    second_new                ? 1'b1 :
+                    first_new                 ? 1'b0 :
+                                                age[PAIR];
+
+                wire same_engine = entry_engine[3*entry +: 3] == entry_engine[3*other +: 3];
+
+                assign blocked_by[32*other + entry] = full[entry] && same_engine && older_now[PAIR];
+                assign blocked_by[32*entry + other] = full[other] && same_engine && !older_now[PAIR];
+            end
+        end
+    endgenerate
+
+    // ========================================================================
+    // Grant
+    // ========================================================================
+
+    wire [31:0] grant;
+
+    generate
+        for (entry = 0; entry < 32; entry = entry + 1) begin : g_grant
+            assign grant[entry] = full[entry] && !(|blocked_by[32*entry +: 32]);
+        end
+    endgenerate
+
+    assign taken = grant & entry_ready;
+
+    // ========================================================================
+    // Engine multiplexers
+    // ========================================================================
+
+    generate
+        for (engine = 0; engine < NUM_ENGINES; engine = engine + 1) begin : g_engine
+            wire [31:0] own = engine_own[32*engine +: 32];
+
+            wire [31:0] select = grant & own;
+
+            reg  [10:0]  addr;
+            reg  [127:0] data;
+            reg  [15:0]  mask;
+            integer      index;
+
+            always @(*) begin
+                addr = 11'd0;
+                data = 128'd0;
+                mask = 16'd0;
+                for (index = 0; index < 32; index = index + 1) begin
+                    addr = addr | ({11{select[index]}}  & entry_addr[11*index +: 11]);
+                    data = data | ({128{select[index]}} & entry_data[128*index +: 128]);
+                    mask = mask | ({16{select[index]}}  & entry_mask[16*index +: 16]);
+                end
+            end
+
+            assign disp_valid[engine]          = engine_ready[engine] && (|(full & own));
+            assign disp_addr[11*engine +: 11]  = addr;
+            assign disp_data[128*engine +: 128] = data;
+            assign disp_mask[16*engine +: 16]  = mask;
+        end
+    endgenerate
+
+endmodule

@@ -1,0 +1,212 @@
+// ----------------------------------------------------------------------------
+// llr_input.v : LLR and descriptor input buffers
+// ----------------------------------------------------------------------------
+
+module llr_input (
+    input          clk,
+    input          reset,
+    input          test_enable,
+
+    input  [127:0] llr_tdata,
+    input          llr_tvalid,
+    input          llr_tlast,
+    output         llr_tready,
+
+    // Reserved descriptor bits are not stored
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  [63:0]  desc_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input          desc_valid,
+    output         desc_ready,
+
+    input          accept_enable,
+
+    output         beat_valid,
+    output [127:0] beat_data,
+    output         beat_last,
+    input          beat_pop,
+
+    output         desc_out_valid,
+    output [63:0]  desc_out_data,
+    input          desc_pop
+);
+
+    // ========================================================================
+    // LLR skid buffer
+    // ========================================================================
+
+    // Both entries load straight from the pins, so every input bit meets a
+    // register before any logic. The ready flop looks one transfer ahead.
+    reg        llr_ready;
+    reg [1:0]  llr_count;
+    reg        llr_write_index;
+    reg        llr_read_index;
+
+    wire llr_push = llr_tvalid && llr_ready;
+    wire llr_pop  = beat_pop && (llr_count != 2'd0);
+
+    wire [1:0] llr_count_next = llr_count + {1'b0, llr_push} - {1'b0, llr_pop};
+
+    always @(posedge clk) begin
+        if (reset) begin
+            llr_ready       <= 1'b0;
+            llr_count       <= 2'd0;
+            llr_write_index <= 1'b0;
+            llr_read_index  <= 1'b0;
+        end else begin
+            llr_ready       <= accept_enable && (llr_count_next != 2'd2);
+            llr_count       <= llr_count_next;
+            llr_write_index <= llr_write_index ^ llr_push;
+            llr_read_index  <= llr_read_index ^ llr_pop;
+        end
+    end
+
+    wire llr_entry0_clk;
+    wire llr_entry1_clk;
+
+    clock_gate u_llr_entry0_gate (
+        .clk         (clk),
+        .enable      (llr_push && !llr_write_index),
+        .test_enable (test_enable),
+        .gated_clk   (llr_entry0_clk)
+    );
+
+    clock_gate u_llr_entry1_gate (
+        .clk         (clk),
+        .enable      (llr_push && llr_write_index),
+        .test_enable (test_enable),
+        .gated_clk   (llr_entry1_clk)
+    );
+
+    reg [128:0] llr_entry0;
+    reg [128:0] llr_entry1;
+
+    always @(posedge llr_entry0_clk) begin
+        llr_entry0 <= {llr_tlast, llr_tdata};
+    end
+
+    always @(posedge llr_entry1_clk) begin
+        llr_entry1 <= {llr_tlast, llr_tdata};
+    end
+
+    wire [128:0] llr_head = llr_read_index ? llr_entry1 : llr_entry0;
+
+    assign llr_tready = llr_ready;
+    assign beat_valid = (llr_count != 2'd0);
+    assign beat_data  = llr_head[127:0];
+    assign beat_last  = llr_head[128];
+
+    // ========================================================================
+    // Descriptor skid buffer
+    // ========================================================================
+
+    reg        skid_ready;
+    reg [1:0]  skid_count;
+    reg        skid_write_index;
+    reg        skid_read_index;
+
+    wire skid_push = desc_valid && skid_ready;
+    wire skid_pop;
+
+    wire [1:0] skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+
+    always @(posedge clk) begin
+        if (reset) begin
+            skid_ready       <= 1'b0;
+            skid_count       <= 2'd0;
+            skid_write_index <= 1'b0;
+            skid_read_index  <= 1'b0;
+        end else begin
+            skid_ready       <= accept_enable && (skid_count_next != 2'd2);
+            skid_count       <= skid_count_next;
+            skid_write_index <= skid_write_index ^ skid_push;
+            skid_read_index  <= skid_read_index ^ skid_pop;
+        end
+    end
+
+    wire skid_entry0_clk;
+    wire skid_entry1_clk;
+
+    clock_gate u_skid_entry0_gate (
+        .clk         (clk),
+        .enable      (skid_push && !skid_write_index),
+        .test_enable (test_enable),
+        .gated_clk   (skid_entry0_clk)
+    );
+
+    clock_gate u_skid_entry1_gate (
+        .clk         (clk),
+        .enable      (skid_push && skid_write_index),
+        .test_enable (test_enable),
+        .gated_clk   (skid_entry1_clk)
+    );
+
+    reg [33:0] skid_entry0;
+    reg [33:0] skid_entry1;
+
+    always @(posedge skid_entry0_clk) begin
+        skid_entry0 <= desc_data[33:0];
+    end
+
+    always @(posedge skid_entry1_clk) begin
+        skid_entry1 <= desc_data[33:0];
+    end
+
+    wire [33:0] skid_head = skid_read_index ? skid_entry1 : skid_entry0;
+
+    assign desc_ready = skid_ready;
+
+    // ========================================================================
+    // Descriptor queue
+    // ========================================================================
+
+    reg [2:0] queue_count;
+    reg [1:0] queue_write_index;
+    reg [1:0] queue_read_index;
+
+    wire queue_pop  = desc_pop && (queue_count != 3'd0);
+    wire queue_push = (skid_count != 2'd0) && (queue_count != 3'd4);
+
+    assign skid_pop = queue_push;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            queue_count       <= 3'd0;
+            queue_write_index <= 2'd0;
+            queue_read_index  <= 2'd0;
+        end else begin
+            queue_count       <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
+            queue_write_index <= queue_write_index + {1'b0, queue_push};
+            queue_read_index  <= queue_read_index + {1'b0, queue_pop};
+        end
+    end
+
+    wire [3:0]   queue_entry_clk;
+    wire [135:0] queue_entry;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : g_queue_entry
+            localparam [1:0] SLOT = entry;
+
+            clock_gate u_queue_entry_gate (
+                .clk         (clk),
+                .enable      (queue_push && (queue_write_index == SLOT)),
+                .test_enable (test_enable),
+                .gated_clk   (queue_entry_clk[entry])
+            );
+
+            reg [33:0] slot;
+
+            always @(posedge queue_entry_clk[entry]) begin
+                slot <= skid_head;
+            end
+
+            assign queue_entry[34*entry +: 34] = slot;
+        end
+    endgenerate
+
+    assign desc_out_valid = (queue_count != 3'd0);
+    assign desc_out_data  = {30'd0, queue_entry[34*queue_read_index +: 34]};
+
+endmodule
