@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------------
+# tools.mk : how each step invokes its tool
+# ----------------------------------------------------------------------------
+
+# Synthesis: gatesyn runs tools/synth.tcl with its settings in the environment
+SYNTH = SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+        SYNTH_OUT=$(BUILD) SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
+
+# Layout: laypnr runs a Tcl stage of flow/
+PNR = FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(BUILD)/synth.v laypnr -exit
+
+# Simulation: Poppy compiles and runs the testbench in one call
+SIM = poppy sim
+
+# Equivalence: eqcheck proves the placed netlist against the RTL
+EQUIV = tools/eqcheck/run.sh
+
+# Pictures: openroad draws a DEF without a display
+IMAGE = QT_QPA_PLATFORM=offscreen openroad -exit
