@@ -300,6 +300,17 @@ module buffer_reader (
         end
     endgenerate
 
+    // Oldest queue entry; the read pointer only takes the values 0 to 2
+    wire [127:0] queue_head_data = (queue_read == 2'd0) ? queue_data[127:0]   :
+                                   (queue_read == 2'd1) ? queue_data[255:128] :
+                                                          queue_data[383:256];
+    wire [15:0]  queue_head_keep = (queue_read == 2'd0) ? queue_keep[15:0]    :
+                                   (queue_read == 2'd1) ? queue_keep[31:16]   :
+                                                          queue_keep[47:32];
+    wire         queue_head_last = (queue_read == 2'd0) ? queue_last[0]       :
+                                   (queue_read == 2'd1) ? queue_last[1]       :
+                                                          queue_last[2];
+
     // Head register
     wire head_clk;
 
@@ -312,9 +323,9 @@ module buffer_reader (
 
     always @(posedge head_clk) begin
         if (head_from_queue) begin
-            head_data <= queue_data[128*queue_read +: 128];
-            head_keep <= queue_keep[16*queue_read +: 16];
-            head_last <= queue_last[queue_read];
+            head_data <= queue_head_data;
+            head_keep <= queue_head_keep;
+            head_last <= queue_head_last;
         end else begin
             head_data <= land_data;
             head_keep <= land_keep;

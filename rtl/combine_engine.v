@@ -80,8 +80,6 @@ module combine_engine #(
 
     reg [10:0]  e2_addr;
     reg [127:0] e2_data;
-    reg [7:0]   e2_bank_select;
-    reg         e2_forward;
 
     // Forward the previous result when the same word was accepted one cycle
     // earlier, because its write reaches the SRAM after this word's read.
@@ -107,26 +105,33 @@ module combine_engine #(
         .gated_clk   (e2_clk)
     );
 
-    // Bank select one-hot, own banks only
-    wire [7:0] bank_select;
+    reg e2_forward;
+
+    always @(posedge e2_clk) begin
+        e2_addr    <= e1_addr;
+        e2_data    <= masked_data;
+        e2_forward <= forward;
+    end
+
+    // Bank select one-hot, with a flop only for the engine's own banks
+    wire [7:0] e2_bank_select;
 
     genvar bank;
     generate
         for (bank = 0; bank < 8; bank = bank + 1) begin : g_select
             if (bank % NUM_ENGINES == INDEX) begin : g_own
-                assign bank_select[bank] = !forward && (e1_addr[2:0] == bank);
+                reg selected;
+
+                always @(posedge e2_clk) begin
+                    selected <= !forward && (e1_addr[2:0] == bank);
+                end
+
+                assign e2_bank_select[bank] = selected;
             end else begin : g_other
-                assign bank_select[bank] = 1'b0;
+                assign e2_bank_select[bank] = 1'b0;
             end
         end
     endgenerate
-
-    always @(posedge e2_clk) begin
-        e2_addr        <= e1_addr;
-        e2_data        <= masked_data;
-        e2_bank_select <= bank_select;
-        e2_forward     <= forward;
-    end
 
     // ========================================================================
     // Read data, forward mux and saturating add

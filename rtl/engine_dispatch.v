@@ -18,7 +18,6 @@ module engine_dispatch #(
 
     output [31:0]                  taken,
 
-    input  [NUM_ENGINES-1:0]       engine_ready,
     output [NUM_ENGINES-1:0]       disp_valid,
     output [NUM_ENGINES*11-1:0]    disp_addr,
     output [NUM_ENGINES*128-1:0]   disp_data,
@@ -38,7 +37,6 @@ module engine_dispatch #(
 
     wire [95:0]                   entry_engine;
     wire [32*NUM_ENGINES-1:0]     engine_own;
-    reg  [31:0]                   entry_ready;
 
     genvar entry;
     genvar other;
@@ -55,15 +53,6 @@ module engine_dispatch #(
             end
         end
     endgenerate
-
-    integer ready_engine;
-
-    always @(*) begin
-        entry_ready = 32'd0;
-        for (ready_engine = 0; ready_engine < NUM_ENGINES; ready_engine = ready_engine + 1) begin
-            entry_ready = entry_ready | (engine_own[32*ready_engine +: 32] & {32{engine_ready[ready_engine]}});
-        end
-    end
 
     // ========================================================================
     // Age matrix
@@ -122,7 +111,24 @@ module engine_dispatch #(
     // Grant
     // ========================================================================
 
-    wire [31:0] grant;
+    // The grant is registered and the data is selected in the next cycle, so
+    // arbitration and the wide multiplexers sit in separate cycles. An engine
+    // takes a word in the cycle after its grant, and can take one unless it
+    // took one two cycles before that, so a grant is given only when the
+    // engine took nothing in the previous cycle.
+    reg  [NUM_ENGINES-1:0] issued_previous;
+    wire [NUM_ENGINES-1:0] issued;
+    wire [31:0]            grant;
+    reg  [31:0]            entry_free_next;
+    integer                free_engine;
+
+    always @(*) begin
+        entry_free_next = 32'd0;
+        for (free_engine = 0; free_engine < NUM_ENGINES; free_engine = free_engine + 1) begin
+            entry_free_next = entry_free_next |
+                              (engine_own[32*free_engine +: 32] & {32{!issued_previous[free_engine]}});
+        end
+    end
 
     generate
         for (entry = 0; entry < 32; entry = entry + 1) begin : g_grant
@@ -130,7 +136,15 @@ module engine_dispatch #(
         end
     endgenerate
 
-    assign taken = grant & entry_ready;
+    assign taken = grant & entry_free_next;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            issued_previous <= {NUM_ENGINES{1'b0}};
+        end else begin
+            issued_previous <= issued;
+        end
+    end
 
     // ========================================================================
     // Engine multiplexers
@@ -138,9 +152,15 @@ module engine_dispatch #(
 
     generate
         for (engine = 0; engine < NUM_ENGINES; engine = engine + 1) begin : g_engine
-            wire [31:0] own = engine_own[32*engine +: 32];
+            reg [31:0] select;
 
-            wire [31:0] select = grant & own;
+            always @(posedge clk) begin
+                if (reset) begin
+                    select <= 32'd0;
+                end else begin
+                    select <= taken & engine_own[32*engine +: 32];
+                end
+            end
 
             reg  [10:0]  addr;
             reg  [127:0] data;
@@ -158,10 +178,11 @@ module engine_dispatch #(
                 end
             end
 
-            assign disp_valid[engine]          = engine_ready[engine] && (|(full & own));
-            assign disp_addr[11*engine +: 11]  = addr;
+            assign issued[engine]               = |select;
+            assign disp_valid[engine]           = issued[engine];
+            assign disp_addr[11*engine +: 11]   = addr;
             assign disp_data[128*engine +: 128] = data;
-            assign disp_mask[16*engine +: 16]  = mask;
+            assign disp_mask[16*engine +: 16]   = mask;
         end
     endgenerate
 

@@ -282,7 +282,6 @@ module harq_combiner #(
 
     // Dispatch to the engines
 
-    wire [NUM_ENGINES-1:0]     engine_ready;
     wire [NUM_ENGINES-1:0]     disp_valid;
     wire [NUM_ENGINES*11-1:0]  disp_addr;
     wire [NUM_ENGINES*128-1:0] disp_data;
@@ -301,7 +300,6 @@ module harq_combiner #(
         .entry_data   (entry_data),
         .entry_mask   (entry_mask),
         .taken        (entry_taken),
-        .engine_ready (engine_ready),
         .disp_valid   (disp_valid),
         .disp_addr    (disp_addr),
         .disp_data    (disp_data),
@@ -328,7 +326,7 @@ module harq_combiner #(
                 .clk         (clk),
                 .reset       (core_reset),
                 .test_enable (scan_en),
-                .ready       (engine_ready[engine]),
+                .ready       (),
                 .disp_valid  (disp_valid[engine]),
                 .disp_addr   (disp_addr[11*engine +: 11]),
                 .disp_data   (disp_data[128*engine +: 128]),
@@ -445,7 +443,7 @@ module harq_combiner #(
         .tracker_idle           (tracker_idle),
         .a_final_done           (a_valid & a_final & a_ready),
         .crossbar_empty         (crossbar_empty),
-        .engine_busy            (engine_busy),
+        .engine_busy            (engine_busy | disp_valid),
         .reader_start           (reader_start),
         .reader_busy            (reader_busy),
         .reader_done            (reader_done),
