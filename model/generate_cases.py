@@ -39,6 +39,23 @@ WEAK    = (8, 20)
 UNIFORM = None
 
 # ----------------------------------------------------------------------------
+# Bank conflicts of the final words
+# ----------------------------------------------------------------------------
+
+def final_bank_conflict(repetition):
+    """True when two words completed by the final beat fall in one SRAM bank."""
+    cfg = repetition.cfg
+    beat = repetition.beats - 1
+    addresses = set()
+    for r in range(repetition.qm):
+        for t in range(repetition.last_count):
+            j = beat * repetition.per_beat + t
+            m = (repetition.starts[r] + j) % cfg.np
+            addresses.add(cfg.position(m) >> 4)
+    banks = [address % 8 for address in addresses]
+    return len(banks) != len(set(banks))
+
+# ----------------------------------------------------------------------------
 # Case writer
 # ----------------------------------------------------------------------------
 
@@ -82,6 +99,9 @@ class CaseWriter:
     def descriptor(self, desc):
         self.record(RECORD_DESC, 0, 0, desc.encode())
         self.model.push_descriptor(desc.encode())
+        repetition = self.model.repetition
+        if desc.last and repetition is not None and repetition.desc == desc and final_bank_conflict(repetition):
+            self.lines[-1] = "%040x" % (RECORD_DESC << 152 | 1 << 144 | desc.encode())
         if desc.first:
             self.beats_since_first = 0
         self.collect()
@@ -278,6 +298,10 @@ def case_workload():
 
     # same configuration again, so no commit
     code_block(writer, BG1_384_LBRM, STRONG, alternating(4, 4800, 6))
+
+    # rows 272 positions apart put the final words in distinct banks
+    for e, qm in ((2176, 8), (1088, 4), (1632, 6), (544, 2)):
+        code_block(writer, BG1_384_LBRM, MEDIUM, alternating(2, e, qm))
 
     writer.events(EVENT_BLOCK_DONE)
     writer.finish()
@@ -534,6 +558,10 @@ CASES = [case_workload, case_partial, case_small_lift, case_wrap, case_malformed
 
 
 def main():
+    # an optional folder, so that a check can compare fresh files with the committed ones
+    global CASE_FOLDER
+    if len(sys.argv) > 1:
+        CASE_FOLDER = sys.argv[1]
     os.makedirs(CASE_FOLDER, exist_ok=True)
     for case in CASES:
         case()
