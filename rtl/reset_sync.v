@@ -20,7 +20,17 @@ module reset_sync (
         reset_sync_stable_n <= reset_sync_meta_n;
     end
 
-    // Scan bypass
-    assign reset = scan_mode ? !raw_reset_n : !reset_sync_stable_n;
+    // Scan bypass. The raw pin is gated by a cell of its own, so that
+    // synthesis cannot fold it into a multiplexer with a consensus term, and
+    // scan_mode = 0 cuts the pin from everything but the synchronizer.
+    wire bypass_reset;
+
+    AND2x2_ASAP7_75t_R u_bypass_gate (
+        .A (scan_mode),
+        .B (!raw_reset_n),
+        .Y (bypass_reset)
+    );
+
+    assign reset = bypass_reset | (!scan_mode && !reset_sync_stable_n);
 
 endmodule

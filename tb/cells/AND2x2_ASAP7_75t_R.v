@@ -1,0 +1,17 @@
+// ----------------------------------------------------------------------------
+// AND2x2_ASAP7_75t_R.v : two-input AND cell for simulation
+// ----------------------------------------------------------------------------
+
+module AND2x2_ASAP7_75t_R (
+    Y,
+    A,
+    B
+);
+
+    output Y;
+    input  A;
+    input  B;
+
+    assign Y = A & B;
+
+endmodule
