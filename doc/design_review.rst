@@ -7,8 +7,9 @@ harq_combiner design review
 
 Before any RTL was written, the design was worked through concrete failing cases, for
 ordinary operation, for limits, errors and mode changes, and for the budgets. A second
-pass followed the changes that this made. Each case below was shown on the design as it
-then stood, and the design carries each fix. The findings, their severity, the fix or the
+pass followed the changes that this made. Findings 19 and 20 came later, from writing the
+RTL and running it on the testbench. Each case below was shown on the design as it then
+stood, and the design carries each fix. The findings, their severity, the fix or the
 reason for none, and the test or run that covers each are given in the following table.
 
 .. list-table:: Table 1. Findings
@@ -33,9 +34,11 @@ reason for none, and the test or run that covers each are given in the following
        40 + 55 + 10 = 105 ps of hold against a launch of 30 to 42 ps, and all 1,104 inputs
        miss by 60 to 75 ps.
      - serious
-     - SRAM clock pins early by one tree stage (15 ps at FF, 40 ps at SS) inside the skew
-       window, with one or two hold buffers budgeted on each input.
-     - sign-off hold at SS and FF
+     - SRAM clock pins early inside the skew window. As built, each SRAM clock gate is
+       sized up to ICGx4 and lifted up the tree to the level nearest 40 ps before the
+       register mean at SS, which gives 0.1 to 57.7 ps early at SS and 0.1 to 33.8 ps at
+       FF (c01 to c05: SRAM clock gate and offset).
+     - clock-tree runs c01 to c05, sign-off hold at SS and FF
    * - 3
      - One configuration shadow serves two blocks. While block A (BG1, Zc 384, Ncb
        25,344) is read out, block B (BG2, Zc 104, Ncb 5,200, fillers 792 to 831) is
@@ -52,7 +55,7 @@ reason for none, and the test or run that covers each are given in the following
        after an odd number of toggled commits gives a spurious commit.
      - serious
      - Four-phase request and acknowledge, copy only on the synchronized rising request,
-       configuration writes refused with ``apb_pslverr`` until acknowledged.
+       configuration writes refused with ``apb_pslverr`` while COMMIT_BUSY.
      - sign-off crossings, ``test=config``, ``test=apb_reset``
    * - 5
      - A beat can touch two or three words of one row. With BG2, Zc 104, Ncb 5,200,
@@ -60,8 +63,8 @@ reason for none, and the test or run that covers each are given in the following
        to 791 and 832 to 835, and one rotation puts four LLRs in the wrong bytes. With
        Zc 10, Ncb 500 and fillers 36 to 79 a beat touches three words.
      - serious
-     - Byte index and word select for each LLR, up to three words of a row in a beat, the
-       word before a jump applied first.
+     - Byte index and word select for each LLR, several words of a row in a beat (up to
+       four, see 19), the word before a jump applied first.
      - ``test=small_lift``, ``test=wrap``
    * - 6
      - The APB budgets of 5 ns in and 5 ns out fill the 10 ns period, so a decoded read
@@ -91,24 +94,24 @@ reason for none, and the test or run that covers each are given in the following
        the count at 4 was also proposed.
      - minor
      - Bank w mod 8 and engine b mod ``NUM_ENGINES``, which gives each bank one engine at
-       any count from 2 to 6. The count is not fixed, because it is the sizing parameter
-       within 2 to 6. It is set nearest the planned size among counts that meet the
-       throughput target.
-     - first synthesis run, ``test=workload``
+       any count from 2 to 6. The count stays a parameter and was set after the first
+       synthesis. It is 4, because two engines miss the throughput target and three would
+       read SRAMs on both sides of the spine (Engine count after the first synthesis).
+     - engine-count runs, ``test=workload``
    * - 10
      - A stack of 84 + 45 + 84 = 213 um in a 215 um outline leaves no halo, and 205 by
        215 um gives 41% utilization for about 6,700 um2 of cells.
      - minor
-     - Height about 220 um from the rows, spine and halos, width from the synthesized
-       area at 46%.
+     - Height from the rows, spine and halos, width from the synthesized area at 46%,
+       which gives 199.96 by 220.05 um.
      - floorplan check
    * - 11
      - The crossbar and dispatch, about 2,400 um2 of cells, do not fit in the 765 um2 of
        spine west of the first channel.
      - minor
-     - Both placed in the middle of the west band, with the spine starting at the dispatch
-       registers.
-     - first placement run, congestion map
+     - The crossbar in the west band and the dispatch in a region 32 um wide at the head of
+       the spine, with the spine starting at the dispatch registers.
+     - placement runs r01 to r05, routed block f05
    * - 12
      - Block B's first descriptor arriving during block A's read-out was taken for a block
        not read out and started a clear sweep.
@@ -157,3 +160,21 @@ reason for none, and the test or run that covers each are given in the following
      - The core captures only the COMMITTED copy in the APB domain, which only an accepted
        COMMIT loads.
      - ``test=core_reset``
+   * - 19
+     - The configuration limits were taken to allow at most three words of a row in one
+       beat. With FS 17, FE 31, Ncb 64 and a QPSK row that starts the beat at m = 15, the
+       beat writes positions 15, 16, 31 and 32 to 36. It closes word 0 at byte 15, word 1
+       before the filler skip and word 1 again at byte 15, and opens word 2. Found while
+       the crossbar was written.
+     - serious
+     - Four word registers per row, all usable by one beat, and a beat accepted only when
+       each row has a free register for each new word.
+     - ``test=small_lift``, ``test=wrap``
+   * - 20
+     - The dispatch grant register was not counted as busy, so a read-out could start one
+       cycle before the last word of the final beat reached its engine. That word was then
+       combined after its soft bits had been read. Found by the testbench.
+     - serious
+     - The word held in the grant register counts as engine busy, so the read-out waits
+       until it has been combined.
+     - ``test=small_lift``

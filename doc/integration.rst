@@ -8,10 +8,10 @@ harq_combiner integration notes
 ``harq_combiner`` is a hard macro in ASAP7 that combines the multi-TRP PDSCH repetitions of
 an LDPC code block and streams the combined soft bits to the LDPC decoder. It sits between
 the demapper on its west edge and the decoder on its east edge, with APB from the control
-fabric on its north edge. Its core is about 220 um high and about 185 um wide. The width is
-fixed from the first synthesis at RTL freeze, and the LEF is the reference. The block
-contains eight SRAMs and about 50,000 standard cells, routes signals on M1 to M7, and uses
-M8 and M9 only for power. The ports and their behaviour are given in the interface
+fabric on its north edge. Its core is 199.96 um wide and 220.05 um high, and the LEF is the
+reference for the outline. The block contains eight SRAMs and 54,784 standard cells after
+synthesis. Signals may use M1 to M7, and the routed block uses M2 to M7 (f05: routed
+block). M8 and M9 carry only power. The ports and their behaviour are given in the interface
 specification.
 
 2 Clocks and resets
@@ -43,7 +43,8 @@ following table.
 Both resets can be asserted and released in any order while the clocks run, and either can
 be pulsed alone. After a core reset the block clears its buffer for 256 cycles and takes the
 committed configuration again before ``llr_tready`` and ``desc_ready`` rise, and
-STATUS.CORE_READY shows when the core is back. After an APB reset the configuration must be
+STATUS.CORE_READY shows when the core is back. ``apb_pready`` is 0 while the APB domain is
+in reset, so an access started then waits. After an APB reset the configuration must be
 written and committed again before the next core reset, or the core will have none.
 
 3 Port budgets and the shared clock
@@ -88,9 +89,10 @@ its register. An output has 904 - 400 - 30 = 474 ps for the clock-to-output dela
 flop and the wire to the pin. The demapper and the decoder share ``clk`` with the block and
 cannot absorb an offset. The insertion delay of the block is therefore at most 350 ps from
 the ``clk`` pin to any register or SRAM clock pin, with 300 ps as the design target, and its
-skew is at most 80 ps, at all corners. The chip clock tree should balance the block's
-``clk`` pin against the demapper and the decoder using the insertion delay in the block's
-Liberty views.
+skew is at most 80 ps, at all corners. As built, the registers are clocked at a mean of
+282.2 ps at SS, and the SRAM clock pins up to 57.7 ps earlier (c01 to c05: SRAM clock gate
+and offset). The chip clock tree should balance the block's ``clk`` pin against the
+demapper and the decoder using the insertion delay in the block's Liberty views.
 
 The read data of APB is driven from flops with no wait state, so the 5 ns budgets each way
 leave the whole read path inside the block. The crossings between the two clocks are all

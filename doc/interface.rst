@@ -157,7 +157,7 @@ The ports are given in the following table.
      - 1
      - ``apb_pclk``
      - north
-     - 1 outside reset, no wait state
+     - from a flop, 0 while the APB domain is in reset and 1 otherwise
    * - ``apb_pslverr``
      - out
      - 1
@@ -248,14 +248,14 @@ given in the following table.
      - final repetition of a code block
    * - [63:34]
      -
-     - reserved, ignored
+     - reserved, ignored and not stored
 
 A descriptor is processed when the block takes it from its queue, in order and at most one
 repetition ahead of the LLR port. A code block is open from the processing of its FIRST
 descriptor until the processing of its LAST descriptor. A descriptor with both FIRST and
-LAST forms a code block of one repetition. The descriptor port holds a queue of four
-descriptors behind its input register, and descriptors can be sent ahead of their
-repetitions.
+LAST forms a code block of one repetition. The descriptor port buffers six descriptors, two
+in its skid register and four in the queue behind it, and descriptors can be sent ahead of
+their repetitions. The LLR port buffers two beats in its skid register.
 
 5 Soft-bit stream
 =================
@@ -368,7 +368,7 @@ writes to unmapped addresses or to read-only registers are ignored without an er
      - REPETITION_COUNT
      - RO
      - 0
-     - [15:0] repetitions combined, not counting discarded ones, wrapping
+     - [15:0] repetitions kept, not counting discarded ones, wrapping
 
 The bits of STATUS are given in the following table. Bits 1, 3, 4 and 5 come from the core
 through two-flop synchronizers and follow it a few APB cycles late.
@@ -382,7 +382,8 @@ through two-flop synchronizers and follow it a few APB cycles late.
      - Meaning
    * - 0
      - COMMIT_BUSY
-     - a commit handshake is in flight (request or synchronized acknowledge high)
+     - a commit or recapture handshake is in flight (request high, synchronized acknowledge
+       high, or the request about to rise)
    * - 1
      - CONFIG_WAITING
      - the core holds a captured configuration that has not yet been made active
@@ -444,11 +445,17 @@ cycle later.
      - a write was refused (section 7)
 
 BLOCK_COUNT and REPETITION_COUNT show the counts of the core as of its last snapshot. A
-repetition counts when it is combined, and a code block when its read-out ends.
+repetition counts when the core has checked its descriptor and kept it, ahead of its
+beats, and a code block counts when its read-out ends. The core sends a snapshot when the
+handshake is idle and an event or a count has changed since the previous one.
 
-An access takes two cycles with no wait state. Read data and ``apb_pslverr`` are
-registered in the setup phase (``apb_psel`` 1, ``apb_penable`` 0) and driven from flops in
-the access phase. A write takes effect at the access phase. Reads never report an error.
+An access takes two cycles with no wait state. ``apb_pready`` comes from a flop that is 0
+while the APB domain is in reset and 1 otherwise, so no transfer completes while the
+registers are in reset. Read data and the refusal of a write are decided in the setup phase
+(``apb_psel`` 1, ``apb_penable`` 0) and again in any cycle of the access phase with
+``apb_pready`` 0, and are driven from flops when ``apb_pready`` is 1. ``apb_prdata`` reads 0
+after a write and holds its value between transfers. A write takes effect in its access
+phase. Reads never report an error.
 
 7 Configuration and commit
 ==========================
@@ -458,13 +465,16 @@ into the core by a commit. An accepted COMMIT copies the five registers into a C
 copy held in the APB domain, sets CONFIG_VALID and starts a four-phase handshake. The
 request rises, and the core, on the synchronized rising request, copies the COMMITTED copy
 into its pending set and raises the acknowledge. The APB side then drops the request, and
-the core drops the acknowledge. COMMIT_BUSY is 1 from the request until the acknowledge has
-dropped. The core copies only the COMMITTED copy, which changes only at an accepted COMMIT.
+the core drops the acknowledge. COMMIT_BUSY is 1 from the cycle after the accepted COMMIT
+until the synchronized acknowledge has dropped. The request rises at least one cycle after
+the COMMITTED copy was loaded. The core copies only the COMMITTED copy, which changes only
+at an accepted COMMIT and has no reset.
 
 The pending set becomes the active set at the next FIRST descriptor that is processed. If no
 set was captured since the last FIRST, the active set stays. CONFIG_WAITING is 1 from the
 capture until that FIRST. After each capture the core computes the starting offsets of the
-four redundancy versions in a few tens of cycles, and a FIRST descriptor waits for them. The
+four redundancy versions in 35 cycles, counted from the capture, and a FIRST descriptor
+waits for them. The
 active set serves the code block from its FIRST descriptor to the end of its read-out.
 
 A COMMIT checks the configuration against the limits given in the following table. An
@@ -493,7 +503,8 @@ one jump among eight consecutive LLRs of a row.
 
 Some accesses are refused while a commit is in progress. A refused access returns
 ``apb_pslverr`` = 1 in its access phase, sets EVENT.REFUSED and writes nothing. The cases
-are given in the following table. A COMMIT is checked for refusal before its range.
+are given in the following table. CONFIG_WAITING is taken as STATUS shows it, through its
+synchronizer.
 
 .. list-table:: Table 8. Refused accesses
    :header-rows: 1
@@ -505,6 +516,26 @@ are given in the following table. A COMMIT is checked for refusal before its ran
      - COMMIT_BUSY = 1
    * - COMMIT
      - COMMIT_BUSY = 1 or CONFIG_WAITING = 1
+
+A COMMIT is checked in the order given in the following table, and the first check that
+fails decides the outcome. A refused COMMIT therefore never sets BAD_CONFIG.
+
+.. list-table:: Table 9. Checks of a COMMIT
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Order
+     - Condition
+     - Outcome
+   * - 1
+     - COMMIT_BUSY = 1 or CONFIG_WAITING = 1
+     - ``apb_pslverr`` = 1, EVENT.REFUSED set, nothing committed
+   * - 2
+     - configuration out of range (table 7)
+     - ``apb_pslverr`` = 1, EVENT.BAD_CONFIG set, nothing committed
+   * - 3
+     - none of the above
+     - committed, CONFIG_VALID set, handshake started
 
 Software therefore writes the five registers, commits, and commits again only after
 CONFIG_WAITING has returned to 0, that is after a FIRST descriptor has taken the set.
@@ -523,7 +554,7 @@ is 0.
 Requests can meet on one SRAM word, on the buffer, on the configuration or on the ports.
 The outcome of each case, or the freedom of its order, is given in the following table.
 
-.. list-table:: Table 9. Outcome where requests meet
+.. list-table:: Table 10. Outcome where requests meet
    :header-rows: 1
    :widths: 38 62
 
@@ -537,7 +568,8 @@ The outcome of each case, or the freedom of its order, is given in the following
      - Order free, not visible at the ports.
    * - Buffer reader and combine engines
      - Never overlap. The read-out starts only when the tracker, the crossbar and the
-       engines are empty after the final repetition.
+       engines are empty after the final repetition and no word granted by the dispatch is
+       still on its way to an engine.
    * - FIRST descriptor during a read-out
      - Waits until the read-out has read and cleared its last word, then is processed.
        No event.
@@ -553,6 +585,8 @@ The outcome of each case, or the freedom of its order, is given in the following
      - Refused (section 7). The COMMITTED copy and the pending set are unchanged.
    * - Configuration write while COMMIT_BUSY
      - Refused (section 7).
+   * - Configuration write while CONFIG_WAITING and not COMMIT_BUSY
+     - Accepted. It changes only what the next COMMIT copies.
    * - COMMIT and a FIRST descriptor close together
      - The FIRST takes the new set if the capture came before it was processed, and
        otherwise the set waits for the following FIRST. To bind a set to a block, software
@@ -564,8 +598,9 @@ The outcome of each case, or the freedom of its order, is given in the following
        COMMIT accepted then stays in flight until the core leaves reset and captures the
        COMMITTED copy.
    * - APB reset during a commit handshake
-     - The request drops. A capture that the core has made stands, and no new capture
-       follows.
+     - The request drops. A request that has risen is held for at least one APB cycle, so
+       the core captures the COMMITTED copy, and that capture stands. A commit whose
+       request has not yet risen is lost. No recapture follows, because CONFIG_VALID is 0.
    * - Descriptor or beat while the core is in reset, sweeping or waiting to recapture
      - Not accepted (``desc_ready`` and ``llr_tready`` are 0).
 
@@ -575,7 +610,7 @@ The outcome of each case, or the freedom of its order, is given in the following
 A descriptor is checked when it is processed, in the order of the following table. The
 first check that fails decides the outcome.
 
-.. list-table:: Table 10. Descriptor checks
+.. list-table:: Table 11. Descriptor checks
    :header-rows: 1
    :widths: 8 44 16 32
 
@@ -607,7 +642,7 @@ opens a block nor abandons one.
 
 The other malformed cases and their outcomes are given in the following table.
 
-.. list-table:: Table 11. Other malformed input
+.. list-table:: Table 12. Other malformed input
    :header-rows: 1
    :widths: 34 16 50
 
@@ -618,7 +653,8 @@ The other malformed cases and their outcomes are given in the following table.
      - ABANDONED
      - The words already accepted for the open block are applied, a clear sweep of 256
        cycles runs, and the new block starts. Nothing is read out for the abandoned
-       block.
+       block. ``llr_tready`` and ``desc_ready`` are 0 during the sweep, and CORE_READY
+       stays 1.
    * - ``llr_tlast`` on a beat before beat B
      - TLAST_EARLY
      - The repetition ends with that beat, with all its lanes used. Each row closes its
@@ -634,7 +670,7 @@ The other malformed cases and their outcomes are given in the following table.
 Each reset pin must be held low for at least two cycles of its own clock. A reset of one
 domain alone leaves the other running, with the outcome given in the following table.
 
-.. list-table:: Table 12. Reset of one domain alone
+.. list-table:: Table 13. Reset of one domain alone
    :header-rows: 1
    :widths: 24 38 38
 
@@ -656,9 +692,12 @@ domain alone leaves the other running, with the outcome given in the following t
    * - Configuration sets of the core
      - lost, the COMMITTED copy is captured again after the sweep when CONFIG_VALID = 1
      - kept
-   * - Configuration registers, COMMITTED copy, CONFIG_VALID, IRQ_ENABLE
+   * - Configuration registers, CONFIG_VALID, IRQ_ENABLE
      - kept and accessible
      - reset values
+   * - COMMITTED copy
+     - kept
+     - kept, but not captured again because CONFIG_VALID is 0
    * - EVENT
      - kept, core events not yet sent by a snapshot are lost
      - cleared, core events raised afterwards are delivered when the reset ends
@@ -667,7 +706,7 @@ domain alone leaves the other running, with the outcome given in the following t
      - read 0 until the next snapshot of the core
    * - Commit handshake in flight
      - completes after the core leaves reset
-     - request dropped without a capture
+     - request dropped, a capture already made stands (section 8)
    * - ``llr_tready``, ``desc_ready``
      - 0 from the third ``clk`` edge after ``rst_n`` falls until the sweep and the
        recapture are done
@@ -686,7 +725,8 @@ when the core can accept, and an APB access that starts while the APB reset is s
 sees ``apb_pready`` = 0 until the reset ends and is then served normally. A transfer in the
 first cycle after a reset ends is therefore accepted or served like any other. After an
 APB reset alone CONFIG_VALID is 0, so a later core reset finds no configuration to capture,
-and FIRST descriptors are discarded with NO_CONFIG until the next commit. After an APB
+and FIRST descriptors are discarded with NO_CONFIG until the next commit. The COMMITTED copy
+keeps its last value but is not sent again. After an APB
 reset alone the core may still hold a pending set, and a COMMIT is then refused until a
 FIRST descriptor takes it.
 
@@ -697,7 +737,7 @@ The port budgets are the delays outside the block, counted from the mean clock a
 the registers of the block. They are given in the following table. The registers on port
 paths are clocked within 30 ps of that mean at all corners. All minimum delays are 0.
 
-.. list-table:: Table 13. Port budgets
+.. list-table:: Table 14. Port budgets
    :header-rows: 1
    :widths: 36 12 14 19 19
 

@@ -13,8 +13,8 @@ from two TRPs in alternation. Each carries its own redundancy version and a weig
 from the SINR estimate of its TRP.
 
 The block is hardened flat in ASAP7 at 1,105.92 MHz (0.904 ns, nine times the 122.88 MHz
-sample rate). It contains eight ``fakeram_256x128`` single-port SRAMs and about 50,000
-standard cells. It accepts one 128-bit LLR word a cycle, sustained, which is 16 LLRs, or
+sample rate). It contains eight ``fakeram_256x128`` single-port SRAMs and 54,784
+standard cells after synthesis. It accepts one 128-bit LLR word a cycle, sustained, which is 16 LLRs, or
 12 at 64QAM. The first soft bit of a code block leaves at most 16 cycles after its final
 LLR when the final words meet no bank conflict.
 
@@ -121,8 +121,12 @@ following holds:
 A word holds the consecutive LLRs of one row from the first LLR after a close up to and
 including the next close. Bytes that the row did not write have a mask bit of 0. A word
 is complete when it closes. The configuration limits allow at most one jump (a wrap or a
-filler skip) among eight consecutive LLRs of a row. One beat therefore touches at most
-three words of one row.
+filler skip) among eight consecutive LLRs of a row. One beat can still touch four words of
+one row, because a close at byte 15 can fall just before the jump and another just after
+it. With FS = 17, FE = 31 and Ncb = 64, a QPSK row that starts the beat at m = 15 writes
+positions 15, 16, 31 and 32 to 36. Position 15 closes word 0 at byte 15, position 16
+closes word 1 before the filler skip, position 31 closes word 1 again at byte 15, and the
+rest opens word 2. The same row then completes one word address twice in succession.
 
 Saturating accumulation depends on order. Complete words are applied to the buffer in
 completion order, and for each byte with mask bit 1 the stored soft bit s becomes sat127(s
@@ -139,16 +143,16 @@ When all words of the final repetition have been applied, the buffer is read out
 w = 0 to ceil(Ncb / 16) - 1 in order, one a cycle. Byte i of word w stands for position
 q = 16 w + i. A position in the filler range is sent as +127, a position at or beyond Ncb
 is sent as 0 with its keep bit clear, and all other positions send their stored soft bits.
-Each word is written to zero in the cycle after it is read, and the buffer is clear for the
-next code block when the read-out ends. The beat format and the gap that the read-out
+Each word is written to zero by its bank port in the cycle after it is read, and the buffer
+is clear for the next code block when the read-out ends. The beat format and the gap that the read-out
 leaves in the input are given in the interface specification, section 5.
 
 3 Units and pipeline
 ====================
 
 The RTL has one module per file, with the SRAMs, clock gates and synchronizers behind
-wrappers. The units are listed in data-flow order in the following table, with first
-size estimates for four engines.
+wrappers. The units are listed in data-flow order in the following table, with the size
+estimates made for four engines before synthesis.
 
 .. list-table:: Table 2. Units
    :header-rows: 1
@@ -160,17 +164,18 @@ size estimates for four engines.
      - Cells
    * - Input
      - ``llr_input``
-     - LLR and descriptor skid registers, descriptor queue of four
+     - LLR skid register of two beats, descriptor skid register of two and queue of four,
+       reserved descriptor bits not stored
      - 1,500
    * - Descriptor
      - ``desc_unit``
-     - field checks, pending and active configuration sets, k0 of the four versions at
+     - field checks, pending and active configuration sets, m0 of the four versions at
        each capture, row length and row starts one descriptor ahead
      - 2,500
    * - Row tracker
      - ``row_tracker``
-     - repetition sequencing, byte index, word address and close of each LLR of the
-       next beat for eight rows
+     - repetition sequencing, byte index, close of each LLR and up to four word addresses
+       of each row for the next beat
      - 3,500
    * - Weighting
      - ``llr_weight``
@@ -183,8 +188,8 @@ size estimates for four engines.
      - 18,000
    * - Dispatch
      - ``engine_dispatch``
-     - age matrix over 32 entries, one arbiter for each engine, selection of one entry of
-       155 bits for each engine
+     - age matrix over 32 entries, one arbiter and grant register for each engine,
+       selection of one entry of 155 bits for each engine in the next cycle
      - 9,000
    * - Combine engines
      - ``combine_engine`` (x4)
@@ -193,11 +198,11 @@ size estimates for four engines.
    * - Bank ports
      - ``bank_port`` (x8)
      - registered enables, address and write data at each SRAM, source select among
-       sweep, reader and engine
+       sweep, clear behind the reader, reader and engine
      - 4,000
    * - Buffer reader
      - ``buffer_reader``
-     - sequential read, filler substitution, clear behind, output buffer of four entries
+     - sequential read, filler substitution, output buffer of four entries
      - 3,500
    * - Control
      - ``core_ctrl``
@@ -212,21 +217,61 @@ size estimates for four engines.
      - SRAM with its clock gate, ASAP7 ICG, synchronizers
      - 500
 
-The sum is about 59,000 cells before clock-tree and hold repair. This is above the 50,000
-that were planned, mainly because the crossbar holds four words for each row and each
-engine selects among all 32 of them. The engine count (``NUM_ENGINES``, 2 to 6) moves the
-size most, at about 4,800 cells for an engine with its share of the selection. It is set
-after the first synthesis to come nearest 50,000 placed cells, among the counts at which
-the workload still meets the throughput target.
+The estimates sum to about 59,000 cells. Synthesis optimizes across the module borders and
+reports the flat netlist only, so the size is known for the whole block. At four engines
+it is 54,784 cells, 12,122 of them registers, and 19,201 um2 with the SRAMs (Engine count
+after the first synthesis, table 1). This is 10% above the 50,000 that were planned,
+mainly because the crossbar holds four words for each row and each engine selects among
+all 32 of them.
+
+The engine count (``NUM_ENGINES``, 2 to 6) moves the size most. Three engines synthesize
+to 50,896 cells, so an engine with its share of the selection costs about 3,900 cells.
+The count was set after the first synthesis, with the results given in the following
+table (Engine count after the first synthesis, table 1).
+
+.. list-table:: Table 3. Size and throughput by engine count
+   :header-rows: 1
+   :widths: 14 22 16 20 28
+
+   * - Engines
+     - Synthesized cells
+     - Registers
+     - Area with SRAMs (um2)
+     - ``llr_words_per_kcycle``
+   * - 2
+     - not synthesized
+     -
+     -
+     - 968 (misses 990)
+   * - 3
+     - 50,896
+     - 11,664
+     - 18,634
+     - 995
+   * - 4
+     - 54,784
+     - 12,122
+     - 19,201
+     - 995
+
+Two engines miss the throughput target. Three engines come nearer 50,000 cells but do not
+fit the floorplan. Bank b is served by engine b mod 3, so engine 0 serves banks 0, 3 and
+6 and engine 1 serves banks 1, 4 and 7, and each of these engines would read SRAMs on both
+sides of the spine. The read data, the forwarding multiplexer, the saturating add and the
+write-data register of an engine must close in one cycle, and a path across the spine adds
+about 200 um of wire to that loop. The count is therefore 4, at which engine e serves
+banks e and e + 4 in one channel (section 7.2).
 
 The data path is a pipeline of two front stages and the engines. Stage A holds the
 weighted beat and, for each row, the byte index, jump and word addresses of its LLRs,
 which the tracker can compute ahead of the data because positions do not depend on it.
-Stage B writes the row words and contains only multiplexers. The
-stages from the final LLR beat to the first soft-bit beat are given in the following
-table, for final words that meet no bank conflict.
+Stage B writes the row words and contains only multiplexers. The dispatch grant is
+registered, so arbitration and the wide word multiplexers in front of the engines fall in
+separate cycles. The stages from the final LLR beat to the first soft-bit beat are given in
+the following table, for final words that meet no bank conflict. The final words meet no
+bank conflict when no two of the words completed by the final beat fall in one bank.
 
-.. list-table:: Table 3. Latency from the final LLR beat to the first soft bit
+.. list-table:: Table 4. Latency from the final LLR beat to the first soft bit
    :header-rows: 1
    :widths: 8 20 60
 
@@ -244,33 +289,44 @@ table, for final words that meet no bank conflict.
      - row words written, final words complete at the end of the cycle (stage B)
    * - 4
      - ``engine_dispatch``
-     - arbitration, engine register and bank-port read register loaded
+     - arbitration, grant register loaded
    * - 5
+     - ``engine_dispatch``, ``combine_engine``
+     - word selected, engine register and bank-port read register loaded
+   * - 6
      - ``bank_port``
      - read held at the SRAM, read at the end of the cycle
-   * - 6
+   * - 7
      - ``combine_engine``
      - read data, forwarding, saturating add, bank-port write register loaded
-   * - 7
-     - ``bank_port``
-     - write held at the SRAM
    * - 8
-     - ``core_ctrl``
-     - engines empty, read-out started
+     - ``bank_port``, ``core_ctrl``
+     - write held at the SRAM, engines empty, read-out started
    * - 9
+     - ``buffer_reader``
+     - first read issued, bank-port read register loaded
+   * - 10
      - ``bank_port``
      - first read of the reader held at the SRAM
-   * - 10
+   * - 11
      - ``buffer_reader``
      - read data, filler substitution
-   * - 11
+   * - 12
      - ``buffer_reader``
      - output register, ``soft_tvalid`` high
 
 Cycle 1 follows the edge at which the final beat is transferred, and ``soft_tvalid`` is
-first sampled high at the end of cycle 11. This leaves five cycles of margin against the
-budget of 16 for any stage that timing closure adds. The testbench reports the figure as
-``output_latency_cycles``.
+first sampled high at the end of cycle 12. This leaves four cycles of margin against the
+budget of 16. The word held in the grant register counts as engine busy, so the read-out
+cannot start while a granted word is still on its way to an engine.
+
+The testbench reports the figure as ``output_latency_cycles``, taken over the code blocks
+whose final words meet no bank conflict, and prints the worst case over all blocks beside
+it. The case generator marks every LAST descriptor whose final beat puts two words in one
+bank. The figure measures 9 to 14 cycles. The worst case is 23 cycles, when the final
+words of the eight aligned rows of a 256QAM repetition all fall in one bank. That bank's
+single-port SRAM then takes eight reads and eight writes, 16 cycles by themselves, before
+the read-out can start.
 
 4 Memories and ordering
 =======================
@@ -283,7 +339,7 @@ w div 8, and bank b is served by engine b mod ``NUM_ENGINES``. Consecutive words
 fall on consecutive banks, and for any engine count from 2 to 6 each bank has one engine.
 The banks of each engine are given in the following table.
 
-.. list-table:: Table 4. Banks served by each engine
+.. list-table:: Table 5. Banks served by each engine
    :header-rows: 1
    :widths: 12 12 12 12 12 12 12
 
@@ -330,36 +386,51 @@ The banks of each engine are given in the following table.
      - 4
      - 5
 
-Each bank port takes at most one operation a cycle, from one of three sources: the clear
-sweep, the buffer reader or its engine. The sources do not meet at a port. The sweep runs
-only after a core reset and after an abandoned block, when the pipeline and the reader
-are idle, and the reader starts only when the engines are empty.
+Each bank port takes at most one operation a cycle. Its sources, in order of priority, are
+the clear sweep, its own clear behind the reader, the buffer reader and its engine. After
+each read of the reader the port writes zero to the same row in the next cycle, while the
+reader's next read goes to the next bank. The sources do not meet at a port in normal
+operation. The sweep runs only after a core reset and after an abandoned block, when the
+pipeline and the reader are idle, and the reader starts only when the engines are empty.
 
 4.2 Row words and age order
 ---------------------------
 
 The crossbar holds 32 word registers, four for each row (entry 4 r + k). At most one of
 the four is filling, and the others hold complete words that wait for an engine. A row
-thus has three full-word slots besides its filling word. A beat enters the crossbar only
-when each row has enough free registers for the new words it touches in that beat, and
-otherwise the input stalls.
+thus has three full-word slots besides its filling word. One beat can write up to four
+words of a row (section 2.4). The first merges into the row's filling register when it has
+one, and each further word takes a free register, lowest index first. A beat enters the
+crossbar only when each row has a free register for each new word it touches in that
+beat, and otherwise the input stalls. A register granted to an engine is free again in
+the next cycle.
 
 The dispatch keeps an age order over the 32 entries. A word that becomes complete is
 younger than all words completed before it, and words completed at the same edge are
-ordered by row and then by their order within the row. Each engine takes the oldest
-complete word among those in its banks. Two words for one address therefore reach the
-same engine in completion order.
+ordered by row and then by their order within the row. The order of a word that became
+complete at the last edge is formed in the same cycle, so it can be granted at once. Each
+engine is granted the oldest complete word among those in its banks, and the grant is
+registered. The engine takes the word in the next cycle, selected from the 32 entries by
+the grant register. Two words for one address therefore reach the same engine in
+completion order.
 
 4.3 Engines and forwarding
 --------------------------
 
 An engine issues one SRAM operation a cycle. A word accepted in cycle t is read at the
-SRAM in cycle t + 1, its read data is added in t + 2, and its write reaches the SRAM in t
-+ 3. An engine is ready only when it did not accept a word two cycles earlier, and a
-combine costs it two cycles on average. When the previous word was accepted exactly one
-cycle earlier with the same address, its write has not yet reached the SRAM, and the
-engine adds to that word's result instead of the read data. The forwarding multiplexer and
-the saturating add close in one cycle, which makes this the tightest loop of the design.
+SRAM in cycle t + 1, its read data is added in t + 2, and its write reaches the SRAM in
+t + 3. An engine is ready only when no word is in its add stage, that is when it did not
+accept a word two cycles earlier, and a combine costs it two cycles on average. The
+dispatch therefore grants an engine a word only when the engine took nothing in the cycle
+before the grant. When the previous word was accepted exactly one cycle earlier with the same
+address, its write has not yet reached the SRAM, and the engine adds to that word's
+result instead of the read data.
+
+The bytes with mask bit 0 are set to zero as the word enters the add stage, so that the
+add leaves their stored soft bits unchanged. This holds because a stored soft bit never
+reaches -128. Only the engine's own banks have a select flop on the read data. The
+forwarding multiplexer and the saturating add close in one cycle, which makes this the
+tightest loop of the design.
 
 4.4 SRAM model
 --------------
@@ -390,7 +461,7 @@ Lanes / 16 + QM (1 + J) / B words a beat, where J is the number of jumps in one 
 slot repetitions stay close to one word a beat, and short repetitions raise the demand.
 The following table gives the demand of some cases, counted by the rules of section 2.4.
 
-.. list-table:: Table 5. Combine demand
+.. list-table:: Table 6. Combine demand
    :header-rows: 1
    :widths: 52 12 12 14
 
@@ -444,14 +515,80 @@ full-word slots that row stalls the input, and each 32 beats take at least 37 cy
 about 865 beats per thousand cycles against the target of 990. With three full-word slots
 besides the filling word the waiting words fit and the input keeps its rate.
 
-The descriptor unit works one descriptor ahead of the tracker. It forms the row length by a
-shift (a constant multiply for QM 6), reduces L modulo NP sequentially with early
-termination, and derives the eight row starts from m0 by modular additions. It keeps up
-with back-to-back repetitions of 16 beats or more. The throughput figure
-``llr_words_per_kcycle`` counts accepted beats per thousand cycles from the first beat of
-a code block's first repetition to the last beat of its final repetition, and any gap
-between repetitions counts against it. The read-out between code blocks is not counted.
-Its length is stated in the interface specification, section 5.
+The descriptor unit works one descriptor ahead of the tracker. It holds m0 of the four
+redundancy versions for each configuration set, computed in 35 cycles from the capture. It
+forms the row length by a shift, and for QM 6 as (E / 2) x 174,763 >> 19 over four cycles.
+It reduces L modulo NP sequentially with early termination and derives the row starts from
+m0 by modular additions, two rows a cycle. A record is ready at most 14 cycles after its
+descriptor is taken from the queue, so the unit keeps up with back-to-back repetitions of
+16 beats or more.
+
+The throughput figure ``llr_words_per_kcycle`` counts accepted beats per thousand cycles
+from the first beat of a code block's first repetition to the last beat of its final
+repetition, and any gap between repetitions counts against it. The read-out between code
+blocks is not counted. Its length is stated in the interface specification, section 5.
+The run ``test=workload`` gives 995 at four engines, against the target of 990 (Engine
+count after the first synthesis, table 1).
+
+The cycle model of the row registers and engines (``model/throughput_model.py``) checks the
+slot count apart from the RTL. It feeds one beat a cycle, stalls a beat when a row lacks
+free registers, and grants each engine its oldest word unless it took one two cycles
+before. Its results with four registers for each row are given in the following table, as
+cycles until every word is taken, with the stalled cycles in parentheses.
+
+.. list-table:: Table 7. Cycle model, four registers for each row
+   :header-rows: 1
+   :widths: 46 10 15 15 14
+
+   * - Case
+     - Beats
+     - 2 engines
+     - 3 engines
+     - 4 engines
+   * - BG1, Zc 104, Ncb 6,864, RV 2, QM 8, E 512, eight times
+     - 256
+     - 386 (88)
+     - 266 (0)
+     - 270 (0)
+   * - BG1, Zc 384, Ncb 25,344, QM 8, E 4,096, RV 0, 2, 3, 1
+     - 1,024
+     - 1,038 (0)
+     - 1,038 (0)
+     - 1,038 (0)
+   * - BG1, Zc 384, Ncb 25,344, QM 6, E 3,072, RV 0, 2, 3, 1
+     - 1,024
+     - 1,034 (0)
+     - 1,034 (0)
+     - 1,034 (0)
+   * - BG1, Zc 384, Ncb 25,344, QM 4, E 4,096, RV 0, 2, 3, 1
+     - 1,024
+     - 1,030 (0)
+     - 1,030 (0)
+     - 1,030 (0)
+   * - BG1, Zc 384, Ncb 25,344, QM 2, E 4,096, RV 0, 2, 3, 1
+     - 1,024
+     - 1,026 (0)
+     - 1,026 (0)
+     - 1,026 (0)
+   * - BG2, Zc 104, Ncb 5,200, fillers 792 to 831, QM 8, E 1,000, RV 0, 2, 3, 1, three times
+     - 756
+     - 866 (72)
+     - 766 (0)
+     - 766 (0)
+   * - BG1, Zc 384, Ncb 25,344, fillers 7,000 to 7,099, QM 8, E 25,344, RV 0 and 2
+     - 3,168
+     - 3,188 (3)
+     - 3,174 (0)
+     - 3,174 (0)
+   * - BG1, Zc 384, Ncb 25,344, QM 8, E 256, RV 0, 2, 3, 1, six times
+     - 384
+     - 398 (0)
+     - 390 (0)
+     - 390 (0)
+
+Two engines stall on the aligned and the filler cases. With three registers for each row,
+four engines stall too, for 70 cycles of 340 in the first case and 5 of 771 in the filler
+case, which confirms the third full-word slot derived above.
 
 6 Clocks, resets and modes
 ==========================
@@ -478,11 +615,17 @@ and any read-out, loses the words in flight, and clears the buffer by a sweep of
 that writes zero to all eight banks in parallel. The APB registers are kept. After the
 sweep the core raises ``core_ready``. If a commit has been accepted since the last APB
 reset, the APB side sends the COMMITTED copy again through the handshake, and the core
-accepts no descriptor until it has captured it. An APB reset alone returns the registers,
-the COMMITTED copy and the event register to their reset values and drops an open request
-without a capture. The core keeps its configuration sets and its code block, which
-completes and is read out. The view at the ports of each reset is given in the interface
-specification, section 10.
+accepts no descriptor until it has captured it. For an abandoned block the core waits
+until the pipeline is empty and then sweeps the same way. It drops the enable of the input
+ports one cycle ahead of that sweep, because the ready flops of the ports add a cycle, and
+CORE_READY stays 1 throughout.
+
+An APB reset alone returns the registers, CONFIG_VALID and the event register to their
+reset values and drops an open request. The COMMITTED copy has no reset. It changes only at
+an accepted COMMIT and is read by the core only on a request. After an APB reset
+CONFIG_VALID is 0, so the core does not capture the copy again before the next commit. The
+core keeps its configuration sets and its code block, which completes and is read out. The
+view at the ports of each reset is given in the interface specification, section 10.
 
 Register groups of eight or more flops with a common load enable sit behind a
 ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R``, and each SRAM clock has its own gate,
@@ -506,40 +649,46 @@ APB flops, and no chain crosses a domain. The chains invert because the ASAP7 sc
 
 The core height is set by two rows of macros and the spine between them. A macro is 16.72
 by 84 um, with all 267 signal pins on one long edge in M4 and the address and control pins
-at one end of that edge. Two macro rows of 84 um, the spine of 45 um and a halo of 3.5 um at
-the south and north edges give a core height of 220 um (815 rows of 0.27 um).
+at one end of that edge. Two macro rows of 84 um, the spine of 45 um and a halo of 3.5 um on
+the spine side of each row give 220 um, which rounds up to 815 rows of 0.27 um, a core
+height of 220.05 um. The macros stand at the south and north edges of the core.
 
-The width is chosen so that standard cells and macros fill 46% of the core. It is derived
-from the cell area in the following table. The figures are estimates until the first
-synthesis, and the last column is kept for the synthesized values.
+The width is chosen so that standard cells and macros fill 46% of the core at the start of
+placement. The floorplan step (``flow/floorplan.tcl``) takes the cell area from the
+synthesized netlist, counts each flop at the area of the scan flop that replaces it, and
+rounds the width up to whole sites of 0.054 um. The derivation is given in the following
+table, with the estimates made before synthesis beside the values as built.
 
-.. list-table:: Table 6. Outline derivation
+.. list-table:: Table 8. Outline derivation
    :header-rows: 1
-   :widths: 30 46 24
+   :widths: 26 44 30
 
    * - Quantity
      - Estimate
-     - First synthesis
-   * - Standard-cell area
+     - As built
+   * - Standard cells
      - 6,700 um2 at 50,000 cells, 7,900 um2 at the 59,000 cells of table 2
        (0.134 um2 a cell)
-     - not yet synthesized
+     - 54,784 cells, 19,201 um2 with the SRAMs as synthesized
    * - Macro area
      - 8 x 16.72 x 84 = 11,236 um2
      - 11,236 um2
    * - Core width at 46%
      - (cell area + 11,236) / (0.46 x 220) = 177 to 189 um
-     - not yet synthesized
-   * - Width that the bands need
+     - 199.96 um (3,703 sites), with scan flops counted
+   * - Core height
+     - 220 um
+     - 220.05 um (815 rows)
+   * - Bands
      - 45 + 4 x 16.72 + 2 x 24 + 25 = 185 um
-     - not yet synthesized
+     - 60.08 + 114.88 + 25 = 199.96 um
    * - Aspect ratio
-     - 220 / 185 = 1.19 (at most 1.3, so at least 169 um wide)
-     - not yet synthesized
+     - 220 / 185 = 1.19 (at most 1.3)
+     - 220.05 / 199.96 = 1.10
 
-At the planned 50,000 cells the 46% width is 8 um short of what the bands need, and at the
-unit sum of table 2 it is 4 um wider. The synthesized area sets the width, and the west
-band, the widest, takes up the difference. The outline is fixed at RTL freeze.
+The macro rows and the east band have fixed widths, so the west band takes what the cell
+area leaves, 60.08 um. The floorplan step stops with an error when the aspect ratio exceeds
+1.3 or the west band is narrower than 10 um.
 
 7.2 Placement
 -------------
@@ -547,64 +696,109 @@ band, the widest, takes up the difference. The outline is fixed at RTL freeze.
 The SRAMs stand in two rows of four, one along the south edge and one along the north edge.
 In each row they form two pairs whose pin edges face a 24 um channel, and the two pairs
 stand back to back. Each macro is oriented so that its address and control pins lie nearest
-the spine, which is R0 or MY in the south row and MX or R180 in the north row. Each channel
-holds one engine and the bank ports of its two banks, which at four engines are banks b
-and b + 4 (table 4). At other engine counts the banks are paired in the channels by the same
-map. The bands are given from west to east in the following table.
+the spine. The positions, from west to east in each row, are given in the following table.
 
-.. list-table:: Table 7. Bands
+.. list-table:: Table 9. SRAM positions
    :header-rows: 1
-   :widths: 20 12 58
+   :widths: 16 21 21 21 21
 
-   * - Band
-     - Width
-     - Contents
-   * - West band
-     - 45 um
-     - input registers, weighting and descriptor unit near the west pins, tracker,
-       crossbar and dispatch in the middle, register file in the north corner
-   * - Macro rows
-     - 115 um
-     - eight SRAMs in two rows, four channels with an engine and two bank ports each,
-       spine of 45 um between the rows
-   * - East band
-     - 25 um
-     - buffer reader and its output buffer beside the soft-bit pins
+   * - Row
+     - Column 0
+     - Column 1
+     - Column 2
+     - Column 3
+   * - North
+     - bank 2, R180
+     - bank 6, MX
+     - bank 3, R180
+     - bank 7, MX
+   * - South
+     - bank 0, MY
+     - bank 4, R0
+     - bank 1, MY
+     - bank 5, R0
+
+The macro rows start at the east edge of the west band, and columns 1 and 3 stand 16.72 +
+24 um east of columns 0 and 2. Engine e serves banks e and e + 4, which face each other
+across channel e, so channels 0 and 1 lie in the south row and channels 2 and 3 in the
+north row. Each channel holds its engine and the bank ports of its two banks. A hard
+placement blockage of 3.5 um surrounds every SRAM, and the tap cells keep the same halo.
+
+Global placement is guided by regions (``flow/regions.tcl``), which are given in the
+following table.
+
+.. list-table:: Table 10. Placement regions
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Region
+     - Area
+     - Units
+   * - Channel e
+     - the 24 um between banks e and e + 4 over the macro height, and a mouth 16 um deep
+       into the spine that reaches 8 um over the ends of both SRAMs
+     - ``combine_engine`` e, ``bank_port`` e and e + 4
+   * - Dispatch
+     - 32 um wide over the height of the spine, 24 um in the west band and 8 um into the
+       head of the spine
+     - ``engine_dispatch``
+   * - APB
+     - 30 by 30 um in the north-west corner
+     - ``apb_regs``, APB reset synchronizer
+   * - West
+     - the rest of the west band
+     - ``llr_input``, ``llr_weight``, ``row_tracker``, ``drm_crossbar``, ``desc_unit``,
+       ``core_ctrl``, core reset synchronizer
+   * - East
+     - the east band, 25 um
+     - ``buffer_reader``
+
+Synthesis optimizes across module borders, so only registers, clock gates and SRAMs are
+assigned by their instance names. Every other cell takes the region that most of its
+neighbours on nets of up to 32 pins belong to, over up to 40 rounds. The multiplexers in
+front of each engine's input register thus stay with the crossbar and the dispatch, and
+155 wires run to each engine (r02: dispatch multiplexers in the channels). Global placement
+runs without its own buffering, and the regions are dropped right after it, so that repair
+and clock buffers can stand beside the cells they serve (r03 to r05: repair and the
+regions). In those runs the west band held 38,117 of the labelled cells.
 
 The spine starts at the dispatch registers, and the channel mouths open along it. It
 carries about 620 dispatch wires from the west band to the channels (four engines of 155
 bits) and 512 read-data wires from the channels to the reader (one word of 128 bits from
 each channel). These run east and west on M4 and M6, which offer about 940 and 700 tracks
-across 45 um, and the two groups take about 70% of them. The floorplan is therefore judged
-at the first global route, and the channels or the spine are widened where the congestion
-map shows overflow.
+across 45 um, and the two groups take about 70% of them. The routed block (f05: routed
+block) uses M2 to M7 for signals. Its global route after repair left 466 tracks of overflow
+on 463 edges, each of which still had free tracks, and detailed routing ended with no
+violations.
 
-The pins are placed by interface, as given in the following table.
+The pins are placed by interface, as given in the following table. ``clk`` and ``rst_n``
+lie within 4 um of the middle of the west edge. The APB and scan pins lie over the west
+band, between 2 um from the west edge and 2 um short of the first SRAM column.
 
-.. list-table:: Table 8. Pin edges
+.. list-table:: Table 11. Pin edges
    :header-rows: 1
    :widths: 24 46 10 20
 
    * - Edge
      - Ports
      - Pins
-     - Layers
+     - Layer
    * - West
-     - LLR stream, descriptor, ``clk`` and ``rst_n`` at mid-height
+     - LLR stream, descriptor, ``clk`` and ``rst_n``
      - 199
-     - M4, M6
+     - M4
    * - East
      - soft-bit stream
      - 147
-     - M4, M6
-   * - North
+     - M4
+   * - North, over the west band
      - APB
-     - 85
-     - M5, M7
-   * - South, west of the macros
+     - 84
+     - M5
+   * - South, over the west band
      - scan
      - 18
-     - M5, M7
+     - M5
 
 7.3 Power grid
 --------------
@@ -622,7 +816,7 @@ table.
 The split is a design budget, and sign-off judges the total from the bumps to the cell
 rails.
 
-.. list-table:: Table 9. IR-drop budget on each rail
+.. list-table:: Table 12. IR-drop budget on each rail
    :header-rows: 1
    :widths: 60 20
 
@@ -640,14 +834,15 @@ rails.
 7.4 Clock tree
 --------------
 
-The clock enters at the middle of the west edge and runs as a trunk east along the spine on
-M6 and M7 at double width and spacing, with branches into the bands and the channels. One
-level of clock gates drives the register groups, and each SRAM clock pin has its own gate in
-its bank port. Insertion delay is at most 350 ps and skew at most 80 ps over all register
-and SRAM clock pins of ``clk``, at all corners, with 300 ps as the design target for
+The clock enters at the middle of the west edge and runs as a trunk east along the spine,
+with branches into the bands and the channels. The seven trunk nets, those of the tree
+that drive only tree cells, are routed on M6 and M7 at double width and spacing. One level
+of clock gates drives the register groups, and each SRAM clock pin has its own gate in its
+bank port. Insertion delay is at most 350 ps and skew at most 80 ps over all register and
+SRAM clock pins of ``clk``, at all corners, with 300 ps as the design target for
 insertion. The target is shared along the tree as given in the following table, at SS.
 
-.. list-table:: Table 10. Insertion-delay budget at SS
+.. list-table:: Table 13. Insertion-delay budget at SS
    :header-rows: 1
    :widths: 60 20
 
@@ -670,14 +865,56 @@ The SRAM inputs need 50 ps of hold, 55 ps after the 10% derate of the typical-on
 and the hold uncertainty adds 10 ps. A bank-port flop launches in about 30 to 42 ps at FF.
 If the SRAM clock arrived 40 ps after the registers, hold would need 40 + 55 + 10 = 105 ps,
 and all 1,104 SRAM inputs would miss by 60 to 75 ps. The SRAM clock pins are therefore
-clocked early by one tree stage, which is about 15 ps at FF and 40 ps at SS, inside the skew
-window. At FF hold then needs 55 + 10 - 15 = 50 ps against a launch of 30 to 42 ps, and one
-or two hold buffers on each input cover the rest. They are budgeted at about 2,000 cells in
-the channels. At SS the launch is slower and the 40 ps offset leaves hold met. The early
-clock takes up to 40 ps from the short path from the bank-port register to the SRAM pins,
-which has slack, and gives it to the long path from the SRAM read data through the
-saturating add. With the SRAM pins 40 ps early at SS, the register sinks are held within
-40 ps of their mean arrival, so the skew over all sinks stays within 80 ps.
+clocked up to 40 ps early at SS, inside the skew window. The early clock takes time from
+the short path from the bank-port register to the SRAM pins, which has slack, and gives it
+to the long path from the SRAM read data through the saturating add.
+
+The tree is built with each SRAM clock pin taken off its gate, so that the SRAMs are not
+balanced on a tree of their own, and the pins are put back afterwards. The RTL's ICGx1
+gate drove the 25 fF SRAM pin with a 394 ps edge and was balanced like a register, which
+put the SRAM pins 237 ps after the registers. The SRAM
+gates are therefore sized up to ICGx4 (LVT) in the clock-tree step, and each gate is
+lifted up the tree, one buffer level at a time, onto the level at which its SRAM pin
+arrives nearest 40 ps before the register mean at SS. The register mean arrives at
+282.2 ps at SS. The runs that led to this are given in the following table (c01 to c05:
+SRAM clock gate and offset, section 3), with the SRAM pins against the register mean at
+SS and the hold buffers of the clock-tree step.
+
+.. list-table:: Table 14. SRAM clock gate and offset
+   :header-rows: 1
+   :widths: 10 40 26 24
+
+   * - Run
+     - Gate and lift
+     - SRAM offset at SS
+     - Hold buffers
+   * - c01
+     - ICGx1, none
+     - +237 ps (bank 3)
+     - 11,490
+   * - c02
+     - ICGx4, one level
+     - +17.7 to +35.7 ps
+     - 6,477 + 32
+   * - c03
+     - ICGx4, two levels
+     - -12.4 to +14.3 ps
+     - 5,013 + 33
+   * - c04
+     - until 35 ps before the mean
+     - -61.7 to -114.5 ps
+     - 1,624
+   * - c05, as built
+     - level nearest 40 ps before the mean
+     - -0.1 to -57.7 ps
+     - 2,207 + 3
+
+In c05 the SRAM pins arrive -0.1 to -33.8 ps from the register mean at FF. Banks 0 and 2 stay at the register mean, because the next level up would put them about
+90 ps early, outside the skew window. The offset moves by whole buffer levels, so it
+differs from SRAM to SRAM. Global-route repair added 2,238 hold buffers, most of them on
+scan shift paths. The routed block meets setup at SS with 0.00 ps of worst slack and hold
+over SS and FF with 8.91 ps (f05: routed block). The skew over all sinks including the
+SRAM pins is judged by sign-off.
 
 LVT is the base threshold flavour. RVT is used where slack allows, and SLVT only on paths
 that need it, for at most 28% of the cells.
@@ -688,7 +925,7 @@ that need it, for at most 28% of the cells.
 The targets of the block, their bounds and how each is measured are given in the following
 table.
 
-.. list-table:: Table 11. Targets
+.. list-table:: Table 15. Targets
    :header-rows: 1
    :widths: 34 30 36
 
@@ -708,7 +945,7 @@ table.
      - one input word a cycle
      - ``llr_words_per_kcycle`` of ``test=workload``, at least 990
    * - Final LLR to first soft bit, no bank conflict
-     - 16 cycles (11 designed)
+     - 16 cycles (12 designed)
      - ``output_latency_cycles`` of the testbench
    * - Cells
      - about 50,000 placed
@@ -742,5 +979,5 @@ The run ``test=workload`` streams code blocks of back-to-back repetitions from b
 alternation at all modulation orders, with row lengths that are multiples of 64 positions
 among them and minislot repetitions of 16 beats or more, with the source always valid and
 the sink always ready. The bound of 990 allows a stall for the rare beat that touches three
-words of a row. The run also gives the full-load activity for sign-off power, against which
+or four words of a row. The run also gives the full-load activity for sign-off power, against which
 the idle and partial-load runs are compared.
