@@ -4,3 +4,15 @@
 .DEFAULT_GOAL := groute
 
 include flow/flow.mk
+
+include ci.mk
+
+# The project's own sign-off checks; without them the step fails
+ifneq ($(wildcard scripts/checks.mk),)
+include scripts/checks.mk
+else
+.PHONY: checks
+checks:
+	@echo "checks: scripts/checks.mk is missing, so the project's own checks did not run"
+	@exit 1
+endif

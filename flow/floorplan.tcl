@@ -136,14 +136,15 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # Pins
 # ----------------------------------------------------------------------------
 # Inputs from the demapper on the west, output to the decoder on the east,
-# APB on the north, and scan on the south west of the first SRAM.
+# APB on the north over the west band, where its registers are placed, and
+# scan on the south west of the first SRAM.
 set die_height [expr {$core_uy + $die_margin}]
 set mid [expr {$die_height / 2}]
 set scan_end [expr {$row_x0 - 2.0}]
 set_io_pin_constraint -pin_names {clk rst_n} -region left:[expr {$mid - 4}]-[expr {$mid + 4}]
 set_io_pin_constraint -pin_names [concat [get_ports llr_*] [get_ports desc_*]] -region left:*
 set_io_pin_constraint -pin_names [get_ports soft_*] -region right:*
-set_io_pin_constraint -pin_names [get_ports apb_*] -region top:*
+set_io_pin_constraint -pin_names [get_ports apb_*] -region top:2-[expr {$row_x0 - 2.0}]
 set_io_pin_constraint -pin_names [concat [get_ports scan_*]] -region bottom:2-$scan_end
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 4 -min_distance 2 -min_distance_in_tracks
 

@@ -13,12 +13,19 @@ include tools/tools.mk
 # ----------------------------------------------------------------------------
 # A stamp holds the hashes of its stage's inputs and is rewritten only when
 # they change, so a stage reruns on new content, never on a new date.
-LAYOUT_COMMON   := flow/setup.tcl constraints/func.sdc
+LAYOUT_COMMON   := flow/setup.tcl constraints/func.sdc constraints/flow.sdc
 STAMP_synth     := design.json $(RTL_FILES) tools/synth.tcl constraints/func.sdc
 STAMP_floorplan := $(BUILD)/synth.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
-STAMP_place     := $(BUILD)/2_floorplan.def $(LAYOUT_COMMON) flow/place.tcl flow/scan.tcl
+STAMP_place     := $(BUILD)/2_floorplan.def $(LAYOUT_COMMON) flow/place.tcl flow/scan.tcl flow/regions.tcl
 STAMP_groute    := $(BUILD)/3_place.def $(LAYOUT_COMMON) flow/groute.tcl
+STAMP_cts       := $(BUILD)/3_place.def $(LAYOUT_COMMON) flow/cts.tcl
+STAMP_route     := $(BUILD)/4_cts.def $(LAYOUT_COMMON) flow/route.tcl
+STAMP_eco       := $(BUILD)/5_1_route.def $(LAYOUT_COMMON) flow/eco.tcl
+STAMP_final     := $(BUILD)/5_2_eco.def $(LAYOUT_COMMON) flow/final.tcl
+STAMP_gds       := $(BUILD)/6_final.def flow/gds.py
+STAMP_views     := $(BUILD)/6_final.def $(BUILD)/6_final.gds $(LAYOUT_COMMON) flow/views.tcl
 STAMP_image     := $(BUILD)/3_place.def flow/image.tcl
+STAMP_image_final := $(BUILD)/6_final.def flow/image.tcl
 STAMP_eqcheck   := $(BUILD)/3_place.def design.json $(RTL_FILES) tools/eqcheck/run.sh tools/eqcheck/job.yaml
 
 # The stamp's inputs are prerequisites too, so earlier stages are built first.
@@ -31,7 +38,10 @@ $(BUILD)/%.stamp: $$(STAMP_$$*) FORCE
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: synth floorplan place groute image eqcheck early check-floorplan test-check-floorplan FORCE
+# Each layout stage writes its database and DEF, and the next one starts
+# from them, so make restarts from the stage whose inputs changed.
+.PHONY: synth floorplan place groute cts route eco final gds image image-final images views \
+        signoff eqcheck early check-floorplan test-check-floorplan FORCE
 
 synth: $(BUILD)/synth.v
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
@@ -45,14 +55,86 @@ place: $(BUILD)/3_place.def
 $(BUILD)/3_place.def: $(BUILD)/place.stamp
 	$(PNR) flow/place.tcl > $(BUILD)/place.log 2>&1 || (tail -20 $(BUILD)/place.log; exit 1)
 
+# Trial global route of the placement, for judging the floorplan
 groute: $(BUILD)/4_groute.def
 $(BUILD)/4_groute.def: $(BUILD)/groute.stamp
 	$(PNR) flow/groute.tcl > $(BUILD)/groute.log 2>&1 || (tail -20 $(BUILD)/groute.log; exit 1)
+
+cts: $(BUILD)/4_cts.def
+$(BUILD)/4_cts.def: $(BUILD)/cts.stamp
+	$(PNR) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || (tail -20 $(BUILD)/cts.log; exit 1)
+
+route: $(BUILD)/5_1_route.def
+$(BUILD)/5_1_route.def: $(BUILD)/route.stamp
+	$(PNR) flow/route.tcl > $(BUILD)/route.log 2>&1 || (tail -20 $(BUILD)/route.log; exit 1)
+
+eco: $(BUILD)/5_2_eco.def
+$(BUILD)/5_2_eco.def: $(BUILD)/eco.stamp
+	$(PNR) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; exit 1)
+
+final: $(BUILD)/6_final.def
+$(BUILD)/6_final.def: $(BUILD)/final.stamp
+	$(PNR) flow/final.tcl > $(BUILD)/final.log 2>&1 || (tail -20 $(BUILD)/final.log; exit 1)
+
+# GDS merged by KLayout from the kit's cell layouts at run time
+PLATFORM   := $(FLOW_HOME)/platforms/asap7
+LEF_FILES  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+              $(PLATFORM)/lef/fakeram_256x128.lef
+CELL_GDS   := $(foreach flavour,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+gds: $(BUILD)/6_final.gds
+$(BUILD)/6_final.gds: $(BUILD)/gds.stamp
+	klayout -zz -r flow/gds.py -rd def=$(BUILD)/6_final.def -rd out=$@ -rd top=$(DESIGN) \
+	    -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(LEF_FILES)" -rd cells="$(CELL_GDS)" \
+	    -rd empty='^fakeram_256x128$$' > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; exit 1)
+
+# Pictures of the placed and the routed block
+images: image image-final
 
 image: $(BUILD)/$(DESIGN)_place.png
 $(BUILD)/$(DESIGN)_place.png: $(BUILD)/image.stamp
 	IMAGE_DEF=$(BUILD)/3_place.def IMAGE_PNG=$@ $(IMAGE) flow/image.tcl > $(BUILD)/image.log 2>&1 || (tail -20 $(BUILD)/image.log; exit 1)
 	@test -s $@
+
+image-final: $(BUILD)/$(DESIGN)_final.png
+$(BUILD)/$(DESIGN)_final.png: $(BUILD)/image_final.stamp
+	IMAGE_DEF=$(BUILD)/6_final.def IMAGE_PNG=$@ IMAGE_ROUTED=1 $(IMAGE) flow/image.tcl > $(BUILD)/image_final.log 2>&1 || (tail -20 $(BUILD)/image_final.log; exit 1)
+	@test -s $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each Liberty view is written in a session that holds its corner alone.
+VIEWS := build/views
+
+views: $(VIEWS)/$(DESIGN).gds
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/views.stamp
+	mkdir -p $(VIEWS)
+	FLOW_CORNER=slow VIEWS_DIR=$(VIEWS) $(PNR) flow/views.tcl > $(BUILD)/views_slow.log 2>&1 || (tail -20 $(BUILD)/views_slow.log; exit 1)
+	FLOW_CORNER=fast VIEWS_DIR=$(VIEWS) $(PNR) flow/views.tcl > $(BUILD)/views_fast.log 2>&1 || (tail -20 $(BUILD)/views_fast.log; exit 1)
+	cp $(BUILD)/6_final.gds $@
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every stage is rebuilt from an empty build folder, then the sign-off command
+# and the project's own checks run, and each result is named.
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+
+signoff:
+	rm -rf $(BUILD) $(VIEWS)
+	$(MAKE) --no-print-directory views images
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1 || status=1; \
+	tail -1 $(BUILD)/signoff.log; \
+	$(MAKE) --no-print-directory checks > $(BUILD)/checks.log 2>&1 || status=1; \
+	tail -1 $(BUILD)/checks.log; \
+	echo "layout:       $(BUILD)/6_final.def, $(BUILD)/6_final.odb, $(BUILD)/6_final.gds"; \
+	echo "reports:      $(BUILD)/reports/"; \
+	echo "views:        $(VIEWS)/"; \
+	echo "sign-off:     $(SIGNOFF_OUT)/report.json (log $(BUILD)/signoff.log)"; \
+	echo "own checks:   $(BUILD)/checks.log"; \
+	exit $$status
 
 eqcheck: $(BUILD)/eqcheck.pass
 $(BUILD)/eqcheck.pass: $(BUILD)/eqcheck.stamp

@@ -10,9 +10,14 @@ foreach flavour {R L SL} {
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(IMAGE_DEF)
 
-# Cells and macros without the power straps, which would hide them
+# Cells and macros without the power straps, which would hide them. The
+# routed picture keeps the signal layers M4 to M7.
+set layers {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
+if {[info exists ::env(IMAGE_ROUTED)]} {
+    set layers {M1 M2 M3 M8 M9 V1 V2 V3 V7 V8}
+}
 set hidden {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer $layers {
     lappend hidden -display_option [list "Layers/$layer" false]
 }
 save_image -width 1200 {*}$hidden $::env(IMAGE_PNG)

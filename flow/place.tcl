@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/regions.tcl
 
 read_stage 2_floorplan
 load_constraints
@@ -16,10 +17,20 @@ set core_chains   7
 set cell_padding  1
 
 # ----------------------------------------------------------------------------
+# Unit regions
+# ----------------------------------------------------------------------------
+build_regions
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 set_placement_padding -global -left $cell_padding -right $cell_padding
-global_placement -timing_driven -density $density
+# Buffering inside global placement is left out, because its cells would
+# belong to no region and be kept out of all of them. Once the units are
+# placed the regions are dropped, so that repair buffers stand beside the
+# cells they serve. Legalization moves cells only locally.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $density
+drop_regions
 write_stage 3_1_global_place
 
 # ----------------------------------------------------------------------------
@@ -28,10 +39,11 @@ write_stage 3_1_global_place
 stitch_scan_chains $core_chains clk apb_pclk $build_dir/reports/scan_chains.rpt
 
 # ----------------------------------------------------------------------------
-# Electrical repair
+# Electrical and timing repair
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -skip_cell_moves
 write_stage 3_2_resized
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,158 @@
+# ----------------------------------------------------------------------------
+# cts.tcl : clock tree, trunk rule, SRAM clocks, timing repair
+# ----------------------------------------------------------------------------
+source flow/setup.tcl
+
+read_stage 3_place
+load_constraints
+load_rc
+
+# ----------------------------------------------------------------------------
+# Clock tree settings
+# ----------------------------------------------------------------------------
+set max_skew     60
+set max_slew     60
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set root_buffer  BUFx24_ASAP7_75t_L
+set hold_margin  5
+set setup_margin 5
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+# The tree builder would balance the SRAMs on a macro tree of their own, far
+# from the registers. Each SRAM clock pin is taken off its gate while the
+# tree is built and put back after it. The gate drives the 25 fF pin, so it
+# is sized up from the RTL's ICGx1, whose edge there was near 400 ps.
+set sram_gate_cell ICGx4_ASAP7_75t_L
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    set gate [[$net getFirstOutput] getInst]
+    replace_cell [$gate getName] $sram_gate_cell
+    lappend sram_clocks $pin $net $gate
+    $pin disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
+    -max_skew $max_skew -max_slew $max_slew -apply_ndr none
+
+foreach {pin net gate} $sram_clocks {
+    $pin connect $net
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock offset
+# ----------------------------------------------------------------------------
+# Each SRAM gate is lifted up the tree, buffer level by buffer level, and
+# stays on the level at which its SRAM clock pin arrives nearest one stage
+# (40 ps at SS) before the mean of the registers. That eases the hold of the
+# SRAM inputs and gives the read-to-add path the same time.
+set sram_early  40
+set most_levels 4
+load_constraints 1
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival clk slow]
+foreach {pin net gate} $sram_clocks {
+    set clock_pin [$gate findITerm CLK]
+    set sram_pin [get_pins [$pin getName /]]
+    set choices {}
+    for {set level 0} {$level <= $most_levels} {incr level} {
+        set arrival [clock_arrival $sram_pin slow]
+        if {$arrival ne ""} {
+            set offset [expr {[tcl::mathop::+ {*}$arrival] / 2 - $register_mean}]
+            lappend choices [list [expr {abs($offset + $sram_early)}] $level [$clock_pin getNet] $offset]
+        }
+        set driver [[$clock_pin getNet] getFirstOutput]
+        if {$level == $most_levels || $driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        $clock_pin disconnect
+        $clock_pin connect [[[$driver getInst] findITerm A] getNet]
+        estimate_parasitics -placement
+    }
+    lassign [lindex [lsort -real -index 0 $choices] 0] gap level upper offset
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    estimate_parasitics -placement
+    puts [format "cts: %s lifted %d levels, %.1f ps from the register mean at SS" [[$pin getInst] getName] $level $offset]
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+# Nets of the tree that drive only tree cells form the trunk from the west
+# pin along the spine. They get double width and spacing and stay on M6 and
+# M7, above the channels' signal traffic.
+create_ndr -name clock_trunk -width *2 -spacing *2
+proc clock_trunk_nets {} {
+    set trunk {}
+    set block [ord::get_db_block]
+    set next [list [[$block findBTerm clk] getNet]]
+    while {[llength $next]} {
+        set current $next
+        set next {}
+        foreach net $current {
+            set buffers {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                    lappend buffers $inst
+                } else {
+                    set buffers {}
+                    break
+                }
+            }
+            if {![llength $buffers]} {
+                continue
+            }
+            lappend trunk $net
+            foreach inst $buffers {
+                lappend next [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $trunk
+}
+set trunk [clock_trunk_nets]
+foreach net $trunk {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_net_routing -layers M6-M7 [get_nets [lmap net $trunk {$net getName}]]
+puts "cts: [llength $trunk] trunk nets on M6-M7 with double width and spacing"
+
+# ----------------------------------------------------------------------------
+# Timing repair behind the tree
+# ----------------------------------------------------------------------------
+# Port budgets now count from the mean arrival at the registers, so the
+# constraints are read again before setup and hold are repaired at both
+# corners.
+load_constraints 1
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+write_stage 4_cts
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_cts -out_file $build_dir/reports/cts.rpt
+report_clock_latency > $build_dir/reports/cts_latency.rpt
+report_clock_skew >> $build_dir/reports/cts_latency.rpt
+report_clock_skew -hold >> $build_dir/reports/cts_latency.rpt
+report_stage_timing cts
