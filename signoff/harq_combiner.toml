@@ -30,6 +30,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first placement"
 
+# inputs that the function never reads
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB registers are 32-bit words, so the byte offset within a word is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register is wider than 16 bits; write data above bit 15 is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[31]", "desc_data[34]", "desc_data[35]", "desc_data[36]", "desc_data[37]", "desc_data[38]", "desc_data[39]", "desc_data[40]", "desc_data[41]", "desc_data[42]", "desc_data[43]", "desc_data[44]", "desc_data[45]", "desc_data[46]", "desc_data[47]", "desc_data[48]", "desc_data[49]", "desc_data[50]", "desc_data[51]", "desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
+reason = "the TRP index does not change how a repetition is combined, and descriptor bits 34 to 63 are reserved and ignored"
+
 # raw reset pins into their two-flop synchronizers
 [[crossing]]
 scheme = "reset"
@@ -44,32 +60,23 @@ from = ["rst_n", "apb_presetn"]
 modes = ["shift"]
 reason = "scan_mode selects the raw reset pins in scan test; the tester holds them steady while it shifts"
 
-# configuration request and acknowledge of the four-phase handshake
+# handshake requests, acknowledges and status levels into two-flop synchronizers
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.cfg_req", "u_core_ctrl.cfg_ack"]
-reason = "four-phase request and acknowledge between the APB and core domains"
+from = ["u_apb_regs.cfg_req_flag", "u_core_ctrl.ack_flag", "u_core_ctrl.snap_req_flag", "u_apb_regs.snap_ack_flag",
+        "u_apb_regs.config_valid", "u_core_ctrl.core_ready_flag", "u_core_ctrl.block_open_level",
+        "u_core_ctrl.readout_level", "u_core_ctrl.pending_level"]
+reason = "four-phase request and acknowledge of the configuration and snapshot handshakes, and quasi-static status levels"
 
 # committed configuration, held while the request is up
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.cfg_bg", "u_apb_regs.cfg_zc", "u_apb_regs.cfg_ncb", "u_apb_regs.cfg_fs", "u_apb_regs.cfg_fe"]
-reason = "the committed copy changes only on an accepted commit and is copied on the synchronized rising request"
+from = ["u_apb_regs.committed_bg", "u_apb_regs.committed_zc", "u_apb_regs.committed_ncb", "u_apb_regs.committed_fs",
+        "u_apb_regs.committed_fe"]
+reason = "the committed copy changes only on an accepted commit, never while a request is up, and the core copies it on the synchronized rising request"
 
-# event and counter snapshot handshake
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_ctrl.snap_req", "u_apb_regs.snap_ack"]
-reason = "four-phase request and acknowledge of the event and counter snapshot"
-
-# snapshot data, held while the snapshot request is up
+# event and counter snapshot, held while the snapshot request is up
 [[crossing]]
 scheme = "qualified"
-from = ["u_core_ctrl.snap_events", "u_core_ctrl.snap_blocks", "u_core_ctrl.snap_reps"]
-reason = "held snapshot registers, read on the synchronized rising snapshot request"
-
-# status levels and the valid flag
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_ctrl.status_core_ready", "u_core_ctrl.status_block_open", "u_core_ctrl.status_readout", "u_core_ctrl.status_pending_waiting", "u_apb_regs.cfg_valid"]
-reason = "quasi-static status levels through two-flop synchronizers"
+from = ["u_core_ctrl.snapshot_events", "u_core_ctrl.snapshot_blocks", "u_core_ctrl.snapshot_reps"]
+reason = "the snapshot registers are loaded before the request rises and held until it falls; the APB side reads them on the synchronized rising request"
