@@ -45,14 +45,16 @@ module buffer_reader (
     reg [15:0] config_ncb;
     reg [15:0] config_fs;
     reg [15:0] config_fe;
-    reg [11:0] last_word;
 
+    // The configuration arrives from the far side of the block, so it is
+    // captured as it is and the last word is formed from the local copy.
     always @(posedge config_clk) begin
         config_ncb <= ncb;
         config_fs  <= fs;
         config_fe  <= fe;
-        last_word  <= ncb[15:4] - {11'd0, (ncb[3:0] == 4'd0)};
     end
+
+    wire [11:0] last_word = config_ncb[15:4] - {11'd0, (config_ncb[3:0] == 4'd0)};
 
     // ========================================================================
     // Read issue

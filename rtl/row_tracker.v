@@ -97,7 +97,14 @@ module row_tracker (
 
     wire head_done = (advance && beat_ends) || (head_discard_pop && beat_last);
 
-    assign rep_take = rep_valid && (!head_valid || head_done);
+    // A record is taken two cycles after it is offered at the earliest: the
+    // first copies the row starts and the configuration beside the rows, the
+    // second converts each start into its position and distances. Done at
+    // the take, this was the longest path of the design.
+    reg record_copied;
+    reg record_prepared;
+
+    assign rep_take = rep_valid && record_prepared && (!head_valid || head_done);
 
     assign idle = !head_valid && !a_valid && !drop_mode;
 
@@ -112,12 +119,17 @@ module row_tracker (
 
     always @(posedge clk) begin
         if (reset) begin
+            record_copied    <= 1'b0;
+            record_prepared  <= 1'b0;
             head_valid       <= 1'b0;
             drop_mode        <= 1'b0;
             a_valid          <= 1'b0;
             ev_tlast_early   <= 1'b0;
             ev_tlast_missing <= 1'b0;
         end else begin
+            record_copied   <= rep_valid && !rep_take;
+            record_prepared <= record_copied && rep_valid && !rep_take;
+
             if (rep_take) begin
                 head_valid <= 1'b1;
             end else if (head_done) begin
@@ -199,6 +211,28 @@ module row_tracker (
     // Row positions
     // ========================================================================
 
+    // Row starts are copied and converted while a record waits to be taken
+    wire prepare_clk;
+
+    clock_gate u_gate_prepare (
+        .clk         (clk),
+        .enable      (rep_valid && !rep_take),
+        .test_enable (test_enable),
+        .gated_clk   (prepare_clk)
+    );
+
+    reg [119:0] copied_start;
+    reg [15:0]  copied_np;
+    reg [15:0]  copied_fs;
+    reg [15:0]  copied_nfill;
+
+    always @(posedge prepare_clk) begin
+        copied_start <= rep_row_start;
+        copied_np    <= act_np;
+        copied_fs    <= act_fs;
+        copied_nfill <= act_nfill;
+    end
+
     wire [7:0] row_active =
         (head_qm == 2'd0) ? 8'b0000_0011 :
         (head_qm == 2'd1) ? 8'b0000_1111 :
@@ -218,9 +252,21 @@ module row_tracker (
             reg  [15:0] to_fill;
             reg         before_fill;
 
-            // start of the row
-            wire [14:0] start     = rep_row_start[15*row +: 15];
-            wire        start_low = {1'b0, start} < act_fs;
+            // start of the row, converted ahead of the take
+            wire [14:0] start     = copied_start[15*row +: 15];
+            wire        start_low = {1'b0, start} < copied_fs;
+
+            reg  [14:0] start_position;
+            reg  [15:0] start_to_wrap;
+            reg  [15:0] start_to_fill;
+            reg         start_before_fill;
+
+            always @(posedge prepare_clk) begin
+                start_position    <= start_low ? start : start + copied_nfill[14:0];
+                start_to_wrap     <= copied_np - {1'b0, start};
+                start_to_fill     <= copied_fs - {1'b0, start};
+                start_before_fill <= start_low && (copied_nfill != 16'd0);
+            end
 
             // step by one beat
             wire        wrap_step = to_wrap <= {12'd0, step};
@@ -228,32 +274,22 @@ module row_tracker (
             wire [3:0]  wrap_rest = step - to_wrap[3:0];
             wire [3:0]  fill_rest = step - to_fill[3:0];
 
-            // one adder per field serves both the take and the step
-            wire [15:0] wrap_first  = load_select ? act_np : to_wrap;
-            wire [15:0] wrap_second = load_select ? ~{1'b0, start} :
-                                      wrap_step   ? np_minus_step :
-                                                    minus_step;
-            wire [15:0] fill_first  = load_select ? act_fs :
-                                      wrap_step   ? to_wrap :
-                                                    to_fill;
-            wire [15:0] fill_second = load_select ? ~{1'b0, start} :
-                                      wrap_step   ? fs_minus_step :
-                                                    minus_step;
-            wire [14:0] position_first  = load_select ? start :
-                                          fill_step   ? rep_fe :
-                                          wrap_step   ? 15'd0 :
-                                                        position;
-            wire [14:0] position_second = load_select ? (start_low ? 15'd0 : act_nfill[14:0]) :
-                                          fill_step   ? {11'd0, fill_rest} :
-                                          wrap_step   ? {11'd0, wrap_rest} :
-                                                        {11'd0, step};
+            wire [15:0] wrap_second     = wrap_step ? np_minus_step : minus_step;
+            wire [15:0] fill_first      = wrap_step ? to_wrap : to_fill;
+            wire [15:0] fill_second     = wrap_step ? fs_minus_step : minus_step;
+            wire [14:0] position_first  = fill_step ? rep_fe :
+                                          wrap_step ? 15'd0 :
+                                                      position;
+            wire [14:0] position_second = fill_step ? {11'd0, fill_rest} :
+                                          wrap_step ? {11'd0, wrap_rest} :
+                                                      {11'd0, step};
 
-            wire [15:0] to_wrap_next  = wrap_first + wrap_second + {15'd0, load_select};
-            wire [15:0] to_fill_next  = fill_first + fill_second + {15'd0, load_select};
-            wire [14:0] position_next = position_first + position_second;
+            wire [15:0] to_wrap_next  = load_select ? start_to_wrap  : to_wrap + wrap_second;
+            wire [15:0] to_fill_next  = load_select ? start_to_fill  : fill_first + fill_second;
+            wire [14:0] position_next = load_select ? start_position : position_first + position_second;
 
             wire before_fill_next =
-                load_select ? start_low && (act_nfill != 16'd0) :
+                load_select ? start_before_fill :
                 wrap_step   ? fill_present :
                 fill_step   ? 1'b0 :
                               before_fill;
