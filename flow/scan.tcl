@@ -108,8 +108,18 @@ proc serpentine_order {flops column_width} {
     }
     set follower {}
     set led {}
+    set by_name {}
+    foreach flop $flops {
+        dict set by_name [$flop getName] $flop
+    }
     foreach flop $flops {
         set next [sole_follower $flop]
+
+        # A synchronizer's first stage is followed by its second by name too,
+        # because repair can leave a buffer tree that the trace above misses.
+        if {$next eq "" && [regsub {sync_meta} [$flop getName] {sync_stable} partner] && [dict exists $by_name $partner]} {
+            set next [dict get $by_name $partner]
+        }
         if {$next ne "" && [dict exists $member $next] && ![dict exists $led $next]} {
             dict set follower $flop $next
             dict set led $next 1
@@ -173,8 +183,16 @@ proc stitch_scan_chains {core_chains core_clock apb_clock report} {
     set core_order [serpentine_order $core_flops 10.0]
     set length [expr {int(ceil(double([llength $core_order]) / $core_chains))}]
     set chains {}
+    set start 0
     for {set chain 0} {$chain < $core_chains} {incr chain} {
-        lappend chains [lrange $core_order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+        set end [expr {min(($chain + 1) * $length, [llength $core_order]) - 1}]
+
+        # no chain may end on a synchronizer's first stage
+        while {$end < [llength $core_order] - 1 && [string match *sync_meta* [[lindex $core_order $end] getName]]} {
+            incr end
+        }
+        lappend chains [lrange $core_order $start $end]
+        set start [expr {$end + 1}]
     }
     lappend chains [serpentine_order $apb_flops 10.0]
 

@@ -333,7 +333,7 @@ def check_chains(failures, layout):
                         ended = True
                     elif pin == "SI" and instance in scan_flops:
                         loads.append(instance)
-                    elif pin == "A" and re.match(r"^(BUF|INV)", masters.get(instance, "")):
+                    elif pin == "A" and re.match(r"^(BUF|INV|HB)", masters.get(instance, "")):
                         following = pin_net.get((instance, "Y"))
                         if following:
                             frontier.append(following)
