@@ -105,8 +105,29 @@ module core_ctrl #(
         end
     end
 
+    // A request that is already up when the core leaves reset may be stale
+    // (a commit cut by the reset, or power-up state before the APB reset
+    // acts). It is acknowledged without a capture, and the core takes the
+    // committed copy by the recapture that follows its sweep instead.
+    reg [1:0] settle_count;
+    reg       capture_armed;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            settle_count  <= 2'd0;
+            capture_armed <= 1'b0;
+        end else begin
+            if (settle_count != 2'd3) begin
+                settle_count <= settle_count + 2'd1;
+            end
+            if ((settle_count == 2'd3) && !cfg_req_synced) begin
+                capture_armed <= 1'b1;
+            end
+        end
+    end
+
     assign cfg_ack     = ack_flag;
-    assign cfg_capture = cfg_req_synced && !ack_flag;
+    assign cfg_capture = capture_armed && cfg_req_synced && !ack_flag;
 
     // ========================================================================
     // Sequencer
