@@ -39,6 +39,24 @@ write_stage 3_1_global_place
 stitch_scan_chains $core_chains clk apb_pclk $build_dir/reports/scan_chains.rpt
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every switching port drives or is driven by a buffer of its own beside its
+# pin, so that the port budgets meet one known cell. buffer_ports leaves out
+# inputs under case analysis, so those get theirs by insert_buffer.
+set port_buffer BUFx2_ASAP7_75t_R
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set block [ord::get_db_block]
+foreach name {scan_mode scan_en} {
+    set net [[$block findBTerm $name] getNet]
+    set loads [llength [$net getITerms]]
+    set first [lindex [$net getITerms] 0]
+    if {$loads > 1 || ![string match BUF* [[[$first getInst] getMaster] getName]]} {
+        insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${name}_port_buffer -net_name ${name}_buffered
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Electrical and timing repair
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
