@@ -1,0 +1,188 @@
+# ----------------------------------------------------------------------------
+# checks.mk : the project's own checks beside the sign-off command
+# ----------------------------------------------------------------------------
+include tools/checks.mk
+
+DESIGN        ?= harq_combiner
+BUILD         ?= build/$(DESIGN)
+RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_MODELS  := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["bench"]["files"] if not f.endswith("_tb.sv")))')
+CHECK_THREADS := 4
+CHECK_OUT     := build/checks
+CHECK_WORK    := $(CHECK_OUT)/work
+VERILATOR     ?= verilator
+CELL_MODELS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# The placed design until the final database exists. CHECK_STAGE=6_final
+# switches every check to the final files; each path can also be given alone.
+# The checks read the layout as it stands and never start the flow, so a
+# missing file fails its check.
+CHECK_STAGE ?= 3_place
+CHECK_DB    ?= $(BUILD)/$(CHECK_STAGE).odb
+CHECK_DEF   ?= $(BUILD)/$(CHECK_STAGE).def
+ifeq ($(CHECK_STAGE),6_final)
+CHECK_NETLIST ?= $(BUILD)/6_final.v
+CHECK_SPEF    ?= $(or $(VIEWS),build/views)/$(DESIGN).spef
+else
+CHECK_NETLIST ?= $(CHECK_OUT)/$(CHECK_STAGE).v
+endif
+
+# Extracted parasitics by corner; the kit has one RC set, so one file may
+# serve all three. Without them the placement's estimates are used.
+CHECK_SPEF_ss ?= $(CHECK_SPEF)
+CHECK_SPEF_tt ?= $(CHECK_SPEF)
+CHECK_SPEF_ff ?= $(CHECK_SPEF)
+CHECK_SPEFS    = $(foreach corner,ss tt ff,$(if $(CHECK_SPEF_$(corner)),--spef $(corner)=$(CHECK_SPEF_$(corner))))
+POWER_CORNER  ?= tt
+
+# Power is taken with ideal clocks until the final database has a clock tree.
+ifeq ($(CHECK_STAGE),6_final)
+POWER_IDEAL_CLOCK_PS ?=
+else
+POWER_IDEAL_CLOCK_PS ?= 30
+endif
+
+CHECK_SIM_NETLIST := $(CHECK_WORK)/$(CHECK_STAGE)_sim.v
+KIT_CELL_FILES     = $(sort $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v)) $(CELL_MODELS)/empty.v
+
+CHECK_TARGETS := check-scan check-reset-x-rtl check-reset-x-netlist check-clock-tree check-cells check-power \
+                 check-floorplan-figures
+BAD_TARGETS   := test-check-scan test-check-reset-x test-check-clock-tree test-check-cells test-check-power
+
+.PHONY: checks test-checks $(CHECK_TARGETS) $(BAD_TARGETS)
+
+# Every check runs, and the first failure does not stop the others.
+checks:
+	@failed=""; \
+	for check in $(CHECK_TARGETS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "checks passed"
+
+# ----------------------------------------------------------------------------
+# Netlists
+# ----------------------------------------------------------------------------
+$(CHECK_OUT)/%.v: $(BUILD)/%.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	CHECK_DB=$< CHECK_NETLIST=$@ $(CHECK_LAYOUT) scripts/write_netlist.tcl > $(CHECK_OUT)/$*_netlist.log 2>&1 \
+	    || (tail -20 $(CHECK_OUT)/$*_netlist.log; exit 1)
+
+$(CHECK_SIM_NETLIST): $(CHECK_NETLIST) scripts/sim_netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/sim_netlist.py $< $@
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+check-scan: $(CHECK_NETLIST)
+	python3 scripts/check_scan_shift.py --netlist $(CHECK_NETLIST) --cells $(CELL_MODELS) \
+	    --sequential-cells tests/asap7_sequential_cells.v --sram-model tb/fakeram_256x128.v \
+	    --harness tests/scan_shift_tb.sv --verilator $(VERILATOR) --threads $(CHECK_THREADS) \
+	    --work $(CHECK_WORK)/scan --out $(CHECK_OUT)/scan_shift.txt
+
+# ----------------------------------------------------------------------------
+# Control outputs after reset, four-state
+# ----------------------------------------------------------------------------
+check-reset-x-rtl:
+	python3 scripts/check_reset_x.py --simulator "$(CHECK_SIM_X)" --harness tests/reset_x_tb.sv --label rtl \
+	    --log $(CHECK_WORK)/reset_x_rtl.log --out $(CHECK_OUT)/reset_x_rtl.txt \
+	    $(RTL_FILES) $(BENCH_MODELS)
+
+check-reset-x-netlist: $(CHECK_SIM_NETLIST)
+	python3 scripts/check_reset_x.py --simulator "$(CHECK_SIM_X)" --harness tests/reset_x_tb.sv --label netlist \
+	    --log $(CHECK_WORK)/reset_x_netlist.log --out $(CHECK_OUT)/reset_x_netlist.txt \
+	    $(CHECK_SIM_NETLIST) $(KIT_CELL_FILES) tb/fakeram_256x128.v
+
+# ----------------------------------------------------------------------------
+# Core clock insertion delay and skew
+# ----------------------------------------------------------------------------
+check-clock-tree:
+	python3 scripts/check_clock_tree.py --layout-tool "$(CHECK_LAYOUT)" --def $(CHECK_DEF) \
+	    --sdc constraints/func.sdc --corners ss,tt,ff $(CHECK_SPEFS) --threads $(CHECK_THREADS) \
+	    --work $(CHECK_WORK)/clock_tree --out $(CHECK_OUT)/clock_tree.txt
+
+# ----------------------------------------------------------------------------
+# SLVT share and clock-gated flops
+# ----------------------------------------------------------------------------
+check-cells: $(CHECK_NETLIST)
+	python3 scripts/check_cells.py --netlist $(CHECK_NETLIST) --out $(CHECK_OUT)/cells.txt
+
+# ----------------------------------------------------------------------------
+# Idle and partial-load power
+# ----------------------------------------------------------------------------
+check-power: $(CHECK_NETLIST)
+	python3 scripts/check_power.py --netlist $(CHECK_NETLIST) --bench tb/harq_combiner_tb.sv \
+	    --harness tests/power_trace_tb.sv --cells $(CELL_MODELS) --sequential-cells tests/asap7_sequential_cells.v \
+	    --sram-model tb/fakeram_256x128.v --verilator $(VERILATOR) --layout-tool "$(CHECK_LAYOUT)" \
+	    --def $(CHECK_DEF) --sdc constraints/func.sdc --corner $(POWER_CORNER) \
+	    $(if $(CHECK_SPEF_$(POWER_CORNER)),--spef $(CHECK_SPEF_$(POWER_CORNER))) \
+	    $(if $(POWER_IDEAL_CLOCK_PS),--ideal-clock-ps $(POWER_IDEAL_CLOCK_PS)) \
+	    --threads $(CHECK_THREADS) --work $(CHECK_WORK)/power --out $(CHECK_OUT)/power.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+check-floorplan-figures:
+	@mkdir -p $(CHECK_OUT)
+	@python3 scripts/check_floorplan.py --floorplan $(BUILD)/2_floorplan.def --placed $(BUILD)/3_place.def \
+	    > $(CHECK_OUT)/floorplan.txt 2>&1; \
+	status=$$?; cat $(CHECK_OUT)/floorplan.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Bad inputs, each of which must fail its check
+# ----------------------------------------------------------------------------
+# A check that passes its bad input, or fails it only because it could not
+# run, fails here. The figures go to $(CHECK_WORK)/bad so that they never
+# replace the design's own.
+BAD_OUT := $(CHECK_WORK)/bad
+
+define expect_failure
+	@mkdir -p $(BAD_OUT)
+	@if $(2) > $(BAD_OUT)/$(1).log 2>&1; then \
+	    cat $(BAD_OUT)/$(1).log; echo "$(1) passed a bad input"; exit 1; \
+	elif grep -q "could not run" $(BAD_OUT)/$(1).log; then \
+	    cat $(BAD_OUT)/$(1).log; echo "$(1) could not run on the bad input"; exit 1; \
+	else \
+	    cat $(BAD_OUT)/$(1).log; echo "$(1) failed the bad input, as expected"; \
+	fi
+endef
+
+test-checks:
+	@failed=""; \
+	for check in $(BAD_TARGETS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bad-input tests failed:$$failed"; exit 1; fi
+
+# Chain 2 has a flop whose shift enable is tied low.
+test-check-scan:
+	$(call expect_failure,scan,python3 scripts/check_scan_shift.py --netlist tests/cases/bad_scan_chain.v \
+	    --cells $(CELL_MODELS) --sequential-cells tests/asap7_sequential_cells.v --sram-model tb/fakeram_256x128.v \
+	    --harness tests/scan_shift_tb.sv --verilator $(VERILATOR) --threads $(CHECK_THREADS) \
+	    --work $(BAD_OUT)/scan --out $(BAD_OUT)/scan_shift.txt)
+
+# llr_tready comes from a flop without reset.
+test-check-reset-x:
+	$(call expect_failure,reset_x,python3 scripts/check_reset_x.py --simulator "$(CHECK_SIM_X)" \
+	    --harness tests/reset_x_tb.sv --label bad --log $(BAD_OUT)/reset_x_sim.log --out $(BAD_OUT)/reset_x.txt \
+	    tests/cases/bad_reset_x.v)
+
+# One flop behind a chain of twenty buffers, one on the port.
+test-check-clock-tree:
+	$(call expect_failure,clock_tree,python3 scripts/check_clock_tree.py --layout-tool "$(CHECK_LAYOUT)" \
+	    --netlist tests/cases/bad_clock_tree.v --top bad_clock_tree --sdc tests/cases/bad_clock_tree.sdc \
+	    --corners ss --srams 0 --threads $(CHECK_THREADS) --work $(BAD_OUT)/clock_tree --out $(BAD_OUT)/clock_tree.txt)
+
+# Half the cells SLVT and half the flops on the bare clock.
+test-check-cells:
+	$(call expect_failure,cells,python3 scripts/check_cells.py --netlist tests/cases/bad_cells.v \
+	    --out $(BAD_OUT)/cells.txt)
+
+# Power reports in which idle and partial load cost as much as the workload.
+test-check-power:
+	$(call expect_failure,power,python3 scripts/check_power.py --reports tests/cases/bad_power \
+	    --work $(BAD_OUT)/power --out $(BAD_OUT)/power.txt)

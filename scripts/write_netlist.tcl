@@ -1,0 +1,5 @@
+# ----------------------------------------------------------------------------
+# write_netlist.tcl : logical netlist of a layout database
+# ----------------------------------------------------------------------------
+read_db $::env(CHECK_DB)
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(CHECK_NETLIST)

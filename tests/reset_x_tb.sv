@@ -1,0 +1,159 @@
+// ----------------------------------------------------------------------------
+// reset_x_tb.sv : control outputs known after reset from an unknown start
+// ----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module reset_x_tb;
+
+  localparam real CORE_HALF_NS     = 0.452;
+  localparam real APB_HALF_NS      = 5.0;
+  localparam real RESET_NS         = 200.0;
+  localparam real SETTLE_NS        = 100.0;
+  localparam real AFTER_RESET_NS   = 600.0;
+
+  // --------------------------------------------------------------------------
+  // Ports of the design
+  // --------------------------------------------------------------------------
+  // Every data input stays unknown, and only valids, selects and modes are
+  // driven, so no control output may depend on data that no transfer took.
+
+  logic         clk         = 1'b0;
+  logic         rst_n       = 1'b0;
+  logic [127:0] llr_tdata   = 'x;
+  logic         llr_tvalid  = 1'b0;
+  wire          llr_tready;
+  logic         llr_tlast   = 1'bx;
+  logic [63:0]  desc_data   = 'x;
+  logic         desc_valid  = 1'b0;
+  wire          desc_ready;
+  wire  [127:0] soft_tdata;
+  wire  [15:0]  soft_tkeep;
+  wire          soft_tlast;
+  wire          soft_tvalid;
+  logic         soft_tready = 1'b1;
+  logic         apb_pclk    = 1'b0;
+  logic         apb_presetn = 1'b0;
+  logic         apb_psel    = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite  = 1'bx;
+  logic [11:0]  apb_paddr   = 'x;
+  logic [31:0]  apb_pwdata  = 'x;
+  wire  [31:0]  apb_prdata;
+  wire          apb_pready;
+  wire          apb_pslverr;
+  wire          apb_irq;
+  logic         scan_mode   = 1'b0;
+  logic         scan_en     = 1'b0;
+  logic [7:0]   scan_in     = 'x;
+  wire  [7:0]   scan_out;
+
+  harq_combiner dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .llr_tdata   (llr_tdata),
+    .llr_tvalid  (llr_tvalid),
+    .llr_tready  (llr_tready),
+    .llr_tlast   (llr_tlast),
+    .desc_data   (desc_data),
+    .desc_valid  (desc_valid),
+    .desc_ready  (desc_ready),
+    .soft_tdata  (soft_tdata),
+    .soft_tkeep  (soft_tkeep),
+    .soft_tlast  (soft_tlast),
+    .soft_tvalid (soft_tvalid),
+    .soft_tready (soft_tready),
+    .apb_pclk    (apb_pclk),
+    .apb_presetn (apb_presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .apb_irq     (apb_irq),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  always #(CORE_HALF_NS) clk = ~clk;
+
+  initial begin
+    #3.217;
+    forever #(APB_HALF_NS) apb_pclk = ~apb_pclk;
+  end
+
+  // --------------------------------------------------------------------------
+  // Control outputs
+  // --------------------------------------------------------------------------
+
+  // scan_out is left out: in functional mode it shows whichever register ends
+  // its chain, which is data, and it carries meaning only while shifting.
+  wire [22:0] control = {llr_tready, desc_ready, soft_tvalid, soft_tlast, soft_tkeep,
+                         apb_pready, apb_pslverr, apb_irq};
+
+  string names [23] = '{"llr_tready", "desc_ready", "soft_tvalid", "soft_tlast",
+                        "soft_tkeep[15]", "soft_tkeep[14]", "soft_tkeep[13]", "soft_tkeep[12]",
+                        "soft_tkeep[11]", "soft_tkeep[10]", "soft_tkeep[9]", "soft_tkeep[8]",
+                        "soft_tkeep[7]", "soft_tkeep[6]", "soft_tkeep[5]", "soft_tkeep[4]",
+                        "soft_tkeep[3]", "soft_tkeep[2]", "soft_tkeep[1]", "soft_tkeep[0]",
+                        "apb_pready", "apb_pslverr", "apb_irq"};
+
+  bit        checking = 1'b0;
+  int        samples  = 0;
+  int        unknown_samples [23];
+  realtime   first_unknown [23];
+
+  // sampled at each falling core edge
+  always @(negedge clk) begin
+    if (checking) begin
+      samples++;
+      for (int i = 0; i < 23; i++) begin
+        if ($isunknown(control[22 - i])) begin
+          if (unknown_samples[i] == 0) first_unknown[i] = $realtime;
+          unknown_samples[i]++;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sequence
+  // --------------------------------------------------------------------------
+
+  initial begin : sequence_main
+    int failures;
+    for (int i = 0; i < 23; i++) unknown_samples[i] = 0;
+
+    // both resets from the start, with the clocks running
+    #(RESET_NS - SETTLE_NS);
+    checking = 1'b1;
+    #(SETTLE_NS);
+    rst_n       = 1'b1;
+    apb_presetn = 1'b1;
+    #(AFTER_RESET_NS);
+    checking = 1'b0;
+
+    failures = 0;
+    for (int i = 0; i < 23; i++) begin
+      if (unknown_samples[i] != 0) begin
+        failures++;
+        $display("RESET_X unknown %s in %0d of %0d samples, first at %0.3f ns",
+                 names[i], unknown_samples[i], samples, first_unknown[i]);
+      end
+    end
+    $display("RESET_X outputs 23 samples %0d unknown %0d", samples, failures);
+    if (failures == 0) $display("RESET_X PASS");
+    else               $display("RESET_X FAIL");
+    $finish;
+  end
+
+endmodule
