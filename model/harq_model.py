@@ -29,6 +29,17 @@ EVENT_BLOCK_DONE    = 1 << 7
 EVENT_BAD_CONFIG    = 1 << 8
 EVENT_REFUSED       = 1 << 9
 
+# APB register addresses that a plain write record can name
+ADDRESS_CONTROL    = 0x004
+ADDRESS_BASE_GRAPH = 0x00C
+ADDRESS_LIFT_SIZE  = 0x010
+ADDRESS_NCB        = 0x014
+ADDRESS_FILL_START = 0x018
+ADDRESS_FILL_END   = 0x01C
+
+CONFIG_ADDRESSES = (ADDRESS_BASE_GRAPH, ADDRESS_LIFT_SIZE, ADDRESS_NCB, ADDRESS_FILL_START,
+                    ADDRESS_FILL_END)
+
 EVENT_NAMES = {
     EVENT_BAD_QM:        "BAD_QM",
     EVENT_BAD_LENGTH:    "BAD_LENGTH",
@@ -281,6 +292,21 @@ class HarqCombiner:
         self.pending = cfg
         self.captured = True
         return True
+
+    def write_register(self, address, value):
+        """Plain APB write outside a commit sequence. Returns True when refused.
+        The bench issues it with COMMIT_BUSY low, so only a COMMIT while a
+        captured set waits is refused. A configuration write changes only what
+        a later COMMIT copies, and every CONFIG record writes all five."""
+        address &= 0xFFC
+        if address == ADDRESS_CONTROL and value & 1:
+            if self.pending_waiting:
+                self.events |= EVENT_REFUSED
+                return True
+            raise ModelError("a COMMIT by plain write must be refused; commits use CONFIG records")
+        if address not in CONFIG_ADDRESSES and address != ADDRESS_CONTROL:
+            raise ModelError("plain write to %03x, which no case needs" % address)
+        return False
 
     def take_events(self):
         events = self.events

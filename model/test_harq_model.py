@@ -14,7 +14,7 @@ from harq_model import (Config, Descriptor, HarqCombiner, ModelError, config_err
                         lanes_for, beat_count, EVENT_BAD_QM, EVENT_BAD_LENGTH,
                         EVENT_NO_FIRST, EVENT_NO_CONFIG, EVENT_TLAST_EARLY,
                         EVENT_TLAST_MISSING, EVENT_ABANDONED, EVENT_BLOCK_DONE,
-                        EVENT_BAD_CONFIG)
+                        EVENT_BAD_CONFIG, EVENT_REFUSED)
 
 # ----------------------------------------------------------------------------
 # 38.212 bit selection and interleaving, written directly
@@ -429,6 +429,26 @@ def test_apb_reset_keeps_core_sets():
     assert model.take_events() == EVENT_BLOCK_DONE | EVENT_NO_CONFIG
 
 
+def test_plain_commit_refused_while_waiting():
+    model = HarqCombiner()
+    assert model.commit(CFG_SMALL)
+    assert not model.write_register(0x010, 40)
+    assert model.write_register(0x004, 1)
+    assert model.take_events() == EVENT_REFUSED
+    assert model.pending == CFG_SMALL and model.committed == CFG_SMALL
+
+
+def test_core_reset_ignores_uncommitted_write():
+    model = HarqCombiner()
+    assert model.commit(CFG_SMALL)
+    run_repetition(model, Descriptor(16, 0, 2, 16, first=True, last=True), [3] * 16)
+    model.take_outputs()
+    model.take_events()
+    assert not model.write_register(0x010, CFG_SMALL.zc + 1)
+    model.core_reset()
+    assert model.pending == CFG_SMALL
+
+
 def test_commit_while_waiting_is_a_stream_error():
     model = HarqCombiner()
     assert model.commit(CFG_SMALL)
@@ -476,7 +496,7 @@ def test_descriptor_fields_round_trip():
 
 CASE_FOLDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 CASE_NAMES  = ["workload", "partial", "small_lift", "wrap", "malformed", "config",
-               "abandon", "core_reset", "apb_reset"]
+               "abandon", "core_reset", "apb_reset", "random"]
 
 
 def replay_case(path):
@@ -515,6 +535,9 @@ def replay_case(path):
             model.core_reset()
         elif kind == 0x08:
             model.apb_reset()
+        elif kind == 0x09:
+            refused = model.write_register(aux & 0xFFF, payload & 0xFFFFFFFF)
+            assert refused == bool(flags & 1), "%s:%d: refusal" % (path, number)
         elif kind == 0x00:
             ended = True
         else:

@@ -21,6 +21,8 @@ module harq_combiner_tb;
   localparam logic [7:0] RECORD_SYNC       = 8'h06;
   localparam logic [7:0] RECORD_CORE_RESET = 8'h07;
   localparam logic [7:0] RECORD_APB_RESET  = 8'h08;
+  // plain register write: aux = address, payload[31:0] = data, flags[0] = PSLVERR expected
+  localparam logic [7:0] RECORD_WRITE      = 8'h09;
 
   localparam logic [11:0] ADDRESS_ID               = 12'h000;
   localparam logic [11:0] ADDRESS_CONTROL          = 12'h004;
@@ -65,6 +67,13 @@ module harq_combiner_tb;
   localparam int SWEEP_CYCLES        = 256;
   localparam int CORE_RESET_CYCLES   = 16;
   localparam int APB_RESET_CYCLES    = 8;
+
+  // Exact edges at the ports: a reset reaches the port flops at the third
+  // edge after its pin falls and leaves them at the third edge after it
+  // rises. In scan mode the pin acts at the first edge. The input ports of
+  // the core open after the sweep, and at most the recapture later.
+  localparam int RESET_EDGE          = 3;
+  localparam int RECAPTURE_CYCLES    = 300;
 
   // Waits
   localparam int CONFIG_SETTLE_CYCLES = 400;
@@ -276,6 +285,11 @@ module harq_combiner_tb;
   int     conflict_samples  = 0;
   realtime window_start_ns = -1.0;
   realtime window_end_ns   = -1.0;
+  longint readout_first_cycle  = 0;
+  longint readout_words        = 0;
+  longint readout_total_words  = 0;
+  longint readout_total_cycles = 0;
+  longint readout_excess       = -1;
 
   // --------------------------------------------------------------------------
   // Reporting
@@ -456,7 +470,9 @@ module harq_combiner_tb;
 
     // latency of each read-out
     if (soft_tvalid && !soft_ignored && !readout_started) begin
-      readout_started = 1'b1;
+      readout_started     = 1'b1;
+      readout_first_cycle = core_cycle;
+      readout_words       = 0;
       if (final_beat_cycle.size() > 0) begin
         longint latency;
         bit     conflict;
@@ -493,7 +509,19 @@ module harq_combiner_tb;
       end
       outputs_seen++;
       word_in_block++;
+      readout_words++;
       window_end_ns = $realtime;
+      if (soft_tlast && test_name == "workload") begin
+        longint span;
+        span = core_cycle - readout_first_cycle + 1;
+        readout_total_words  += readout_words;
+        readout_total_cycles += span;
+        // with soft_tready held high every read-out takes its words plus one constant
+        if (readout_excess < 0) readout_excess = span - readout_words;
+        else if (span - readout_words != readout_excess)
+          report_error($sformatf("read-out of %0d words took %0d cycles, an earlier one took its words plus %0d",
+                                 readout_words, span, readout_excess));
+      end
       if (soft_tlast) begin
         readout_started = 1'b0;
         word_in_block   = 0;
@@ -899,6 +927,26 @@ module harq_combiner_tb;
       report_error($sformatf("%s: EVENT.REFUSED not cleared by W1C (EVENT %h)", what, value));
   endtask
 
+  // Plain register write of a WRITE record, issued while no handshake is in
+  // flight. The only write the model refuses is a COMMIT while a captured set
+  // waits, and that refusal must leave the handshake idle.
+  task automatic plain_write(input logic [159:0] record, input string what);
+    logic [31:0] status;
+    logic [11:0] address;
+    bit          commit;
+    address = record[139:128];
+    commit  = (address[11:2] == ADDRESS_CONTROL[11:2]) && record[0];
+    wait_status(STATUS_COMMIT_BUSY, 32'd0, {what, " idle handshake"}, status);
+    if (commit && record[144])
+      wait_status(STATUS_CONFIG_WAITING, STATUS_CONFIG_WAITING, {what, " captured set waiting"}, status);
+    apb_write(address, record[31:0], record[144], what);
+    if (commit && record[144]) begin
+      apb_read(ADDRESS_STATUS, status);
+      if (status & STATUS_COMMIT_BUSY)
+        report_error($sformatf("%s: refused COMMIT started a handshake (STATUS %h)", what, status));
+    end
+  endtask
+
   // One commit at a time, in record order. A good configuration is committed
   // only after the records before it are taken and the core has settled, so
   // the first descriptor of the current block has already made the previous
@@ -914,22 +962,26 @@ module harq_combiner_tb;
         record  = config_job_record[0];
         refused = record[144];
         what    = $sformatf("case %s record %0d CONFIG", case_name, config_job_index[0]);
-        if (!refused) begin
-          while (desc_accepted < config_job_desc[0] || beats_accepted < config_job_beats[0]
-                 || outputs_seen < config_job_outputs[0])
-            @(posedge clk);
-          repeat (CONFIG_SETTLE_CYCLES) @(posedge clk);
-        end
-        wait_status(STATUS_COMMIT_BUSY | STATUS_CONFIG_WAITING, 32'd0, {what, " idle handshake"}, status);
-        write_config(record[127:0], refused, what);
-        if (!refused) begin
-          if (test_name == "config" && !config_probe_done) probe_refusals(record[127:0], what);
-          wait_status(STATUS_COMMIT_BUSY, 32'd0, {what, " capture"}, status);
-          if ((status & (STATUS_CONFIG_VALID | STATUS_CONFIG_WAITING)) != (STATUS_CONFIG_VALID | STATUS_CONFIG_WAITING))
-            report_error($sformatf("%s: STATUS %h after capture, expected CONFIG_VALID and CONFIG_WAITING", what, status));
-          if (test_name == "config" && !config_probe_done) begin
-            probe_waiting_refusal(what);
-            config_probe_done = 1'b1;
+        if (record[159:152] == RECORD_WRITE) begin
+          plain_write(record, $sformatf("case %s record %0d WRITE", case_name, config_job_index[0]));
+        end else begin
+          if (!refused) begin
+            while (desc_accepted < config_job_desc[0] || beats_accepted < config_job_beats[0]
+                   || outputs_seen < config_job_outputs[0])
+              @(posedge clk);
+            repeat (CONFIG_SETTLE_CYCLES) @(posedge clk);
+          end
+          wait_status(STATUS_COMMIT_BUSY | STATUS_CONFIG_WAITING, 32'd0, {what, " idle handshake"}, status);
+          write_config(record[127:0], refused, what);
+          if (!refused) begin
+            if (test_name == "config" && !config_probe_done) probe_refusals(record[127:0], what);
+            wait_status(STATUS_COMMIT_BUSY, 32'd0, {what, " capture"}, status);
+            if ((status & (STATUS_CONFIG_VALID | STATUS_CONFIG_WAITING)) != (STATUS_CONFIG_VALID | STATUS_CONFIG_WAITING))
+              report_error($sformatf("%s: STATUS %h after capture, expected CONFIG_VALID and CONFIG_WAITING", what, status));
+            if (test_name == "config" && !config_probe_done) begin
+              probe_waiting_refusal(what);
+              config_probe_done = 1'b1;
+            end
           end
         end
         void'(config_job_record.pop_front());
@@ -1016,7 +1068,8 @@ module harq_combiner_tb;
         clean = 1'b0;
       end
       if (kind == RECORD_APB_RESET) clean = 1'b0;
-      if (kind == RECORD_EVENTS && (records[i][137:128] & ~(EVENT_BLOCK_DONE | EVENT_BAD_CONFIG)) != 10'd0) clean = 1'b0;
+      if (kind == RECORD_EVENTS && (records[i][137:128] & ~(EVENT_BLOCK_DONE | EVENT_BAD_CONFIG | EVENT_REFUSED)) != 10'd0)
+        clean = 1'b0;
     end
     case_counts_repetitions = clean;
     repetition = 0;
@@ -1068,6 +1121,15 @@ module harq_combiner_tb;
           config_job_outputs.push_back(outputs_passed);
           configs_started++;
           if (!record[144]) first_hold = configs_started;
+        end
+        RECORD_WRITE: begin
+          config_job_record.push_back(record);
+          config_job_index.push_back(i);
+          config_job_desc.push_back(desc_pushed);
+          config_job_beats.push_back(beats_pushed);
+          config_job_outputs.push_back(outputs_passed);
+          configs_started++;
+          first_hold = configs_started;
         end
         RECORD_DESC: begin
           if (record[32]) begin
@@ -1454,6 +1516,145 @@ module harq_combiner_tb;
       if (finished) break;
     end
     note($sformatf("registers: %0d steps, %0d soft-bit words", step_kind.size(), outputs_seen));
+
+    if (!finished) commit_in_core_reset();
+    if (!finished) probe_reset_edges(1'b0);
+    if (!finished) probe_reset_edges(1'b1);
+  endtask
+
+  // A COMMIT accepted while the core is in reset stays in flight until the
+  // core has left reset and captured the COMMITTED copy.
+  task automatic commit_in_core_reset();
+    logic [31:0] status;
+    wait_status(STATUS_COMMIT_BUSY | STATUS_CONFIG_WAITING | STATUS_READOUT, 32'd0, "commit in core reset: idle", status);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (RESET_EXIT_CYCLES + 1) @(posedge apb_pclk);
+    wait_status(STATUS_CORE_READY, 32'd0, "commit in core reset: CORE_READY low", status);
+    apb_write(ADDRESS_CONTROL, 32'd1, 1'b0, "COMMIT during a core reset");
+    for (int check = 0; check < 8; check++) begin
+      apb_read(ADDRESS_STATUS, status);
+      if ((status & (STATUS_COMMIT_BUSY | STATUS_CONFIG_WAITING | STATUS_CORE_READY | STATUS_CONFIG_VALID))
+          != (STATUS_COMMIT_BUSY | STATUS_CONFIG_VALID))
+        report_error($sformatf("COMMIT during a core reset: STATUS %h, expected COMMIT_BUSY and CONFIG_VALID only", status));
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_status(STATUS_COMMIT_BUSY | STATUS_CONFIG_WAITING | STATUS_CORE_READY,
+                STATUS_CONFIG_WAITING | STATUS_CORE_READY, "COMMIT during a core reset: capture", status);
+
+    // the recapture that follows CORE_READY may run a second handshake
+    repeat (60) @(posedge apb_pclk);
+    wait_status(STATUS_COMMIT_BUSY | STATUS_CONFIG_WAITING | STATUS_CORE_READY,
+                STATUS_CONFIG_WAITING | STATUS_CORE_READY, "COMMIT during a core reset: settled", status);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset edges at the ports
+  // --------------------------------------------------------------------------
+
+  // Samples the core input readies after each of the next edges of clk
+  task automatic core_ready_edges(input int edges, output int first_high, output int first_low);
+    first_high = -1;
+    first_low  = -1;
+    for (int edge_index = 1; edge_index <= edges; edge_index++) begin
+      @(posedge clk);
+      @(negedge clk);
+      if (llr_tready !== desc_ready)
+        report_error($sformatf("llr_tready %b and desc_ready %b differ %0d edges after a reset pin edge",
+                               llr_tready, desc_ready, edge_index));
+      if (llr_tready === 1'b1 && first_high < 0) first_high = edge_index;
+      if (llr_tready !== 1'b1 && first_low < 0) first_low = edge_index;
+      if (first_high >= 0 && first_low >= 0) break;
+    end
+  endtask
+
+  // Each reset pin of an idle design, with the register side holding read
+  // data and an interrupt, so that every port shows when the reset acts.
+  task automatic probe_reset_edges(input bit scan);
+    logic [31:0] value;
+    logic [31:0] status;
+    int          first_high;
+    int          first_low;
+    int          expected_edge;
+    string       mode;
+
+    mode          = scan ? "scan mode" : "functional mode";
+    expected_edge = scan ? 1 : RESET_EDGE;
+    wait_status(STATUS_CORE_READY | STATUS_COMMIT_BUSY | STATUS_READOUT, STATUS_CORE_READY,
+                {mode, " reset probe: idle core"}, status);
+    repeat (16) @(posedge clk);
+    @(negedge clk);
+    if (llr_tready !== 1'b1 || desc_ready !== 1'b1)
+      report_error($sformatf("%s reset probe: idle core not ready (llr_tready %b, desc_ready %b)",
+                             mode, llr_tready, desc_ready));
+    scan_mode = scan;
+
+    // core reset pin, moved between edges so that no edge sees it change
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_ready_edges(RESET_EDGE + 2, first_high, first_low);
+    if (first_low != expected_edge)
+      report_error($sformatf("%s: input readies fell %0d edges after rst_n fell, expected %0d",
+                             mode, first_low, expected_edge));
+    repeat (CORE_RESET_CYCLES) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_ready_edges(expected_edge + SWEEP_CYCLES + RECAPTURE_CYCLES, first_high, first_low);
+    note($sformatf("%s: input readies rose %0d edges after rst_n rose", mode, first_high));
+    if (first_high < 0 || first_high <= expected_edge + SWEEP_CYCLES)
+      report_error($sformatf("%s: input readies rose %0d edges after rst_n rose, expected after the %0d-cycle sweep and within %0d more",
+                             mode, first_high, SWEEP_CYCLES, RECAPTURE_CYCLES));
+
+    // APB reset pin, with ID on the read data and the REFUSED interrupt up
+    wait_status(STATUS_CORE_READY | STATUS_COMMIT_BUSY, STATUS_CORE_READY, {mode, " reset probe: core back"}, status);
+    apb_write(ADDRESS_IRQ_ENABLE, EVENT_REFUSED, 1'b0, {mode, " reset probe IRQ_ENABLE"});
+    if (status & STATUS_CONFIG_WAITING) begin
+      apb_write(ADDRESS_CONTROL, 32'd1, 1'b1, {mode, " reset probe COMMIT while CONFIG_WAITING"});
+    end else begin
+      apb_write(ADDRESS_LIFT_SIZE, 32'd1, 1'b0, {mode, " reset probe LIFT_SIZE"});
+      apb_write(ADDRESS_CONTROL, 32'd1, 1'b1, {mode, " reset probe out-of-range COMMIT"});
+      apb_write(ADDRESS_IRQ_ENABLE, EVENT_BAD_CONFIG, 1'b0, {mode, " reset probe IRQ_ENABLE"});
+    end
+    apb_expect(ADDRESS_ID, ID_VALUE, {mode, " reset probe ID"});
+    repeat (2) @(posedge apb_pclk);
+    while (apb_lock) @(posedge apb_pclk);
+    apb_lock = 1'b1;
+    @(negedge apb_pclk);
+    if (apb_irq !== 1'b1 || apb_pready !== 1'b1 || apb_prdata !== ID_VALUE)
+      report_error($sformatf("%s reset probe: before the APB reset irq %b pready %b prdata %h",
+                             mode, apb_irq, apb_pready, apb_prdata));
+    apb_presetn = 1'b0;
+    for (int edge_index = 1; edge_index <= RESET_EDGE + 1; edge_index++) begin
+      bit held;
+      @(posedge apb_pclk);
+      @(negedge apb_pclk);
+      held = (edge_index < expected_edge);
+      if (apb_pready !== held || apb_irq !== held || apb_prdata !== (held ? ID_VALUE : 32'd0) || apb_pslverr !== 1'b0)
+        report_error($sformatf("%s: %0d edges after apb_presetn fell: pready %b irq %b prdata %h pslverr %b, expected %s",
+                               mode, edge_index, apb_pready, apb_irq, apb_prdata, apb_pslverr,
+                               held ? "the values before the reset" : "all zero"));
+    end
+    repeat (APB_RESET_CYCLES) @(posedge apb_pclk);
+    @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+    for (int edge_index = 1; edge_index <= RESET_EDGE + 1; edge_index++) begin
+      @(posedge apb_pclk);
+      @(negedge apb_pclk);
+      if (apb_pready !== (edge_index >= expected_edge))
+        report_error($sformatf("%s: apb_pready %b %0d edges after apb_presetn rose, expected %b",
+                               mode, apb_pready, edge_index, edge_index >= expected_edge));
+    end
+    shadow_base_graph = 32'd0;
+    shadow_lift_size  = LIFT_SIZE_RESET;
+    shadow_ncb        = NCB_RESET;
+    shadow_fill_start = 32'd0;
+    shadow_fill_end   = 32'd0;
+    shadow_irq_enable = 10'd0;
+    apb_lock = 1'b0;
+    check_registers({mode, " after the APB reset"});
+
+    scan_mode = 1'b0;
   endtask
 
 
@@ -1479,6 +1680,7 @@ module harq_combiner_tb;
       "workload":  hold_block_start = 1'b1;
       "registers": offer_during_reset = 1'b1;
       "partial": llr_pattern = 1;
+      "small_lift": case_list = '{"small_lift", "random"};
       "stalls": begin
         case_list          = '{"small_lift", "wrap", "malformed", "abandon", "config"};
         llr_pattern        = 2;
@@ -1515,6 +1717,11 @@ module harq_combiner_tb;
         report_error("workload: no code block measured");
       end else begin
         $display("FIGURE llr_words_per_kcycle %0d", (figure_beats * 1000) / figure_cycles);
+        if (readout_total_cycles > 0) begin
+          $display("FIGURE readout_words_per_kcycle %0d", (readout_total_words * 1000) / readout_total_cycles);
+          note($sformatf("read-outs: %0d words in %0d cycles, each its words plus %0d cycles",
+                         readout_total_words, readout_total_cycles, readout_excess));
+        end
         $display("FIGURE output_latency_cycles %0d", latency_worst);
         if (conflict_samples > 0)
           $display("FIGURE output_latency_bank_conflict_cycles %0d", conflict_worst);
