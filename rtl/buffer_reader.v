@@ -318,13 +318,18 @@ module buffer_reader (
 
     clock_gate u_head_clock_gate (
         .clk         (clk),
-        .enable      (head_load),
+        .enable      (head_load || reset),
         .test_enable (test_enable),
         .gated_clk   (head_clk)
     );
 
     always @(posedge head_clk) begin
-        if (head_from_queue) begin
+        // the port's keep and last are known from reset on
+        if (reset) begin
+            head_data <= 128'd0;
+            head_keep <= 16'd0;
+            head_last <= 1'b0;
+        end else if (head_from_queue) begin
             head_data <= queue_head_data;
             head_keep <= queue_head_keep;
             head_last <= queue_head_last;
