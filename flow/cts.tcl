@@ -12,8 +12,9 @@ load_rc
 # ----------------------------------------------------------------------------
 set max_skew     60
 set max_slew     60
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set root_buffer  BUFx24_ASAP7_75t_L
+# SLVT buffers: with LVT the insertion at SS was 353 ps against the 350 cap
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set root_buffer  BUFx24_ASAP7_75t_SL
 set hold_margin  5
 set setup_margin 5
 
