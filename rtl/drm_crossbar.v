@@ -48,7 +48,18 @@ module drm_crossbar (
     assign full    = full_state;
     assign empty   = !(|(fill_state | full_state));
 
-    always @(posedge clk) begin
+    // The states change only when a beat is taken, a word leaves or a word
+    // has just become full, so their clock stops in idle.
+    wire state_clk;
+
+    clock_gate u_gate_state (
+        .clk         (clk),
+        .enable      (accept || (|taken) || (|new_full) || reset),
+        .test_enable (test_enable),
+        .gated_clk   (state_clk)
+    );
+
+    always @(posedge state_clk) begin
         if (reset) begin
             fill_state <= 32'd0;
             full_state <= 32'd0;
@@ -220,6 +231,18 @@ module drm_crossbar (
 
             wire [3:0] word_write = word_valid & {4{accept}};
 
+            // Row clock, ahead of the row's entry and byte gates. A row is
+            // written only in a beat that it takes part in, so the sixty-eight
+            // gates below stand still in idle and while the row is unused.
+            wire row_clk;
+
+            clock_gate u_gate_row (
+                .clk         (clk),
+                .enable      (accept && (words != 3'd0)),
+                .test_enable (test_enable),
+                .gated_clk   (row_clk)
+            );
+
             // ----------------------------------------------------------------
             // Word registers
             // ----------------------------------------------------------------
@@ -254,7 +277,7 @@ module drm_crossbar (
                 wire        entry_clk;
 
                 clock_gate u_gate_entry (
-                    .clk         (clk),
+                    .clk         (row_clk),
                     .enable      (entry_write[ENTRY]),
                     .test_enable (test_enable),
                     .gated_clk   (entry_clk)
@@ -276,7 +299,7 @@ module drm_crossbar (
                     wire       byte_clk;
 
                     clock_gate u_gate_byte (
-                        .clk         (clk),
+                        .clk         (row_clk),
                         .enable      (write_mask[byte_index]),
                         .test_enable (test_enable),
                         .gated_clk   (byte_clk)

@@ -152,13 +152,24 @@ module engine_dispatch #(
 
     generate
         for (engine = 0; engine < NUM_ENGINES; engine = engine + 1) begin : g_engine
-            reg [31:0] select;
+            reg  [31:0] select;
+            wire [31:0] select_next = taken & engine_own[32*engine +: 32];
 
-            always @(posedge clk) begin
+            // loads a grant, and clears once after it
+            wire select_clk;
+
+            clock_gate u_gate_select (
+                .clk         (clk),
+                .enable      ((|select_next) || (|select) || reset),
+                .test_enable (test_enable),
+                .gated_clk   (select_clk)
+            );
+
+            always @(posedge select_clk) begin
                 if (reset) begin
                     select <= 32'd0;
                 end else begin
-                    select <= taken & engine_own[32*engine +: 32];
+                    select <= select_next;
                 end
             end
 

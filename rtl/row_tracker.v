@@ -199,12 +199,20 @@ module row_tracker (
     // Stage A common fields
     // ========================================================================
 
-    always @(posedge clk) begin
-        if (advance) begin
-            a_qm    <= head_qm;
-            a_count <= beat_count;
-            a_final <= head_final && beat_ends;
-        end
+    // These and every row's word count load with each beat
+    wire common_clk;
+
+    clock_gate u_gate_common (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (test_enable),
+        .gated_clk   (common_clk)
+    );
+
+    always @(posedge common_clk) begin
+        a_qm    <= head_qm;
+        a_count <= beat_count;
+        a_final <= head_final && beat_ends;
     end
 
     // ========================================================================
@@ -216,7 +224,7 @@ module row_tracker (
 
     clock_gate u_gate_prepare (
         .clk         (clk),
-        .enable      (rep_valid && !rep_take),
+        .enable      (rep_valid && !rep_take && !record_prepared),
         .test_enable (test_enable),
         .gated_clk   (prepare_clk)
     );
@@ -296,9 +304,10 @@ module row_tracker (
 
             wire state_clk;
 
+            // a row that the modulation order leaves unused keeps still
             clock_gate u_gate_state (
                 .clk         (clk),
-                .enable      (rep_take || advance),
+                .enable      (rep_take || (advance && row_active[row])),
                 .test_enable (test_enable),
                 .gated_clk   (state_clk)
             );
@@ -370,11 +379,17 @@ module row_tracker (
             reg  [43:0] stage_addr;
             reg  [2:0]  stage_words;
 
+            // The word count follows every beat, so an unused row shows none.
+            // The rest is loaded only for a row that takes part in the beat.
+            always @(posedge common_clk) begin
+                stage_words <= words;
+            end
+
             wire stage_clk;
 
             clock_gate u_gate_stage (
                 .clk         (clk),
-                .enable      (advance),
+                .enable      (advance && row_active[row]),
                 .test_enable (test_enable),
                 .gated_clk   (stage_clk)
             );
@@ -385,7 +400,6 @@ module row_tracker (
                 stage_jump     <= jump_in ? distance : 4'd0;
                 stage_off_post <= post_off;
                 stage_addr     <= {post_word_next, word2, word1, pre_word};
-                stage_words    <= words;
             end
 
             assign a_close[8*row +: 8]     = stage_close;
