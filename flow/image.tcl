@@ -20,4 +20,5 @@ set hidden {}
 foreach layer $layers {
     lappend hidden -display_option [list "Layers/$layer" false]
 }
-save_image -width 1200 {*}$hidden $::env(IMAGE_PNG)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1200}]
+save_image -width $width {*}$hidden $::env(IMAGE_PNG)
