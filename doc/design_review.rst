@@ -178,3 +178,12 @@ reason for none, and the test or run that covers each are given in the following
      - The word held in the grant register counts as engine busy, so the read-out waits
        until it has been combined.
      - ``test=small_lift``
+   * - 21
+     - The second level of clock gates ahead of the crossbar rows left the specification
+       describing one level, and moved the 24 word-count flops of the tracker rows onto
+       the raw clock, against the rule that groups of eight or more flops sharing an
+       enable sit behind a gate. Found by the review of that change.
+     - minor
+     - The specification states both levels, their enables and the tree figures of the
+       new build. The word counts and the other common stage fields share one gate.
+     - own clock-tree and power checks, run s03

@@ -633,6 +633,16 @@ enabled by the registered chip enable of its bank port. At least 90% of the flop
 behind clock gates. Unused lanes and rows are held by their gates, and no operand isolation
 is placed in the paths of the crossbar.
 
+The crossbar has two levels of gates. Each of its rows has a row gate ahead of the row's
+four entry gates and sixty-four byte gates, enabled when a beat is accepted and the row
+takes part in it, which is the only time that any of those registers loads. With one
+level, the clock pins of the 544 crossbar gates and their branches of the tree ran in
+every cycle, and idle standard-cell power was 23.0% of full load (run s02), of which the
+clock network took 2.26 mW. A tracker row that the modulation order leaves unused also
+keeps its position and stage fields still, while every row's word count follows each
+beat, so an unused row always shows no words. Every other register group hangs on one
+level of gates.
+
 The block has two modes. In ``func`` both clocks run at their own rates. In ``shift`` both
 clocks run at 10 ns, ``scan_en`` is 1 and opens all clock gates through their test enable,
 and ``scan_mode`` is 1. ``scan_mode`` is held at 1 during any scan test and makes each
@@ -837,7 +847,8 @@ rails.
 The clock enters at the middle of the west edge and runs as a trunk east along the spine,
 with branches into the bands and the channels. The seven trunk nets, those of the tree
 that drive only tree cells, are routed on M6 and M7 at double width and spacing. One level
-of clock gates drives the register groups, and each SRAM clock pin has its own gate in its
+of clock gates drives the register groups, except in the crossbar, whose entry and byte
+gates hang on the row gates (section 6), and each SRAM clock pin has its own gate in its
 bank port. Insertion delay is at most 350 ps and skew at most 80 ps over all register and
 SRAM clock pins of ``clk``, at all corners, with 300 ps as the design target for
 insertion. The target is shared along the tree as given in the following table, at SS.
@@ -854,6 +865,8 @@ insertion. The target is shared along the tree as given in the following table, 
      - 60 ps
    * - Clock gate
      - 50 ps
+   * - Row gate ahead of it (crossbar only)
+     - within the branch budget
    * - Leaf drivers
      - 70 ps
    * - Design target

@@ -10,7 +10,7 @@ load_rc
 # ----------------------------------------------------------------------------
 # Clock tree settings
 # ----------------------------------------------------------------------------
-set max_skew     60
+set max_skew     40
 set max_slew     60
 # SLVT buffers: with LVT the insertion at SS was 353 ps against the 350 cap
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
@@ -54,10 +54,11 @@ foreach {pin net gate} $sram_clocks {
 # SRAM clock offset
 # ----------------------------------------------------------------------------
 # Each SRAM gate is lifted up the tree, buffer level by buffer level, and
-# stays on the level at which its SRAM clock pin arrives nearest one stage
-# (40 ps at SS) before the mean of the registers. That eases the hold of the
-# SRAM inputs and gives the read-to-add path the same time.
-set sram_early  40
+# stays on the level at which its SRAM clock pin arrives nearest 25 ps before
+# the mean of the registers at SS. That eases the hold of the SRAM inputs and
+# gives the read-to-add path the same time. At 40 ps the earliest SRAM pin
+# set the skew over all clock pins to 103 ps at SS against the limit of 80.
+set sram_early  25
 set most_levels 4
 load_constraints 1
 estimate_parasitics -placement
