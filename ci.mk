@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------------------
+# ci.mk : the checks of every landing
+# ----------------------------------------------------------------------------
+
+# Steps in order; each is a make target and fails on its own
+CI_STEPS := model-test cases-current bench-signoff place check-place test-check-place \
+            check-floorplan test-check-floorplan eqcheck early
+
+.PHONY: ci $(filter-out place eqcheck early check-floorplan test-check-floorplan,$(CI_STEPS))
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    echo "==== $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); result=passed; \
+	    else \
+	        failed=$$((failed + 1)); result=FAILED; failures="$$failures $$step"; \
+	    fi; \
+	    echo "==== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "failed steps:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Model and cases
+# ----------------------------------------------------------------------------
+model-test:
+	python3 model/test_harq_model.py
+
+# The committed case files are what the generator writes now
+cases-current:
+	rm -rf $(BUILD)/cases
+	python3 model/generate_cases.py $(BUILD)/cases > /dev/null
+	@for file in tests/cases/*.mem; do \
+	    cmp -s $$file $(BUILD)/cases/$$(basename $$file) || { echo "$$file is not what the generator writes"; exit 1; }; \
+	done
+	@echo "every case file is current"
+
+# ----------------------------------------------------------------------------
+# Sign-off groups that need only the sources
+# ----------------------------------------------------------------------------
+bench-signoff:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/$(DESIGN).bench
+
+# ----------------------------------------------------------------------------
+# Placement gate
+# ----------------------------------------------------------------------------
+check-place: $(BUILD)/3_place.def
+	CHECK_MODE=func $(PNR) flow/check_place.tcl > $(BUILD)/check_place_func.log 2>&1 || (tail -20 $(BUILD)/check_place_func.log; exit 1)
+	CHECK_MODE=shift $(PNR) flow/check_place.tcl > $(BUILD)/check_place_shift.log 2>&1 || (tail -20 $(BUILD)/check_place_shift.log; exit 1)
+	@grep -h "PLACE GATE" $(BUILD)/check_place_func.log $(BUILD)/check_place_shift.log
+
+# The gate must refuse constraints that match nothing, a missing clock, an
+# overlapping SRAM and cells off the supply net.
+test-check-place: $(BUILD)/3_place.def
+	@if CHECK_SDC=tests/cases/bad_constraints.sdc $(PNR) flow/check_place.tcl > $(BUILD)/bad_constraints.log 2>&1; then \
+	    echo "the placement gate passed bad constraints"; exit 1; \
+	fi
+	@grep "^FAIL" $(BUILD)/bad_constraints.log
+	python3 scripts/make_bad_place.py $(BUILD)/3_place.def $(BUILD)/bad_place.def
+	@if CHECK_DEF=$(BUILD)/bad_place.def $(PNR) flow/check_place.tcl > $(BUILD)/bad_place.log 2>&1; then \
+	    echo "the placement gate passed a bad placement"; exit 1; \
+	fi
+	@grep "^FAIL" $(BUILD)/bad_place.log
+	@echo "the placement gate refused both bad inputs, as expected"
