@@ -25,7 +25,9 @@ cp "$nldm/fakeram_256x128.lib" "$work/in/lib/fakeram_256x128.lib"
 libs="$libs'in/lib/fakeram_256x128.lib'"
 
 # Reference from the RTL, without the scan outputs that the layout rewires
-gatesyn ref --top "$DESIGN" --lib "$work/in/lib/SEQ_LVT.lib" --lib "$work/in/lib/SEQ_RVT.lib" --lib "$work/in/lib/fakeram_256x128.lib" \
+# The reset synchronizer instantiates an AND cell of the kit's RVT library.
+gatesyn ref --top "$DESIGN" --lib "$work/in/lib/SEQ_LVT.lib" --lib "$work/in/lib/SEQ_RVT.lib" \
+    --lib "$work/in/lib/SIMPLE_RVT_SS_nldm_211120.lib" --lib "$work/in/lib/fakeram_256x128.lib" \
     --remove-port scan_out -o "$work/in/ref.v" $RTL_FILES
 
 # Placed netlist, with the scan outputs turned into inner wires
