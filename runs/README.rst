@@ -19,6 +19,12 @@ r05 regions dropped  uncommitted  trial global route  -112.61   -3733.90    -12.
 c01 SRAM gate x1     uncommitted  clock tree          0.00      0.00        6.26      --                 --     --
 c05 SRAM lift        uncommitted  clock tree          0.00      0.00        5.22      --                 --     21708
 f05 routed           uncommitted  final               0.00      0.00        8.91      466 on 463 edges   0      21850
+s01 first sign-off   e58fa4b      sign-off (FAIL)     -224.99   --          3.38      --                 0      --
+f07 SLVT tree        d0da6d6      final               0.00      0.00        7.21      --                 0      --
+s02 sign-off         d0da6d6      sign-off (PASS)     +25.37    --          7.03      --                 0      --
+f08 row gates        0ca3d08      final               0.00      0.00        8.63      --                 0      --
+f09 SRAM 25 ps       0d5a5ac      final               0.00      0.00        9.17      553 on 504 edges   0      22198
+s03 sign-off         0d5a5ac      sign-off (PASS)     +17.45    --          8.71      --                 0      --
 ===================  ===========  ==================  ========  ==========  ========  =================  =====  ============
 
 Hold before the clock tree is with ideal clocks. The overflow of f05 is that
@@ -35,6 +41,12 @@ Records:
 - ``r04_repair_order.rst``: when the regions are dropped (r03 to r05).
 - ``c01_sram_clock.rst``: the SRAM clock gate and its offset (c01 to c05).
 - ``f05_routed.rst``: the routed block and its sign-off.
+- ``s01_first_signoff.rst``: the first whole sign-off and the fixes it called for.
+- ``s02_signoff.rst``: the first whole sign-off that passed, and the own checks on it.
+- ``p01_power.rst``: idle and partial-load power, from one gate level to the row gates.
+- ``s03_signoff.rst``: the sign-off of the block as it stands, with the clock tree of f09.
 
-The placed block of r00 and r05 and the routed block of f05 are shown in
-``r00_place.png``, ``r05_place.png`` and ``f05_final.png``.
+The placed block of r00 and r05 and the routed blocks of f05 and f09 are shown in
+``r00_place.png``, ``r05_place.png``, ``f05_final.png`` and ``final.png``. Sign-off
+runs give setup at SS and hold as the worst over corners; their area is in their
+records.
