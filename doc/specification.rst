@@ -888,10 +888,11 @@ gate drove the 25 fF SRAM pin with a 394 ps edge and was balanced like a registe
 put the SRAM pins 237 ps after the registers. The SRAM
 gates are therefore sized up to ICGx4 (LVT) in the clock-tree step, and each gate is
 lifted up the tree, one buffer level at a time, onto the level at which its SRAM pin
-arrives nearest 40 ps before the register mean at SS. The register mean arrives at
-282.2 ps at SS. The runs that led to this are given in the following table (c01 to c05:
-SRAM clock gate and offset, section 3), with the SRAM pins against the register mean at
-SS and the hold buffers of the clock-tree step.
+arrives nearest 25 ps before the register mean at SS. The runs that led to this are
+given in the following table (c01 to c05: SRAM clock gate and offset, section 3; f09 is
+the routed block of commit 0d5a5ac), with the SRAM pins against the register mean at SS
+and the hold buffers of the clock-tree step. The tree is built from SLVT buffers, and
+its skew is bounded at 40 ps.
 
 .. list-table:: Table 14. SRAM clock gate and offset
    :header-rows: 1
@@ -917,17 +918,22 @@ SS and the hold buffers of the clock-tree step.
      - until 35 ps before the mean
      - -61.7 to -114.5 ps
      - 1,624
-   * - c05, as built
+   * - c05
      - level nearest 40 ps before the mean
      - -0.1 to -57.7 ps
      - 2,207 + 3
+   * - f09, as built
+     - level nearest 25 ps before the mean
+     - -26.1 to -39.7 ps
+     - see run f09
 
-In c05 the SRAM pins arrive -0.1 to -33.8 ps from the register mean at FF. Banks 0 and 2 stay at the register mean, because the next level up would put them about
-90 ps early, outside the skew window. The offset moves by whole buffer levels, so it
-differs from SRAM to SRAM. Global-route repair added 2,238 hold buffers, most of them on
-scan shift paths. The routed block meets setup at SS with 0.00 ps of worst slack and hold
-over SS and FF with 8.91 ps (f05: routed block). The skew over all sinks including the
-SRAM pins is judged by sign-off.
+With the offset of 40 ps and the crossbar's second gate level, the earliest SRAM pin set
+the skew over all clock pins to 103.1 ps at SS against the limit of 80 ps. In f09 the
+register mean arrives at 283.1 ps at SS and 176.4 ps at FF, and the SRAM pins arrive
+-5.6 to -20.7 ps from it at FF. The offset moves by whole buffer levels, so it differs
+from SRAM to SRAM. The own clock check gives 330.9 ps of insertion and 69.1 ps of skew at
+SS with the constraints' derates, 250.6 and 48.7 ps at TT and 209.3 and 42.1 ps at FF.
+The routed block meets setup at SS and hold at SS and FF (run s03).
 
 LVT is the base threshold flavour. RVT is used where slack allows, and SLVT only on paths
 that need it, for at most 28% of the cells.
