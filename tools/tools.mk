@@ -13,7 +13,8 @@ PNR = FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(BUILD)/synth.v 
 SIM = poppy sim
 
 # Equivalence: eqcheck proves the placed netlist against the RTL
-EQUIV = tools/eqcheck/run.sh
+EQUIV        = tools/eqcheck/run.sh
+EQUIV_INPUTS = tools/eqcheck/run.sh tools/eqcheck/job.yaml tools/eqcheck/netlist.tcl
 
 # Pictures: openroad draws a DEF without a display
 IMAGE = QT_QPA_PLATFORM=offscreen openroad -exit
