@@ -4,9 +4,9 @@
 
 # Steps in order; each is a make target and fails on its own
 CI_STEPS := model-test cases-current bench-signoff place check-place test-check-place \
-            check-floorplan test-check-floorplan eqcheck early
+            check-floorplan test-check-floorplan equivalence early
 
-.PHONY: ci $(filter-out place eqcheck early check-floorplan test-check-floorplan,$(CI_STEPS))
+.PHONY: ci $(filter-out place equivalence early check-floorplan test-check-floorplan,$(CI_STEPS))
 
 ci:
 	@passed=0; failed=0; failures=""; \

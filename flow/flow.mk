@@ -26,7 +26,7 @@ STAMP_gds       := $(BUILD)/6_final.def flow/gds.py
 STAMP_views     := $(BUILD)/6_final.def $(BUILD)/6_final.gds $(LAYOUT_COMMON) flow/views.tcl
 STAMP_image     := $(BUILD)/3_place.def flow/image.tcl
 STAMP_image_final := $(BUILD)/6_final.def flow/image.tcl
-STAMP_eqcheck   := $(BUILD)/3_place.def design.json $(RTL_FILES) tools/eqcheck/run.sh tools/eqcheck/job.yaml
+STAMP_equivalence := $(BUILD)/3_place.def design.json $(RTL_FILES) $(EQUIV_INPUTS)
 
 # The stamp's inputs are prerequisites too, so earlier stages are built first.
 .SECONDEXPANSION:
@@ -41,7 +41,7 @@ $(BUILD)/%.stamp: $$(STAMP_$$*) FORCE
 # Each layout stage writes its database and DEF, and the next one starts
 # from them, so make restarts from the stage whose inputs changed.
 .PHONY: synth floorplan place groute cts route eco final gds image image-final images views \
-        signoff eqcheck early check-floorplan test-check-floorplan FORCE
+        signoff equivalence early check-floorplan test-check-floorplan FORCE
 
 synth: $(BUILD)/synth.v
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
@@ -136,8 +136,8 @@ signoff:
 	echo "own checks:   $(BUILD)/checks.log"; \
 	exit $$status
 
-eqcheck: $(BUILD)/eqcheck.pass
-$(BUILD)/eqcheck.pass: $(BUILD)/eqcheck.stamp
+equivalence: $(BUILD)/equivalence.pass
+$(BUILD)/equivalence.pass: $(BUILD)/equivalence.stamp
 	rm -f $@
 	BUILD=$(BUILD) DESIGN=$(DESIGN) RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) $(EQUIV)
 	touch $@
