@@ -119,21 +119,28 @@ $(VIEWS)/$(DESIGN).gds: $(BUILD)/views.stamp
 # ----------------------------------------------------------------------------
 # Every stage is rebuilt from an empty build folder, then the sign-off command
 # and the project's own checks run, and each result is named.
-SIGNOFF_OUT := build/signoff/$(DESIGN)
+# The own checks read the final database, and each is then shown to fail on
+# its bad input. SIGNOFF_ARGS=--record writes the run's figures into
+# runs/signoff.csv.
+SIGNOFF_OUT  := build/signoff/$(DESIGN)
+SIGNOFF_ARGS ?=
 
 signoff:
-	rm -rf $(BUILD) $(VIEWS)
+	rm -rf $(BUILD) $(VIEWS) build/checks
 	$(MAKE) --no-print-directory views images
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1 || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -1 $(BUILD)/signoff.log; \
-	$(MAKE) --no-print-directory checks > $(BUILD)/checks.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_STAGE=6_final > $(BUILD)/checks.log 2>&1 || status=1; \
 	tail -1 $(BUILD)/checks.log; \
+	$(MAKE) --no-print-directory test-checks > $(BUILD)/test_checks.log 2>&1 || status=1; \
+	tail -1 $(BUILD)/test_checks.log; \
 	echo "layout:       $(BUILD)/6_final.def, $(BUILD)/6_final.odb, $(BUILD)/6_final.gds"; \
 	echo "reports:      $(BUILD)/reports/"; \
 	echo "views:        $(VIEWS)/"; \
 	echo "sign-off:     $(SIGNOFF_OUT)/report.json (log $(BUILD)/signoff.log)"; \
-	echo "own checks:   $(BUILD)/checks.log"; \
+	echo "own checks:   $(BUILD)/checks.log, figures in build/checks/"; \
+	echo "bad inputs:   $(BUILD)/test_checks.log"; \
 	exit $$status
 
 equivalence: $(BUILD)/equivalence.pass
