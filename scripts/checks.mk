@@ -52,7 +52,7 @@ CHECK_TARGETS := check-scan check-reset-x-rtl check-reset-x-netlist check-clock-
                  check-floorplan-figures
 BAD_TARGETS   := test-check-scan test-check-reset-x test-check-clock-tree test-check-cells test-check-power
 
-.PHONY: checks test-checks $(CHECK_TARGETS) $(BAD_TARGETS)
+.PHONY: checks test-checks power-breakdown $(CHECK_TARGETS) $(BAD_TARGETS)
 
 # Every check runs, and the first failure does not stop the others.
 checks:
@@ -186,3 +186,18 @@ test-check-cells:
 test-check-power:
 	$(call expect_failure,power,python3 scripts/check_power.py --reports tests/cases/bad_power \
 	    --work $(BAD_OUT)/power --out $(BAD_OUT)/power.txt)
+
+# ----------------------------------------------------------------------------
+# Power by part: an analysis of check-power's activity files, not a check
+# ----------------------------------------------------------------------------
+POWER_RUNS := idle partial workload
+
+power-breakdown: $(foreach run,$(POWER_RUNS),$(CHECK_WORK)/power/$(run).instances)
+	python3 scripts/power_breakdown.py $(foreach run,$(POWER_RUNS),--$(run) $(CHECK_WORK)/power/$(run).instances) \
+	    --out $(CHECK_OUT)/power_breakdown.txt
+
+$(CHECK_WORK)/power/%.instances: $(CHECK_WORK)/power/%.saif scripts/power_breakdown.tcl
+	CHECK_CORNER=$(POWER_CORNER) CHECK_THREADS=$(CHECK_THREADS) CHECK_SDC=constraints/func.sdc \
+	    CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF_$(POWER_CORNER)) CHECK_SCOPE=power_trace_tb/bench/dut \
+	    CHECK_ACTIVITY=$< CHECK_REPORT=$@ $(CHECK_LAYOUT) scripts/power_breakdown.tcl > $(CHECK_WORK)/power/$*_breakdown.log 2>&1 \
+	    || (tail -20 $(CHECK_WORK)/power/$*_breakdown.log; exit 1)
