@@ -108,11 +108,19 @@ def main():
     floor_limit = (limit - activity) * (workload - idle) / (1.0 - limit)
 
     lines = ["Standard-cell power by part, TT, mW (SRAM macros left out)", ""]
-    lines.append(f"{'part':48s} {'cells':>7s} {'idle':>8s} {'partial':>8s} {'workload':>9s}")
+    # a of each part: its share of the work between idle and full load
+    def part_activity(values):
+        span = values["workload"] - values["idle"]
+        return f"{max((values['partial'] - values['idle']) / span, 0.0):6.2f}" if span > 1e-6 else "     -"
+
+    lines.append(f"{'part':48s} {'cells':>7s} {'idle':>8s} {'partial':>8s} {'workload':>9s} {'a':>6s}")
     for group, values in sorted(groups.items(), key=lambda item: -item[1]["partial"]):
+        if max(values.values()) < 5e-7:
+            continue
         lines.append(f"{group:48s} {counts[group]:7d} {values['idle']*1e3:8.3f} "
-                     f"{values['partial']*1e3:8.3f} {values['workload']*1e3:9.3f}")
-    lines.append(f"{'total':48s} {sum(counts.values()):7d} {idle:8.3f} {partial:8.3f} {workload:9.3f}")
+                     f"{values['partial']*1e3:8.3f} {values['workload']*1e3:9.3f} {part_activity(values)}")
+    lines.append(f"{'total':48s} {sum(counts.values()):7d} {idle:8.3f} {partial:8.3f} {workload:9.3f} "
+                 f"{part_activity({run: total[run] for run in RUNS})}")
     sinks = collections.Counter()
     for name, (ref, tag, _) in data["workload"].items():
         if tag == "sink":
