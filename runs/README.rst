@@ -25,6 +25,7 @@ s02 sign-off         d0da6d6      sign-off (PASS)     +25.37    --          7.03
 f08 row gates        0ca3d08      final               0.00      0.00        8.63      --                 0      --
 f09 SRAM 25 ps       0d5a5ac      final               0.00      0.00        9.17      553 on 504 edges   0      22198
 s03 sign-off         0d5a5ac      sign-off (PASS)     +17.45    --          8.71      --                 0      --
+s04 clean sign-off   6077aa1      sign-off (PASS)     +17.45    --          8.71      --                 0      --
 ===================  ===========  ==================  ========  ==========  ========  =================  =====  ============
 
 Hold before the clock tree is with ideal clocks. The overflow of f05 is that
@@ -45,6 +46,10 @@ Records:
 - ``s02_signoff.rst``: the first whole sign-off that passed, and the own checks on it.
 - ``p01_power.rst``: idle and partial-load power, from one gate level to the row gates.
 - ``s03_signoff.rst``: the sign-off of the block as it stands, with the clock tree of f09.
+- ``p02_power_floor.rst``: the partial-load share as idle floor plus activity ratio, and
+  why p01's untried gates cannot meet 40%.
+- ``s04_signoff_clean.rst``: ``make signoff`` from a clean clone (the layout of s03 bit
+  for bit), and RTL freeze.
 
 The placed block of r00 and r05 and the routed blocks of f05 and f09 are shown in
 ``r00_place.png``, ``r05_place.png``, ``f05_final.png`` and ``final.png``. Sign-off
