@@ -49,8 +49,9 @@ CHECK_SIM_NETLIST := $(CHECK_WORK)/$(CHECK_STAGE)_sim.v
 KIT_CELL_FILES     = $(sort $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v)) $(CELL_MODELS)/empty.v
 
 CHECK_TARGETS := check-scan check-reset-x-rtl check-reset-x-netlist check-clock-tree check-cells check-power \
-                 check-floorplan-figures
-BAD_TARGETS   := test-check-scan test-check-reset-x test-check-clock-tree test-check-cells test-check-power
+                 check-floorplan-figures check-bump-sources
+BAD_TARGETS   := test-check-scan test-check-reset-x test-check-clock-tree test-check-cells test-check-power \
+                 test-check-bump-sources
 
 .PHONY: checks test-checks power-breakdown $(CHECK_TARGETS) $(BAD_TARGETS)
 
@@ -133,6 +134,14 @@ check-floorplan-figures:
 	status=$$?; cat $(CHECK_OUT)/floorplan.txt; exit $$status
 
 # ----------------------------------------------------------------------------
+# Power sources of the sign-off configuration
+# ----------------------------------------------------------------------------
+# The [power] table that feeds IR drop from the bumps is generated from the
+# M9 straps; it must match the straps of the layout being signed off.
+check-bump-sources:
+	python3 signoff/bump_sources.py --check signoff/$(DESIGN).toml $(CHECK_DEF)
+
+# ----------------------------------------------------------------------------
 # Bad inputs, each of which must fail its check
 # ----------------------------------------------------------------------------
 # A check that passes its bad input, or fails it only because it could not
@@ -186,6 +195,11 @@ test-check-cells:
 test-check-power:
 	$(call expect_failure,power,python3 scripts/check_power.py --reports tests/cases/bad_power \
 	    --work $(BAD_OUT)/power --out $(BAD_OUT)/power.txt)
+
+# A table written for VDD straps 2 um west of where the layout has them.
+test-check-bump-sources:
+	$(call expect_failure,bump_sources,python3 signoff/bump_sources.py --check tests/cases/bad_bump_sources.toml \
+	    tests/cases/bump_straps.def)
 
 # ----------------------------------------------------------------------------
 # Power by part: an analysis of check-power's activity files, not a check

@@ -80,3 +80,57 @@ reason = "the committed copy changes only on an accepted commit, never while a r
 scheme = "qualified"
 from = ["u_core_ctrl.snapshot_events", "u_core_ctrl.snapshot_blocks", "u_core_ctrl.snapshot_reps"]
 reason = "the snapshot registers are loaded before the request rises and held until it falls; the APB side reads them on the synchronized rising request"
+
+# IR drop is fed from the bump array that the block expects above it (the
+# specification's integration notes, Power): bumps at 40 um in rows 40 um
+# apart, the rows alternating VSS and VDD, centred on the die. In each row the
+# bumps stand 40 um apart from the westmost M9 strap of the row's net, which
+# puts VSS bumps over x = 5.16 + 40i um and VDD bumps over x = 15.16 + 40i um.
+# The specification fixes the pitch, not this phase, which is the sign-off's
+# assumption. A bump lands on its strap over 16 um, given as five points along
+# the strap, 4 um apart. VDD has two rows and VSS three, so VDD is the rail
+# farther from its bumps.
+# Written by signoff/bump_sources.py from the final DEF; do not edit by hand.
+[power]
+# VDD: 2 row(s) of 5 bumps, 50 points
+sources.VDD = [
+    ["M9", 15.16, 64.185], ["M9", 15.16, 68.185], ["M9", 15.16, 72.185], ["M9", 15.16, 76.185],
+    ["M9", 15.16, 80.185], ["M9", 55.16, 64.185], ["M9", 55.16, 68.185], ["M9", 55.16, 72.185],
+    ["M9", 55.16, 76.185], ["M9", 55.16, 80.185], ["M9", 95.16, 64.185], ["M9", 95.16, 68.185],
+    ["M9", 95.16, 72.185], ["M9", 95.16, 76.185], ["M9", 95.16, 80.185], ["M9", 135.16, 64.185],
+    ["M9", 135.16, 68.185], ["M9", 135.16, 72.185], ["M9", 135.16, 76.185], ["M9", 135.16, 80.185],
+    ["M9", 175.16, 64.185], ["M9", 175.16, 68.185], ["M9", 175.16, 72.185], ["M9", 175.16, 76.185],
+    ["M9", 175.16, 80.185], ["M9", 15.16, 144.185], ["M9", 15.16, 148.185], ["M9", 15.16, 152.185],
+    ["M9", 15.16, 156.185], ["M9", 15.16, 160.185], ["M9", 55.16, 144.185], ["M9", 55.16, 148.185],
+    ["M9", 55.16, 152.185], ["M9", 55.16, 156.185], ["M9", 55.16, 160.185], ["M9", 95.16, 144.185],
+    ["M9", 95.16, 148.185], ["M9", 95.16, 152.185], ["M9", 95.16, 156.185], ["M9", 95.16, 160.185],
+    ["M9", 135.16, 144.185], ["M9", 135.16, 148.185], ["M9", 135.16, 152.185], ["M9", 135.16, 156.185],
+    ["M9", 135.16, 160.185], ["M9", 175.16, 144.185], ["M9", 175.16, 148.185], ["M9", 175.16, 152.185],
+    ["M9", 175.16, 156.185], ["M9", 175.16, 160.185],
+]
+# VSS: 3 row(s) of 6 bumps, 90 points
+sources.VSS = [
+    ["M9", 5.16, 24.185], ["M9", 5.16, 28.185], ["M9", 5.16, 32.185], ["M9", 5.16, 36.185],
+    ["M9", 5.16, 40.185], ["M9", 45.16, 24.185], ["M9", 45.16, 28.185], ["M9", 45.16, 32.185],
+    ["M9", 45.16, 36.185], ["M9", 45.16, 40.185], ["M9", 85.16, 24.185], ["M9", 85.16, 28.185],
+    ["M9", 85.16, 32.185], ["M9", 85.16, 36.185], ["M9", 85.16, 40.185], ["M9", 125.16, 24.185],
+    ["M9", 125.16, 28.185], ["M9", 125.16, 32.185], ["M9", 125.16, 36.185], ["M9", 125.16, 40.185],
+    ["M9", 165.16, 24.185], ["M9", 165.16, 28.185], ["M9", 165.16, 32.185], ["M9", 165.16, 36.185],
+    ["M9", 165.16, 40.185], ["M9", 205.16, 24.185], ["M9", 205.16, 28.185], ["M9", 205.16, 32.185],
+    ["M9", 205.16, 36.185], ["M9", 205.16, 40.185], ["M9", 5.16, 104.185], ["M9", 5.16, 108.185],
+    ["M9", 5.16, 112.185], ["M9", 5.16, 116.185], ["M9", 5.16, 120.185], ["M9", 45.16, 104.185],
+    ["M9", 45.16, 108.185], ["M9", 45.16, 112.185], ["M9", 45.16, 116.185], ["M9", 45.16, 120.185],
+    ["M9", 85.16, 104.185], ["M9", 85.16, 108.185], ["M9", 85.16, 112.185], ["M9", 85.16, 116.185],
+    ["M9", 85.16, 120.185], ["M9", 125.16, 104.185], ["M9", 125.16, 108.185], ["M9", 125.16, 112.185],
+    ["M9", 125.16, 116.185], ["M9", 125.16, 120.185], ["M9", 165.16, 104.185], ["M9", 165.16, 108.185],
+    ["M9", 165.16, 112.185], ["M9", 165.16, 116.185], ["M9", 165.16, 120.185], ["M9", 205.16, 104.185],
+    ["M9", 205.16, 108.185], ["M9", 205.16, 112.185], ["M9", 205.16, 116.185], ["M9", 205.16, 120.185],
+    ["M9", 5.16, 184.185], ["M9", 5.16, 188.185], ["M9", 5.16, 192.185], ["M9", 5.16, 196.185],
+    ["M9", 5.16, 200.185], ["M9", 45.16, 184.185], ["M9", 45.16, 188.185], ["M9", 45.16, 192.185],
+    ["M9", 45.16, 196.185], ["M9", 45.16, 200.185], ["M9", 85.16, 184.185], ["M9", 85.16, 188.185],
+    ["M9", 85.16, 192.185], ["M9", 85.16, 196.185], ["M9", 85.16, 200.185], ["M9", 125.16, 184.185],
+    ["M9", 125.16, 188.185], ["M9", 125.16, 192.185], ["M9", 125.16, 196.185], ["M9", 125.16, 200.185],
+    ["M9", 165.16, 184.185], ["M9", 165.16, 188.185], ["M9", 165.16, 192.185], ["M9", 165.16, 196.185],
+    ["M9", 165.16, 200.185], ["M9", 205.16, 184.185], ["M9", 205.16, 188.185], ["M9", 205.16, 192.185],
+    ["M9", 205.16, 196.185], ["M9", 205.16, 200.185],
+]
