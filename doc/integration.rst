@@ -131,10 +131,12 @@ hand-off view therefore has working chains.
 =======
 
 The block has one supply pair, VDD and VSS, at 0.7 V nominal, with setup met at 0.63 V.
-M8 and M9 carry only power, and the block expects a bump array above it, with VDD and VSS
-bumps alternating at a pitch of 40 um, each landing on the M9 straps of the block over
-16 um. The positions of the straps are in the LEF. About 25 bump sites fall over the
-outline.
+M8 and M9 carry only power. The M9 straps are the block's supply pins: 2 um wide, running
+north to south, VDD and VSS alternating every 10 um, so that each net has a strap every
+20 um. Their positions are in the LEF. The block expects a bump array above it, with VDD
+and VSS bumps alternating at a pitch of 40 um, each landing on the M9 straps of its net
+over 16 um. A bump lands on a strap of its net wherever its centre lies within 7 um of
+one. About 25 bump sites fall over the outline.
 
 Static IR drop is at most 2% of the supply on each rail, at the typical corner, with each
 SRAM taken at 1.5 mW. Sign-off measures it from the bumps, taken as ideal sources, to the
@@ -143,6 +145,16 @@ them. Inside the block 0.5% is given to the M8 and M9 straps and the vias below 
 0.75% to the M5 and M6 straps and the macro grids, and 0.75% to the rails. A chip that
 feeds the block through a grid of its own instead of bumps directly above must take the
 drop of that grid from the same 2%, and the budget of the block shrinks by as much.
+
+The specification does not fix the array's phase over the block, so sign-off takes one:
+rows of bumps 40 um apart centred on the die, alternating VSS and VDD from the south
+(three VSS rows, two VDD rows), and in each row bumps 40 um apart from the westmost strap
+of the row's net, over x = 5.16 + 40i um for VSS and 15.16 + 40i um for VDD. With it,
+run s05 measured 1.50% (10.5 mV) on VDD and 0.72% (5.1 mV) on VSS, which leaves 0.5% of
+VDD's 2% for a chip grid. The worst VDD cells lie in the south-west corner, about 60 um
+from the nearest VDD row. A chip whose bumps stand elsewhere should measure the drop again with its
+own positions: they are the ``[power]`` table of the sign-off configuration, written by
+``signoff/bump_sources.py``, and nothing else changes.
 
 Idle standard-cell power, with the clock running and no repetition, is at most 15% of full
 load. With one TRP at QPSK and input valid one cycle in four it is at most 40% of full

@@ -818,6 +818,10 @@ along the cell rows, M5 and M6 straps over the whole core, macro grids that join
 supply pins of each SRAM to the M5 straps, and M8 and M9 straps under the bumps. The block
 is fed from a bump array above it, with VDD and VSS alternating at 40 um and each bump
 landing on the M9 straps over 16 um. About 25 bump sites fall over the outline.
+The M9 straps, the block's supply pins, are 2 um wide, VDD and VSS alternating every
+10 um, so that each net has a strap every 20 um; with one 1.6 um strap a net every 40 um,
+VDD dropped 1.96% from the bumps, and with these 1.50% (i01 to i02: IR drop from the
+bump array).
 
 Static IR drop at the typical corner, with each SRAM taken at 1.5 mW (its full access
 rate), is at most 2% on each rail, which is 14 mV of the 0.7 V nominal supply. Because the

@@ -26,6 +26,10 @@ f08 row gates        0ca3d08      final               0.00      0.00        8.63
 f09 SRAM 25 ps       0d5a5ac      final               0.00      0.00        9.17      553 on 504 edges   0      22198
 s03 sign-off         0d5a5ac      sign-off (PASS)     +17.45    --          8.71      --                 0      --
 s04 clean sign-off   6077aa1      sign-off (PASS)     +17.45    --          8.71      --                 0      --
+i01 IR from bumps    uncommitted  sign-off ir (PASS)  --        --          --        --                 --     --
+i01b M9 2 um         uncommitted  sign-off ir (PASS)  --        --          --        --                 --     --
+i02 M9 every 20 um   uncommitted  sign-off ir (PASS)  --        --          --        --                 --     --
+s05 sign-off         6bf78e3      sign-off (PASS)     +36.31    --          7.81      --                 0      --
 ===================  ===========  ==================  ========  ==========  ========  =================  =====  ============
 
 Hold before the clock tree is with ideal clocks. The overflow of f05 is that
@@ -50,8 +54,12 @@ Records:
   why p01's untried gates cannot meet 40%.
 - ``s04_signoff_clean.rst``: ``make signoff`` from a clean clone (the layout of s03 bit
   for bit), and RTL freeze.
+- ``i01_ir_bumps.rst``: IR drop fed from the bump array, and the M9 straps sized for it
+  (i01 to i02).
+- ``s05_signoff_bumps.rst``: the sign-off of the block as it stands, with the grid of i02
+  and IR drop from the bumps.
 
-The placed block of r00 and r05 and the routed blocks of f05 and f09 are shown in
+The placed block of r00 and r05 and the routed blocks of f05 and s05 are shown in
 ``r00_place.png``, ``r05_place.png``, ``f05_final.png`` and ``final.png``. Sign-off
 runs give setup at SS and hold as the worst over corners; their area is in their
 records.

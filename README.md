@@ -13,16 +13,16 @@ seen at the ports and registers is in `doc/interface.rst`.
 
 ## Status
 
-The block is **not signed off**. `make signoff` from a clean clone of commit 6077aa1
-(run s04) rebuilt the routed block of run s03 bit for bit and ended with SIGNOFF PASS
-(27 checks passed, none failed; s03 passed the lock check as well), but one target that
-the project's own checks measure is missed: partial-load power is 44.2% of full load
-against 40%. It stands in `signoff/pending` with its figure. Run p02 shows why: the
-partial-load run does 0.37 of the workload's work above idle, so the share is the idle
-floor (1.193 mW, 0.784 mW of it the ungated part of the clock tree) plus 0.37 of the
-rest, and it reaches 40% only with a floor of 0.445 mW. Gating more of the work does
-not move it; only a lower floor does, which needs a new clock-gating plan across the
-units (p02, section 5).
+The block is **not signed off**. `make signoff` at commit 6bf78e3 (run s05) built the
+block with the M9 straps of run i02 and ended with SIGNOFF PASS (28 checks passed, none
+failed), with IR drop fed from the bump array that the block expects above it. One
+target that the project's own checks measure is missed: partial-load power is 44.4% of
+full load against 40%. It stands in `signoff/pending` with its figure. Run p02 shows why,
+and s05 confirms it: the partial-load run does 0.37 of the workload's work above idle, so
+the share is the idle floor (1.232 mW in s05, 0.790 mW of it the ungated part of the
+clock tree) plus 0.37 of the rest, and it reaches 40% only with a floor of 0.445 mW.
+Gating more of the work does not move it; only a lower floor does, which needs a new
+clock-gating plan across the units (p02, section 5).
 
 **RTL freeze** is declared at commit 6077aa1 (run s04); the RTL last changed in commit
 0ca3d08. The core outline, 203.58 x 220.05 um in a die of 207.90 x 224.37 um, is fixed
@@ -30,31 +30,33 @@ with it. A later RTL change needs a reason from a report, a review or a failing 
 named in its commit message; the partial-load miss (p02) is the one open reason.
 
 The following table gives each target against the measured result, with the run that
-measured it. Runs are recorded under `runs/`; s03 and s04 are whole sign-off runs of the
-same layout (commit 0d5a5ac's RTL and flow, rebuilt unchanged at 6077aa1), and the own
-checks ran inside `make signoff` of s04 on the final database.
+measured it. Runs are recorded under `runs/`; s05 is the whole sign-off run of the block
+as it stands (the frozen RTL, the power grid of commit 6e887e0), and the own checks ran
+inside its `make signoff` on the final database.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.904 ns | +17.4 ps worst slack | s03, s04 |
-| Hold at SS and FF, 10 ps uncertainty | met | +8.7 ps worst slack (FF) | s03, s04 |
-| Sustained input | 990 words per 1,000 cycles | 993 | s03, s04, bench `test=workload` |
-| Final LLR to first soft bit, no bank conflict | 16 cycles | 11 (23 when all final words fall in one bank) | s03, s04, bench `test=workload` |
-| Size | about 50,000 cells | 56,412 synthesized; 69,861 placed with clock tree, buffers, hold and port cells (limit 100,000) | s03, s04 |
-| Clock insertion delay, every corner | 350 ps | 330.9 ps (SS, with derates) | own check, s04 |
-| Clock skew, every register and SRAM pin | 80 ps | 69.1 ps (SS, with derates) | own check, s04 |
-| SLVT share | at most 28% of cells | 6.0% | own check, s04 |
-| Idle standard-cell power | at most 15% of full load | 11.3% | own check, s04 |
-| Partial-load standard-cell power | at most 40% of full load | **44.2% (missed)** | own check, s04; analysis p02 |
-| Flops behind clock gates | at least 90% | 98.8% | own check, s04 |
-| Static IR drop per rail | 2% | 0.72% (5.0 mV) | s03, s04 |
-| Starting utilization, aspect ratio | 46%, at most 1.3 | 46.0%, 1.081 | floorplan check, s04 |
-| DRC, LVS | clean | 0 router violations, DRC and LVS pass | s03, s04 |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.904 ns | +36.3 ps worst slack | s05 |
+| Hold at SS and FF, 10 ps uncertainty | met | +7.8 ps worst slack (FF) | s05 |
+| Sustained input | 990 words per 1,000 cycles | 993 | s05, bench `test=workload` |
+| Final LLR to first soft bit, no bank conflict | 16 cycles | 11 (23 when all final words fall in one bank) | s05, bench `test=workload` |
+| Size | about 50,000 cells | 56,412 synthesized; 70,061 placed with clock tree, buffers, hold and port cells (limit 100,000) | s05 |
+| Clock insertion delay, every corner | 350 ps | 338.5 ps (SS, with derates) | own check, s05 |
+| Clock skew, every register and SRAM pin | 80 ps | 75.4 ps (SS, with derates) | own check, s05 |
+| SLVT share | at most 28% of cells | 8.7% | own check, s05 |
+| Idle standard-cell power | at most 15% of full load | 11.5% | own check, s05 |
+| Partial-load standard-cell power | at most 40% of full load | **44.4% (missed)** | own check, s05; analysis p02 |
+| Flops behind clock gates | at least 90% | 98.8% | own check, s05 |
+| Static IR drop per rail, from the bumps | 2% | 1.50% (10.5 mV) VDD, 0.72% VSS | i02, s05 |
+| Starting utilization, aspect ratio | 46%, at most 1.3 | 46.0%, 1.081 | floorplan check, s05 |
+| DRC, LVS | clean | 0 router violations, DRC and LVS pass | s05 |
 
 What sign-off judges only in part is listed in run s03: LVS traces metal to the cells'
-pins (the kit has no LVS deck), DRC ran on a sample of windows, the SRAM's timing and
-power views are typical only, so every figure that rests on them is an estimate, and IR
-drop was fed from the block's M9 pins rather than from each bump of the 40 um array.
+pins (the kit has no LVS deck), DRC ran on a sample of windows (97 of 483 in s05), and
+the SRAM's timing and power views are typical only, so every figure that rests on them is
+an estimate. IR drop is fed from a bump array whose phase over the block the
+specification does not fix; the one taken is given in the integration notes, section 5
+(Power).
 
 ## Building and testing
 
@@ -63,13 +65,15 @@ files are what the generator writes, runs the sign-off groups that need only the
 sources (lock, design, bench, coverage, mutants), synthesizes, floorplans and places
 the block, holds the placed design to its constraints, macros and supplies and to the
 floorplan and scan targets, proves the placed netlist equal to the RTL, and runs the
-early sign-off on the placed design. It ends with a line `N passed, N failed`, and took
-about 10 minutes on a clean clone of commit 70820cf.
+early sign-off on the placed design. It also checks that the IR sources in the sign-off
+configuration match the placed design's M9 straps. It ends with a line `N passed, N
+failed`, and took 12 minutes on a clean clone of commit 6bf78e3 (12 passed, 0 failed),
+beside a sign-off run on the same machine.
 
 `make signoff` rebuilds every stage from a clean build folder to GDS and the hand-off
 views, runs the whole sign-off, then the project's own checks on the final database
 (`make checks CHECK_STAGE=6_final`) and the bad-input test of each (`make test-checks`),
-and prints where each result lies; it took 52 minutes with 8 threads (run s04) and exits
+and prints where each result lies; it took 60 minutes with 8 threads (run s05) and exits
 1 while the partial-load check fails. `make power-breakdown CHECK_STAGE=6_final`, after
 the checks, splits the three power runs by part and unit (run p02). `make views` writes
 the GDS, abstract LEF, Liberty at SS and FF, the scan-inserted netlist, SPEF and SDC to
