@@ -67,8 +67,7 @@ the block, holds the placed design to its constraints, macros and supplies and t
 floorplan and scan targets, proves the placed netlist equal to the RTL, and runs the
 early sign-off on the placed design. It also checks that the IR sources in the sign-off
 configuration match the placed design's M9 straps. It ends with a line `N passed, N
-failed`, and took 12 minutes on a clean clone of commit 6bf78e3 (12 passed, 0 failed),
-beside a sign-off run on the same machine.
+failed`, and took 11 minutes on a clean clone of commit c6cefc9 (12 passed, 0 failed).
 
 `make signoff` rebuilds every stage from a clean build folder to GDS and the hand-off
 views, runs the whole sign-off, then the project's own checks on the final database
