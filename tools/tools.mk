@@ -18,3 +18,6 @@ EQUIV_INPUTS = tools/eqcheck/run.sh tools/eqcheck/job.yaml tools/eqcheck/netlist
 
 # Pictures: openroad draws a DEF without a display
 IMAGE = QT_QPA_PLATFORM=offscreen openroad -exit
+
+# Written views: the project's stamp in place of laypnr's header
+RESTAMP = python3 tools/restamp.py
