@@ -69,8 +69,8 @@ foreach inst [gates_driving_gates 0] {
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
-clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -sink_clustering_buffer $leaf_buffers \
-    -max_skew $max_skew -max_slew $max_slew -apply_ndr none
+build_clock_tree $max_skew $max_slew -root_buf $root_buffer -buf_list $tree_buffers \
+    -sink_clustering_buffer $leaf_buffers -apply_ndr none
 
 foreach {pin net gate} $sram_clocks {
     $pin connect $net
@@ -166,7 +166,7 @@ set trunk [clock_trunk_nets]
 foreach net $trunk {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_net_routing -layers M6-M7 [get_nets [lmap net $trunk {$net getName}]]
+route_nets_on_layers M6-M7 [get_nets [lmap net $trunk {$net getName}]]
 puts "cts: [llength $trunk] trunk nets on M6-M7 with double width and spacing"
 
 # ----------------------------------------------------------------------------
@@ -181,8 +181,8 @@ puts "cts: [llength $trunk] trunk nets on M6-M7 with double width and spacing"
 load_constraints 1
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+repair_timing_in_place -setup -setup_margin $setup_margin
+repair_timing_in_place -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 write_stage 4_cts

@@ -21,12 +21,11 @@ set rounds       3
 # Setup, hold and slew are repaired on extracted wires. Each round places
 # its new cells, routes the nets it touched again and extracts anew, and a
 # round that loses is taken back.
-set_extraction_rules_file $rules
-extract_parasitics -for_timing -ext_model_file $rules
+set_routed_repair_rules $rules
+extract_for_timing $rules
 report_stage_timing eco_before
-repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules]
+repair_routed $rounds $setup_margin $hold_margin $rules
 write_stage 5_2_eco
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 report_stage_timing eco

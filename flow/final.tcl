@@ -25,9 +25,9 @@ write_stage 6_final
 write_verilog $build_dir/6_final.v
 
 drt::check_drc -output_file $build_dir/reports/final_drc.rpt
-check_wiring
+check_routed_wiring
 set rules $platform/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 report_stage_timing final
 report_clock_latency > $build_dir/reports/final_latency.rpt
 report_clock_skew >> $build_dir/reports/final_latency.rpt

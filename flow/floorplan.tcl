@@ -77,9 +77,9 @@ if {$west_band < $least_west} {
     error "west band [format %.1f $west_band] um is too narrow for the input logic"
 }
 
-initialize_floorplan -site asap7sc7p5t -rows $core_rows -sites $core_sites -core_space $die_margin
+floorplan_rows_sites asap7sc7p5t $core_rows $core_sites $die_margin
 source $platform/openRoad/make_tracks.tcl
-align_tracks
+align_routing_tracks
 
 set core [$block getCoreArea]
 set core_lx [expr {double([$core xMin]) / $dbu}]

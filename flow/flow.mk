@@ -13,7 +13,7 @@ include tools/tools.mk
 # ----------------------------------------------------------------------------
 # A stamp holds the hashes of its stage's inputs and is rewritten only when
 # they change, so a stage reruns on new content, never on a new date.
-LAYOUT_COMMON   := flow/setup.tcl constraints/func.sdc constraints/flow.sdc
+LAYOUT_COMMON   := flow/setup.tcl tools/layout.tcl constraints/func.sdc constraints/flow.sdc
 STAMP_synth     := design.json $(RTL_FILES) tools/synth.tcl constraints/func.sdc
 STAMP_floorplan := $(BUILD)/synth.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
 STAMP_place     := $(BUILD)/2_floorplan.def $(LAYOUT_COMMON) flow/place.tcl flow/scan.tcl flow/regions.tcl

@@ -121,7 +121,7 @@ foreach name {scan_mode scan_en} {
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_cell_moves
+repair_timing_in_place -setup
 write_stage 3_2_resized
 
 # ----------------------------------------------------------------------------

@@ -24,8 +24,8 @@ global_route -congestion_report_file $build_dir/reports/route_congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 # No cell moves, for the same reason as in the clock-tree stage
-repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+repair_timing_in_place -setup -setup_margin $setup_margin
+repair_timing_in_place -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -9,6 +9,9 @@ set threads   $::env(FLOW_THREADS)
 set platform  $::env(FLOW_HOME)/platforms/asap7
 set nldm      $platform/lib/NLDM
 set_thread_count $threads
+
+# Steps that the layout tool does with commands of its own
+source tools/layout.tcl
 file mkdir $build_dir/reports
 
 # Technology and cell views
