@@ -16,6 +16,9 @@ SIM = poppy sim
 EQUIV        = tools/eqcheck/run.sh
 EQUIV_INPUTS = tools/eqcheck/run.sh tools/eqcheck/job.yaml tools/eqcheck/netlist.tcl
 
+# Hand-off parasitics: openroad extracts the routed DEF, as the sign-off does
+EXTRACT = openroad -no_splash -threads $(THREADS) -exit
+
 # Pictures: openroad draws a DEF without a display
 IMAGE = QT_QPA_PLATFORM=offscreen openroad -exit
 
