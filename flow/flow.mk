@@ -23,7 +23,8 @@ STAMP_route     := $(BUILD)/4_cts.def $(LAYOUT_COMMON) flow/route.tcl
 STAMP_eco       := $(BUILD)/5_1_route.def $(LAYOUT_COMMON) flow/eco.tcl
 STAMP_final     := $(BUILD)/5_2_eco.def $(LAYOUT_COMMON) flow/final.tcl
 STAMP_gds       := $(BUILD)/6_final.def flow/gds.py
-STAMP_views     := $(BUILD)/6_final.def $(BUILD)/6_final.gds $(LAYOUT_COMMON) flow/views.tcl
+STAMP_views     := $(BUILD)/6_final.def $(BUILD)/6_final.gds $(LAYOUT_COMMON) constraints/shift.sdc flow/views.tcl \
+                   flow/extract.tcl tools/restamp.py
 STAMP_image     := $(BUILD)/3_place.def flow/image.tcl
 STAMP_image_final := $(BUILD)/6_final.def flow/image.tcl
 STAMP_equivalence := $(BUILD)/3_place.def design.json $(RTL_FILES) $(EQUIV_INPUTS)
@@ -40,7 +41,7 @@ $(BUILD)/%.stamp: $$(STAMP_$$*) FORCE
 # ----------------------------------------------------------------------------
 # Each layout stage writes its database and DEF, and the next one starts
 # from them, so make restarts from the stage whose inputs changed.
-.PHONY: synth floorplan place groute cts route eco final gds image image-final images views \
+.PHONY: synth floorplan place groute cts route eco final gds image image-final images views update-views \
         signoff equivalence early check-floorplan test-check-floorplan FORCE
 
 synth: $(BUILD)/synth.v
@@ -104,15 +105,36 @@ $(BUILD)/$(DESIGN)_final.png: $(BUILD)/image_final.stamp
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Each Liberty view is written in a session that holds its corner alone.
-VIEWS := build/views
+# The parasitics are extracted as the sign-off extracts them, by OpenROAD
+# from the DEF, because the layout tool's own extraction gives 7.7% more wire
+# capacitance and the hand-off timing would then miss the sign-off's slack
+# by 5 ps on the database of run s08. Each Liberty view is written in a session that holds its corner
+# alone, and each mode's SDC in a session of its own constraints.
+VIEWS      := build/views
+VIEW_SHOWN := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib \
+              $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+VIEW_RUN    = FLOW_CORNER=$(1) FLOW_VIEW=$(2) FLOW_MODE=$(3) VIEWS_DIR=$(VIEWS) $(PNR) flow/views.tcl \
+              > $(BUILD)/views_$(2)_$(1)_$(3).log 2>&1 || (tail -20 $(BUILD)/views_$(2)_$(1)_$(3).log; exit 1)
 
 views: $(VIEWS)/$(DESIGN).gds
 $(VIEWS)/$(DESIGN).gds: $(BUILD)/views.stamp
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	FLOW_CORNER=slow VIEWS_DIR=$(VIEWS) $(PNR) flow/views.tcl > $(BUILD)/views_slow.log 2>&1 || (tail -20 $(BUILD)/views_slow.log; exit 1)
-	FLOW_CORNER=fast VIEWS_DIR=$(VIEWS) $(PNR) flow/views.tcl > $(BUILD)/views_fast.log 2>&1 || (tail -20 $(BUILD)/views_fast.log; exit 1)
+	EXTRACT_DEF=$(BUILD)/6_final.def EXTRACT_SPEF="$(VIEWS)/$(DESIGN)_SS.spef $(VIEWS)/$(DESIGN)_FF.spef" \
+	    $(EXTRACT) flow/extract.tcl > $(BUILD)/views_extract.log 2>&1 || (tail -20 $(BUILD)/views_extract.log; exit 1)
+	sed -i '/^\*DATE /s/.*/*DATE ""/' $(VIEWS)/$(DESIGN)_SS.spef $(VIEWS)/$(DESIGN)_FF.spef
+	$(call VIEW_RUN,slow,model,func)
+	$(call VIEW_RUN,fast,model,func)
+	$(call VIEW_RUN,slow,sdc,func)
+	$(call VIEW_RUN,slow,sdc,shift)
+	$(RESTAMP) $(VIEW_SHOWN)
 	cp $(BUILD)/6_final.gds $@
+
+# The committed copies in views/, which the sign-off holds equal to these
+update-views: views
+	cp $(VIEW_SHOWN) views/
+
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -120,13 +142,16 @@ $(VIEWS)/$(DESIGN).gds: $(BUILD)/views.stamp
 # Every stage is rebuilt from an empty build folder, then the sign-off command
 # and the project's own checks run, and each result is named.
 # The own checks read the final database, and each is then shown to fail on
-# its bad input. SIGNOFF_ARGS=--record writes the run's figures into
-# runs/signoff.csv.
+# its bad input. The hand-off folder comes last, since it takes the power
+# runs of the checks and the sign-off's slack. SIGNOFF_ARGS=--record writes
+# the run's figures into runs/signoff.csv, and SIGNOFF_RUN names the run in
+# the hand-off manifest.
 SIGNOFF_OUT  := build/signoff/$(DESIGN)
 SIGNOFF_ARGS ?=
+SIGNOFF_RUN  ?= unrecorded
 
 signoff:
-	rm -rf $(BUILD) $(VIEWS) build/checks
+	rm -rf $(BUILD) $(VIEWS) $(HANDOFF) build/checks
 	$(MAKE) --no-print-directory views images
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || status=1; \
@@ -135,12 +160,15 @@ signoff:
 	tail -1 $(BUILD)/checks.log; \
 	$(MAKE) --no-print-directory test-checks > $(BUILD)/test_checks.log 2>&1 || status=1; \
 	tail -1 $(BUILD)/test_checks.log; \
+	$(MAKE) --no-print-directory handoff HANDOFF_RUN=$(SIGNOFF_RUN) > $(BUILD)/handoff.log 2>&1 || status=1; \
+	tail -1 $(BUILD)/handoff.log; \
 	echo "layout:       $(BUILD)/6_final.def, $(BUILD)/6_final.odb, $(BUILD)/6_final.gds"; \
 	echo "reports:      $(BUILD)/reports/"; \
 	echo "views:        $(VIEWS)/"; \
 	echo "sign-off:     $(SIGNOFF_OUT)/report.json (log $(BUILD)/signoff.log)"; \
 	echo "own checks:   $(BUILD)/checks.log, figures in build/checks/"; \
 	echo "bad inputs:   $(BUILD)/test_checks.log"; \
+	echo "hand-off:     $(HANDOFF)/, manifest $(HANDOFF)/MANIFEST.tsv (log $(BUILD)/handoff.log)"; \
 	exit $$status
 
 equivalence: $(BUILD)/equivalence.pass

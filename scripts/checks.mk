@@ -25,13 +25,15 @@ CHECK_DB    ?= $(BUILD)/$(CHECK_STAGE).odb
 CHECK_DEF   ?= $(BUILD)/$(CHECK_STAGE).def
 ifeq ($(CHECK_STAGE),6_final)
 CHECK_NETLIST ?= $(BUILD)/6_final.v
-CHECK_SPEF    ?= $(or $(VIEWS),build/views)/$(DESIGN).spef
+CHECK_SPEF    ?= $(or $(VIEWS),build/views)/$(DESIGN)_SS.spef
+CHECK_SPEF_ff ?= $(or $(VIEWS),build/views)/$(DESIGN)_FF.spef
 else
 CHECK_NETLIST ?= $(CHECK_OUT)/$(CHECK_STAGE).v
 endif
 
-# Extracted parasitics by corner; the kit has one RC set, so one file may
-# serve all three. Without them the placement's estimates are used.
+# Extracted parasitics by corner; the kit has one RC set, so the SS file
+# serves the typical corner too. Without them the placement's estimates are
+# used.
 CHECK_SPEF_ss ?= $(CHECK_SPEF)
 CHECK_SPEF_tt ?= $(CHECK_SPEF)
 CHECK_SPEF_ff ?= $(CHECK_SPEF)

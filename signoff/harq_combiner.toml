@@ -8,6 +8,19 @@ synth = "build/harq_combiner/synth.v"
 def = "build/harq_combiner/6_final.def"
 gds = "build/harq_combiner/6_final.gds"
 
+# hand-off views committed for integration, held to the ones rebuilt by make views
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
 # functional mode, the main one
 [[mode]]
 name = "func"
