@@ -6,137 +6,464 @@ harq_combiner integration notes
 =======
 
 ``harq_combiner`` is a hard macro in ASAP7 that combines the multi-TRP PDSCH repetitions of
-an LDPC code block and streams the combined soft bits to the LDPC decoder. It sits between
-the demapper on its west edge and the decoder on its east edge, with APB from the control
-fabric on its north edge. Its core is 199.96 um wide and 220.05 um high, and the LEF is the
-reference for the outline. The block contains eight SRAMs and 54,784 standard cells after
-synthesis. Signals may use M1 to M7, and the routed block uses M2 to M7 (f05: routed
-block). M8 and M9 carry only power. The ports and their behaviour are given in the interface
-specification.
+an LDPC code block and streams the combined soft bits to the LDPC decoder. It runs on one
+core clock of 0.904 ns and contains eight ``fakeram_256x128`` SRAMs. The demapper lies on
+its west edge and the decoder on its east edge. The control fabric reaches it over APB on
+its north edge, and the scan pins lie on its south edge. The ports and their behaviour are
+given in the interface specification, and the function in the specification.
 
-2 Clocks and resets
-===================
+The outline was fixed at RTL freeze (run s04). The figures of the block as it stands are
+those of run s08 (commit 4200bcf) and are given in the following table.
 
-The block has two clocks with no phase relation. The clocks and resets are given in the
-following table.
-
-.. list-table:: Table 1. Clocks and resets
+.. list-table:: Table 1. Outline and size
    :header-rows: 1
-   :widths: 18 30 52
+   :widths: 34 50 16
+
+   * - Item
+     - Value
+     - Run
+   * - Die
+     - 207.90 x 224.37 um, 46,646 um2
+     - s08
+   * - Core
+     - 203.58 x 220.05 um (3,770 sites by 815 rows), 2.16 um inside the die on each side
+     - s08
+   * - Aspect ratio, starting utilization
+     - 1.081, 46.1%
+     - s08
+   * - Placed utilization
+     - 47.5%
+     - s08
+   * - Standard cells
+     - 57,217 synthesized, 68,789 placed with the clock tree, buffers, hold and port cells
+     - s08
+   * - Flops
+     - 12,668, all of them scan flops
+     - s08
+   * - Signal layers
+     - M2 to M7 used, M1 to M7 allowed
+     - s08
+   * - Power layers
+     - M8 and M9, which carry nothing else
+     - s08
+
+The SRAMs stand in two rows of four along the south and north edges of the core. The
+standard cells of the input side lie in a band between the west edge and the first SRAM
+column (the specification, section 7.2).
+
+2 Pins
+======
+
+The block has 448 signal pins and two supply pins. Each interface keeps to one edge and one
+layer, as given in the following table. The supply pins are described in section 5.
+
+.. list-table:: Table 2. Interfaces by edge
+   :header-rows: 1
+   :widths: 12 44 18 10 16
+
+   * - Edge
+     - Ports
+     - Peer
+     - Pins
+     - Layer
+   * - West
+     - LLR stream, descriptor, ``clk``, ``rst_n``
+     - demapper
+     - 199
+     - M4
+   * - East
+     - soft-bit stream
+     - LDPC decoder
+     - 147
+     - M4
+   * - North
+     - APB, ``apb_pclk``, ``apb_presetn``
+     - control fabric
+     - 84
+     - M5
+   * - South
+     - scan
+     - tester
+     - 18
+     - M5
+
+Every signal pin is a rectangle 0.024 um wide along the edge and 0.084 um deep into the
+block. Pins stand at least 0.096 um apart, centre to centre. In the tables below a position
+is the centre of a pin, measured from the die's south-west corner, as y on the west and
+east edges and as x on the north and south edges.
+
+The floorplan step places the pins of each interface within its region in the order that
+the pin placer chooses. The bits of a bus therefore do not follow their index along the
+edge, and the chip's wiring must take each position from the LEF. The inputs that the block
+never reads (``desc_data[31]``, ``desc_data[63:34]``, ``apb_pwdata[31:16]`` and
+``apb_paddr[1:0]``) lie at the ends of their regions. The positions are those of the
+abstract of run s08. A new netlist can reorder the pins within their regions, so the LEF of
+the release is the reference.
+
+The pins of the west edge are given in the following table, from south to north.
+
+.. list-table:: Table 3. West edge, M4
+   :header-rows: 1
+   :widths: 36 8 14 14 28
+
+   * - Ports
+     - Pins
+     - First y (um)
+     - Last y (um)
+     - Order
+   * - ``desc_data[63:45]``, unread
+     - 19
+     - 4.044
+     - 5.772
+     - index falls northward
+   * - ``llr_tdata[127:0]``
+     - 128
+     - 82.476
+     - 111.084
+     - not by index
+   * - ``llr_tlast``, ``clk``, ``rst_n``
+     - 3
+     - 115.980
+     - 116.172
+     - as listed
+   * - ``llr_tvalid``
+     - 1
+     - 122.796
+     -
+     -
+   * - ``llr_tready``
+     - 1
+     - 123.660
+     -
+     -
+   * - ``desc_ready``, ``desc_valid``
+     - 2
+     - 179.724
+     - 179.820
+     - as listed
+   * - ``desc_data[33:32]``, ``desc_data[30:0]``
+     - 33
+     - 180.108
+     - 189.804
+     - not by index
+   * - ``desc_data[44:34]``, ``desc_data[31]``, unread
+     - 12
+     - 217.836
+     - 220.236
+     - as listed
+
+The pins of the east edge are given in the following table, from south to north.
+
+.. list-table:: Table 4. East edge, M4
+   :header-rows: 1
+   :widths: 36 8 14 14 28
+
+   * - Ports
+     - Pins
+     - First y (um)
+     - Last y (um)
+     - Order
+   * - ``soft_tdata[127:0]`` and ``soft_tkeep[15:0]``, interleaved
+     - 144
+     - 127.884
+     - 146.220
+     - not by index
+   * - ``soft_tlast``
+     - 1
+     - 147.948
+     -
+     -
+   * - ``soft_tready``
+     - 1
+     - 153.996
+     -
+     -
+   * - ``soft_tvalid``
+     - 1
+     - 154.188
+     -
+     -
+
+The pins of the north edge are given in the following table, from west to east.
+
+.. list-table:: Table 5. North edge, M5
+   :header-rows: 1
+   :widths: 36 8 14 14 28
+
+   * - Ports
+     - Pins
+     - First x (um)
+     - Last x (um)
+     - Order
+   * - ``apb_pwdata[31:16]``, unread
+     - 16
+     - 4.044
+     - 5.484
+     - index falls eastward
+   * - ``apb_presetn``
+     - 1
+     - 39.852
+     -
+     -
+   * - ``apb_pclk``
+     - 1
+     - 41.388
+     -
+     -
+   * - ``apb_pwdata[15:0]``, ``apb_prdata[31:0]``, ``apb_paddr[11:2]``, ``apb_psel``,
+       ``apb_penable``, ``apb_pwrite``, ``apb_pready``, ``apb_pslverr``, ``apb_irq``,
+       interleaved
+     - 64
+     - 41.484
+     - 47.532
+     - not by index
+   * - ``apb_paddr[1]``, ``apb_paddr[0]``, unread
+     - 2
+     - 60.876
+     - 60.972
+     - as listed
+
+The pins of the south edge are given in the following table, from west to east.
+
+.. list-table:: Table 6. South edge, M5
+   :header-rows: 1
+   :widths: 36 8 14 14 28
+
+   * - Ports
+     - Pins
+     - First x (um)
+     - Last x (um)
+     - Order
+   * - ``scan_in[7:0]``
+     - 8
+     - 4.044
+     - 4.716
+     - index rises eastward, 0.096 um pitch
+   * - ``scan_mode``
+     - 1
+     - 40.236
+     -
+     -
+   * - ``scan_out[7:0]``
+     - 8
+     - 44.556
+     - 45.324
+     - index rises eastward, except ``scan_out[6]`` (45.132) before ``scan_out[5]``
+       (45.228)
+   * - ``scan_en``
+     - 1
+     - 63.852
+     -
+     -
+
+The LEF obstructs the block's own shapes on M1 to M9, not whole layers. Its supply pins are
+the M9 straps of section 5.
+
+3 Clocks
+========
+
+The block has two clocks with no phase relation, and every crossing between them lies
+inside the block. ``clk`` enters on the west edge at y = 116.076 um, 3.9 um north of the
+die's middle, with ``rst_n`` beside it. ``apb_pclk`` enters on the north edge at
+x = 41.388 um. The clocks of both modes are given in the following table.
+
+.. list-table:: Table 7. Clocks
+   :header-rows: 1
+   :widths: 16 24 20 40
 
    * - Pin
-     - Rate or kind
-     - Notes
+     - ``func``
+     - ``shift``
+     - Uncertainty
    * - ``clk``
-     - 1,105.92 MHz (0.904 ns)
-     - shared with the demapper and the decoder, enters at the middle of the west edge
+     - 904 ps (1,105.92 MHz)
+     - 10 ns
+     - 30 ps setup, 10 ps hold
    * - ``apb_pclk``
-     - 100 MHz
-     - asynchronous to ``clk``
-   * - ``rst_n``
-     - active low, asynchronous at the pin
-     - synchronized inside to ``clk``, at least two ``clk`` cycles low
-   * - ``apb_presetn``
-     - active low, asynchronous at the pin
-     - synchronized inside to ``apb_pclk``, at least two ``apb_pclk`` cycles low
+     - 10 ns (100 MHz)
+     - 10 ns
+     - 30 ps setup, 10 ps hold
 
-Both resets can be asserted and released in any order while the clocks run, and either can
-be pulsed alone. After a core reset the block clears its buffer for 256 cycles and takes the
-committed configuration again before ``llr_tready`` and ``desc_ready`` rise, and
-STATUS.CORE_READY shows when the core is back. ``apb_pready`` is 0 while the APB domain is
-in reset, so an access started then waits. After an APB reset the configuration must be
-written and committed again before the next core reset, or the core will have none.
+The tree of ``clk`` starts at one SLVT BUFx24 at the pin and runs through the group gates
+that stand beside it (the specification, section 7.4). The SRAM clock pins are clocked
+ahead of the registers, up to about 40 ps at SS, so that the SRAM inputs meet hold. The
+insertion delay is at most 350 ps and the skew at most 80 ps at every corner, over every
+register and SRAM clock pin of ``clk``, with 320 ps as the design target for insertion.
 
-3 Port budgets and the shared clock
-===================================
+The project's clock check measures both on the final database with extracted parasitics,
+over the 12,452 clock pins of ``clk``, 8 of them SRAM pins. Its figures for run s08 are
+given in the following table, with the late arrivals under the derates of the constraints
+and without them.
 
-All ports are registered at the block edge, and the budgets of the following table are
-delays outside the block. They are counted from the mean clock arrival at the block's
-registers, and the port registers are clocked within 30 ps of that mean.
-
-.. list-table:: Table 2. Port budgets
+.. list-table:: Table 8. Insertion delay and skew of ``clk`` (run s08)
    :header-rows: 1
-   :widths: 30 12 14 22 22
+   :widths: 12 18 18 14 38
+
+   * - Corner
+     - Latest pin (ps)
+     - Earliest pin (ps)
+     - Skew (ps)
+     - Without derates, latest and skew (ps)
+   * - SS
+     - 338.2
+     - 264.0
+     - 74.2
+     - 322.1, 70.6
+   * - TT
+     - 252.6
+     - 197.4
+     - 55.2
+     - 240.6, 52.6
+   * - FF
+     - 206.6
+     - 161.3
+     - 45.4
+     - 196.8, 43.2
+
+The latest pins are crossbar registers behind a row gate and an entry gate. The earliest
+pin is the SRAM clock pin of bank 4 at SS and TT, and a register of the descriptor unit at
+FF.
+
+The port budgets of section 4 are counted from the mean arrival at the block's registers.
+The demapper and the decoder share ``clk`` with the block, and the budgets hold only if
+their registers that face the block are clocked at that mean. The chip clock tree must
+therefore drive the block's ``clk`` pin earlier than those registers by the block's mean
+register arrival, which lies between the earliest and latest pins of table 8. The mean
+arrival of each corner is given in the clock reports of the hand-off (section 11).
+
+Each Liberty view carries, for ``clk`` and ``apb_pclk``, the minimum period, the minimum
+pulse width and the minimum and maximum clock-tree path from the pin, as tables over the
+input transition. Each input that reaches a register carries its setup and hold against its
+clock, and each output its delay from the clock edge. The views are nominal at their
+corner: they are written without the design-wide on-chip variation derates of the
+constraints, and the chip applies its own. In the views of run s09 the rising clock-tree
+path of ``clk`` at an input transition of 20 ps is 226.9 to 306.5 ps at SS and 142.1 to
+191.4 ps at FF. The shortest path ends at an SRAM clock pin, which the block clocks early
+on purpose, and the longest at a crossbar register, as in table 8. The views written up
+to run s08 were timed with no wires and gave paths about 70 ps shorter at SS; they must
+not be used.
+
+4 Port budgets
+==============
+
+Every input except the clocks, resets and scan pins feeds a register before any logic, and
+every output is driven by a flop. The budgets are delays outside the block, counted from
+the mean clock arrival at the block's registers, and all minimum delays are 0. The
+registers on port paths are clocked within 30 ps of that mean at all corners (the interface
+specification, section 11). The budgets of both modes are given in the following table.
+
+.. list-table:: Table 9. Port budgets
+   :header-rows: 1
+   :widths: 30 10 10 20 15 15
 
    * - Ports
      - Edge
+     - Mode
      - Clock
      - Input delay
      - Output delay
    * - ``llr_*``, ``desc_*``
      - west
+     - ``func``
      - ``clk``
      - 360 ps
      - 400 ps
    * - ``soft_*``
      - east
+     - ``func``
      - ``clk``
      - 360 ps
      - 400 ps
    * - ``apb_*``
      - north
+     - ``func``
      - ``apb_pclk``
      - 5 ns
      - 5 ns
-   * - ``scan_*``, in shift
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - south
-     - 10 ns
+     - ``func``
+     - ``clk``
+     - 360 ps, nominal
+     - 400 ps, nominal
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - south
+     - ``func``
+     - ``apb_pclk``
+     - 360 ps, nominal
+     - 400 ps, nominal
+   * - ``llr_*``, ``desc_*``, ``soft_*``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - west, east, south
+     - ``shift``
+     - ``clk``, 10 ns
+     - 3 ns
+     - 3 ns
+   * - ``apb_*``, ``scan_in[7]``, ``scan_out[7]``
+     - north, south
+     - ``shift``
+     - ``apb_pclk``, 10 ns
      - 3 ns
      - 3 ns
 
-Inside the block an input has 904 - 360 - 30 = 514 ps, less the flop setup, from the pin to
-its register. An output has 904 - 400 - 30 = 474 ps for the clock-to-output delay of its
-flop and the wire to the pin. The demapper and the decoder share ``clk`` with the block and
-cannot absorb an offset. The insertion delay of the block is therefore at most 350 ps from
-the ``clk`` pin to any register or SRAM clock pin, with 300 ps as the design target, and its
-skew is at most 80 ps, at all corners. As built, the registers are clocked at a mean of
-282.2 ps at SS, and the SRAM clock pins up to 57.7 ps earlier (c01 to c05: SRAM clock gate
-and offset). The chip clock tree should balance the block's ``clk`` pin against the
-demapper and the decoder using the insertion delay in the block's Liberty views.
-
-The read data of APB is driven from flops with no wait state, so the 5 ns budgets each way
-leave the whole read path inside the block. The crossings between the two clocks are all
-inside the block.
-
-4 Scan
-======
-
-All flops of the block are scan flops, on eight chains that shift at 100 MHz. Chains 0 to
-6 hold the core flops and chain 7 the APB flops, and no chain crosses a clock domain.
-Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The control pins are given in the
+The scan budgets of ``func`` are nominal because ``scan_en`` at 0 holds those paths off.
+Every input is driven by ``BUFx2_ASAP7_75t_R``. The output loads are given in the
 following table.
 
-.. list-table:: Table 3. Scan control
+.. list-table:: Table 10. Output loads
    :header-rows: 1
-   :widths: 18 82
+   :widths: 52 24 24
 
-   * - Pin
-     - Use
-   * - ``scan_mode``
-     - 1 during any scan test, shift and capture. Each reset synchronizer then passes the
-       inverted raw reset pin, which puts the resets under direct control of ``rst_n`` and
-       ``apb_presetn``.
-   * - ``scan_en``
-     - 1 to shift. It is also the test enable of all clock gates, which are open during
-       shift.
+   * - Outputs
+     - ``func``
+     - ``shift``
+   * - ``llr_tready``, ``desc_ready``, ``soft_*``
+     - 4 fF
+     - 4 fF
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``apb_irq``
+     - 10 fF
+     - 4 fF
+   * - ``scan_out[*]``
+     - 10 fF
+     - 10 fF
 
-In shift mode both ``clk`` and ``apb_pclk`` run at 10 ns. The ASAP7 scan flop
-(``SDFHx1_ASAP7_75t_R``) has only an inverted output, and the chains therefore invert. The
-pattern generator must take the order and the inversions of each chain from the
-scan-inserted netlist. The SRAMs are not on the chains. ``scan_out`` is tied low in the
-RTL and is connected when the chains are stitched after placement. Only the netlist
-hand-off view therefore has working chains.
+The maximum transition is 200 ps and the maximum fanout 32. An APB access takes two
+``apb_pclk`` cycles with no wait state, and read data and ``apb_pslverr`` are driven from
+flops. The reset pins have no input delay. Their paths to the first synchronizer flop are
+bounded to one core period (904 ps), and in ``shift`` the paths from the reset pins are
+bounded the same way (the timing constraints, section 5). In the hand-off SDC each budget
+names the clock pin of one register of the block as its reference. Sign-off timing of run
+s08, which covers these paths, passed with a worst setup slack of +28.3 ps at SS and a
+worst hold slack of +7.1 ps.
 
 5 Power
 =======
 
-The block has one supply pair, VDD and VSS, at 0.7 V nominal, with setup met at 0.63 V.
-M8 and M9 carry only power. The M9 straps are the block's supply pins: 2 um wide, running
-north to south, VDD and VSS alternating every 10 um, so that each net has a strap every
-20 um. Their positions are in the LEF. The block expects a bump array above it, with VDD
-and VSS bumps alternating at a pitch of 40 um, each landing on the M9 straps of its net
-over 16 um. A bump lands on a strap of its net wherever its centre lies within 7 um of
-one. About 25 bump sites fall over the outline.
+The block has one supply pair, VDD and VSS, at 0.7 V nominal. Setup is met at SS
+(0.63 V, 100 C), and hold at SS and at FF (0.77 V, 0 C). The supply pins are the M9 straps
+of the following table, which run north to south from y = 2.151 to 222.219 um.
+
+.. list-table:: Table 11. Supply pins on M9
+   :header-rows: 1
+   :widths: 12 12 16 60
+
+   * - Net
+     - Straps
+     - Width
+     - Centres (um)
+   * - VDD
+     - 10
+     - 2 um
+     - x = 15.16 + 20i, from 15.16 to 195.16
+   * - VSS
+     - 11
+     - 2 um
+     - x = 5.16 + 20i, from 5.16 to 205.16
+
+VDD and VSS alternate every 10 um, so each net has a strap every 20 um. Below them M8
+straps 1.6 um wide run east to west with the same alternation, and the LEF shows them as
+obstructions. The block expects a bump array above it, with VDD and VSS bumps alternating
+at a pitch of 40 um, each landing on the M9 straps of its net over 16 um. A bump lands on a
+strap of its net wherever its centre lies within 7 um of one.
 
 Static IR drop is at most 2% of the supply on each rail, at the typical corner, with each
 SRAM taken at 1.5 mW. Sign-off measures it from the bumps, taken as ideal sources, to the
@@ -146,63 +473,528 @@ them. Inside the block 0.5% is given to the M8 and M9 straps and the vias below 
 feeds the block through a grid of its own instead of bumps directly above must take the
 drop of that grid from the same 2%, and the budget of the block shrinks by as much.
 
-The specification does not fix the array's phase over the block, so sign-off takes one:
-rows of bumps 40 um apart centred on the die, alternating VSS and VDD from the south
-(three VSS rows, two VDD rows), and in each row bumps 40 um apart from the westmost strap
-of the row's net, over x = 5.16 + 40i um for VSS and 15.16 + 40i um for VDD. With it,
-run s08 measured 1.51% (10.5 mV) on VDD and 0.59% (4.1 mV) on VSS. The worst VDD cells lie
-in the south-west corner, about 60 um from the nearest VDD row.
+The specification does not fix the array's phase over the block, so sign-off takes one.
+Its rows of bumps stand 40 um apart, centred on the die and alternating VSS and VDD from
+the south. In each row the bumps stand 40 um apart from the westmost strap of the row's
+net. The bumps of this phase are given in the following table.
+
+.. list-table:: Table 12. Bumps of the sign-off phase
+   :header-rows: 1
+   :widths: 10 34 40 16
+
+   * - Net
+     - Row centres y (um)
+     - Bump centres x (um)
+     - Bumps
+   * - VSS
+     - 32.185, 112.185, 192.185
+     - 5.16 + 40i, from 5.16 to 205.16
+     - 18
+   * - VDD
+     - 72.185, 152.185
+     - 15.16 + 40i, from 15.16 to 175.16
+     - 10
 
 Runs i03 (on the block of s05) and i04 (on the block of s08) measured the drop at every
 phase of the array. The rows were moved north over the 80 um period of a net's rows, and
 the bumps of each net were put on either strap of each pair of its straps, which are the
-only two distinct x phases. On the block as it stands the worst phase drops 1.60% (11.2 mV)
-on VDD and 1.26% (8.8 mV) on VSS (run i04), so at least 0.40% of VDD's 2% is left for a
-chip grid wherever the array falls. Both worst cells lie near the west edge, at (4.86,
-28.35) um on VDD and (4.10, 18.36) um on VSS. A chip whose bumps stand elsewhere can measure the
-drop with its own positions: they are the ``[power]`` table of the sign-off configuration,
-written by ``signoff/bump_sources.py`` (its ``--shift`` and ``--odd`` options give the
-phases of i03), and nothing else changes.
+only two distinct x phases. The results are given in the following table.
 
-Idle standard-cell power, with the clock running and no repetition, is at most 15% of full
-load. With one TRP at QPSK and input valid one cycle in four it is at most 40% of full
-load.
-
-6 Hand-off views
-================
-
-The views are built by ``make views`` from the routed design and written to
-``build/views/``. They are given in the following table.
-
-.. list-table:: Table 4. Hand-off views
+.. list-table:: Table 13. Static IR drop
    :header-rows: 1
-   :widths: 22 30 48
+   :widths: 26 20 20 24 10
+
+   * - Case
+     - VDD
+     - VSS
+     - Worst cells (um)
+     - Run
+   * - Sign-off phase
+     - 1.51% (10.5 mV)
+     - 0.59% (4.1 mV)
+     - VDD (4.05, 8.91), VSS (143.99, 70.74)
+     - s08
+   * - Worst of 72 phases
+     - 1.60% (11.2 mV)
+     - 1.26% (8.8 mV)
+     - VDD (4.86, 28.35), VSS (4.10, 18.36)
+     - i04
+   * - Limit
+     - 2% (14 mV)
+     - 2% (14 mV)
+     -
+     -
+
+At the sign-off phase the worst VDD cells lie in the south-west corner, about 60 um from
+the nearest VDD row. At every phase at least 0.40% of VDD's 2% is left for a chip grid. A
+chip whose bumps stand elsewhere can measure the drop with its own positions. They are the
+``[power]`` table of the sign-off configuration (``signoff/harq_combiner.toml``), written
+by ``signoff/bump_sources.py``, whose ``--shift`` and ``--odd`` options give the phases of
+run i03, and nothing else changes. ``make ir-phases`` solves every phase.
+
+The power of the three activity runs, at the typical corner with extracted parasitics, is
+given in the following table. The SRAM figures rest on the kit's typical-only power view
+(section 9).
+
+.. list-table:: Table 14. Power (run s08)
+   :header-rows: 1
+   :widths: 40 18 18 24
+
+   * - Run
+     - Standard cells
+     - SRAMs
+     - Share of full load
+   * - Full load (``test=workload``)
+     - 10.042 mW
+     - 7.105 mW
+     - 100%
+   * - Idle, clock running, no repetition (``test=idle``)
+     - 0.523 mW
+     - 1.031 mW
+     - 5.2% (at most 15%)
+   * - One TRP, QPSK, input valid one cycle in four (``test=partial``)
+     - 4.138 mW
+     - 3.373 mW
+     - 41.2% (at most 40%, missed)
+
+The shares count standard cells only.
+
+6 Resets
+========
+
+Each clock domain has its own reset pin, as given in the following table.
+
+.. list-table:: Table 15. Reset pins
+   :header-rows: 1
+   :widths: 16 10 16 58
+
+   * - Pin
+     - Edge
+     - Domain
+     - Behaviour
+   * - ``rst_n``
+     - west
+     - ``clk``
+     - active low, asynchronous at the pin, at least two ``clk`` cycles low
+   * - ``apb_presetn``
+     - north
+     - ``apb_pclk``
+     - active low, asynchronous at the pin, at least two ``apb_pclk`` cycles low
+
+Each pin drives a two-flop synchronizer whose output is the synchronous reset of its
+domain, so the domain's clock must run while the pin is low. Each synchronizer holds its
+reset for two cycles after the pin rises. The domains are reset independently. A reset of
+one domain alone leaves the other running, with the outcome given in the interface
+specification, section 10.
+
+A core reset aborts the code block and any read-out and clears the buffer by a sweep of 256
+cycles. The APB registers are kept. After the sweep STATUS.CORE_READY rises, and if a
+commit has been accepted since the last APB reset, the core captures the committed
+configuration again before ``llr_tready`` and ``desc_ready`` rise. ``llr_tready``,
+``desc_ready`` and ``soft_tvalid`` are 0 from the third ``clk`` edge after ``rst_n``
+falls.
+
+An APB reset returns the registers, CONFIG_VALID and EVENT to their reset values. The core
+keeps its configuration and its code block. ``apb_prdata``, ``apb_pslverr``, ``apb_irq``
+and ``apb_pready`` are 0 from the third ``apb_pclk`` edge after ``apb_presetn`` falls
+until the third edge after it rises, so an access started then waits. After an APB reset
+the configuration must be written and committed again before the next core reset, or the
+core will have none and will discard FIRST descriptors with NO_CONFIG.
+
+With ``scan_mode`` at 1 each synchronizer passes the inverted raw pin, which puts the
+resets under direct control of ``rst_n`` and ``apb_presetn``.
+
+7 Configuration over APB
+========================
+
+The configuration of a code block is loaded into the core by a commit over APB, with a
+four-phase handshake between the domains (the interface specification, section 7). The
+registers used are given in the following table.
+
+.. list-table:: Table 16. Registers of the configuration sequence
+   :header-rows: 1
+   :widths: 12 22 12 54
+
+   * - Address
+     - Name
+     - Access
+     - Bits used
+   * - 0x000
+     - ID
+     - RO
+     - reads 0x4851_0100
+   * - 0x004
+     - CONTROL
+     - WO
+     - bit 0 COMMIT
+   * - 0x008
+     - STATUS
+     - RO
+     - bit 0 COMMIT_BUSY, bit 1 CONFIG_WAITING, bit 2 CONFIG_VALID, bit 3 CORE_READY,
+       bit 4 BLOCK_OPEN, bit 5 READOUT
+   * - 0x00C
+     - BASE_GRAPH
+     - RW
+     - bit 0, 0 for base graph 1, 1 for base graph 2
+   * - 0x010
+     - LIFT_SIZE
+     - RW
+     - [8:0] Zc
+   * - 0x014
+     - NCB
+     - RW
+     - [15:0] Ncb
+   * - 0x018
+     - FILL_START
+     - RW
+     - [15:0] FS
+   * - 0x01C
+     - FILL_END
+     - RW
+     - [15:0] FE
+   * - 0x020
+     - EVENT
+     - RW1C
+     - bit 7 BLOCK_DONE, bit 8 BAD_CONFIG, bit 9 REFUSED, write 1 to clear
+   * - 0x024
+     - IRQ_ENABLE
+     - RW
+     - [9:0] enable of each event onto ``apb_irq``
+   * - 0x028
+     - BLOCK_COUNT
+     - RO
+     - [15:0] code blocks read out
+
+The sequence from reset to the first code block is the following.
+
+1. Hold ``rst_n`` and ``apb_presetn`` low for at least two cycles of their clocks, with
+   both clocks running, and release them in either order.
+2. Read STATUS until CORE_READY (bit 3) is 1, if software must know that the core is up.
+   The configuration need not wait for it, because a COMMIT accepted during a core reset
+   stays in flight until the core leaves it.
+3. Clear EVENT by writing 1 to its bits, and set IRQ_ENABLE.
+4. Read STATUS until COMMIT_BUSY (bit 0) is 0. Then write BASE_GRAPH, LIFT_SIZE, NCB,
+   FILL_START and FILL_END within the limits of the interface specification, table 7.
+5. Read STATUS until COMMIT_BUSY and CONFIG_WAITING (bit 1) are both 0.
+6. Write 1 to CONTROL.COMMIT. If ``apb_pslverr`` is 1, read EVENT. REFUSED means that
+   COMMIT_BUSY or CONFIG_WAITING was 1 at the COMMIT (a recapture after a core reset also
+   sets COMMIT_BUSY), and the COMMIT is repeated from step 5. BAD_CONFIG means that the
+   configuration is out of range, and it is corrected from step 4.
+7. Read STATUS until CONFIG_WAITING is 1, which shows that the core has captured the set.
+   CONFIG_VALID (bit 2) is then 1.
+8. Send the FIRST descriptor of the code block. The captured set becomes active there, and
+   CONFIG_WAITING returns to 0.
+9. Repeat steps 4 to 8 for each new configuration. The registers can be written while
+   CONFIG_WAITING is 1 and COMMIT_BUSY is 0, and such writes take effect only at the next
+   COMMIT.
+
+EVENT.BLOCK_DONE (bit 7) is raised when a read-out has read and cleared its last word, and
+BLOCK_COUNT counts the code blocks read out. After a core reset alone the core captures the
+committed set again by itself. After an APB reset alone steps 3 to 8 must be repeated, and
+a COMMIT is refused until a FIRST descriptor has taken any set that the core still holds.
+
+The accesses that the block refuses or fails are given in the following table. A COMMIT
+is checked in the order of the first two rows, and the first check that fails decides the
+outcome, so a refused COMMIT never sets BAD_CONFIG. CONFIG_WAITING is taken as STATUS shows
+it, through its synchronizer.
+
+.. list-table:: Table 17. Refused and failed accesses
+   :header-rows: 1
+   :widths: 26 26 12 14 22
+
+   * - Access
+     - Condition
+     - ``apb_pslverr``
+     - EVENT
+     - Effect
+   * - COMMIT
+     - COMMIT_BUSY = 1 or CONFIG_WAITING = 1
+     - 1
+     - REFUSED
+     - nothing committed, COMMITTED copy and pending set unchanged
+   * - COMMIT
+     - configuration out of range
+     - 1
+     - BAD_CONFIG
+     - nothing committed
+   * - Write to BASE_GRAPH, LIFT_SIZE, NCB, FILL_START or FILL_END
+     - COMMIT_BUSY = 1
+     - 1
+     - REFUSED
+     - nothing written
+   * - Write to an unmapped address or a read-only register
+     - any
+     - 0
+     - none
+     - ignored
+   * - Read
+     - any
+     - 0
+     - none
+     - unmapped addresses read 0
+   * - Any access
+     - APB domain in reset
+     - 0
+     - none
+     - ``apb_pready`` stays 0 until the reset ends, then the access is served
+
+8 Scan
+======
+
+All flops of the block are scan flops on eight chains, which shift at 100 MHz. The scan
+pins are given in the following table.
+
+.. list-table:: Table 18. Scan pins
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Pin
+     - Use
+   * - ``scan_mode``
+     - 1 during any scan test, shift and capture. Each reset synchronizer then passes the
+       inverted raw reset pin.
+   * - ``scan_en``
+     - 1 to shift. It is also the test enable of every clock gate, so all gates are open
+       during shift.
+   * - ``scan_in[i]``
+     - input of chain i
+   * - ``scan_out[i]``
+     - output of chain i
+
+In functional use ``scan_mode`` and ``scan_en`` are held at 0. ``scan_mode`` and
+``scan_en`` change only while both clocks are stopped. ``scan_mode`` is set first and held
+through the whole test, then ``scan_en`` rises for each shift and falls for each capture.
+In a capture cycle every clock gate follows its enable, and ``rst_n`` is held high unless
+the reset itself is under test, because with ``scan_mode`` at 1 the core reset opens every
+group gate. In ``shift`` both ``clk`` and ``apb_pclk`` run at 10 ns.
+
+Chains 0 to 6 hold the core flops in equal runs and chain 7 the APB flops, and no chain
+crosses a clock domain. The chains are stitched by location after the first placement, and
+``scan_out`` is tied low in the RTL, so only the netlist of the hand-off has working
+chains. The SRAMs are not on the chains. The chains of run s08 are given in the following
+table.
+
+.. list-table:: Table 19. Scan chains (run s08)
+   :header-rows: 1
+   :widths: 10 14 12 24 20 20
+
+   * - Chain
+     - Clock
+     - Flops
+     - Inverters between flops
+     - ``scan_in`` x (um)
+     - ``scan_out`` x (um)
+   * - 0
+     - ``clk``
+     - 1,778
+     - 86
+     - 4.044
+     - 44.556
+   * - 1
+     - ``clk``
+     - 1,778
+     - 42
+     - 4.140
+     - 44.652
+   * - 2
+     - ``clk``
+     - 1,778
+     - 68
+     - 4.236
+     - 44.748
+   * - 3
+     - ``clk``
+     - 1,778
+     - 108
+     - 4.332
+     - 44.844
+   * - 4
+     - ``clk``
+     - 1,778
+     - 222
+     - 4.428
+     - 44.940
+   * - 5
+     - ``clk``
+     - 1,778
+     - 26
+     - 4.524
+     - 45.228
+   * - 6
+     - ``clk``
+     - 1,776
+     - 28
+     - 4.620
+     - 45.132
+   * - 7
+     - ``apb_pclk``
+     - 224
+     - 4
+     - 4.716
+     - 45.324
+
+The ASAP7 scan flop (``SDFHx1_ASAP7_75t_R``) has only an inverted output, which feeds the
+shift input of the next flop. Each flop therefore inverts the bit that it passes on, and
+the inverters between flops add their own inversions. In run s08 every chain is non-
+inverting from ``scan_in`` to ``scan_out``, and the shift check moved 96 bits through each
+chain of the final netlist with none wrong. The pattern generator must take the order and
+the polarity of every flop from the scan-inserted netlist.
+
+9 SRAM views
+============
+
+The kit's timing and power views of ``fakeram_256x128`` are typical only. The constraints
+of both modes therefore derate the SRAM's arcs by 10% either way and grow its setup and
+hold checks by 10%, so that 50 ps of hold is checked as 55 ps. The Liberty views of the
+block are timed under the same constraints. Every figure that rests on these views is an
+estimate. Among them are the timing of paths that start or end at an SRAM, the early SRAM
+clock of section 3 and the SRAM power of table 14. The IR drop takes each SRAM at 1.5 mW,
+a figure of the specification, not of the power view.
+
+The kit's simulation model of the macro ORs each write into the stored word. The project
+simulates with its own plain-write model (``tb/fakeram_256x128.v``, the specification,
+section 4.4), and a chip simulation of the netlist must use a model with the same
+behaviour. The kit has no layout of the macro, so the GDS holds each SRAM as an empty cell
+named ``fakeram_256x128``.
+
+10 Checks judged in part
+========================
+
+The block is not signed off. ``make signoff`` at commit 4200bcf (run s08) ended with
+SIGNOFF FAIL, with 27 groups passed and one failed, mutants. The item now stands in
+``signoff/pending``, under which the command ends SIGNOFF OPEN. Of the project's own checks
+only partial-load power misses its target. The checks that sign-off judges only in part are
+given in the following table.
+
+.. list-table:: Table 20. Checks judged in part
+   :header-rows: 1
+   :widths: 16 38 36 10
+
+   * - Check
+     - Judged
+     - Not judged
+     - Run
+   * - DRC
+     - the deck on 97 of the die's 483 windows, the router's check on the whole die with
+       0 violations
+     - the deck on the other 386 windows
+     - s08
+   * - LVS
+     - the metal and vias of the GDS traced to the cells' pins
+     - a device comparison, because the kit has no LVS deck
+     - s08
+   * - Antenna
+     - not applicable in the sign-off
+     - every antenna rule
+     - s08
+   * - SRAM
+     - typical views under a 10% derate
+     - the SRAM at SS and FF, and its layout
+     - s08
+   * - IR drop
+     - static drop at TT, at the sign-off phase and at all 72 phases of the bump array
+     - other corners, current density, a checkerboard array, the 1 um shift steps of run
+       i03 on the block of s08
+     - s08, i04
+   * - Crossings
+     - the structure of every crossing in ``func``
+     - a search showing that the chains keep out of the crossing registers in ``shift``
+     - x01
+   * - Clock gating
+     - the gated design against the model by the testbench
+     - an equivalence proof against the RTL without group gates, which gave no answer
+     - p03
+   * - Mutants
+     - 25 of 30 caught against 26, and 17 of 20 of the control draw against 14
+     - the five survivors, which change no output
+     - s08
+   * - Repeatability
+     - the same DEF files from two builds at the same thread count
+     - builds at different thread counts
+     - r06
+
+The following weak points remain.
+
+- Partial-load standard-cell power is 41.2% of full load against at most 40% (run s08).
+  It stands in ``signoff/pending`` with its cause.
+- The test that clears an event while records wait and the QM 6 length check run inside
+  ``test=registers``, because the sign-off allows twelve bench runs.
+- The clock check gave 338 ps of insertion at SS, while build g15 of run p05, judged with
+  parasitics extracted by a script of its own, gave 315 ps on nearly the same tree. The
+  23 ps between them were not traced.
+- The Liberty views leave out the timing exceptions that end on a pin, as the model writer
+  does. They therefore give ``rst_n`` and ``apb_presetn`` plain setup and hold checks,
+  where the block bounds each raw reset by one ``clk`` period with its hold cut, so the
+  views are tighter than the block on the resets. The unread inputs have no arcs.
+- The Liberty views are checked against the timer at one point of each table (no input
+  transition and the constraint's load), on nine ports (section 11).
+
+11 Hand-off views
+=================
+
+``make handoff``, run after ``make signoff``, writes the hand-off folder ``build/handoff/``
+from the sign-off's final database and the own checks on it. Its contents are given in the
+following table.
+
+.. list-table:: Table 21. Hand-off folder
+   :header-rows: 1
+   :widths: 18 34 48
 
    * - View
      - File
      - Notes
    * - Layout
      - ``harq_combiner.gds``
-     - merged with the standard cells. The kit has no layout of ``fakeram_256x128``, so
-       the SRAMs are placed as references to their abstract.
+     - merged with the standard cells, SRAMs as empty cells (section 9)
    * - Abstract
      - ``harq_combiner.lef``
-     - outline, pins, power straps on M8 and M9, obstructions
+     - outline, signal pins on M4 and M5, supply pins on M9, obstructions on M1 to M9
    * - Timing model, slow
      - ``harq_combiner_ss.lib``
      - SS, 0.63 V, 100 C
    * - Timing model, fast
      - ``harq_combiner_ff.lib``
-     - FF
+     - FF, 0.77 V, 0 C
    * - Netlist
      - ``harq_combiner.v``
-     - routed netlist with the scan chains stitched
+     - routed and scan-inserted, with the chains stitched
    * - Parasitics
-     - ``harq_combiner.spef``
-     - extracted from the routed design
+     - ``harq_combiner_SS.spef``, ``harq_combiner_FF.spef``
+     - extracted from the routed DEF by OpenROAD with the kit's rules, as the sign-off
+       extracts; the kit has one RC set, so both files hold the same extraction
    * - Constraints
-     - ``harq_combiner.sdc``
-     - clocks, port budgets and exceptions of the ``func`` and ``shift`` modes
+     - ``harq_combiner_func.sdc``, ``harq_combiner_shift.sdc``
+     - one file for each mode, standalone
+   * - Timing reports
+     - ``timing/``
+     - the worst paths of every path group, the port budgets and the clock insertion and
+       skew, for each mode at SS and FF, and the clock check at SS, TT and FF
+   * - Power reports
+     - ``power/``
+     - the workload, idle and partial runs, each with its activity (SAIF) file
+   * - Manifest
+     - ``MANIFEST.tsv``
+     - each file with its size, SHA-256, the commit and the run
 
-The SRAM timing view of the kit is typical only, so the Liberty views derate it by 10%, and
-their figures for paths through the SRAMs are estimates.
+Each Liberty view is written in a timing session that holds its corner alone, from the
+functional constraints without their ``set_driving_cell`` lines and design-wide derates,
+on the extraction that the SPEF hands off. Each SDC file is written
+in a timing session of its own mode's constraints, names no install path and sources no
+file. Committed copies of the LEF, both Liberty files and both SDC files stand in
+``views/``, and the sign-off holds them equal to the rebuilt ones.
+
+Two own checks stand beside the hand-off. The first reads the hand-off SDC into a fresh
+timing session with only the hand-off netlist, SPEF and the kit, and must give the
+sign-off's worst setup and hold slack at SS within 1 ps in each mode. It also fails an SDC
+that names an absolute path or reads another file. The second compares the Liberty views
+with the timer on the final database over named port paths at SS and FF, and must agree
+within 2% or 2 ps. Their figures are given in the record of the release run.
+
+The kit's clock gates pass the falling clock edge under a condition of their enables, and
+OpenSTA drops every other arc from ``CLK`` to ``GCLK``, the rising one too, once case
+analysis makes that condition true. The ``shift`` SDC holds ``scan_en`` at 1, so with the
+kit's views as they stand the rising clock stops at every clock gate and shift mode is
+almost untimed. The chip must time shift mode with that condition taken off the gates'
+arc, as the sign-off and the first check do in run-time copies of the kit's sequential
+views. The layout tool's own extraction gives 7.7% more wire capacitance than the
+hand-off SPEF, and timing the block on it misses the sign-off's setup slack by 5 ps.
