@@ -48,7 +48,7 @@ the following changes to the grid or the script. Cells and components are those 
      - 74,462 cells
      - 74,462 cells, same components
      - yes
-   * - ``-skip_cell_moves`` on both ``repair_timing`` calls
+   * - Timing repair without cell moves on both calls
      - 74,625 cells
      - 74,625 cells, same components
      - yes
@@ -64,8 +64,9 @@ M8 to M9 via stacks.
 
 The cell moves follow the layout tool's own estimate of the sag, not a blockage. IR drop
 is judged at sign-off from the bumps, and the placement stage already repairs without cell
-moves. Both ``repair_timing`` calls of the clock-tree stage and both of the routing stage
-now take ``-skip_cell_moves`` (commit 11bc155). The routing stage moved cells the same way
+moves. Both timing repairs of the clock-tree stage and both of the routing stage now
+leave every placed cell where it stands (commit 11bc155, now the procedure
+``repair_timing_in_place`` of the tool layer). The routing stage moved cells the same way
 (61 in s05, 116 in s04).
 
 4. Repeatability
