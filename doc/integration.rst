@@ -13,7 +13,8 @@ its north edge, and the scan pins lie on its south edge. The ports and their beh
 given in the interface specification, and the function in the specification.
 
 The outline was fixed at RTL freeze (run s04). The figures of the block as it stands are
-those of run s08 (commit 4200bcf) and are given in the following table.
+those of run s08 (commit 4200bcf), whose layout run s09, the release run, rebuilt bit for
+bit. They are given in the following table.
 
 .. list-table:: Table 1. Outline and size
    :header-rows: 1
@@ -291,11 +292,11 @@ insertion delay is at most 350 ps and the skew at most 80 ps at every corner, ov
 register and SRAM clock pin of ``clk``, with 320 ps as the design target for insertion.
 
 The project's clock check measures both on the final database with extracted parasitics,
-over the 12,452 clock pins of ``clk``, 8 of them SRAM pins. Its figures for run s08 are
-given in the following table, with the late arrivals under the derates of the constraints
-and without them.
+over the 12,452 clock pins of ``clk``, 8 of them SRAM pins, on the hand-off SPEF. Its
+figures for run s09 are given in the following table, with the late arrivals under the
+derates of the constraints and without them.
 
-.. list-table:: Table 8. Insertion delay and skew of ``clk`` (run s08)
+.. list-table:: Table 8. Insertion delay and skew of ``clk`` (run s09)
    :header-rows: 1
    :widths: 12 18 18 14 38
 
@@ -305,20 +306,20 @@ and without them.
      - Skew (ps)
      - Without derates, latest and skew (ps)
    * - SS
-     - 338.2
-     - 264.0
-     - 74.2
-     - 322.1, 70.6
+     - 339.0
+     - 262.8
+     - 76.2
+     - 322.8, 72.5
    * - TT
-     - 252.6
-     - 197.4
-     - 55.2
-     - 240.6, 52.6
+     - 254.4
+     - 196.8
+     - 57.6
+     - 242.3, 54.8
    * - FF
-     - 206.6
-     - 161.3
-     - 45.4
-     - 196.8, 43.2
+     - 208.6
+     - 161.1
+     - 47.5
+     - 198.7, 45.3
 
 The latest pins are crossbar registers behind a row gate and an entry gate. The earliest
 pin is the SRAM clock pin of bank 4 at SS and TT, and a register of the descriptor unit at
@@ -536,7 +537,7 @@ The power of the three activity runs, at the typical corner with extracted paras
 given in the following table. The SRAM figures rest on the kit's typical-only power view
 (section 9).
 
-.. list-table:: Table 14. Power (run s08)
+.. list-table:: Table 14. Power (run s09)
    :header-rows: 1
    :widths: 40 18 18 24
 
@@ -545,16 +546,16 @@ given in the following table. The SRAM figures rest on the kit's typical-only po
      - SRAMs
      - Share of full load
    * - Full load (``test=workload``)
-     - 10.042 mW
-     - 7.105 mW
+     - 9.897 mW
+     - 7.095 mW
      - 100%
    * - Idle, clock running, no repetition (``test=idle``)
-     - 0.523 mW
+     - 0.522 mW
      - 1.031 mW
-     - 5.2% (at most 15%)
+     - 5.3% (at most 15%)
    * - One TRP, QPSK, input valid one cycle in four (``test=partial``)
-     - 4.138 mW
-     - 3.373 mW
+     - 4.078 mW
+     - 3.370 mW
      - 41.2% (at most 40%, missed)
 
 The shares count standard cells only.
@@ -860,10 +861,10 @@ named ``fakeram_256x128``.
 10 Checks judged in part
 ========================
 
-The block is not signed off. ``make signoff`` at commit 4200bcf (run s08) ended with
-SIGNOFF FAIL, with 27 groups passed and one failed, mutants. The item now stands in
-``signoff/pending``, under which the command ends SIGNOFF OPEN. Of the project's own checks
-only partial-load power misses its target. The checks that sign-off judges only in part are
+The block is not signed off. ``make signoff`` on a clean clone of the release commit
+(run s09) ended with SIGNOFF OPEN, with 27 groups passed and one open, mutants, which
+stands in ``signoff/pending``. Of the project's own checks only partial-load power misses
+its target. The checks that sign-off judges only in part are
 given in the following table.
 
 .. list-table:: Table 20. Checks judged in part
@@ -907,7 +908,7 @@ given in the following table.
    * - Mutants
      - 25 of 30 caught against 26, and 17 of 20 of the control draw against 14
      - the five survivors, which change no output
-     - s08
+     - s09
    * - Repeatability
      - the same DEF files from two builds at the same thread count
      - builds at different thread counts
@@ -915,13 +916,13 @@ given in the following table.
 
 The following weak points remain.
 
-- Partial-load standard-cell power is 41.2% of full load against at most 40% (run s08).
+- Partial-load standard-cell power is 41.2% of full load against at most 40% (run s09).
   It stands in ``signoff/pending`` with its cause.
 - The test that clears an event while records wait and the QM 6 length check run inside
   ``test=registers``, because the sign-off allows twelve bench runs.
-- The clock check gave 338 ps of insertion at SS, while build g15 of run p05, judged with
-  parasitics extracted by a script of its own, gave 315 ps on nearly the same tree. The
-  23 ps between them were not traced.
+- The clock check gave 339 ps of insertion at SS (run s09), while build g15 of run p05,
+  judged with parasitics extracted by a script of its own, gave 315 ps on nearly the same
+  tree. The 24 ps between them were not traced.
 - The Liberty views leave out the timing exceptions that end on a pin, as the model writer
   does. They therefore give ``rst_n`` and ``apb_presetn`` plain setup and hold checks,
   where the block bounds each raw reset by one ``clk`` period with its hold cut, so the
@@ -932,7 +933,7 @@ The following weak points remain.
 11 Hand-off views
 =================
 
-``make handoff``, run after ``make signoff``, writes the hand-off folder ``build/handoff/``
+``make handoff``, the last step of ``make signoff``, writes the hand-off folder ``build/handoff/``
 from the sign-off's final database and the own checks on it. Its contents are given in the
 following table.
 
@@ -996,5 +997,6 @@ analysis makes that condition true. The ``shift`` SDC holds ``scan_en`` at 1, so
 kit's views as they stand the rising clock stops at every clock gate and shift mode is
 almost untimed. The chip must time shift mode with that condition taken off the gates'
 arc, as the sign-off and the first check do in run-time copies of the kit's sequential
-views. The layout tool's own extraction gives 7.7% more wire capacitance than the
-hand-off SPEF, and timing the block on it misses the sign-off's setup slack by 5 ps.
+views. On run s08's database the layout tool's own extraction gave 7.7% more wire
+capacitance than the hand-off SPEF, and timing the block on it missed the sign-off's
+setup slack by 5 ps.
