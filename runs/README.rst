@@ -53,6 +53,7 @@ s06 sign-off         02c2baf      sign-off (FAIL)     +28.84    --          4.43
 s07 sign-off         2c8141f      sign-off (FAIL)     +24.62    --          6.30      --                 0      --
 s08 sign-off         4200bcf      sign-off (FAIL)     +28.34    --          7.08      --                 0      --
 i04 IR phases        4200bcf      analysis            --        --          --        --                 --     --
+s09 release          6786b1d      sign-off (OPEN)     +28.34    --          7.08      --                 0      --
 ===================  ===========  ==================  ========  ==========  ========  =================  =====  ============
 
 Hold before the clock tree is with ideal clocks. The g runs give the figures
@@ -96,8 +97,10 @@ Records:
 - ``s06_signoff_groups.rst``: the sign-offs of the block with the group gates (s06 to s08),
   and the violations by class.
 - ``i04_ir_phases_s08.rst``: IR drop at every phase of the bump array on the block of s08.
+- ``s09_release.rst``: the release sign-off from a clean clone, the hand-off views and
+  their checks, the manifest and the release verdict.
 
-The placed block of r00 and r05 and the routed blocks of f05 and s05 are shown in
+The placed block of r00 and r05 and the routed blocks of f05 and s09 are shown in
 ``r00_place.png``, ``r05_place.png``, ``f05_final.png`` and ``final.png``. Sign-off
 runs give setup at SS and hold as the worst over corners; their area is in their
 records.
