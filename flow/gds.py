@@ -51,6 +51,10 @@ for cell in merged.each_cell():
         print(f"gds: cell {cell.name} is placed nowhere")
         errors += 1
 
-merged.write(out_file)
+# No time in the header or cell records, so two builds of one layout give
+# the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(out_file, save_options)
 print(f"gds: wrote {out_file}, {merged.cells()} cells, {errors} errors")
 sys.exit(1 if errors else 0)
