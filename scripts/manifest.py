@@ -40,16 +40,21 @@ def main():
     args = arguments()
     revision = commit()
     out = os.path.join(args.folder, args.out)
-    rows = []
+    # One row for each file, keyed by its real path, so that a file reached
+    # twice (through a link or a repeated walk) still stands once
+    files = {}
     for root, _, names in os.walk(args.folder):
         for name in names:
             path = os.path.join(root, name)
-            if os.path.abspath(path) == os.path.abspath(out):
+            if os.path.realpath(path) == os.path.realpath(out):
                 continue
-            rows.append((os.path.relpath(path, args.folder), os.path.getsize(path), digest(path)))
-    if not rows:
+            files.setdefault(os.path.realpath(path), os.path.relpath(path, args.folder))
+    if not files:
         sys.exit(f"manifest: {args.folder} holds no file")
-    rows.sort()
+    rows = sorted((name, os.path.getsize(path), digest(path)) for path, name in files.items())
+    names = [name for name, _, _ in rows]
+    if len(names) != len(set(names)):
+        sys.exit("manifest: a file name stands twice: " + " ".join(sorted({n for n in names if names.count(n) > 1})))
     with open(out, "w") as handle:
         handle.write("file\tbytes\tsha256\tcommit\trun\n")
         for name, size, sha in rows:
