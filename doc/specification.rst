@@ -414,6 +414,15 @@ registered. The engine takes the word in the next cycle, selected from the 32 en
 the grant register. Two words for one address therefore reach the same engine in
 completion order.
 
+The order is kept as one bit for each pair of entries, 496 bits in all. A pair's bit is
+read only while both of its words are complete, and it is written in the cycle in which
+the later of the two becomes complete. The bits are therefore stored in ten blocks of two
+rows by two rows (rows 0 and 1, 2 and 3, 4 and 5, 6 and 7, and the pairs of these), and
+a block loads only in a cycle in which one of its two row pairs gains a complete word
+while the other holds a complete word or gains one. At QPSK only the block of rows 0 and
+1 loads. A bit whose words are not both complete may hold any value, including an unknown
+one after reset, because the grant masks it with the full flags of both words.
+
 4.3 Engines and forwarding
 --------------------------
 
@@ -712,6 +721,47 @@ at five of eight edges or more, and on the crossbar it would add a third gate le
 longest path of the tree. Their register-group gates already stop every register of theirs
 between beats.
 
+Three units that stay on the clock itself have a unit gate ahead of their register-group
+gates, given in the following table. Each opens only in a cycle in which one of the gates
+behind it is enabled, and its enable is the OR of theirs. The tree builder puts the
+delay that the sinks of a gate need ahead of the gate, so a register-group gate on the
+clock itself cost a delay chain of its own that ran in every cycle (run p02, and 81 sinks
+on that branch in run s09). Behind a unit gate that chain stands once, ahead of the unit
+gate, and the gates behind it stand still in idle and between beats (run p07).
+
+.. list-table:: Table 9. Unit gates
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - Unit gate
+     - Gates behind it
+     - Enable, any of
+   * - ``u_llr_input.u_buffer_gate``
+     - the two LLR entries, the two descriptor entries and the four queue entries
+     - an LLR transfer, a descriptor transfer, a descriptor moved into the queue
+   * - ``u_core_ctrl.u_counter_gate``
+     - clear sweep, event accumulator, block and repetition counters, snapshot
+     - the sweep state, a new event or accepted repetition, a snapshot sent, the core
+       reset
+   * - ``u_engine_dispatch.u_gate_dispatch``
+     - the four grant registers, and the age gate with the ten age blocks behind it
+       (section 4.2)
+     - a word that became complete at the last edge, a grant given or held, the core reset
+
+The unit gates are register-group gates, not group gates, and their enables may be as
+late as those of the gates behind them. The input buffer gate takes the port handshake
+(``llr_tvalid`` with the ready flop, ``desc_valid`` with its ready flop) as the entry gates
+do, because an LLR beat can arrive in any cycle without notice. The flops that count and
+index the buffers, the handshake flops and the synchronizers stay on the clock itself,
+since each must see its inputs in every cycle.
+
+The beat data reaches the weighting through a multiplexer whose select is a flop of its
+own. It follows the read index, but while the LLR buffer is empty it stays on the entry
+read last, because the read index then points at the entry written next, which holds the
+beat of two transfers earlier. With the read index as the select, the weighting logic
+changed twice for each beat of a partly loaded stream, once to that stale beat and once
+to the new one (run p06). The flag of the last beat still follows the read index.
+
 Each enable covers every load of its group, so a group gate never changes what a register
 holds. It only removes edges at which no register below it changes. The testbench runs
 every test on the gated design and compares every soft bit and event with the model. An
@@ -776,7 +826,7 @@ the netlist with the group gates of section 6.1 (run s08). The derivation is giv
 following table, with the estimates made before synthesis beside the values of the first
 build.
 
-.. list-table:: Table 9. Outline derivation
+.. list-table:: Table 10. Outline derivation
    :header-rows: 1
    :widths: 26 44 30
 
@@ -815,7 +865,7 @@ In each row they form two pairs whose pin edges face a 24 um channel, and the tw
 stand back to back. Each macro is oriented so that its address and control pins lie nearest
 the spine. The positions, from west to east in each row, are given in the following table.
 
-.. list-table:: Table 10. SRAM positions
+.. list-table:: Table 11. SRAM positions
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -844,7 +894,7 @@ placement blockage of 3.5 um surrounds every SRAM, and the tap cells keep the sa
 Global placement is guided by regions (``flow/regions.tcl``), which are given in the
 following table.
 
-.. list-table:: Table 11. Placement regions
+.. list-table:: Table 12. Placement regions
    :header-rows: 1
    :widths: 14 46 40
 
@@ -892,7 +942,7 @@ The pins are placed by interface, as given in the following table. ``clk`` and `
 lie within 4 um of the middle of the west edge. The APB and scan pins lie over the west
 band, between 2 um from the west edge and 2 um short of the first SRAM column.
 
-.. list-table:: Table 12. Pin edges
+.. list-table:: Table 13. Pin edges
    :header-rows: 1
    :widths: 24 46 10 20
 
@@ -937,7 +987,7 @@ table.
 The split is a design budget, and sign-off judges the total from the bumps to the cell
 rails.
 
-.. list-table:: Table 13. IR-drop budget on each rail
+.. list-table:: Table 14. IR-drop budget on each rail
    :header-rows: 1
    :widths: 60 20
 
@@ -969,7 +1019,7 @@ is at most 350 ps and skew at most 80 ps over all register and SRAM clock pins o
 shared along the tree as given in the following table, at SS. The path to the crossbar's
 byte registers passes the most gates, the group gate excepted, and sets the insertion.
 
-.. list-table:: Table 14. Insertion-delay budget at SS
+.. list-table:: Table 15. Insertion-delay budget at SS
    :header-rows: 1
    :widths: 60 20
 
@@ -1036,7 +1086,7 @@ the routed block of commit 0d5a5ac), with the SRAM pins against the register mea
 and the hold buffers of the clock-tree step. The tree is built from SLVT buffers, and
 its skew is bounded at 40 ps.
 
-.. list-table:: Table 15. SRAM clock gate and offset
+.. list-table:: Table 16. SRAM clock gate and offset
    :header-rows: 1
    :widths: 10 40 26 24
 
@@ -1083,7 +1133,15 @@ and 45.4 ps at FF; the latest pins are crossbar registers behind a row gate and 
 gate. The routed block meets setup at SS and hold at SS and FF (run s08).
 
 LVT is the base threshold flavour. RVT is used where slack allows, and SLVT only on paths
-that need it, for at most 28% of the cells.
+that need it, for at most 28% of the cells. At TT an SLVT cell leaks about ten times an
+LVT one and an LVT cell about ten times an RVT one, and leakage runs in every cycle of the
+idle, partial-load and workload runs alike. After the routed repair, a threshold
+recovery stage therefore swaps logic cells to the next higher threshold where their worst
+path has slack to spare: SLVT to LVT and LVT to RVT, in passes from large slack to small,
+down to 35 ps and 80 ps respectively. The flavours share one footprint and pin layout,
+so a swap needs no new routing. A cell whose path falls below 20 ps of setup slack at SS
+is swapped back. Flops, clock gates and the cells that drive clock pins keep their
+flavour, because the tree and its skew were built on them (run p08).
 
 8 Targets
 =========
@@ -1091,7 +1149,7 @@ that need it, for at most 28% of the cells.
 The targets of the block, their bounds and how each is measured are given in the following
 table.
 
-.. list-table:: Table 16. Targets
+.. list-table:: Table 17. Targets
    :header-rows: 1
    :widths: 34 30 36
 
