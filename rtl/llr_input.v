@@ -41,6 +41,7 @@ module llr_input (
     reg [1:0]  llr_count;
     reg        llr_write_index;
     reg        llr_read_index;
+    reg        llr_data_index;
 
     wire llr_push = llr_tvalid && llr_ready;
     wire llr_pop  = beat_pop && (llr_count != 2'd0);
@@ -53,11 +54,13 @@ module llr_input (
             llr_count       <= 2'd0;
             llr_write_index <= 1'b0;
             llr_read_index  <= 1'b0;
+            llr_data_index  <= 1'b1;
         end else begin
             llr_ready       <= accept_enable && (llr_count_next != 2'd2);
             llr_count       <= llr_count_next;
             llr_write_index <= llr_write_index ^ llr_push;
             llr_read_index  <= llr_read_index ^ llr_pop;
+            llr_data_index  <= llr_read_index ^ llr_pop ^ (llr_count_next == 2'd0);
         end
     end
 
@@ -89,12 +92,17 @@ module llr_input (
         llr_entry1 <= {llr_tlast, llr_tdata};
     end
 
-    wire [128:0] llr_head = llr_read_index ? llr_entry1 : llr_entry0;
+    wire head_last = llr_read_index ? llr_entry1[128] : llr_entry0[128];
+
+    // The beat data selects by a flop of its own, which follows the read
+    // index but stays on the entry read last while the buffer is empty. The
+    // weighting logic behind it then changes once a beat and not twice.
+    wire [127:0] head_data = llr_data_index ? llr_entry1[127:0] : llr_entry0[127:0];
 
     assign llr_tready = llr_ready;
     assign beat_valid = (llr_count != 2'd0);
-    assign beat_data  = llr_head[127:0];
-    assign beat_last  = llr_head[128];
+    assign beat_data  = head_data;
+    assign beat_last  = head_last;
 
     // ========================================================================
     // Descriptor skid buffer
