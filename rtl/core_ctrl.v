@@ -218,10 +218,12 @@ module core_ctrl #(
     // Clear sweep
     // ========================================================================
 
+    wire counter_clk;
+
     wire sweep_clk;
 
     clock_gate u_sweep_gate (
-        .clk         (clk),
+        .clk         (counter_clk),
         .enable      ((state == S_SWEEP) || reset),
         .test_enable (test_enable),
         .gated_clk   (sweep_clk)
@@ -295,34 +297,43 @@ module core_ctrl #(
     // One snapshot at a time, sent only after the previous acknowledge fell
     wire send = !snap_req_flag && !snap_ack_synced && (snapshot_dirty || activity);
 
+    // Counter clock, ahead of the sweep, event and counter gates. It runs
+    // only in a cycle in which one of them loads.
+    clock_gate u_counter_gate (
+        .clk         (clk),
+        .enable      ((state == S_SWEEP) || activity || send || reset),
+        .test_enable (test_enable),
+        .gated_clk   (counter_clk)
+    );
+
     wire accumulator_clk;
     wire block_counter_clk;
     wire repetition_counter_clk;
     wire snapshot_clk;
 
     clock_gate u_accumulator_gate (
-        .clk         (clk),
+        .clk         (counter_clk),
         .enable      (activity || send || reset),
         .test_enable (test_enable),
         .gated_clk   (accumulator_clk)
     );
 
     clock_gate u_block_counter_gate (
-        .clk         (clk),
+        .clk         (counter_clk),
         .enable      (reader_done || reset),
         .test_enable (test_enable),
         .gated_clk   (block_counter_clk)
     );
 
     clock_gate u_repetition_counter_gate (
-        .clk         (clk),
+        .clk         (counter_clk),
         .enable      (ev_rep_accepted || reset),
         .test_enable (test_enable),
         .gated_clk   (repetition_counter_clk)
     );
 
     clock_gate u_snapshot_gate (
-        .clk         (clk),
+        .clk         (counter_clk),
         .enable      (send),
         .test_enable (test_enable),
         .gated_clk   (snapshot_clk)

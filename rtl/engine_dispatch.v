@@ -55,6 +55,22 @@ module engine_dispatch #(
     endgenerate
 
     // ========================================================================
+    // Dispatch clock
+    // ========================================================================
+
+    // Ahead of the age and select gates, in the cycles in which a word
+    // arrives or a grant is given or cleared
+    wire dispatch_clk;
+    wire grant_change;
+
+    clock_gate u_gate_dispatch (
+        .clk         (clk),
+        .enable      ((|new_full) || grant_change || reset),
+        .test_enable (test_enable),
+        .gated_clk   (dispatch_clk)
+    );
+
+    // ========================================================================
     // Age matrix
     // ========================================================================
 
@@ -62,32 +78,65 @@ module engine_dispatch #(
     // became full at this edge is not in the matrix yet, so its order is
     // formed here and written back at the same edge.
 
+    // The pairs are clocked in blocks of two rows by two rows. A pair only
+    // counts while both of its words are full, and the later of the two
+    // writes it in the cycle in which it becomes full, so a block loads only
+    // when one of its rows gains a word while the other holds or gains one.
     wire [495:0] older_now;
     wire [1023:0] blocked_by;
-    reg  [495:0] age;
+    wire [3:0]   group_new;
+    wire [3:0]   group_held;
+    wire [9:0]   block_clk;
+    wire         age_clk;
 
-    wire age_clk;
-
+    // Age clock, ahead of the block gates, in the cycles that bring a word
     clock_gate u_gate_age (
-        .clk         (clk),
+        .clk         (dispatch_clk),
         .enable      (|new_full),
         .test_enable (test_enable),
         .gated_clk   (age_clk)
     );
 
-    always @(posedge age_clk) begin
-        age <= older_now;
-    end
+    genvar group;
+    genvar partner;
 
     generate
+        for (group = 0; group < 4; group = group + 1) begin : g_group
+            assign group_new[group]  = |new_full[8*group +: 8];
+            assign group_held[group] = |full[8*group +: 8] || group_new[group];
+        end
+
+        for (group = 0; group < 4; group = group + 1) begin : g_block_row
+            for (partner = group; partner < 4; partner = partner + 1) begin : g_block
+                localparam integer BLOCK = group * 4 - (group * (group - 1)) / 2 + (partner - group);
+
+                clock_gate u_gate_block (
+                    .clk         (age_clk),
+                    .enable      ((group_new[group] && group_held[partner]) ||
+                                  (group_new[partner] && group_held[group])),
+                    .test_enable (test_enable),
+                    .gated_clk   (block_clk[BLOCK])
+                );
+            end
+        end
+
         for (entry = 0; entry < 32; entry = entry + 1) begin : g_first
             assign blocked_by[33*entry] = 1'b0;
 
             for (other = entry + 1; other < 32; other = other + 1) begin : g_second
-                localparam integer PAIR = entry * 32 - (entry * (entry + 1)) / 2 + (other - entry - 1);
+                localparam integer PAIR  = entry * 32 - (entry * (entry + 1)) / 2 + (other - entry - 1);
+                localparam integer LOW   = entry / 8;
+                localparam integer HIGH  = other / 8;
+                localparam integer BLOCK = LOW * 4 - (LOW * (LOW - 1)) / 2 + (HIGH - LOW);
 
                 wire first_new  = new_full[entry];
                 wire second_new = new_full[other];
+
+                reg age;
+
+                always @(posedge block_clk[BLOCK]) begin
+                    age <= older_now[PAIR];
+                end
 
                 // same edge: lower row first, then word order
                 wire same_edge_older = (entry / 4 < other / 4) ||
@@ -97,7 +146,7 @@ module engine_dispatch #(
                     (first_new && second_new) ? same_edge_older :
                     second_new                ? 1'b1 :
                     first_new                 ? 1'b0 :
-                                                age[PAIR];
+                                                age;
 
                 wire same_engine = entry_engine[3*entry +: 3] == entry_engine[3*other +: 3];
 
@@ -118,6 +167,7 @@ module engine_dispatch #(
     // engine took nothing in the previous cycle.
     reg  [NUM_ENGINES-1:0] issued_previous;
     wire [NUM_ENGINES-1:0] issued;
+    wire [NUM_ENGINES-1:0] select_busy;
     wire [31:0]            grant;
     reg  [31:0]            entry_free_next;
     integer                free_engine;
@@ -136,7 +186,8 @@ module engine_dispatch #(
         end
     endgenerate
 
-    assign taken = grant & entry_free_next;
+    assign taken        = grant & entry_free_next;
+    assign grant_change = |select_busy;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -159,7 +210,7 @@ module engine_dispatch #(
             wire select_clk;
 
             clock_gate u_gate_select (
-                .clk         (clk),
+                .clk         (dispatch_clk),
                 .enable      ((|select_next) || (|select) || reset),
                 .test_enable (test_enable),
                 .gated_clk   (select_clk)
@@ -190,6 +241,7 @@ module engine_dispatch #(
             end
 
             assign issued[engine]               = |select;
+            assign select_busy[engine]          = (|select_next) || (|select);
             assign disp_valid[engine]           = issued[engine];
             assign disp_addr[11*engine +: 11]   = addr;
             assign disp_data[128*engine +: 128] = data;

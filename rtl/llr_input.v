@@ -64,18 +64,31 @@ module llr_input (
         end
     end
 
+    // Buffer clock, ahead of the entry gates. It runs only in a cycle in
+    // which an entry loads, so the entry gates stand still between beats.
+    wire skid_push;
+    wire queue_push;
+    wire buffer_clk;
+
+    clock_gate u_buffer_gate (
+        .clk         (clk),
+        .enable      (llr_push || skid_push || queue_push),
+        .test_enable (test_enable),
+        .gated_clk   (buffer_clk)
+    );
+
     wire llr_entry0_clk;
     wire llr_entry1_clk;
 
     clock_gate u_llr_entry0_gate (
-        .clk         (clk),
+        .clk         (buffer_clk),
         .enable      (llr_push && !llr_write_index),
         .test_enable (test_enable),
         .gated_clk   (llr_entry0_clk)
     );
 
     clock_gate u_llr_entry1_gate (
-        .clk         (clk),
+        .clk         (buffer_clk),
         .enable      (llr_push && llr_write_index),
         .test_enable (test_enable),
         .gated_clk   (llr_entry1_clk)
@@ -113,7 +126,7 @@ module llr_input (
     reg        skid_write_index;
     reg        skid_read_index;
 
-    wire skid_push = desc_valid && skid_ready;
+    assign skid_push = desc_valid && skid_ready;
     wire skid_pop;
 
     wire [1:0] skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
@@ -136,14 +149,14 @@ module llr_input (
     wire skid_entry1_clk;
 
     clock_gate u_skid_entry0_gate (
-        .clk         (clk),
+        .clk         (buffer_clk),
         .enable      (skid_push && !skid_write_index),
         .test_enable (test_enable),
         .gated_clk   (skid_entry0_clk)
     );
 
     clock_gate u_skid_entry1_gate (
-        .clk         (clk),
+        .clk         (buffer_clk),
         .enable      (skid_push && skid_write_index),
         .test_enable (test_enable),
         .gated_clk   (skid_entry1_clk)
@@ -173,7 +186,7 @@ module llr_input (
     reg [1:0] queue_read_index;
 
     wire queue_pop  = desc_pop && (queue_count != 3'd0);
-    wire queue_push = (skid_count != 2'd0) && (queue_count != 3'd4);
+    assign queue_push = (skid_count != 2'd0) && (queue_count != 3'd4);
 
     assign skid_pop = queue_push;
 
@@ -198,7 +211,7 @@ module llr_input (
             localparam [1:0] SLOT = entry;
 
             clock_gate u_queue_entry_gate (
-                .clk         (clk),
+                .clk         (buffer_clk),
                 .enable      (queue_push && (queue_write_index == SLOT)),
                 .test_enable (test_enable),
                 .gated_clk   (queue_entry_clk[entry])
