@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 source flow/setup.tcl
 
-read_stage 5_2_eco
+read_stage 5_3_vt
 load_constraints 1
 load_rc
 

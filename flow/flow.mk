@@ -21,7 +21,8 @@ STAMP_groute    := $(BUILD)/3_place.def $(LAYOUT_COMMON) flow/groute.tcl
 STAMP_cts       := $(BUILD)/3_place.def $(LAYOUT_COMMON) flow/cts.tcl
 STAMP_route     := $(BUILD)/4_cts.def $(LAYOUT_COMMON) flow/route.tcl
 STAMP_eco       := $(BUILD)/5_1_route.def $(LAYOUT_COMMON) flow/eco.tcl
-STAMP_final     := $(BUILD)/5_2_eco.def $(LAYOUT_COMMON) flow/final.tcl
+STAMP_vt        := $(BUILD)/5_2_eco.def $(LAYOUT_COMMON) flow/vt_recovery.tcl
+STAMP_final     := $(BUILD)/5_3_vt.def $(LAYOUT_COMMON) flow/final.tcl
 STAMP_gds       := $(BUILD)/6_final.def flow/gds.py
 STAMP_views     := $(BUILD)/6_final.def $(BUILD)/6_final.gds $(LAYOUT_COMMON) constraints/shift.sdc flow/views.tcl \
                    flow/extract.tcl tools/restamp.py
@@ -41,7 +42,7 @@ $(BUILD)/%.stamp: $$(STAMP_$$*) FORCE
 # ----------------------------------------------------------------------------
 # Each layout stage writes its database and DEF, and the next one starts
 # from them, so make restarts from the stage whose inputs changed.
-.PHONY: synth floorplan place groute cts route eco final gds image image-final images views update-views \
+.PHONY: synth floorplan place groute cts route eco vt final gds image image-final images views update-views \
         signoff equivalence early check-floorplan test-check-floorplan FORCE
 
 synth: $(BUILD)/synth.v
@@ -72,6 +73,10 @@ $(BUILD)/5_1_route.def: $(BUILD)/route.stamp
 eco: $(BUILD)/5_2_eco.def
 $(BUILD)/5_2_eco.def: $(BUILD)/eco.stamp
 	$(PNR) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || (tail -20 $(BUILD)/eco.log; exit 1)
+
+vt: $(BUILD)/5_3_vt.def
+$(BUILD)/5_3_vt.def: $(BUILD)/vt.stamp
+	$(PNR) flow/vt_recovery.tcl > $(BUILD)/vt.log 2>&1 || (tail -20 $(BUILD)/vt.log; exit 1)
 
 final: $(BUILD)/6_final.def
 $(BUILD)/6_final.def: $(BUILD)/final.stamp
