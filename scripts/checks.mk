@@ -55,7 +55,7 @@ CHECK_TARGETS := check-scan check-reset-x-rtl check-reset-x-netlist check-clock-
 BAD_TARGETS   := test-check-scan test-check-reset-x test-check-clock-tree test-check-cells test-check-power \
                  test-check-bump-sources
 
-.PHONY: checks test-checks power-breakdown clock-groups ir-phases $(CHECK_TARGETS) $(BAD_TARGETS)
+.PHONY: checks test-checks power-breakdown logic-power clock-groups ir-phases $(CHECK_TARGETS) $(BAD_TARGETS)
 
 # Every check runs, and the first failure does not stop the others.
 checks:
@@ -217,6 +217,12 @@ $(CHECK_WORK)/power/%.instances: $(CHECK_WORK)/power/%.saif scripts/power_breakd
 	    CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF_$(POWER_CORNER)) CHECK_SCOPE=power_trace_tb/bench/dut \
 	    CHECK_ACTIVITY=$< CHECK_REPORT=$@ $(CHECK_LAYOUT) scripts/power_breakdown.tcl > $(CHECK_WORK)/power/$*_breakdown.log 2>&1 \
 	    || (tail -20 $(CHECK_WORK)/power/$*_breakdown.log; exit 1)
+
+# Logic power by the units of the registers it feeds, and the sinks of the
+# raw-clock branch, from the same files
+logic-power: $(CHECK_NETLIST) $(foreach run,$(POWER_RUNS),$(CHECK_WORK)/power/$(run).instances)
+	python3 scripts/logic_power.py --netlist $(CHECK_NETLIST) \
+	    $(foreach run,$(POWER_RUNS),--$(run) $(CHECK_WORK)/power/$(run).instances) --out $(CHECK_OUT)/logic_power.txt
 
 # Clock tree power by the gate that heads each branch, from the same files
 clock-groups: $(CHECK_NETLIST) $(foreach run,$(POWER_RUNS),$(CHECK_WORK)/power/$(run).instances)
