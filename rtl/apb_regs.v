@@ -494,4 +494,16 @@ module apb_regs (
     assign cfg_fe    = committed_fe;
     assign snap_ack  = snap_ack_flag;
 
+    // ========================================================================
+    // APB3 transfer rule
+    // ========================================================================
+
+    // An access or wait cycle continues the transfer of the cycle before,
+    // with the address, direction and write data unchanged. The setup-phase
+    // decisions, the commit's range check among them, rest on it.
+    assert property (@(posedge clk) disable iff (reset)
+        !(psel && penable) || ($past(psel) && !($past(penable) && $past(ready_flag)) &&
+                               ($past(paddr) == paddr) && ($past(pwrite) == pwrite) &&
+                               ($past(pwdata) == pwdata)));
+
 endmodule
