@@ -7,6 +7,8 @@ include flow/flow.mk
 
 include ci.mk
 
+include scripts/mutant_proofs.mk
+
 # The project's own sign-off checks; without them the step fails
 ifneq ($(wildcard scripts/checks.mk),)
 include scripts/checks.mk

@@ -3,10 +3,11 @@
 # ----------------------------------------------------------------------------
 
 # Steps in order; each is a make target and fails on its own
-CI_STEPS := model-test cases-current bench-signoff place check-place test-check-place check-bump-sources \
-            test-check-bump-sources check-floorplan test-check-floorplan equivalence early
+CI_STEPS := model-test cases-current bench-signoff mutant-proofs test-mutant-proofs place check-place \
+            test-check-place check-bump-sources test-check-bump-sources check-floorplan test-check-floorplan \
+            equivalence early
 
-.PHONY: ci $(filter-out place equivalence early check-floorplan test-check-floorplan,$(CI_STEPS))
+.PHONY: ci $(filter-out place equivalence early check-floorplan test-check-floorplan mutant-proofs test-mutant-proofs,$(CI_STEPS))
 
 ci:
 	@passed=0; failed=0; failures=""; \
