@@ -17,7 +17,7 @@ report_stage_timing vt_before
 # An SLVT cell leaks about ten times an LVT one and an LVT cell ten times an
 # RVT one at TT, and every cell leaks in every cycle. The flavours share one
 # footprint and pin layout, so a swap needs no new routing.
-set setup_margin 20
+set setup_margin 35
 set hold_margin  5
 
 # Slack in ps that a cell's worst path must have for each pass, SLVT to LVT
@@ -92,6 +92,13 @@ proc cell_slack {inst} {
     return $worst
 }
 
+# No path may end below the margin, nor more than 1 ps below the worst
+# slack that the routed repair left, so the stage gives away no setup margin.
+# The picosecond is for the new input loads that a swap puts on paths that
+# it does not cross.
+set setup_floor [expr {min($setup_margin, [worst_slack_ps max] - 1.0)}]
+puts [format "vt: setup floor %.1f ps" $setup_floor]
+
 proc swap_flavour {inst from to} {
     set master [[$inst getMaster] getName]
     regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_${to}" target
@@ -123,10 +130,10 @@ foreach pass $passes {
     # window widens by 5 ps in each round that leaves a miss.
     set returned 0
     for {set round 0} {$round < 20} {incr round} {
-        if {[worst_slack_ps max] >= $setup_margin} {
+        if {[worst_slack_ps max] >= $setup_floor} {
             break
         }
-        set window [expr {$setup_margin + 5 * $round}]
+        set window [expr {$setup_floor + 5 * $round}]
         set kept {}
         foreach swap $swapped {
             lassign $swap inst from to
@@ -155,13 +162,17 @@ puts "vt: $total_slvt SLVT to LVT, $total_lvt LVT to RVT"
 # Hold and electrical checks
 # ----------------------------------------------------------------------------
 # A slower cell only adds to hold slack, but its weaker drive can stretch a
-# slew. Drivers of nets over a limit go back to their flavour.
+# slew, so the stage stops on any slew, capacitance or fanout violation.
 if {[worst_slack_ps min] < $hold_margin} {
     error "vt: hold at [worst_slack_ps min] ps after the swaps"
 }
-if {[worst_slack_ps max] < $setup_margin} {
+if {[worst_slack_ps max] < $setup_floor} {
     error "vt: setup at [worst_slack_ps max] ps after the swaps"
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+with_output_to_variable violators {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+puts $violators
+if {[string match *VIOLATED* $violators]} {
+    error "vt: slew, capacitance or fanout violated after the swaps"
+}
 write_stage 5_3_vt
 report_stage_timing vt
