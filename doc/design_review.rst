@@ -10,7 +10,10 @@ ordinary operation, for limits, errors and mode changes, and for the budgets. A 
 pass followed the changes that this made. Findings 19 and 20 came later, from writing the
 RTL and running it on the testbench. Findings 22 to 27 came from the review of the
 clock-gating plan of the specification, section 6.1, held on the plan as written while its
-first trial builds ran. Each case below was shown on the design as it then
+first trial builds ran. Findings 28 and 29 came from the review of the power changes of
+release 1.1 (the unit gates, the age matrix in blocks, the beat-data select and the
+threshold recovery stage), worked on the changed specification, RTL and routed database
+by a reviewer who had no part in them. Each case below was shown on the design as it then
 stood, and the design carries each fix. The findings, their severity, the fix or the
 reason for none, and the test or run that covers each are given in the following table.
 
@@ -240,3 +243,40 @@ reason for none, and the test or run that covers each are given in the following
        stopped, ``scan_mode`` held through the test, and ``rst_n`` held high in capture
        unless the reset is under test.
      - scan shift simulation of the final netlist, run s08
+   * - 28
+     - An enable late at SS. A unit gate's clock pin stands a gate level earlier in the
+       tree than the gates behind it (input buffer gate at 92.7 ps against 146.6 ps for
+       its LLR entry gate at SS), so its enable has less time, not the same as the
+       specification said. The dispatch gate's enable, from the crossbar's address flops
+       through the arbitration, became the worst setup path of the flow, 24.2 ps before
+       threshold recovery and 20.1 ps after it at a 20 ps margin.
+     - minor
+     - The specification, section 6.1, states that the unit gate's enable has less time.
+       The threshold recovery keeps the flow's worst slack within 1 ps of what the repair
+       left. A flop-only enable (any full word or grant) was not taken, because it would
+       clock the dispatch while a word waits.
+     - sign-off setup at SS (clock-gating checks), runs p08 and s10
+   * - 29
+     - The threshold recovery stage said that drivers of nets over a slew limit go back
+       to their flavour, but it only printed the violators and wrote the database, so a
+       violation would reach the final stage unseen. None occurred (worst slew slack
+       27.8 ps, capacitance 14.6 ps).
+     - minor
+     - The stage stops with an error on any slew, capacitance or fanout violation. With
+       a 5 ps slew limit set in a probe session, its test found the violations.
+     - flow log of the stage, sign-off electrical, run s10
+
+The same review worked the following cases through the changed design and found no fault.
+A beat, descriptor, word or event in the first cycle after a unit gate closes is not lost,
+because each gate's enable is contained in its unit gate's in the same cycle, reset terms
+included; 2,000 random states on the final netlist found no child enabled under a closed
+parent for 15 of the pairs. With the core reset high, every new gate whose flops have a
+synchronous reset was found open in 3,000 random states. In scan shift all 680 test
+enables are driven from ``scan_en`` through buffers alone, and the chains hold all 12,669
+flops. The new gate levels are not on the longest path of the tree (a crossbar register at
+323.8 ps at SS), though the dispatch age flops reach 294.8 ps against its 296.9 ps. A
+pair of the age matrix is written whenever its later word becomes complete, so a bit is
+always current while both words are full, and 200,000 random cycles against the former
+dispatch gave the same grants. The beat-data select follows the read index whenever the
+input buffer holds a beat. The threshold recovery swapped no clock-network cell, flop or
+clock gate.

@@ -748,8 +748,10 @@ gate, and the gates behind it stand still in idle and between beats (run p07).
        (section 4.2)
      - a word that became complete at the last edge, a grant given or held, the core reset
 
-The unit gates are register-group gates, not group gates, and their enables may be as
-late as those of the gates behind them. The input buffer gate takes the port handshake
+The unit gates are register-group gates, not group gates. Each stands a gate level
+earlier in the tree than the gates behind it, so its enable has less time than theirs.
+The dispatch gate's enable runs from the crossbar's address flops through the arbitration
+and is the tightest of the three. The input buffer gate takes the port handshake
 (``llr_tvalid`` with the ready flop, ``desc_valid`` with its ready flop) as the entry gates
 do, because an LLR beat can arrive in any cycle without notice. The flops that count and
 index the buffers, the handshake flops and the synchronizers stay on the clock itself,
@@ -1139,9 +1141,13 @@ idle, partial-load and workload runs alike. After the routed repair, a threshold
 recovery stage therefore swaps logic cells to the next higher threshold where their worst
 path has slack to spare: SLVT to LVT and LVT to RVT, in passes from large slack to small,
 down to 35 ps and 80 ps respectively. The flavours share one footprint and pin layout,
-so a swap needs no new routing. A cell whose path falls below 20 ps of setup slack at SS
-is swapped back. Flops, clock gates and the cells that drive clock pins keep their
-flavour, because the tree and its skew were built on them (run p08).
+so a swap needs no new routing. No path may end below 35 ps of setup slack at SS, nor
+more than 1 ps below the worst slack that the routed repair left, whichever is lower,
+in the flow's own timing, and a cell of a pass on a path below that is swapped back. The
+sign-off's extraction differs, and on the layout of release 1.1 its setup slack at SS
+fell from 35.9 to 26.5 ps through the stage (run p08). The stage stops on any slew,
+capacitance or fanout violation. Flops, clock gates and the cells that drive clock pins keep their flavour,
+because the tree and its skew were built on them (run p08).
 
 8 Targets
 =========
