@@ -54,6 +54,16 @@ s07 sign-off         2c8141f      sign-off (FAIL)     +24.62    --          6.30
 s08 sign-off         4200bcf      sign-off (FAIL)     +28.34    --          7.08      --                 0      --
 i04 IR phases        4200bcf      analysis            --        --          --        --                 --     --
 s09 release          6786b1d      sign-off (OPEN)     +28.34    --          7.08      --                 0      --
+g16 s09 at the tree  e743115      clock tree          0.00      0.00        6.48      --                 --     --
+g17 held grant       uncommitted  clock tree          --        --          --        --                 --     --
+g18 beat data flop   cb0025c      clock tree          0.00      0.00        7.52      --                 --     --
+g19 age blocks       uncommitted  clock tree          0.00      0.00        6.31      --                 --     --
+g20 write data       uncommitted  clock tree          0.00      0.00        6.56      --                 --     --
+g21 unit gates       427f2d4      clock tree          0.00      0.00        7.09      --                 --     --
+v01 threshold 10 ps  uncommitted  threshold recovery  0.00      0.00        7.41      --                 --     --
+v02 threshold 20 ps  uncommitted  threshold recovery  0.00      0.00        7.41      --                 --     --
+f10 g21 routed       7811fdb      final               0.00      0.00        7.06      --                 --     --
+v03 threshold floor  uncommitted  sign-off slack      +26.5     --          7.4       --                 --     --
 ===================  ===========  ==================  ========  ==========  ========  =================  =====  ============
 
 Hold before the clock tree is with ideal clocks. The g runs give the figures
@@ -99,6 +109,12 @@ Records:
 - ``i04_ir_phases_s08.rst``: IR drop at every phase of the bump array on the block of s08.
 - ``s09_release.rst``: the release sign-off from a clean clone, the hand-off views and
   their checks, the manifest and the release verdict.
+- ``p06_work_ratio.rst``: the partial-load share of release 1.0 by part, and data that
+  changes between beats (g16 to g18, g20).
+- ``p07_raw_clock_branch.rst``: the sinks of the raw-clock branch, and unit gates ahead of
+  the input, control and dispatch gates (g19, g21, f10).
+- ``p08_threshold_recovery.rst``: leakage of the logic and the threshold recovery stage
+  (v01, v02, f10).
 
 The placed block of r00 and r05 and the routed blocks of f05 and s09 are shown in
 ``r00_place.png``, ``r05_place.png``, ``f05_final.png`` and ``final.png``. Sign-off
