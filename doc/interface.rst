@@ -457,7 +457,11 @@ registers are in reset. Read data and the refusal of a write are decided in the 
 (``apb_psel`` 1, ``apb_penable`` 0) and again in any cycle of the access phase with
 ``apb_pready`` 0, and are driven from flops when ``apb_pready`` is 1. ``apb_prdata`` reads 0
 after a write and holds its value between transfers. A write takes effect in its access
-phase. Reads never report an error.
+phase. Reads never report an error. The master must keep ``apb_paddr``, ``apb_pwrite``
+and ``apb_pwdata`` unchanged from the setup phase through the access phase, as APB3
+requires, because the decisions of the setup phase, the range check of a COMMIT among
+them, are taken on the setup phase's values. The register file asserts this rule at its
+port in simulation.
 
 7 Configuration and commit
 ==========================
