@@ -236,7 +236,10 @@ alone. The shift reset bound is left without ``-to``, because each of its 711 en
 lies on the reset network that the bypass drives, and it binds the worst setup path of
 ``shift`` (103.7 ps of slack from ``rst_n`` at SS). In run x01 each mode has ten path
 exceptions, so the block has 24 exceptions in all, covering 1,858 endpoints (220 in
-``func``, 1,638 in ``shift``).
+``func``, 1,638 in ``shift``). On the routed netlist of release 1.1 (run s10) every count
+is the same but that of the shift reset bound, which covers 722 endpoints of the reset
+network, so the exceptions cover 1,880 endpoints (220 in ``func``, 1,660 in ``shift``), the
+sign-off's figure of that run.
 
 6 Counting
 ==========

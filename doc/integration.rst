@@ -13,8 +13,8 @@ its north edge, and the scan pins lie on its south edge. The ports and their beh
 given in the interface specification, and the function in the specification.
 
 The outline was fixed at RTL freeze (run s04). The figures of the block as it stands are
-those of run s08 (commit 4200bcf), whose layout run s09, the release run, rebuilt bit for
-bit. They are given in the following table.
+those of run s10, the release run of release 1.1 (commit 70d745c). They are given in the
+following table.
 
 .. list-table:: Table 1. Outline and size
    :header-rows: 1
@@ -25,28 +25,28 @@ bit. They are given in the following table.
      - Run
    * - Die
      - 207.90 x 224.37 um, 46,646 um2
-     - s08
+     - s10
    * - Core
      - 203.58 x 220.05 um (3,770 sites by 815 rows), 2.16 um inside the die on each side
-     - s08
+     - s10
    * - Aspect ratio, starting utilization
      - 1.081, 46.1%
-     - s08
+     - s10
    * - Placed utilization
-     - 47.5%
-     - s08
+     - 47.4%
+     - s10
    * - Standard cells
-     - 57,217 synthesized, 68,789 placed with the clock tree, buffers, hold and port cells
-     - s08
+     - 57,307 synthesized, 69,014 placed with the clock tree, buffers, hold and port cells
+     - s10
    * - Flops
-     - 12,668, all of them scan flops
-     - s08
+     - 12,669, all of them scan flops
+     - s10
    * - Signal layers
      - M2 to M7 used, M1 to M7 allowed
-     - s08
+     - s10
    * - Power layers
      - M8 and M9, which carry nothing else
-     - s08
+     - s10
 
 The SRAMs stand in two rows of four along the south and north edges of the core. The
 standard cells of the input side lie in a band between the west edge and the first SRAM
@@ -98,8 +98,9 @@ the pin placer chooses. The bits of a bus therefore do not follow their index al
 edge, and the chip's wiring must take each position from the LEF. The inputs that the block
 never reads (``desc_data[31]``, ``desc_data[63:34]``, ``apb_pwdata[31:16]`` and
 ``apb_paddr[1:0]``) lie at the ends of their regions. The positions are those of the
-abstract of run s08. A new netlist can reorder the pins within their regions, so the LEF of
-the release is the reference.
+abstract of run s10. Most of them moved from those of release 1.0 with the new netlist,
+and a new netlist can reorder the pins within their regions again, so the LEF of the
+release is the reference.
 
 The pins of the west edge are given in the following table, from south to north.
 
@@ -119,33 +120,33 @@ The pins of the west edge are given in the following table, from south to north.
      - index falls northward
    * - ``llr_tdata[127:0]``
      - 128
-     - 82.476
-     - 111.084
+     - 66.444
+     - 89.196
      - not by index
-   * - ``llr_tlast``, ``clk``, ``rst_n``
-     - 3
-     - 115.980
+   * - ``clk``, ``rst_n``
+     - 2
+     - 116.076
      - 116.172
      - as listed
-   * - ``llr_tvalid``
+   * - ``llr_tlast``
      - 1
-     - 122.796
+     - 165.612
      -
      -
-   * - ``llr_tready``
-     - 1
-     - 123.660
-     -
-     -
+   * - ``llr_tready``, ``llr_tvalid``
+     - 2
+     - 169.260
+     - 169.452
+     - as listed
    * - ``desc_ready``, ``desc_valid``
      - 2
-     - 179.724
-     - 179.820
+     - 175.308
+     - 175.500
      - as listed
    * - ``desc_data[33:32]``, ``desc_data[30:0]``
      - 33
-     - 180.108
-     - 189.804
+     - 177.036
+     - 187.788
      - not by index
    * - ``desc_data[44:34]``, ``desc_data[31]``, unread
      - 12
@@ -166,22 +167,22 @@ The pins of the east edge are given in the following table, from south to north.
      - Order
    * - ``soft_tdata[127:0]`` and ``soft_tkeep[15:0]``, interleaved
      - 144
-     - 127.884
-     - 146.220
+     - 127.692
+     - 143.532
      - not by index
    * - ``soft_tlast``
      - 1
-     - 147.948
+     - 148.332
      -
      -
    * - ``soft_tready``
      - 1
-     - 153.996
+     - 154.764
      -
      -
    * - ``soft_tvalid``
      - 1
-     - 154.188
+     - 154.860
      -
      -
 
@@ -203,21 +204,16 @@ The pins of the north edge are given in the following table, from west to east.
      - index falls eastward
    * - ``apb_presetn``
      - 1
-     - 39.852
-     -
-     -
-   * - ``apb_pclk``
-     - 1
-     - 41.388
+     - 38.892
      -
      -
    * - ``apb_pwdata[15:0]``, ``apb_prdata[31:0]``, ``apb_paddr[11:2]``, ``apb_psel``,
-       ``apb_penable``, ``apb_pwrite``, ``apb_pready``, ``apb_pslverr``, ``apb_irq``,
-       interleaved
-     - 64
-     - 41.484
-     - 47.532
-     - not by index
+       ``apb_penable``, ``apb_pwrite``, ``apb_pready``, ``apb_pslverr``, ``apb_irq`` and
+       ``apb_pclk``, interleaved
+     - 65
+     - 40.140
+     - 46.668
+     - not by index, ``apb_pclk`` at 41.100
    * - ``apb_paddr[1]``, ``apb_paddr[0]``, unread
      - 2
      - 60.876
@@ -238,19 +234,19 @@ The pins of the south edge are given in the following table, from west to east.
    * - ``scan_in[7:0]``
      - 8
      - 4.044
-     - 4.716
-     - index rises eastward, 0.096 um pitch
+     - 4.812
+     - index rises eastward, 0.096 um pitch except 0.192 um between ``scan_in[2]`` and
+       ``scan_in[3]``
    * - ``scan_mode``
      - 1
-     - 40.236
+     - 38.892
      -
      -
    * - ``scan_out[7:0]``
      - 8
-     - 44.556
-     - 45.324
-     - index rises eastward, except ``scan_out[6]`` (45.132) before ``scan_out[5]``
-       (45.228)
+     - 42.156
+     - 43.212
+     - not by index, from west to east 4, 0, 1, 2, 5, 3, 6, 7
    * - ``scan_en``
      - 1
      - 63.852
@@ -266,7 +262,7 @@ the M9 straps of section 5.
 The block has two clocks with no phase relation, and every crossing between them lies
 inside the block. ``clk`` enters on the west edge at y = 116.076 um, 3.9 um north of the
 die's middle, with ``rst_n`` beside it. ``apb_pclk`` enters on the north edge at
-x = 41.388 um. The clocks of both modes are given in the following table.
+x = 41.100 um. The clocks of both modes are given in the following table.
 
 .. list-table:: Table 7. Clocks
    :header-rows: 1
@@ -287,16 +283,17 @@ x = 41.388 um. The clocks of both modes are given in the following table.
 
 The tree of ``clk`` starts at one SLVT BUFx24 at the pin and runs through the group gates
 that stand beside it (the specification, section 7.4). The SRAM clock pins are clocked
-ahead of the registers, up to about 40 ps at SS, so that the SRAM inputs meet hold. The
-insertion delay is at most 350 ps and the skew at most 80 ps at every corner, over every
-register and SRAM clock pin of ``clk``, with 320 ps as the design target for insertion.
+ahead of the registers so that the SRAM inputs meet hold, by 16 to 49 ps against the
+register mean at SS in run s10. The insertion delay is at most 350 ps and the skew at most
+80 ps at every corner, over every register and SRAM clock pin of ``clk``, with 320 ps as
+the design target for insertion.
 
 The project's clock check measures both on the final database with extracted parasitics,
-over the 12,452 clock pins of ``clk``, 8 of them SRAM pins, on the hand-off SPEF. Its
-figures for run s09 are given in the following table, with the late arrivals under the
+over the 12,453 clock pins of ``clk``, 8 of them SRAM pins, on the hand-off SPEF. Its
+figures for run s10 are given in the following table, with the late arrivals under the
 derates of the constraints and without them.
 
-.. list-table:: Table 8. Insertion delay and skew of ``clk`` (run s09)
+.. list-table:: Table 8. Insertion delay and skew of ``clk`` (run s10)
    :header-rows: 1
    :widths: 12 18 18 14 38
 
@@ -306,24 +303,23 @@ derates of the constraints and without them.
      - Skew (ps)
      - Without derates, latest and skew (ps)
    * - SS
-     - 339.0
-     - 262.8
-     - 76.2
-     - 322.8, 72.5
+     - 323.7
+     - 248.2
+     - 75.5
+     - 308.3, 71.9
    * - TT
-     - 254.4
-     - 196.8
-     - 57.6
-     - 242.3, 54.8
+     - 243.9
+     - 183.8
+     - 60.1
+     - 232.3, 57.2
    * - FF
-     - 208.6
-     - 161.1
-     - 47.5
-     - 198.7, 45.3
+     - 201.2
+     - 147.5
+     - 53.6
+     - 191.6, 51.1
 
 The latest pins are crossbar registers behind a row gate and an entry gate. The earliest
-pin is the SRAM clock pin of bank 4 at SS and TT, and a register of the descriptor unit at
-FF.
+pin is the SRAM clock pin of bank 5 at SS and that of bank 2 at TT and FF.
 
 The port budgets of section 4 are counted from the mean arrival at the block's registers.
 The demapper and the decoder share ``clk`` with the block, and the budgets hold only if
@@ -337,9 +333,9 @@ pulse width and the minimum and maximum clock-tree path from the pin, as tables 
 input transition. Each input that reaches a register carries its setup and hold against its
 clock, and each output its delay from the clock edge. The views are nominal at their
 corner: they are written without the design-wide on-chip variation derates of the
-constraints, and the chip applies its own. In the views of run s09 the rising clock-tree
-path of ``clk`` at an input transition of 20 ps is 226.9 to 306.5 ps at SS and 142.1 to
-191.4 ps at FF. The shortest path ends at an SRAM clock pin, which the block clocks early
+constraints, and the chip applies its own. In the views of run s10 the rising clock-tree
+path of ``clk`` at an input transition of 20 ps is 214.7 to 294.3 ps at SS and 130.0 to
+186.8 ps at FF. The shortest path ends at an SRAM clock pin, which the block clocks early
 on purpose, and the longest at a crossbar register, as in table 8. The views written up
 to run s08 were timed with no wires and gave paths about 70 ps shorter at SS; they must
 not be used.
@@ -429,12 +425,15 @@ following table.
 
 The maximum transition is 200 ps and the maximum fanout 32. An APB access takes two
 ``apb_pclk`` cycles with no wait state, and read data and ``apb_pslverr`` are driven from
-flops. The reset pins have no input delay. Their paths to the first synchronizer flop are
-bounded to one core period (904 ps), and in ``shift`` the paths from the reset pins are
-bounded the same way (the timing constraints, section 5). In the hand-off SDC each budget
-names the clock pin of one register of the block as its reference. Sign-off timing of run
-s08, which covers these paths, passed with a worst setup slack of +28.3 ps at SS and a
-worst hold slack of +7.1 ps.
+flops. The master must keep ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` unchanged
+from the setup phase through the access phase, as APB3 requires, and the register file
+asserts this rule in simulation (the interface specification, section 6). The reset pins
+have no input delay. Their paths to the first synchronizer flop are bounded to one core
+period (904 ps), and in ``shift`` the paths from the reset pins are bounded the same way
+(the timing constraints, section 5). In the hand-off SDC each budget names the clock pin
+of one register of the block as its reference. Sign-off timing of run s10, which covers
+these paths, passed with a worst setup slack of +26.5 ps at SS and a worst hold slack
+of +7.4 ps at FF.
 
 5 Power
 =======
@@ -497,9 +496,10 @@ net. The bumps of this phase are given in the following table.
      - 10
 
 Runs i03 (on the block of s05) and i04 (on the block of s08) measured the drop at every
-phase of the array. The rows were moved north over the 80 um period of a net's rows, and
-the bumps of each net were put on either strap of each pair of its straps, which are the
-only two distinct x phases. The results are given in the following table.
+phase of the array, and run s10 measured it again on the block of release 1.1. The rows
+were moved north over the 80 um period of a net's rows, and the bumps of each net were put
+on either strap of each pair of its straps, which are the only two distinct x phases. The
+results of run s10 are given in the following table.
 
 .. list-table:: Table 13. Static IR drop
    :header-rows: 1
@@ -511,33 +511,35 @@ only two distinct x phases. The results are given in the following table.
      - Worst cells (um)
      - Run
    * - Sign-off phase
-     - 1.51% (10.5 mV)
-     - 0.59% (4.1 mV)
-     - VDD (4.05, 8.91), VSS (143.99, 70.74)
-     - s08
+     - 1.44% (10.1 mV)
+     - 0.68% (4.7 mV)
+     - VDD (4.67, 7.29), VSS (144.56, 141.48)
+     - s10
    * - Worst of 72 phases
-     - 1.60% (11.2 mV)
-     - 1.26% (8.8 mV)
-     - VDD (4.86, 28.35), VSS (4.10, 18.36)
-     - i04
+     - 1.52% (10.6 mV)
+     - 1.20% (8.4 mV)
+     - VDD (4.67, 7.29), VSS (11.58, 26.46)
+     - s10
    * - Limit
      - 2% (14 mV)
      - 2% (14 mV)
      -
      -
 
-At the sign-off phase the worst VDD cells lie in the south-west corner, about 60 um from
-the nearest VDD row. At every phase at least 0.40% of VDD's 2% is left for a chip grid. A
-chip whose bumps stand elsewhere can measure the drop with its own positions. They are the
-``[power]`` table of the sign-off configuration (``signoff/harq_combiner.toml``), written
-by ``signoff/bump_sources.py``, whose ``--shift`` and ``--odd`` options give the phases of
+At the sign-off phase the worst VDD cells lie in the south-west corner, about 65 um from
+the nearest VDD row. The worst phase of VDD moves the rows 75 um north and feeds the other
+strap of each pair, and that of VSS moves them 25 um north on the other straps. At every
+phase at least 0.48% of VDD's 2% is left for a chip grid. A chip whose bumps stand
+elsewhere can measure the drop with its own positions. They are the ``[power]`` table of
+the sign-off configuration (``signoff/harq_combiner.toml``), written by
+``signoff/bump_sources.py``, whose ``--shift`` and ``--odd`` options give the phases of
 run i03, and nothing else changes. ``make ir-phases`` solves every phase.
 
 The power of the three activity runs, at the typical corner with extracted parasitics, is
 given in the following table. The SRAM figures rest on the kit's typical-only power view
 (section 9).
 
-.. list-table:: Table 14. Power (run s09)
+.. list-table:: Table 14. Power (run s10)
    :header-rows: 1
    :widths: 40 18 18 24
 
@@ -546,17 +548,17 @@ given in the following table. The SRAM figures rest on the kit's typical-only po
      - SRAMs
      - Share of full load
    * - Full load (``test=workload``)
-     - 9.897 mW
-     - 7.095 mW
+     - 9.573 mW
+     - 7.107 mW
      - 100%
    * - Idle, clock running, no repetition (``test=idle``)
-     - 0.522 mW
+     - 0.365 mW
      - 1.031 mW
-     - 5.3% (at most 15%)
+     - 3.8% (at most 15%)
    * - One TRP, QPSK, input valid one cycle in four (``test=partial``)
-     - 4.078 mW
-     - 3.370 mW
-     - 41.2% (at most 40%, missed)
+     - 3.685 mW
+     - 3.373 mW
+     - 38.5% (at most 40%)
 
 The shares count standard cells only.
 
@@ -772,10 +774,10 @@ group gate. In ``shift`` both ``clk`` and ``apb_pclk`` run at 10 ns.
 Chains 0 to 6 hold the core flops in equal runs and chain 7 the APB flops, and no chain
 crosses a clock domain. The chains are stitched by location after the first placement, and
 ``scan_out`` is tied low in the RTL, so only the netlist of the hand-off has working
-chains. The SRAMs are not on the chains. The chains of run s08 are given in the following
+chains. The SRAMs are not on the chains. The chains of run s10 are given in the following
 table.
 
-.. list-table:: Table 19. Scan chains (run s08)
+.. list-table:: Table 19. Scan chains (run s10)
    :header-rows: 1
    :widths: 10 14 12 24 20 20
 
@@ -788,57 +790,58 @@ table.
    * - 0
      - ``clk``
      - 1,778
-     - 86
+     - 108
      - 4.044
-     - 44.556
+     - 42.348
    * - 1
      - ``clk``
      - 1,778
-     - 42
+     - 36
      - 4.140
-     - 44.652
+     - 42.636
    * - 2
      - ``clk``
      - 1,778
-     - 68
+     - 84
      - 4.236
-     - 44.748
+     - 42.732
    * - 3
      - ``clk``
      - 1,778
-     - 108
-     - 4.332
-     - 44.844
+     - 68
+     - 4.428
+     - 43.020
    * - 4
      - ``clk``
      - 1,778
-     - 222
-     - 4.428
-     - 44.940
+     - 240
+     - 4.524
+     - 42.156
    * - 5
      - ``clk``
      - 1,778
-     - 26
-     - 4.524
-     - 45.228
+     - 14
+     - 4.620
+     - 42.924
    * - 6
      - ``clk``
-     - 1,776
-     - 28
-     - 4.620
-     - 45.132
+     - 1,777
+     - 14
+     - 4.716
+     - 43.116
    * - 7
      - ``apb_pclk``
      - 224
-     - 4
-     - 4.716
-     - 45.324
+     - 8
+     - 4.812
+     - 43.212
 
 The ASAP7 scan flop (``SDFHx1_ASAP7_75t_R``) has only an inverted output, which feeds the
 shift input of the next flop. Each flop therefore inverts the bit that it passes on, and
-the inverters between flops add their own inversions. In run s08 every chain is non-
-inverting from ``scan_in`` to ``scan_out``, and the shift check moved 96 bits through each
-chain of the final netlist with none wrong. The pattern generator must take the order and
+the inverters between flops add their own inversions. In run s10 chains 0 to 5 and 7 are
+non-inverting from ``scan_in`` to ``scan_out``, and chain 6, with an odd number of flops and
+an even number of inverters, is inverting. The shift check moved 96 bits through each chain
+of the final netlist with none wrong. The pattern generator must take the order and
 the polarity of every flop from the scan-inserted netlist.
 
 9 SRAM views
@@ -862,10 +865,11 @@ named ``fakeram_256x128``.
 ========================
 
 The block is not signed off. ``make signoff`` on a clean clone of the release commit
-(run s09) ended with SIGNOFF OPEN, with 27 groups passed and one open, mutants, which
-stands in ``signoff/pending``. Of the project's own checks only partial-load power misses
-its target. The checks that sign-off judges only in part are
-given in the following table.
+70d745c (run s10) ended with SIGNOFF OPEN, with 27 groups passed and one open, mutants,
+which stands in ``signoff/pending`` under a row that starts with 'tool:'. The release
+verdict of the sign-off is given in the release record of run s10. Every own check of the
+project met its target, partial-load power among them. The checks that sign-off judges
+only in part are given in the following table.
 
 .. list-table:: Table 20. Checks judged in part
    :header-rows: 1
@@ -879,50 +883,55 @@ given in the following table.
      - the deck on 97 of the die's 483 windows, the router's check on the whole die with
        0 violations
      - the deck on the other 386 windows
-     - s08
+     - s10
    * - LVS
      - the metal and vias of the GDS traced to the cells' pins
      - a device comparison, because the kit has no LVS deck
-     - s08
+     - s10
    * - Antenna
      - not applicable in the sign-off
      - every antenna rule
-     - s08
+     - s10
    * - SRAM
      - typical views under a 10% derate
      - the SRAM at SS and FF, and its layout
-     - s08
+     - s10
    * - IR drop
      - static drop at TT, at the sign-off phase and at all 72 phases of the bump array
      - other corners, current density, a checkerboard array, the 1 um shift steps of run
-       i03 on the block of s08
-     - s08, i04
+       i03 on the block of release 1.1
+     - s10
    * - Crossings
      - the structure of every crossing in ``func``
      - a search showing that the chains keep out of the crossing registers in ``shift``
-     - x01
+     - s10
    * - Clock gating
      - the gated design against the model by the testbench
-     - an equivalence proof against the RTL without group gates, which gave no answer
-     - p03
+     - an equivalence proof against the RTL without group and unit gates, which gave no
+       answer for the group gates
+     - s10, p03
    * - Mutants
      - 25 of 30 caught against 26, and 17 of 20 of the control draw against 14
-     - the five survivors, which change no output
-     - s09
+     - the five survivors, which the project's own proofs show to change no output from
+       reset
+     - s10, m01
    * - Repeatability
-     - the same DEF files from two builds at the same thread count
+     - the same DEF files from two builds at the same thread count, and the same final DEF
+       and GDS from two builds of the release layout
      - builds at different thread counts
-     - r06
+     - r06, s10
 
 The following weak points remain.
 
-- Partial-load standard-cell power is 41.2% of full load against at most 40% (run s09).
-  It stands in ``signoff/pending`` with its cause.
+- The threshold recovery stage times setup in the flow, whose figure differs from the
+  sign-off's by several picoseconds on single paths, and it spends 9.4 ps of the sign-off's
+  setup slack on the release layout (run p08).
 - The test that clears an event while records wait and the QM 6 length check run inside
   ``test=registers``, because the sign-off allows twelve bench runs.
-- The clock check gave 339 ps of insertion at SS (run s09), while build g15 of run p05,
-  judged with parasitics extracted by a script of its own, gave 315 ps on nearly the same
-  tree. The 24 ps between them were not traced.
+- On the tree of release 1.0 the clock check gave 339 ps of insertion at SS (run s09),
+  while build g15 of run p05, judged with parasitics extracted by a script of its own, gave
+  315 ps on nearly the same tree. The 24 ps between them were not traced, and the
+  comparison was not repeated on the tree of release 1.1.
 - The Liberty views leave out the timing exceptions that end on a pin, as the model writer
   does. They therefore give ``rst_n`` and ``apb_presetn`` plain setup and hold checks,
   where the block bounds each raw reset by one ``clk`` period with its hold cut, so the
@@ -975,7 +984,7 @@ following table.
      - the workload, idle and partial runs, each with its activity (SAIF) file
    * - Manifest
      - ``MANIFEST.tsv``
-     - each file with its size, SHA-256, the commit and the run
+     - each file once, with its size, SHA-256, the commit and the run
 
 Each Liberty view is written in a timing session that holds its corner alone, from the
 functional constraints without their ``set_driving_cell`` lines and design-wide derates,
@@ -989,7 +998,15 @@ timing session with only the hand-off netlist, SPEF and the kit, and must give t
 sign-off's worst setup and hold slack at SS within 1 ps in each mode. It also fails an SDC
 that names an absolute path or reads another file. The second compares the Liberty views
 with the timer on the final database over named port paths at SS and FF, and must agree
-within 2% or 2 ps. Their figures are given in the record of the release run.
+within 2% or 2 ps. In run s10 the first gave exactly the sign-off's worst slacks at SS,
+which are +26.5 ps of setup in ``func``, +30.6 ps in ``shift`` and +14.2 ps of hold in
+each mode.
+The second found all 72 arcs of its nine ports in agreement, the largest difference being
+3.0 ps on an output arc of about 400 ps.
+
+The GDS is written without timestamps, so two builds of one layout give the same bytes. Two
+builds of the release layout gave the same SHA-256, b751d4d48f4f9b16..., which the
+manifest of run s10 lists.
 
 The kit's clock gates pass the falling clock edge under a condition of their enables, and
 OpenSTA drops every other arc from ``CLK`` to ``GCLK``, the rising one too, once case
@@ -997,6 +1014,7 @@ analysis makes that condition true. The ``shift`` SDC holds ``scan_en`` at 1, so
 kit's views as they stand the rising clock stops at every clock gate and shift mode is
 almost untimed. The chip must time shift mode with that condition taken off the gates'
 arc, as the sign-off and the first check do in run-time copies of the kit's sequential
-views. On run s08's database the layout tool's own extraction gave 7.7% more wire
-capacitance than the hand-off SPEF, and timing the block on it missed the sign-off's
-setup slack by 5 ps.
+views. On the database of release 1.0 (run s08) the layout tool's own extraction gave 7.7%
+more wire capacitance than the hand-off SPEF, and timing the block on it missed the
+sign-off's setup slack by 5 ps. This comparison was not repeated on the layout of release
+1.1.

@@ -1072,7 +1072,8 @@ The SRAM inputs need 50 ps of hold, 55 ps after the 10% derate of the typical-on
 and the hold uncertainty adds 10 ps. A bank-port flop launches in about 30 to 42 ps at FF.
 If the SRAM clock arrived 40 ps after the registers, hold would need 40 + 55 + 10 = 105 ps,
 and all 1,104 SRAM inputs would miss by 60 to 75 ps. The SRAM clock pins are therefore
-clocked up to 40 ps early at SS, inside the skew window. The early clock takes time from
+clocked early at SS, inside the skew window, by whole buffer levels (16 to 49 ps in the
+release layout of run s10). The early clock takes time from
 the short path from the bank-port register to the SRAM pins, which has slack, and gives it
 to the long path from the SRAM read data through the saturating add.
 
@@ -1124,6 +1125,10 @@ its skew is bounded at 40 ps.
      - the same, behind the channel gates
      - -16.2 to -38.6 ps
      - see run s07
+   * - s10, as built
+     - the same, with the unit gates of release 1.1
+     - -15.8 to -49.2 ps
+     - see run s10
 
 With the offset of 40 ps and the crossbar's second gate level, the earliest SRAM pin set
 the skew over all clock pins to 103.1 ps at SS against the limit of 80 ps. In f09 the
@@ -1132,7 +1137,10 @@ register mean arrives at 283.1 ps at SS and 176.4 ps at FF, and the SRAM pins ar
 from SRAM to SRAM. With the group gates, the own clock check gives 338.2 ps of insertion
 and 74.2 ps of skew at SS with the constraints' derates, 252.6 and 55.2 ps at TT and 206.6
 and 45.4 ps at FF; the latest pins are crossbar registers behind a row gate and an entry
-gate. The routed block meets setup at SS and hold at SS and FF (run s08).
+gate. The routed block meets setup at SS and hold at SS and FF (run s08). In the release
+layout of 1.1 the register mean arrives at 277.8 ps at SS and the own check gives 323.7 ps
+of insertion and 75.5 ps of skew there, with the SRAM pins 5.1 to 31.9 ps early at FF
+(run s10).
 
 LVT is the base threshold flavour. RVT is used where slack allows, and SLVT only on paths
 that need it, for at most 28% of the cells. At TT an SLVT cell leaks about ten times an
