@@ -64,6 +64,7 @@ v01 threshold 10 ps  uncommitted  threshold recovery  0.00      0.00        7.41
 v02 threshold 20 ps  uncommitted  threshold recovery  0.00      0.00        7.41      --                 --     --
 f10 g21 routed       7811fdb      final               0.00      0.00        7.06      --                 --     --
 v03 threshold floor  uncommitted  sign-off slack      +26.5     --          7.4       --                 --     --
+s10 release          70d745c      sign-off (OPEN)     +26.51    --          7.44      --                 0      --
 ===================  ===========  ==================  ========  ==========  ========  =================  =====  ============
 
 Hold before the clock tree is with ideal clocks. The g runs give the figures
@@ -114,9 +115,13 @@ Records:
 - ``p07_raw_clock_branch.rst``: the sinks of the raw-clock branch, and unit gates ahead of
   the input, control and dispatch gates (g19, g21, f10).
 - ``p08_threshold_recovery.rst``: leakage of the logic and the threshold recovery stage
-  (v01, v02, f10).
+  (v01 to v03, f10).
+- ``m01_mutant_proofs.rst``: the sign-off's mutant proof at a patience of 30, and the
+  project's own proofs of the five survivors.
+- ``s10_release.rst``: the release sign-off of 1.1 from a clean clone, the IR drop at
+  every phase of the bump array, the hand-off checks, the manifest and the release verdict.
 
-The placed block of r00 and r05 and the routed blocks of f05 and s09 are shown in
+The placed block of r00 and r05 and the routed blocks of f05 and s10 are shown in
 ``r00_place.png``, ``r05_place.png``, ``f05_final.png`` and ``final.png``. Sign-off
 runs give setup at SS and hold as the worst over corners; their area is in their
 records.

@@ -110,4 +110,5 @@ were 4,209 there against 6,088 here. The cause in the clock-tree stage was not t
 The new layout moved the clock figures: insertion 331 to 338 ps and skew 69 to 75 ps,
 inside their limits with 12 and 5 ps to spare; the SLVT share rose from 6.0% to 8.7%,
 far under its 28%. Setup gained 19 ps and hold lost 1 ps. The partial-load share rose
-from 44.2% to 44.4%. The picture of the routed block is ``runs/final.png``.
+from 44.2% to 44.4%. The picture of the routed block was ``runs/final.png``, which now shows the block of the
+latest release.

@@ -238,4 +238,5 @@ open beside it. The block is released for integration as it stands and is not si
 - The Liberty views give the raw resets plain setup and hold checks, because the model
   writer leaves out exceptions that end on a pin, and the views were compared with the
   timer on nine ports at one point of each table.
-- The GDS is not byte-for-byte repeatable, because it carries its date.
+- The GDS of this release carries its date, so its hash changes from build to build.
+  Release 1.1 writes it without timestamps, and two builds gave one hash (run s10).

@@ -6,16 +6,16 @@ harq_combiner,bench_output_latency_cycles,11
 harq_combiner,bench_readout_words_per_kcycle,1000
 harq_combiner,bench_window_end_ns,33023
 harq_combiner,bench_window_start_ns,961
-harq_combiner,cell_area_um2,10556.2
+harq_combiner,cell_area_um2,10582.7
 harq_combiner,core_area_um2,44797.8
 harq_combiner,die_area_um2,46646.5
-harq_combiner,excepted_endpoints,1874
+harq_combiner,excepted_endpoints,1880
 harq_combiner,exceptions,24
-harq_combiner,hold_slack_ns,0.007084
+harq_combiner,hold_slack_ns,0.007439
 harq_combiner,max_delays_ns,0.904
 harq_combiner,period_ns,0.904
-harq_combiner,power_mw,28.1775
-harq_combiner,setup_slack_ns,0.028341
-harq_combiner,synth_cells,57217
-harq_combiner,timed_endpoints,54528
-harq_combiner,wire_length_um,831912
+harq_combiner,power_mw,27.8762
+harq_combiner,setup_slack_ns,0.026513
+harq_combiner,synth_cells,57307
+harq_combiner,timed_endpoints,54558
+harq_combiner,wire_length_um,816482
