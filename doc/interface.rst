@@ -314,8 +314,8 @@ writes to unmapped addresses or to read-only registers are ignored without an er
    * - 0x000
      - ID
      - RO
-     - 0x4851_0100
-     - identification
+     - 0x4851_0101
+     - identification, [7:0] revision
    * - 0x004
      - CONTROL
      - WO
@@ -355,12 +355,12 @@ writes to unmapped addresses or to read-only registers are ignored without an er
      - EVENT
      - RW1C
      - 0
-     - [9:0] events, table 6, write 1 to clear
+     - [10:0] events, table 6, write 1 to clear
    * - 0x024
      - IRQ_ENABLE
      - RW
      - 0
-     - [9:0] enable of each event
+     - [10:0] enable of each event
    * - 0x028
      - BLOCK_COUNT
      - RO
@@ -371,6 +371,14 @@ writes to unmapped addresses or to read-only registers are ignored without an er
      - RO
      - 0
      - [15:0] repetitions kept, not counting discarded ones, wrapping
+   * - 0x030
+     - LATENCY
+     - RO
+     - 0
+     - [7:0] LAST, latency of the latest read-out, saturating at 255 (section 6.1)
+
+LATENCY, EVENT bit 10 and IRQ_ENABLE bit 10 were added by ECO 1, which also raised the
+revision in ID bits [7:0] from 0x00 to 0x01. ID bits [31:8] are 0x4851_01 in every revision.
 
 The bits of STATUS are given in the following table. Bits 1, 3, 4 and 5 come from the core
 through two-flop synchronizers and follow it a few APB cycles late.
@@ -402,9 +410,9 @@ through two-flop synchronizers and follow it a few APB cycles late.
      - READOUT
      - a read-out is running
 
-The bits of EVENT are given in the following table. Bits 0 to 7 are raised in the core and
-reach EVENT by a snapshot handshake that loses no event. Bits 8 and 9 are raised by the APB
-side. An event that arrives in the same cycle as a write that clears its bit stays set.
+The bits of EVENT are given in the following table. Bits 0 to 7 and 10 are raised in the
+core and reach EVENT by a snapshot handshake that loses no event. Bits 8 and 9 are raised by
+the APB side. An event that arrives in the same cycle as a write that clears its bit stays set.
 ``apb_irq`` is the OR of EVENT AND IRQ_ENABLE, registered, and follows a change one APB
 cycle later.
 
@@ -445,11 +453,14 @@ cycle later.
    * - 9
      - REFUSED
      - a write was refused (section 7)
+   * - 10
+     - LATE
+     - a read-out started with LAST over 16 (section 6.1, added by ECO 1)
 
 BLOCK_COUNT and REPETITION_COUNT show the counts of the core as of its last snapshot. A
 repetition counts when the core has checked its descriptor and kept it, ahead of its
 beats, and a code block counts when its read-out ends. The core sends a snapshot when the
-handshake is idle and an event or a count has changed since the previous one.
+handshake is idle and an event, a count or LAST has changed since the previous one.
 
 An access takes two cycles with no wait state. ``apb_pready`` comes from a flop that is 0
 while the APB domain is in reset and 1 otherwise, so no transfer completes while the
@@ -462,6 +473,30 @@ and ``apb_pwdata`` unchanged from the setup phase through the access phase, as A
 requires, because the decisions of the setup phase, the range check of a COMMIT among
 them, are taken on the setup phase's values. The register file asserts this rule at its
 port in simulation.
+
+6.1 Read-out latency
+--------------------
+
+This section was added by ECO 1. LAST is the latency of a code block's read-out in ``clk``
+cycles. With the final beat transferred at edge t0 and ``soft_tvalid`` first 1 after edge
+t1, LAST = t1 - t0, capped at 255. The final beat is the beat that ends the final
+repetition of the block, which is beat B, or the beat with ``llr_tlast`` where that comes
+early (section 9). In the pipeline of the specification, table 4, t1 = t0 + 11, so LAST is
+11 when the final words meet no bank conflict and the final beat is taken at once. The
+testbench's ``output_latency_cycles`` is the same count.
+
+The core counts LAST from the transfer of the final beat. A beat that waits in the input
+skid register keeps counting there, because the core takes its age in cycles when the
+repetition takes it. The count ends when the read-out starts, and the three cycles to the
+first soft bit are added then. LAST has no bound when the final beat waits, for its
+descriptor or behind the read-out of the previous block, so the count stops at 255, and
+LAST = 255 stands for 255 cycles or more.
+
+When a read-out starts, the core replaces its LAST, raises LATE when the new LAST is over
+16, and sends both to the APB side by the next snapshot. LATENCY changes only by a snapshot
+that carries a new LAST. When two read-outs start between two snapshots, LATENCY shows the
+LAST of the second, and LATE is set when either was over 16. The count is not carried
+over a core reset, and a block without a read-out leaves LATENCY unchanged.
 
 7 Configuration and commit
 ==========================
@@ -598,7 +633,14 @@ The outcome of each case, or the freedom of its order, is given in the following
        otherwise the set waits for the following FIRST. To bind a set to a block, software
        waits for CONFIG_WAITING = 1 before the FIRST descriptor is sent.
    * - Event and a clearing write to its bit in one cycle
-     - The event stays set.
+     - The event stays set. This holds for LATE too.
+   * - Read-out start and a snapshot (ECO 1)
+     - LAST and LATE of a read-out that starts in the cycle in which a snapshot is sent go
+       with that snapshot. One that starts while a snapshot is in flight goes with the
+       next one. Neither is lost.
+   * - Two read-outs between two snapshots (ECO 1)
+     - LATENCY takes the LAST of the second, LATE is set when either LAST was over 16,
+       BLOCK_DONE is set and BLOCK_COUNT rises by 2.
    * - APB access during a core reset
      - Served normally. The registers are kept and readable, CORE_READY reads 0, and a
        COMMIT accepted then stays in flight until the core leaves reset and captures the
@@ -644,7 +686,8 @@ first check that fails decides the outcome.
 A discarded repetition consumes LLR beats up to and including the next beat with
 ``llr_tlast``, and nothing is combined. A discarded descriptor does not change the state of
 the code block. A discarded LAST leaves the block open, and a discarded FIRST neither
-opens a block nor abandons one.
+opens a block nor abandons one. A discarded LAST starts no count of LAST, so LATENCY and
+LATE are unchanged (ECO 1).
 
 The other malformed cases and their outcomes are given in the following table.
 
@@ -659,16 +702,18 @@ The other malformed cases and their outcomes are given in the following table.
      - ABANDONED
      - The words already accepted for the open block are applied, a clear sweep of 256
        cycles runs, and the new block starts. Nothing is read out for the abandoned
-       block. ``llr_tready`` and ``desc_ready`` are 0 during the sweep, and CORE_READY
-       stays 1.
+       block, and LATENCY is unchanged. ``llr_tready`` and ``desc_ready`` are 0 during the
+       sweep, and CORE_READY stays 1.
    * - ``llr_tlast`` on a beat before beat B
      - TLAST_EARLY
      - The repetition ends with that beat, with all its lanes used. Each row closes its
-       word at its last LLR in that beat.
+       word at its last LLR in that beat. In a final repetition LAST counts from that
+       beat.
    * - ``llr_tlast`` missing on beat B
      - TLAST_MISSING
      - The repetition ends after beat B as normal. The beats that follow are discarded up
-       to and including the next beat with ``llr_tlast``.
+       to and including the next beat with ``llr_tlast``. In a final repetition LAST counts
+       from beat B.
 
 10 Resets
 =========
@@ -710,6 +755,10 @@ domain alone leaves the other running, with the outcome given in the following t
    * - BLOCK_COUNT, REPETITION_COUNT
      - the core counts restart from 0 and replace the registers at the next snapshot
      - read 0 until the next snapshot of the core
+   * - LATENCY (ECO 1)
+     - kept until the next read-out's snapshot; a count in progress is lost with its block
+     - reads 0 until a snapshot carries a new LAST; one in flight or raised during the
+       reset is delivered when it ends, with its LATE
    * - Commit handshake in flight
      - completes after the core leaves reset
      - request dropped, a capture already made stands (section 8)

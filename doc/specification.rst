@@ -328,6 +328,19 @@ words of the eight aligned rows of a 256QAM repetition all fall in one bank. Tha
 single-port SRAM then takes eight reads and eight writes, 16 cycles by themselves, before
 the read-out can start.
 
+ECO 1 makes the latency of each read-out visible as LATENCY.LAST, with the event LATE when
+it is over 16 (interface specification, section 6.1). The field is sized from the
+longest latency that the design can reach. Without waiting at the input, the latency is
+the pipeline of table 4 and the bank-conflict delay, at most 23 cycles. The final beat can
+also wait in the input skid register: for its descriptor, which may come any time later,
+or, in a block of one beat, behind the read-out of the block before, which takes ceil(Ncb /
+16) cycles and any number more while ``soft_tready`` is 0. No bound exists, so LAST
+saturates, in 8 bits at 255, which is ten times the pipeline's worst case. Each entry of
+the LLR skid register counts the age of its beat up to 255 (``llr_age0``, ``llr_age1``),
+and ``core_ctrl`` starts its count at that age plus 1 when the tracker takes the beat that
+ends the final repetition. The count runs until the read-out has started and adds the three
+cycles of the reader's pipeline, so LAST = 11 in the case of table 4.
+
 4 Memories and ordering
 =======================
 
