@@ -1,6 +1,6 @@
 #!/bin/sh
 # ----------------------------------------------------------------------------
-# run.sh : eqcheck of the placed netlist against the RTL
+# run.sh : eqcheck of a layout's netlist against the RTL
 # ----------------------------------------------------------------------------
 set -eu
 
@@ -30,8 +30,8 @@ gatesyn ref --top "$DESIGN" --lib "$work/in/lib/SEQ_LVT.lib" --lib "$work/in/lib
     --lib "$work/in/lib/SIMPLE_RVT_SS_nldm_211120.lib" --lib "$work/in/lib/fakeram_256x128.lib" \
     --remove-port scan_out -o "$work/in/ref.v" $RTL_FILES
 
-# Placed netlist, with the scan outputs turned into inner wires
-EQUIV_DB=$BUILD/3_place.odb EQUIV_NETLIST=$work/in/placed.v laypnr -exit tools/eqcheck/netlist.tcl
+# Placed or final netlist, with the scan outputs turned into inner wires
+EQUIV_DB=${EQUIV_DB:-$BUILD/3_place.odb} EQUIV_NETLIST=$work/in/placed.v laypnr -exit tools/eqcheck/netlist.tcl
 python3 - "$work/in/placed.v" "$work/in/net.v" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
