@@ -8,7 +8,7 @@ BUILD         ?= build/$(DESIGN)
 RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_MODELS  := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["bench"]["files"] if not f.endswith("_tb.sv")))')
 CHECK_THREADS := 4
-CHECK_OUT     := build/checks
+CHECK_OUT     ?= build/checks
 CHECK_WORK    := $(CHECK_OUT)/work
 VERILATOR     ?= verilator
 CELL_MODELS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -39,6 +39,13 @@ CHECK_SPEF_tt ?= $(CHECK_SPEF)
 CHECK_SPEF_ff ?= $(CHECK_SPEF)
 CHECK_SPEFS    = $(foreach corner,ss tt ff,$(if $(CHECK_SPEF_$(corner)),--spef $(corner)=$(CHECK_SPEF_$(corner))))
 POWER_CORNER  ?= tt
+
+# The bench, the sign-off configuration and the floorplan that the checks
+# read; an ECO names its patched bench and its own configuration.
+CHECK_BENCH     ?= tb/harq_combiner_tb.sv
+CHECK_CONFIG    ?= signoff/$(DESIGN).toml
+FLOORPLAN_BUILD ?= $(BUILD)
+SIGNOFF_POWER   ?= build/signoff/$(DESIGN)/power/instances.tsv
 
 # Power is taken with ideal clocks until the final database has a clock tree.
 ifeq ($(CHECK_STAGE),6_final)
@@ -118,7 +125,7 @@ check-cells: $(CHECK_NETLIST)
 # Idle and partial-load power
 # ----------------------------------------------------------------------------
 check-power: $(CHECK_NETLIST)
-	python3 scripts/check_power.py --netlist $(CHECK_NETLIST) --bench tb/harq_combiner_tb.sv \
+	python3 scripts/check_power.py --netlist $(CHECK_NETLIST) --bench $(CHECK_BENCH) \
 	    --harness tests/power_trace_tb.sv --cells $(CELL_MODELS) --sequential-cells tests/asap7_sequential_cells.v \
 	    --sram-model tb/fakeram_256x128.v --verilator $(VERILATOR) --layout-tool "$(CHECK_LAYOUT)" \
 	    --def $(CHECK_DEF) --sdc constraints/func.sdc --corner $(POWER_CORNER) \
@@ -131,7 +138,7 @@ check-power: $(CHECK_NETLIST)
 # ----------------------------------------------------------------------------
 check-floorplan-figures:
 	@mkdir -p $(CHECK_OUT)
-	@python3 scripts/check_floorplan.py --floorplan $(BUILD)/2_floorplan.def --placed $(BUILD)/3_place.def \
+	@python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_BUILD)/2_floorplan.def --placed $(FLOORPLAN_BUILD)/3_place.def \
 	    > $(CHECK_OUT)/floorplan.txt 2>&1; \
 	status=$$?; cat $(CHECK_OUT)/floorplan.txt; exit $$status
 
@@ -141,7 +148,7 @@ check-floorplan-figures:
 # The [power] table that feeds IR drop from the bumps is generated from the
 # M9 straps; it must match the straps of the layout being signed off.
 check-bump-sources:
-	python3 signoff/bump_sources.py --check signoff/$(DESIGN).toml $(CHECK_DEF)
+	python3 signoff/bump_sources.py --check $(CHECK_CONFIG) $(CHECK_DEF)
 
 # ----------------------------------------------------------------------------
 # Bad inputs, each of which must fail its check
@@ -235,6 +242,6 @@ clock-groups: $(CHECK_NETLIST) $(foreach run,$(POWER_RUNS),$(CHECK_WORK)/power/$
 # Reads the routed DEF and the instance power of the last sign-off run, so
 # that its phase reproduces the sign-off figure.
 ir-phases:
-	python3 scripts/ir_phases.py --def $(BUILD)/6_final.def --power build/signoff/$(DESIGN)/power/instances.tsv \
+	python3 scripts/ir_phases.py --def $(BUILD)/6_final.def --power $(SIGNOFF_POWER) \
 	    --limits signoff/$(DESIGN).limits.toml --jobs $(CHECK_THREADS) --work $(CHECK_WORK)/ir_phases \
 	    --out $(CHECK_OUT)/ir_phases.txt
