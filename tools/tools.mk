@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 # Synthesis: gatesyn runs tools/synth.tcl with its settings in the environment
-SYNTH = SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+SYNTH = SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
         SYNTH_OUT=$(BUILD) SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
 
 # Layout: laypnr runs a Tcl stage of flow/
