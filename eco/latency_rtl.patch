@@ -133,10 +133,18 @@ index fa7e1ad..0ac05e1 100644
      end
  
 diff --git a/rtl/core_ctrl.v b/rtl/core_ctrl.v
-index 35213c9..7d76380 100644
+index 35213c9..644a8eb 100644
 --- a/rtl/core_ctrl.v
 +++ b/rtl/core_ctrl.v
-@@ -49,9 +49,13 @@ module core_ctrl #(
+@@ -39,6 +39,7 @@ module core_ctrl #(
+     output                   readout_due,
+     input                    reader_busy,
+     input                    reader_done,
++    input                    reader_active,
+ 
+     input                    ev_bad_qm,
+     input                    ev_bad_length,
+@@ -49,9 +50,13 @@ module core_ctrl #(
      input                    ev_tlast_missing,
      input                    ev_rep_accepted,
  
@@ -151,7 +159,31 @@ index 35213c9..7d76380 100644
      output [15:0]            snap_blocks,
      output [15:0]            snap_reps,
  
-@@ -276,23 +280,73 @@ module core_ctrl #(
+@@ -248,8 +253,21 @@ module core_ctrl #(
+     // ========================================================================
+ 
+     // The start is combinational so that the first read reaches the bank
+-    // ports in the cycle after the engines report empty.
+-    wire start_readout = (state == S_RUN) && final_pending && pipeline_empty && !readout_flag;
++    // ports in the cycle after the engines report empty. It also waits until
++    // the reader has been idle for a cycle, so that no word of the previous
++    // read-out is still held at the port and the first soft bit always
++    // follows the start by the same three cycles (ECO 1).
++    reg reader_quiet;
++
++    wire start_readout = (state == S_RUN) && final_pending && pipeline_empty && !readout_flag && reader_quiet;
++
++    always @(posedge clk) begin
++        if (reset) begin
++            reader_quiet <= 1'b1;
++        end else begin
++            reader_quiet <= !reader_active;
++        end
++    end
+ 
+     always @(posedge clk) begin
+         if (reset) begin
+@@ -276,23 +294,73 @@ module core_ctrl #(
                            !reader_busy && pipeline_empty;
      assign abandon_done = (state == S_RESUME);
  
@@ -230,7 +262,7 @@ index 35213c9..7d76380 100644
  
      // One snapshot at a time, sent only after the previous acknowledge fell
      wire send = !snap_req_flag && !snap_ack_synced && (snapshot_dirty || activity);
-@@ -341,7 +395,7 @@ module core_ctrl #(
+@@ -341,7 +409,7 @@ module core_ctrl #(
  
      always @(posedge accumulator_clk) begin
          if (reset || send) begin
@@ -239,7 +271,7 @@ index 35213c9..7d76380 100644
          end else begin
              event_accumulator <= events_next;
          end
-@@ -364,14 +418,16 @@ module core_ctrl #(
+@@ -364,14 +432,16 @@ module core_ctrl #(
      end
  
      // Held for the register side until its acknowledge
@@ -260,7 +292,7 @@ index 35213c9..7d76380 100644
      end
  
      always @(posedge clk) begin
-@@ -396,7 +452,8 @@ module core_ctrl #(
+@@ -396,7 +466,8 @@ module core_ctrl #(
      assign snap_req    = snap_req_flag;
      assign snap_events = snapshot_events;
      assign snap_blocks = snapshot_blocks;
@@ -271,7 +303,7 @@ index 35213c9..7d76380 100644
      // ========================================================================
      // Status levels
 diff --git a/rtl/harq_combiner.v b/rtl/harq_combiner.v
-index c7043b3..60f4676 100644
+index c7043b3..c7ae2c6 100644
 --- a/rtl/harq_combiner.v
 +++ b/rtl/harq_combiner.v
 @@ -77,6 +77,7 @@ module harq_combiner #(
@@ -318,7 +350,15 @@ index c7043b3..60f4676 100644
      wire        status_core_ready;
      wire        status_block_open;
      wire        status_readout;
-@@ -477,11 +482,14 @@ module harq_combiner #(
+@@ -469,6 +474,7 @@ module harq_combiner #(
+         .readout_due            (readout_due),
+         .reader_busy            (reader_busy),
+         .reader_done            (reader_done),
++        .reader_active          (reader_active),
+         .ev_bad_qm              (ev_bad_qm),
+         .ev_bad_length          (ev_bad_length),
+         .ev_no_first            (ev_no_first),
+@@ -477,11 +483,14 @@ module harq_combiner #(
          .ev_tlast_early         (ev_tlast_early),
          .ev_tlast_missing       (ev_tlast_missing),
          .ev_rep_accepted        (ev_rep_accepted),
@@ -333,7 +373,7 @@ index c7043b3..60f4676 100644
          .status_core_ready      (status_core_ready),
          .status_block_open      (status_block_open),
          .status_readout         (status_readout),
-@@ -579,6 +587,7 @@ module harq_combiner #(
+@@ -579,6 +588,7 @@ module harq_combiner #(
          .snap_events                   (snap_events),
          .snap_blocks                   (snap_blocks),
          .snap_reps                     (snap_reps),
