@@ -625,7 +625,7 @@ registers used are given in the following table.
    * - 0x000
      - ID
      - RO
-     - reads 0x4851_0100
+     - reads 0x4851_0101 with ECO 1, 0x4851_0100 before
    * - 0x004
      - CONTROL
      - WO
@@ -658,15 +658,20 @@ registers used are given in the following table.
    * - 0x020
      - EVENT
      - RW1C
-     - bit 7 BLOCK_DONE, bit 8 BAD_CONFIG, bit 9 REFUSED, write 1 to clear
+     - bit 7 BLOCK_DONE, bit 8 BAD_CONFIG, bit 9 REFUSED, bit 10 LATE, write 1 to clear
    * - 0x024
      - IRQ_ENABLE
      - RW
-     - [9:0] enable of each event onto ``apb_irq``
+     - [10:0] enable of each event onto ``apb_irq``
    * - 0x028
      - BLOCK_COUNT
      - RO
      - [15:0] code blocks read out
+   * - 0x030
+     - LATENCY
+     - RO
+     - [7:0] cycles from the final LLR beat to the first soft bit of the latest read-out,
+       255 for 255 or more
 
 The sequence from reset to the first code block is the following.
 
@@ -692,7 +697,10 @@ The sequence from reset to the first code block is the following.
    COMMIT.
 
 EVENT.BLOCK_DONE (bit 7) is raised when a read-out has read and cleared its last word, and
-BLOCK_COUNT counts the code blocks read out. After a core reset alone the core captures the
+BLOCK_COUNT counts the code blocks read out. With ECO 1, LATENCY gives the latency of the
+latest read-out against the HARQ-ACK budget of 16 cycles, and EVENT.LATE (bit 10) is raised
+when a read-out starts over it. Software that binds a result to a code block reads LATENCY
+on BLOCK_DONE, since a later read-out replaces it. After a core reset alone the core captures the
 committed set again by itself. After an APB reset alone steps 3 to 8 must be repeated, and
 a COMMIT is refused until a FIRST descriptor has taken any set that the core still holds.
 

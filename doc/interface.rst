@@ -287,7 +287,8 @@ content given in the following table.
 With ``soft_tready`` held at 1 the read-out takes ceil(Ncb / 16) cycles, one word a cycle,
 which is 1,584 cycles at Ncb = 25,344 and at most 2,048. When ``soft_tready`` is 0 the word
 on the port is held, and no word is lost or repeated. The read-out starts only when all
-words of the final repetition have been applied.
+words of the final repetition have been applied and, since ECO 1, when no word of the
+previous read-out is left at the port.
 
 The read-out is not overlapped with the next code block. A FIRST descriptor of the next
 block is processed only after the read-out has read and cleared its last word. No LLR of
@@ -635,9 +636,13 @@ The outcome of each case, or the freedom of its order, is given in the following
    * - Event and a clearing write to its bit in one cycle
      - The event stays set. This holds for LATE too.
    * - Read-out start and a snapshot (ECO 1)
-     - LAST and LATE of a read-out that starts in the cycle in which a snapshot is sent go
-       with that snapshot. One that starts while a snapshot is in flight goes with the
-       next one. Neither is lost.
+     - LAST and LATE are formed in the cycle after the read-out starts. A snapshot sent in
+       that cycle carries them, and one in flight then leaves them for the next. Neither is
+       lost.
+   * - Read-out and the previous read-out's words held at the port (ECO 1)
+     - The read-out starts only after the last word of the previous read-out has been taken
+       and the reader has been idle for a cycle, so its first soft bit still comes three
+       cycles after its start, and LAST counts the wait.
    * - Two read-outs between two snapshots (ECO 1)
      - LATENCY takes the LAST of the second, LATE is set when either LAST was over 16,
        BLOCK_DONE is set and BLOCK_COUNT rises by 2.
@@ -750,15 +755,17 @@ domain alone leaves the other running, with the outcome given in the following t
      - kept
      - kept, but not captured again because CONFIG_VALID is 0
    * - EVENT
-     - kept, core events not yet sent by a snapshot are lost
+     - kept, core events not yet sent by a snapshot are lost, and so is a snapshot whose
+       request the reset cuts before the APB side has taken it
      - cleared, core events raised afterwards are delivered when the reset ends
    * - BLOCK_COUNT, REPETITION_COUNT
      - the core counts restart from 0 and replace the registers at the next snapshot
      - read 0 until the next snapshot of the core
    * - LATENCY (ECO 1)
      - kept until the next read-out's snapshot; a count in progress is lost with its block
-     - reads 0 until a snapshot carries a new LAST; one in flight or raised during the
-       reset is delivered when it ends, with its LATE
+     - reads 0 until a snapshot carries a new LAST; one still in flight when the reset acts,
+       or raised during it, is delivered when it ends, with its LATE, and one taken in the
+       two ``apb_pclk`` cycles before the reset acts is cleared with EVENT
    * - Commit handshake in flight
      - completes after the core leaves reset
      - request dropped, a capture already made stands (section 8)

@@ -335,11 +335,14 @@ the pipeline of table 4 and the bank-conflict delay, at most 23 cycles. The fina
 also wait in the input skid register: for its descriptor, which may come any time later,
 or, in a block of one beat, behind the read-out of the block before, which takes ceil(Ncb /
 16) cycles and any number more while ``soft_tready`` is 0. No bound exists, so LAST
-saturates, in 8 bits at 255, which is ten times the pipeline's worst case. Each entry of
+saturates, in 8 bits at 255, which is more than ten times the pipeline's worst case. Each entry of
 the LLR skid register counts the age of its beat up to 255 (``llr_age0``, ``llr_age1``),
 and ``core_ctrl`` starts its count at that age plus 1 when the tracker takes the beat that
 ends the final repetition. The count runs until the read-out has started and adds the three
-cycles of the reader's pipeline, so LAST = 11 in the case of table 4.
+cycles of the reader's pipeline, so LAST = 11 in the case of table 4. Those three cycles
+hold only with an empty output buffer, so the read-out also waits until the reader has been
+idle for a cycle, which costs nothing unless ``soft_tready`` has held words of the previous
+block at the port.
 
 4 Memories and ordering
 =======================
