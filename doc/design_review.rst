@@ -13,7 +13,10 @@ clock-gating plan of the specification, section 6.1, held on the plan as written
 first trial builds ran. Findings 28 and 29 came from the review of the power changes of
 release 1.1 (the unit gates, the age matrix in blocks, the beat-data select and the
 threshold recovery stage), worked on the changed specification, RTL and routed database
-by a reviewer who had no part in them. Each case below was shown on the design as it then
+by a reviewer who had no part in them. Findings 30 to 35 came from the review of ECO 1 (the
+LATENCY register and the LATE event), worked on its specification and RTL patch, with a
+probe of t1 - t0 beside the testbench and directed cases, by a reviewer who had no part in
+it. Each case below was shown on the design as it then
 stood, and the design carries each fix. The findings, their severity, the fix or the
 reason for none, and the test or run that covers each are given in the following table.
 
@@ -265,6 +268,55 @@ reason for none, and the test or run that covers each are given in the following
      - The stage stops with an error on any slew, capacitance or fanout violation. With
        a 5 ps slew limit set in a probe session, its test found the violations.
      - flow log of the stage, sign-off electrical, run s10
+   * - 30
+     - The new crossing was unconstrained. The snapshot's latency field into LATENCY, and
+       the new-LAST bit into the LATENCY gate, matched none of the crossing lists and were
+       timed as paths between the clocks, -156.6 ps at synthesis, with hold repair allowed
+       on them.
+     - serious
+     - The ECO's constraint patch adds ``snapshot_latency``, ``latency`` and the LATENCY
+       gate to the snapshot crossing in both modes.
+     - ECO synthesis report, sign-off slack and crossings of the ECO
+   * - 31
+     - Two new register-group gates (skid ages, latency count) hang on the core clock
+       beside the unit gates. A tree builder would give such a gate a delay chain of its
+       own, and a gate hung on the root lands its flops about 84 ps before the latest pin.
+     - minor
+     - The ECO keeps the release's tree and hangs each new gate on the leaf net whose
+       arrival puts its flops inside the skew window, so no delay chain is added.
+     - clock check and sign-off clocks of the ECO
+   * - 32
+     - Back-pressure. A read-out that started while 4 words of the previous block were held
+       at the port gave LAST = 11, where its first soft bit came 210 cycles after the final
+       beat.
+     - minor
+     - The read-out starts only after the reader has been idle for a cycle. The same case
+       then gives LAST = 210, equal to t1 - t0.
+     - directed case of the review, ``test=registers`` (held read-out)
+   * - 33
+     - LAST is formed in the cycle after the read-out starts, so a snapshot sent in the
+       start cycle does not carry it, where the specification said it did.
+     - minor
+     - The interface specification, table 10, says that a snapshot sent in the cycle after
+       the start carries LAST.
+     - directed case of the review
+   * - 34
+     - An APB reset whose pin falls as a snapshot carrying LATE is taken. The take lands in
+       the two cycles before the reset acts, the reset then clears LATENCY and EVENT, and the
+       core has seen the acknowledge, so LATE is lost. The specification said it was
+       delivered.
+     - minor
+     - Not fixed in the RTL, since holding back the acknowledge changes the frozen
+       handshake. The interface specification, table 13, states the window.
+     - directed case of the review
+   * - 35
+     - A core reset in the few cycles after a snapshot request rises cuts the request
+       before the APB side samples it, so that snapshot's events, counts and LAST are lost.
+       This was so before ECO 1 too.
+     - minor
+     - Not fixed, because it changes the frozen handshake. The interface specification,
+       table 13, states it.
+     - directed case of the review
 
 The same review worked the following cases through the changed design and found no fault.
 A beat, descriptor, word or event in the first cycle after a unit gate closes is not lost,
@@ -280,3 +332,16 @@ always current while both words are full, and 200,000 random cycles against the 
 dispatch gave the same grants. The beat-data select follows the read index whenever the
 input buffer holds a beat. The threshold recovery swapped no clock-network cell, flop or
 clock gate.
+
+The review of ECO 1 worked the following cases and found no fault. A core reset 0 to 12
+cycles after the final beat loaded no LAST, kept LATENCY, and the next block gave
+LAST = t1 - t0. Two read-outs between two snapshots left the second LAST in LATENCY, with
+LATE from the first. LATE and a clearing write in one access phase left LATE set. LATE
+raised during an APB reset was delivered after it, and reads of LATENCY started 0 to 4
+cycles after the pin rose were served. LAST was 16 without LATE and 17 with it, and 255
+for a final beat 240 to 300 cycles ahead of its descriptor. An early ``llr_tlast`` counted
+from its beat, a missing one from beat B, and a discarded final repetition or an abandoned
+block left LATENCY unchanged. Every new gate opens under ``scan_en`` and every new flop
+is reset on D or not at all, so nothing stops a shift. A four-state run of the ECO's
+netlist read LATENCY as 0 after reset with no unknown control output. Over 271 read-outs
+of the testbench's twelve runs the core's LAST equalled t1 - t0.
