@@ -4,6 +4,7 @@
 DESIGN    := harq_combiner
 BUILD     := build/$(DESIGN)
 THREADS   := 8
+FUNC_SDC  := constraints/func.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/tools.mk
@@ -14,7 +15,7 @@ include tools/tools.mk
 # A stamp holds the hashes of its stage's inputs and is rewritten only when
 # they change, so a stage reruns on new content, never on a new date.
 LAYOUT_COMMON   := flow/setup.tcl tools/layout.tcl constraints/func.sdc constraints/flow.sdc
-STAMP_synth     := design.json $(RTL_FILES) tools/synth.tcl constraints/func.sdc
+STAMP_synth     := design.json $(RTL_FILES) tools/synth.tcl $(FUNC_SDC)
 STAMP_floorplan := $(BUILD)/synth.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
 STAMP_place     := $(BUILD)/2_floorplan.def $(LAYOUT_COMMON) flow/place.tcl flow/scan.tcl flow/regions.tcl
 STAMP_groute    := $(BUILD)/3_place.def $(LAYOUT_COMMON) flow/groute.tcl
@@ -43,7 +44,7 @@ $(BUILD)/%.stamp: $$(STAMP_$$*) FORCE
 # Each layout stage writes its database and DEF, and the next one starts
 # from them, so make restarts from the stage whose inputs changed.
 .PHONY: synth floorplan place groute cts route eco vt final gds image image-final images views update-views \
-        signoff equivalence early check-floorplan test-check-floorplan FORCE
+        signoff signoff-frozen equivalence eco1-equivalence eco1-image early check-floorplan test-check-floorplan FORCE
 
 synth: $(BUILD)/synth.v
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
@@ -146,36 +147,65 @@ include flow/eco1.mk
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Every stage is rebuilt from an empty build folder, then the sign-off command
-# and the project's own checks run, and each result is named.
-# The own checks read the final database, and each is then shown to fail on
-# its bad input. The hand-off folder comes last, since it takes the power
-# runs of the checks and the sign-off's slack. SIGNOFF_ARGS=--record writes
-# the run's figures into runs/signoff.csv, and SIGNOFF_RUN names the run in
-# the hand-off manifest.
-SIGNOFF_OUT  := build/signoff/$(DESIGN)
+# The release is the ECO'd database. Every stage of the frozen design is
+# rebuilt from an empty build folder, ECO 1 is applied to its final
+# database, then the sign-off command runs on the ECO's configuration, the
+# project's own checks run on its final database with the patched bench,
+# each check is shown to fail on its bad input, and the hand-off is built
+# from it. SIGNOFF_ARGS=--record writes the run's figures into
+# runs/signoff.csv, and SIGNOFF_RUN names the run in the hand-off manifest.
 SIGNOFF_ARGS ?=
 SIGNOFF_RUN  ?= unrecorded
+ECO_CONFIG   := signoff/$(DESIGN)_eco1.toml
+ECO_VIEWS    := build/views_eco1
+ECO_CHECKS   := build/checks_eco1
+ECO_SIGNOFF  := build/signoff/$(DESIGN)_eco1
+# A make call on the ECO's folder takes its final DEF and GDS as they are,
+# since the frozen flow's rules would otherwise rebuild them there.
+ECO_AS_BUILD  = BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.def -o $(ECO_BUILD)/6_final.gds
+ECO_ON_FINAL  = CHECK_STAGE=6_final $(ECO_AS_BUILD) VIEWS=$(ECO_VIEWS) CHECK_OUT=$(ECO_CHECKS) \
+                RTL_FILES="$(ECO_RTL)" CHECK_BENCH=$(ECO_SRC)/tb/harq_combiner_tb.sv CHECK_CONFIG=$(ECO_CONFIG) \
+                FLOORPLAN_BUILD=$(BUILD) SIGNOFF_POWER=$(ECO_SIGNOFF)/power/instances.tsv \
+                HANDOFF_CHECKS=$(ECO_CHECKS) HANDOFF_REPORT=$(ECO_SIGNOFF)/report.json
 
 signoff:
-	rm -rf $(BUILD) $(VIEWS) $(HANDOFF) build/checks
+	rm -rf $(BUILD) $(VIEWS) $(HANDOFF) build/checks $(ECO_SRC) $(ECO_BUILD) $(ECO_VIEWS) $(ECO_CHECKS)
+	$(MAKE) --no-print-directory final eco1-source
+	$(MAKE) --no-print-directory eco1-synth
+	$(MAKE) --no-print-directory eco1 eco1-image
+	$(MAKE) --no-print-directory views image-final $(ECO_AS_BUILD) VIEWS=$(ECO_VIEWS)
+	@status=0; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF) $(SIGNOFF_ARGS) > $(ECO_BUILD)/signoff.log 2>&1 || status=1; \
+	tail -1 $(ECO_BUILD)/signoff.log; \
+	$(MAKE) --no-print-directory checks $(ECO_ON_FINAL) > $(ECO_BUILD)/checks.log 2>&1 || status=1; \
+	tail -1 $(ECO_BUILD)/checks.log; \
+	$(MAKE) --no-print-directory test-checks $(ECO_ON_FINAL) > $(ECO_BUILD)/test_checks.log 2>&1 || status=1; \
+	tail -1 $(ECO_BUILD)/test_checks.log; \
+	$(MAKE) --no-print-directory eco1-equivalence > $(ECO_BUILD)/equivalence.log 2>&1 || status=1; \
+	tail -1 $(ECO_BUILD)/equivalence.log; \
+	$(MAKE) --no-print-directory handoff $(ECO_ON_FINAL) HANDOFF_RUN=$(SIGNOFF_RUN) > $(ECO_BUILD)/handoff.log 2>&1 || status=1; \
+	tail -1 $(ECO_BUILD)/handoff.log; \
+	echo "frozen layout: $(BUILD)/6_final.def, $(BUILD)/6_final.odb"; \
+	echo "ECO layout:    $(ECO_BUILD)/6_final.def, $(ECO_BUILD)/6_final.odb, $(ECO_BUILD)/6_final.gds"; \
+	echo "reports:       $(ECO_BUILD)/reports/"; \
+	echo "views:         $(ECO_VIEWS)/"; \
+	echo "sign-off:      $(ECO_SIGNOFF)/report.json (log $(ECO_BUILD)/signoff.log)"; \
+	echo "own checks:    $(ECO_BUILD)/checks.log, figures in $(ECO_CHECKS)/"; \
+	echo "bad inputs:    $(ECO_BUILD)/test_checks.log"; \
+	echo "hand-off:      $(HANDOFF)/, manifest $(HANDOFF)/MANIFEST.tsv (log $(ECO_BUILD)/handoff.log)"; \
+	exit $$status
+
+# The frozen design alone, as release 1.1 was signed off
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+
+signoff-frozen:
+	rm -rf $(BUILD) $(VIEWS) build/checks
 	$(MAKE) --no-print-directory views images
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -1 $(BUILD)/signoff.log; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=6_final > $(BUILD)/checks.log 2>&1 || status=1; \
 	tail -1 $(BUILD)/checks.log; \
-	$(MAKE) --no-print-directory test-checks > $(BUILD)/test_checks.log 2>&1 || status=1; \
-	tail -1 $(BUILD)/test_checks.log; \
-	$(MAKE) --no-print-directory handoff HANDOFF_RUN=$(SIGNOFF_RUN) > $(BUILD)/handoff.log 2>&1 || status=1; \
-	tail -1 $(BUILD)/handoff.log; \
-	echo "layout:       $(BUILD)/6_final.def, $(BUILD)/6_final.odb, $(BUILD)/6_final.gds"; \
-	echo "reports:      $(BUILD)/reports/"; \
-	echo "views:        $(VIEWS)/"; \
-	echo "sign-off:     $(SIGNOFF_OUT)/report.json (log $(BUILD)/signoff.log)"; \
-	echo "own checks:   $(BUILD)/checks.log, figures in build/checks/"; \
-	echo "bad inputs:   $(BUILD)/test_checks.log"; \
-	echo "hand-off:     $(HANDOFF)/, manifest $(HANDOFF)/MANIFEST.tsv (log $(BUILD)/handoff.log)"; \
 	exit $$status
 
 equivalence: $(BUILD)/equivalence.pass
@@ -183,6 +213,21 @@ $(BUILD)/equivalence.pass: $(BUILD)/equivalence.stamp
 	rm -f $@
 	BUILD=$(BUILD) DESIGN=$(DESIGN) RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) $(EQUIV)
 	touch $@
+
+# The new cells of the ECO against their fan-in and fan-out
+eco1-image: $(ECO_BUILD)/$(DESIGN)_eco1_cells.png
+$(ECO_BUILD)/$(DESIGN)_eco1_cells.png: $(ECO_BUILD)/6_final.def $(BUILD)/6_final.def scripts/eco_picture.py
+	python3 -c 'import re, sys; \
+	    cells = lambda path: dict(re.findall(r"^\s*-\s+(\S+)\s+(\S+)", open(path).read().split("END COMPONENTS")[0], re.M)); \
+	    eco, start = cells(sys.argv[1]), cells(sys.argv[2]); \
+	    new = sorted(name for name in eco if name not in start and not re.match("(FILLER|TAPCELL|DECAP)", eco[name])); \
+	    open(sys.argv[3], "w").write("".join(name + "\n" for name in new))' \
+	    $(ECO_BUILD)/6_final.def $(BUILD)/6_final.def $(ECO_BUILD)/eco1_new_cells.txt
+	python3 scripts/eco_picture.py --def $(ECO_BUILD)/6_final.def --new $(ECO_BUILD)/eco1_new_cells.txt --out $@
+
+# The ECO's final netlist against the patched RTL
+eco1-equivalence:
+	BUILD=$(ECO_BUILD) DESIGN=$(DESIGN) RTL_FILES="$(ECO_RTL)" THREADS=$(THREADS) EQUIV_DB=$(ECO_BUILD)/6_final.odb $(EQUIV)
 
 # ----------------------------------------------------------------------------
 # Checks

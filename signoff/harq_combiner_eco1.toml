@@ -8,22 +8,52 @@ synth = "build/harq_combiner_eco1/synth.v"
 def = "build/harq_combiner_eco1/6_final.def"
 gds = "build/harq_combiner_eco1/6_final.gds"
 
-# the start is the routed, filled database of release 1.1
+# The start is the routed, filled database of release 1.1. Every start cell
+# keeps its place; the ECO adds cells and removes the gates that die.
 [frozen]
 start = "build/harq_combiner/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco1_*"]
-reason = "ECO 1 adds the cells of the latency register and its event; every cell of release 1.1 stays where it was"
+reason = """The registers and clock gates of ECO 1 are new sinks of the clock tree: the skid ages \
+(u_llr_input.llr_age*, u_age_gate), the latency count, result and start condition of the core \
+(u_core_ctrl.latency_*, u_latency_gate, reader_quiet, snapshot_latency, event and snapshot bits 8 \
+and 9) and the register side's LATENCY, EVENT bit 10 and IRQ_ENABLE bit 10. The named gates of release 1.1 are removed because the \
+patch's cones no longer read them, as scripts/eco_patch.py lists them in reports/eco1_swept.txt \
+(run e01)."""
+except = [
+    "u_llr_input.llr_age*", "u_llr_input.u_age_gate.*",
+    "u_core_ctrl.latency_*", "u_core_ctrl.u_latency_gate.*", "u_core_ctrl.reader_quiet*",
+    "u_core_ctrl.snapshot_latency*", "u_core_ctrl.snapshot_events*8]*", "u_core_ctrl.snapshot_events*9]*",
+    "u_core_ctrl.event_accumulator*8]*", "u_core_ctrl.event_accumulator*9]*",
+    "u_apb_regs.latency*", "u_apb_regs.u_latency_gate.*", "u_apb_regs.event_flags*10]*",
+    "u_apb_regs.irq_enable*10]*",
+    "_060512_", "_060519_", "_060851_", "_060852_", "_060853_", "_060854_", "_060855_", "_060890_",
+    "_062787_", "_068995_", "_068998_", "_068999_", "_069000_", "_069003_", "_069004_", "_069005_",
+    "_069006_", "_084260_", "_084265_", "_084280_", "_084281_", "_084282_", "_084283_", "_084291_",
+    "_084295_", "_084296_", "_084302_", "_084303_", "_084305_", "_084306_", "_084307_", "_084308_",
+    "_084309_", "_084310_", "_084311_", "_084312_", "_084313_", "_084314_", "_084315_", "_084316_",
+    "_084317_", "_084323_", "_084324_", "_084325_", "_084438_", "_084442_", "_084443_", "_084444_",
+    "_084445_", "_084446_", "_084447_", "_084448_", "_084449_", "_084450_", "_084451_", "_084452_",
+    "_084453_", "_084454_", "_084455_", "_084456_", "_084457_", "_084458_", "_084459_", "_084460_",
+    "_084568_", "_084569_", "_086041_", "_090992_", "_091071_", "_091099_", "_091100_", "_091115_",
+    "_091116_", "_091117_", "_091118_", "_091119_", "_091120_", "_091121_", "_091147_", "_095055_",
+    "_095129_", "_095130_", "_095146_", "_095147_", "_095151_", "_095152_", "_095178_", "_095181_",
+    "_095182_", "_095183_", "_095184_", "_095185_", "_095186_", "_095187_", "_095188_", "_095189_",
+    "_095190_", "_097622_", "_097623_", "_097624_", "_097862_", "_097863_", "_098715_", "_099372_",
+    "hold46031", "load_slew36306", "rebuffer37151", "rebuffer37152", "rebuffer38764", "rebuffer38765",
+    "rebuffer39590", "rebuffer39627", "rebuffer39628", "rebuffer39721", "rebuffer39722", "rebuffer40123",
+    "rebuffer40131", "rebuffer40361", "rebuffer40525", "rebuffer41904", "rebuffer41905", "rebuffer45071",
+    "rebuffer45208",
+]
 
-# functional mode, the main one
+# functional mode, the main one, with the patched crossing lists
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["build/eco1/constraints/func.sdc"]
 
 # scan shift at 100 MHz
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["build/eco1/constraints/shift.sdc"]
 
 # project plain-write model; the kit's model ORs writes
 [[macro]]
