@@ -5,6 +5,7 @@ DESIGN    := harq_combiner
 BUILD     := build/$(DESIGN)
 THREADS   := 8
 FUNC_SDC  := constraints/func.sdc
+SDC_DIR    = $(patsubst %/,%,$(dir $(FUNC_SDC)))
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/tools.mk
@@ -25,7 +26,7 @@ STAMP_eco       := $(BUILD)/5_1_route.def $(LAYOUT_COMMON) flow/eco.tcl
 STAMP_vt        := $(BUILD)/5_2_eco.def $(LAYOUT_COMMON) flow/vt_recovery.tcl
 STAMP_final     := $(BUILD)/5_3_vt.def $(LAYOUT_COMMON) flow/final.tcl
 STAMP_gds       := $(BUILD)/6_final.def flow/gds.py
-STAMP_views     := $(BUILD)/6_final.def $(BUILD)/6_final.gds $(LAYOUT_COMMON) constraints/shift.sdc flow/views.tcl \
+STAMP_views      = $(BUILD)/6_final.def $(BUILD)/6_final.gds $(LAYOUT_COMMON) $(FUNC_SDC) $(SDC_DIR)/shift.sdc flow/views.tcl \
                    flow/extract.tcl tools/restamp.py
 STAMP_image     := $(BUILD)/3_place.def flow/image.tcl
 STAMP_image_final := $(BUILD)/6_final.def flow/image.tcl
@@ -119,7 +120,7 @@ $(BUILD)/$(DESIGN)_final.png: $(BUILD)/image_final.stamp
 VIEWS      := build/views
 VIEW_SHOWN := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib \
               $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
-VIEW_RUN    = FLOW_CORNER=$(1) FLOW_VIEW=$(2) FLOW_MODE=$(3) VIEWS_DIR=$(VIEWS) $(PNR) flow/views.tcl \
+VIEW_RUN    = FLOW_CORNER=$(1) FLOW_VIEW=$(2) FLOW_MODE=$(3) VIEWS_DIR=$(VIEWS) FLOW_SDC_DIR=$(SDC_DIR) $(PNR) flow/views.tcl \
               > $(BUILD)/views_$(2)_$(1)_$(3).log 2>&1 || (tail -20 $(BUILD)/views_$(2)_$(1)_$(3).log; exit 1)
 
 views: $(VIEWS)/$(DESIGN).gds
@@ -162,7 +163,8 @@ ECO_CHECKS   := build/checks_eco1
 ECO_SIGNOFF  := build/signoff/$(DESIGN)_eco1
 # A make call on the ECO's folder takes its final DEF and GDS as they are,
 # since the frozen flow's rules would otherwise rebuild them there.
-ECO_AS_BUILD  = BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.def -o $(ECO_BUILD)/6_final.gds
+ECO_AS_BUILD  = BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.def -o $(ECO_BUILD)/6_final.gds \
+                FUNC_SDC=$(ECO_SRC)/constraints/func.sdc
 ECO_ON_FINAL  = CHECK_STAGE=6_final $(ECO_AS_BUILD) VIEWS=$(ECO_VIEWS) CHECK_OUT=$(ECO_CHECKS) \
                 RTL_FILES="$(ECO_RTL)" CHECK_BENCH=$(ECO_SRC)/tb/harq_combiner_tb.sv CHECK_CONFIG=$(ECO_CONFIG) \
                 FLOORPLAN_BUILD=$(BUILD) SIGNOFF_POWER=$(ECO_SIGNOFF)/power/instances.tsv \

@@ -7,6 +7,7 @@ HANDOFF_CHECKS := build/checks
 HANDOFF_REPORT := build/signoff/$(DESIGN)/report.json
 POWER_FILES    := idle partial workload
 REPORT_RUN      = FLOW_CORNER=$(1) FLOW_VIEW=reports FLOW_MODE=$(2) VIEWS_DIR=$(VIEWS) REPORTS_DIR=$(HANDOFF)/timing \
+                  FLOW_SDC_DIR=$(SDC_DIR) \
                   $(PNR) flow/views.tcl > $(HANDOFF)/logs/reports_$(2)_$(1).log 2>&1
 
 .PHONY: handoff handoff-reports check-handoff-sdc check-liberty test-check-handoff-sdc test-check-liberty
@@ -63,7 +64,7 @@ check-liberty:
 	python3 scripts/check_liberty.py --layout-tool "$(CHECK_LAYOUT)" --db $(BUILD)/6_final.odb \
 	    --lib SS=$(VIEWS)/$(DESIGN)_ss.lib --lib FF=$(VIEWS)/$(DESIGN)_ff.lib \
 	    --spef SS=$(VIEWS)/$(DESIGN)_SS.spef --spef FF=$(VIEWS)/$(DESIGN)_FF.spef \
-	    --sdc constraints/func.sdc --threads $(CHECK_THREADS) \
+	    --sdc $(FUNC_SDC) --threads $(CHECK_THREADS) \
 	    --work $(CHECK_WORK)/liberty --out $(HANDOFF)/checks/liberty.txt
 
 # desc_valid's setup against clk, scaled by 1.1 in a copy of the SS model
@@ -73,7 +74,7 @@ test-check-liberty:
 	    --out $(BAD_OUT)/liberty/$(DESIGN)_ss_scaled.lib
 	$(call expect_failure,liberty,python3 scripts/check_liberty.py --layout-tool "$(CHECK_LAYOUT)" \
 	    --db $(BUILD)/6_final.odb --lib SS=$(BAD_OUT)/liberty/$(DESIGN)_ss_scaled.lib \
-	    --spef SS=$(VIEWS)/$(DESIGN)_SS.spef --sdc constraints/func.sdc --threads $(CHECK_THREADS) \
+	    --spef SS=$(VIEWS)/$(DESIGN)_SS.spef --sdc $(FUNC_SDC) --threads $(CHECK_THREADS) \
 	    --work $(BAD_OUT)/liberty --out $(BAD_OUT)/liberty.txt)
 	@grep -Eq '^SS +desc_valid +setup rise .* FAIL$$' $(BAD_OUT)/liberty.txt \
 	    || (echo "liberty did not fail on the scaled arc"; exit 1)

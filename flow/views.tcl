@@ -20,19 +20,22 @@ set ::clock_tree_built 1
 # variation derates, because the model writer applies them to its check arcs
 # but not to its delay arcs. The models are nominal at their corner, and the
 # chip applies its own derates. The hand-off SDC and the reports keep both.
+# An ECO's views take its patched constraints
+set sdc_dir [expr {[info exists ::env(FLOW_SDC_DIR)] ? $::env(FLOW_SDC_DIR) : "constraints"}]
+
 proc read_mode {mode {model 0}} {
-    global build_dir
+    global build_dir sdc_dir
     if {!$model} {
-        read_sdc constraints/$mode.sdc
+        read_sdc $sdc_dir/$mode.sdc
         return
     }
-    set source [open constraints/$mode.sdc]
+    set source [open $sdc_dir/$mode.sdc]
     set text [read $source]
     close $source
     regsub -all -line {^\s*set_driving_cell.*$} $text "" text
     set derates [regsub -all -line {^\s*set_timing_derate -(early|late) [0-9.]+ -(cell|net)_delay\s*$} $text "" text]
     if {$derates != 4} {
-        error "constraints/$mode.sdc: $derates design-wide derates, where the model leaves out 4"
+        error "$sdc_dir/$mode.sdc: $derates design-wide derates, where the model leaves out 4"
     }
     set stripped $build_dir/views_$mode.sdc
     set out [open $stripped w]

@@ -43,6 +43,7 @@ POWER_CORNER  ?= tt
 # The bench, the sign-off configuration and the floorplan that the checks
 # read; an ECO names its patched bench and its own configuration.
 CHECK_BENCH     ?= tb/harq_combiner_tb.sv
+FUNC_SDC        ?= constraints/func.sdc
 CHECK_CONFIG    ?= signoff/$(DESIGN).toml
 FLOORPLAN_BUILD ?= $(BUILD)
 SIGNOFF_POWER   ?= build/signoff/$(DESIGN)/power/instances.tsv
@@ -112,7 +113,7 @@ check-reset-x-netlist: $(CHECK_SIM_NETLIST)
 # ----------------------------------------------------------------------------
 check-clock-tree:
 	python3 scripts/check_clock_tree.py --layout-tool "$(CHECK_LAYOUT)" --def $(CHECK_DEF) \
-	    --sdc constraints/func.sdc --corners ss,tt,ff $(CHECK_SPEFS) --threads $(CHECK_THREADS) \
+	    --sdc $(FUNC_SDC) --corners ss,tt,ff $(CHECK_SPEFS) --threads $(CHECK_THREADS) \
 	    --work $(CHECK_WORK)/clock_tree --out $(CHECK_OUT)/clock_tree.txt
 
 # ----------------------------------------------------------------------------
@@ -128,7 +129,7 @@ check-power: $(CHECK_NETLIST)
 	python3 scripts/check_power.py --netlist $(CHECK_NETLIST) --bench $(CHECK_BENCH) \
 	    --harness tests/power_trace_tb.sv --cells $(CELL_MODELS) --sequential-cells tests/asap7_sequential_cells.v \
 	    --sram-model tb/fakeram_256x128.v --verilator $(VERILATOR) --layout-tool "$(CHECK_LAYOUT)" \
-	    --def $(CHECK_DEF) --sdc constraints/func.sdc --corner $(POWER_CORNER) \
+	    --def $(CHECK_DEF) --sdc $(FUNC_SDC) --corner $(POWER_CORNER) \
 	    $(if $(CHECK_SPEF_$(POWER_CORNER)),--spef $(CHECK_SPEF_$(POWER_CORNER))) \
 	    $(if $(POWER_IDEAL_CLOCK_PS),--ideal-clock-ps $(POWER_IDEAL_CLOCK_PS)) \
 	    --threads $(CHECK_THREADS) --work $(CHECK_WORK)/power --out $(CHECK_OUT)/power.txt
@@ -220,7 +221,7 @@ power-breakdown: $(foreach run,$(POWER_RUNS),$(CHECK_WORK)/power/$(run).instance
 	    --out $(CHECK_OUT)/power_breakdown.txt
 
 $(CHECK_WORK)/power/%.instances: $(CHECK_WORK)/power/%.saif scripts/power_breakdown.tcl
-	CHECK_CORNER=$(POWER_CORNER) CHECK_THREADS=$(CHECK_THREADS) CHECK_SDC=constraints/func.sdc \
+	CHECK_CORNER=$(POWER_CORNER) CHECK_THREADS=$(CHECK_THREADS) CHECK_SDC=$(FUNC_SDC) \
 	    CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF_$(POWER_CORNER)) CHECK_SCOPE=power_trace_tb/bench/dut \
 	    CHECK_ACTIVITY=$< CHECK_REPORT=$@ $(CHECK_LAYOUT) scripts/power_breakdown.tcl > $(CHECK_WORK)/power/$*_breakdown.log 2>&1 \
 	    || (tail -20 $(CHECK_WORK)/power/$*_breakdown.log; exit 1)
