@@ -45,6 +45,45 @@ except = [
     "rebuffer45208",
 ]
 
+# The ECO's own targets, from the patch's synthesized size: 363 gates copied
+# from the patched synthesis and 59 new registers and gates, 422 cells
+# (reports/eco1_patch.rpt). The repair may add as many again in buffers, the
+# sweep may remove no more gates than the patch brings, no start cell may
+# move, and each added cell may reroute its own nets and about as many of
+# its neighbours', four nets a cell.
+[[goal]]
+figure = "cells_added"
+max = 844
+
+[[goal]]
+figure = "cells_removed"
+max = 363
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3376
+
+# recorded: cells of the release moved to a faster threshold flavour
+[[goal]]
+figure = "cells_resized"
+
+# hand-off views of the ECO, held to the ones rebuilt from its database
+[[rebuilt]]
+committed = "views/eco1/*.lef"
+built = "build/views_eco1/*.lef"
+
+[[rebuilt]]
+committed = "views/eco1/*.lib"
+built = "build/views_eco1/*.lib"
+
+[[rebuilt]]
+committed = "views/eco1/*.sdc"
+built = "build/views_eco1/*.sdc"
+
 # functional mode, the main one, with the patched crossing lists
 [[mode]]
 name = "func"
