@@ -3,11 +3,12 @@
 # ----------------------------------------------------------------------------
 
 # Steps in order; each is a make target and fails on its own
-CI_STEPS := model-test cases-current bench-signoff mutant-proofs test-mutant-proofs place check-place \
+CI_STEPS := model-test cases-current bench-signoff eco1-cases-current eco1-bench mutant-proofs test-mutant-proofs \
+            place check-place \
             test-check-place check-bump-sources test-check-bump-sources check-floorplan test-check-floorplan \
             equivalence early
 
-.PHONY: ci $(filter-out place equivalence early check-floorplan test-check-floorplan mutant-proofs test-mutant-proofs,$(CI_STEPS))
+.PHONY: ci eco1-cases-current eco1-bench $(filter-out place equivalence early check-floorplan test-check-floorplan mutant-proofs test-mutant-proofs,$(CI_STEPS))
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -46,6 +47,22 @@ cases-current:
 bench-signoff:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/$(DESIGN).bench
+
+# ----------------------------------------------------------------------------
+# ECO 1 on its patched copy
+# ----------------------------------------------------------------------------
+# The copy's case files are what its generator writes, and its bench passes
+# on the patched RTL.
+eco1-cases-current: eco1-source
+	rm -rf $(BUILD)/eco1_cases
+	python3 $(ECO_SRC)/model/generate_cases.py $(BUILD)/eco1_cases > /dev/null
+	@for file in $(ECO_SRC)/tests/cases/*.mem; do \
+	    cmp -s $$file $(BUILD)/eco1_cases/$$(basename $$file) || { echo "$$file is not what the generator writes"; exit 1; }; \
+	done
+	@echo "every case file of the patched copy is current"
+
+eco1-bench: eco1-source
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only design,bench --out $(ECO_SIGNOFF).bench
 
 # ----------------------------------------------------------------------------
 # Placement gate

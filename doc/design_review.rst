@@ -317,6 +317,16 @@ reason for none, and the test or run that covers each are given in the following
      - Not fixed, because it changes the frozen handshake. The interface specification,
        table 13, states it.
      - directed case of the review
+   * - 36
+     - ``llr_tlast`` missing on beat B of a final repetition, with the beats that follow
+       sent 100 cycles later: no read-out came, because the tracker stays in its drop mode
+       until the next beat with ``llr_tlast`` and the read-out waits for an empty tracker.
+       The specification said the repetition ended after beat B as normal. Found by the
+       ECO 1 testbench; the frozen design does the same.
+     - minor
+     - The interface specification, table 12, states that the read-out waits for that
+       beat and that LAST includes the wait. The case now sends the beats at once.
+     - ``test=malformed``, ``test=stalls``
 
 The same review worked the following cases through the changed design and found no fault.
 A beat, descriptor, word or event in the first cycle after a unit gate closes is not lost,

@@ -717,8 +717,9 @@ The other malformed cases and their outcomes are given in the following table.
    * - ``llr_tlast`` missing on beat B
      - TLAST_MISSING
      - The repetition ends after beat B as normal. The beats that follow are discarded up
-       to and including the next beat with ``llr_tlast``. In a final repetition LAST counts
-       from beat B.
+       to and including the next beat with ``llr_tlast``. The tracker is not empty until
+       that beat, so in a final repetition the read-out waits for it, and LAST, counted
+       from beat B, includes the wait.
 
 10 Resets
 =========
