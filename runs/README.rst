@@ -65,6 +65,9 @@ v02 threshold 20 ps  uncommitted  threshold recovery  0.00      0.00        7.41
 f10 g21 routed       7811fdb      final               0.00      0.00        7.06      --                 --     --
 v03 threshold floor  uncommitted  sign-off slack      +26.5     --          7.4       --                 --     --
 s10 release          70d745c      sign-off (OPEN)     +26.51    --          7.44      --                 0      --
+e01a gates on counter uncommitted  ECO final           +17.43    --          8.15      --                 0      --
+e01b gates on leaves  uncommitted  ECO final           --        --          --        --                 0      --
+e01 ECO 1            a35e3c7      ECO final           +19.49    --          8.25      --                 0      --
 ===================  ===========  ==================  ========  ==========  ========  =================  =====  ============
 
 Hold before the clock tree is with ideal clocks. The g runs give the figures
@@ -120,6 +123,9 @@ Records:
   project's own proofs of the five survivors.
 - ``s10_release.rst``: the release sign-off of 1.1 from a clean clone, the IR drop at
   every phase of the bump array, the hand-off checks, the manifest and the release verdict.
+- ``e01_eco1.rst``: ECO 1 on the release 1.1 database, its patch, the placement of the new
+  cells (``e01_eco1_cells.png``), the hookup of the new clock gates, repair and the frozen
+  check (e01a, e01b, e01).
 
 The placed block of r00 and r05 and the routed blocks of f05 and s10 are shown in
 ``r00_place.png``, ``r05_place.png``, ``f05_final.png`` and ``final.png``. Sign-off
