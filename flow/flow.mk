@@ -166,7 +166,7 @@ ECO_SIGNOFF  := build/signoff/$(DESIGN)_eco1
 ECO_AS_BUILD  = BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.def -o $(ECO_BUILD)/6_final.gds \
                 FUNC_SDC=$(ECO_SRC)/constraints/func.sdc
 ECO_ON_FINAL  = CHECK_STAGE=6_final $(ECO_AS_BUILD) VIEWS=$(ECO_VIEWS) CHECK_OUT=$(ECO_CHECKS) \
-                RTL_FILES="$(ECO_RTL)" CHECK_BENCH=$(ECO_SRC)/tb/harq_combiner_tb.sv CHECK_CONFIG=$(ECO_CONFIG) \
+                CHECK_DESIGN_JSON=$(ECO_SRC)/design.json CHECK_BENCH=$(ECO_SRC)/tb/harq_combiner_tb.sv CHECK_CONFIG=$(ECO_CONFIG) \
                 FLOORPLAN_BUILD=$(BUILD) SIGNOFF_POWER=$(ECO_SIGNOFF)/power/instances.tsv \
                 HANDOFF_CHECKS=$(ECO_CHECKS) HANDOFF_REPORT=$(ECO_SIGNOFF)/report.json
 

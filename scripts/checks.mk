@@ -5,8 +5,12 @@ include tools/checks.mk
 
 DESIGN        ?= harq_combiner
 BUILD         ?= build/$(DESIGN)
-RTL_FILES     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_MODELS  := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["bench"]["files"] if not f.endswith("_tb.sv")))')
+# The design description whose RTL and bench models the RTL checks read. An
+# ECO names its patched copy's; it is read when a check runs, since the copy
+# may not exist yet when a calling recipe is expanded.
+CHECK_DESIGN_JSON ?= design.json
+CHECK_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN_JSON)"))["files"]))')
+BENCH_MODELS   = $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(CHECK_DESIGN_JSON)"))["bench"]["files"] if not f.endswith("_tb.sv")))')
 CHECK_THREADS := 4
 CHECK_OUT     ?= build/checks
 CHECK_WORK    := $(CHECK_OUT)/work
@@ -101,7 +105,7 @@ check-scan: $(CHECK_NETLIST)
 check-reset-x-rtl:
 	python3 scripts/check_reset_x.py --simulator "$(CHECK_SIM_X)" --harness tests/reset_x_tb.sv --label rtl \
 	    --log $(CHECK_WORK)/reset_x_rtl.log --out $(CHECK_OUT)/reset_x_rtl.txt \
-	    $(RTL_FILES) $(BENCH_MODELS)
+	    $(CHECK_RTL) $(BENCH_MODELS)
 
 check-reset-x-netlist: $(CHECK_SIM_NETLIST)
 	python3 scripts/check_reset_x.py --simulator "$(CHECK_SIM_X)" --harness tests/reset_x_tb.sv --label netlist \
