@@ -113,6 +113,22 @@ from one phase of a bump array whose phase over the block the specification does
 The whole flow repeats exactly from a clean checkout at a fixed thread count (runs r06,
 s09 and s10).
 
+**ECO 1 (issue for release 1.2) is not released.** The ECO'd database is built by `make
+signoff` (record `runs/e01_eco1.rst`), but the release run s11 (`make signoff
+SIGNOFF_ARGS=--record` on a clean clone of a35e3c7) and its repeat on a clean clone of
+7fc946b both ended SIGNOFF FAIL: gatesim fails on the ECO's final netlist in 12 of 12
+bench runs from the random start seed2 (STATUS after reset reads 0000000a, a read-out starts
+with no input before it, and the CONFIG commit is then refused). The patched synthesized
+netlist passes all four starts, and the final netlist passes from all ones, seed1 and
+seed3. The cause is not yet found; the equivalence checker's proof of the ECO netlist
+leaves registers free and lets the reference power up in any state, so it does not cover
+the start from reset. The sign-off's mutant row stays open (25 of 30, survivor 24 new and
+without a test or proof). In run s11 the own check check-reset-x-rtl also failed, because
+make expanded the patched copy's file list before the copy existed; that is fixed, and the
+check passes on the patched RTL (0 of 23 outputs unknown). `signoff run --release` on the
+ECO configuration has not been run to a verdict. Release 1.1 stays the signed-off state
+described above.
+
 Weak points that remain: the sign-off's mutant check stays open on its tool row; the
 equivalence of the gated design to the RTL without group and unit gates is shown by the
 testbench alone (an equivalence check gave no answer, p03); the own mutant proofs take the
