@@ -133,7 +133,7 @@ index fa7e1ad..0ac05e1 100644
      end
  
 diff --git a/rtl/core_ctrl.v b/rtl/core_ctrl.v
-index 35213c9..644a8eb 100644
+index 35213c9..2b6ec74 100644
 --- a/rtl/core_ctrl.v
 +++ b/rtl/core_ctrl.v
 @@ -39,6 +39,7 @@ module core_ctrl #(
@@ -159,7 +159,43 @@ index 35213c9..644a8eb 100644
      output [15:0]            snap_blocks,
      output [15:0]            snap_reps,
  
-@@ -248,8 +253,21 @@ module core_ctrl #(
+@@ -106,19 +111,22 @@ module core_ctrl #(
+         end
+     end
+ 
+-    // A request that is already up when the core leaves reset may be stale
+-    // (a commit cut by the reset, or power-up state before the APB reset
+-    // acts). It is acknowledged without a capture, and the core takes the
+-    // committed copy by the recapture that follows its sweep instead.
++    // A request seen before the sweep after a core reset has ended may be
++    // stale (a commit cut by the reset, or power-up state of the APB side,
++    // which runs until its reset has passed two flops on the slow clock). It
++    // is acknowledged without a capture, and the core takes the committed
++    // copy by the recapture that follows its sweep instead. The settle count
++    // starts when the sweep ends (ECO 1).
+     reg [1:0] settle_count;
+     reg       capture_armed;
++    reg       core_ready_flag;
+ 
+     always @(posedge clk) begin
+         if (reset) begin
+             settle_count  <= 2'd0;
+             capture_armed <= 1'b0;
+         end else begin
+-            if (settle_count != 2'd3) begin
++            if (core_ready_flag && (settle_count != 2'd3)) begin
+                 settle_count <= settle_count + 2'd1;
+             end
+             if ((settle_count == 2'd3) && !cfg_req_synced) begin
+@@ -145,7 +153,6 @@ module core_ctrl #(
+     reg [2:0] state;
+     reg [2:0] state_next;
+     reg       sweep_for_abandon;
+-    reg       core_ready_flag;
+     reg       accept_flag;
+     reg       final_pending;
+     reg       readout_flag;
+@@ -248,8 +255,21 @@ module core_ctrl #(
      // ========================================================================
  
      // The start is combinational so that the first read reaches the bank
@@ -183,7 +219,7 @@ index 35213c9..644a8eb 100644
  
      always @(posedge clk) begin
          if (reset) begin
-@@ -276,23 +294,73 @@ module core_ctrl #(
+@@ -276,23 +296,73 @@ module core_ctrl #(
                            !reader_busy && pipeline_empty;
      assign abandon_done = (state == S_RESUME);
  
@@ -262,7 +298,7 @@ index 35213c9..644a8eb 100644
  
      // One snapshot at a time, sent only after the previous acknowledge fell
      wire send = !snap_req_flag && !snap_ack_synced && (snapshot_dirty || activity);
-@@ -341,7 +409,7 @@ module core_ctrl #(
+@@ -341,7 +411,7 @@ module core_ctrl #(
  
      always @(posedge accumulator_clk) begin
          if (reset || send) begin
@@ -271,7 +307,7 @@ index 35213c9..644a8eb 100644
          end else begin
              event_accumulator <= events_next;
          end
-@@ -364,14 +432,16 @@ module core_ctrl #(
+@@ -364,14 +434,16 @@ module core_ctrl #(
      end
  
      // Held for the register side until its acknowledge
@@ -292,7 +328,7 @@ index 35213c9..644a8eb 100644
      end
  
      always @(posedge clk) begin
-@@ -396,7 +466,8 @@ module core_ctrl #(
+@@ -396,7 +468,8 @@ module core_ctrl #(
      assign snap_req    = snap_req_flag;
      assign snap_events = snapshot_events;
      assign snap_blocks = snapshot_blocks;

@@ -18,7 +18,7 @@ reason = """The registers and clock gates of ECO 1 are new sinks of the clock tr
 (u_core_ctrl.latency_*, u_latency_gate, reader_quiet, snapshot_latency, event and snapshot bits 8 \
 and 9) and the register side's LATENCY, EVENT bit 10 and IRQ_ENABLE bit 10. The named gates of release 1.1 are removed because the \
 patch's cones no longer read them, as scripts/eco_patch.py lists them in reports/eco1_swept.txt \
-(run e01)."""
+(run s11)."""
 except = [
     "u_llr_input.llr_age*", "u_llr_input.u_age_gate.*",
     "u_core_ctrl.latency_*", "u_core_ctrl.u_latency_gate.*", "u_core_ctrl.reader_quiet*",
@@ -27,37 +27,37 @@ except = [
     "u_apb_regs.latency*", "u_apb_regs.u_latency_gate.*", "u_apb_regs.event_flags*10]*",
     "u_apb_regs.irq_enable*10]*",
     "_060512_", "_060519_", "_060851_", "_060852_", "_060853_", "_060854_", "_060855_", "_060890_",
-    "_062787_", "_068995_", "_068998_", "_068999_", "_069000_", "_069003_", "_069004_", "_069005_",
-    "_069006_", "_084260_", "_084265_", "_084280_", "_084281_", "_084282_", "_084283_", "_084291_",
-    "_084295_", "_084296_", "_084302_", "_084303_", "_084305_", "_084306_", "_084307_", "_084308_",
-    "_084309_", "_084310_", "_084311_", "_084312_", "_084313_", "_084314_", "_084315_", "_084316_",
-    "_084317_", "_084323_", "_084324_", "_084325_", "_084438_", "_084442_", "_084443_", "_084444_",
-    "_084445_", "_084446_", "_084447_", "_084448_", "_084449_", "_084450_", "_084451_", "_084452_",
-    "_084453_", "_084454_", "_084455_", "_084456_", "_084457_", "_084458_", "_084459_", "_084460_",
-    "_084568_", "_084569_", "_086041_", "_090992_", "_091071_", "_091099_", "_091100_", "_091115_",
-    "_091116_", "_091117_", "_091118_", "_091119_", "_091120_", "_091121_", "_091147_", "_095055_",
-    "_095129_", "_095130_", "_095146_", "_095147_", "_095151_", "_095152_", "_095178_", "_095181_",
-    "_095182_", "_095183_", "_095184_", "_095185_", "_095186_", "_095187_", "_095188_", "_095189_",
-    "_095190_", "_097622_", "_097623_", "_097624_", "_097862_", "_097863_", "_098715_", "_099372_",
-    "hold46031", "load_slew36306", "rebuffer37151", "rebuffer37152", "rebuffer38764", "rebuffer38765",
-    "rebuffer39590", "rebuffer39627", "rebuffer39628", "rebuffer39721", "rebuffer39722", "rebuffer40123",
-    "rebuffer40131", "rebuffer40361", "rebuffer40525", "rebuffer41904", "rebuffer41905", "rebuffer45071",
-    "rebuffer45208",
+    "_062009_", "_062787_", "_068995_", "_068998_", "_068999_", "_069000_", "_069003_", "_069004_",
+    "_069005_", "_069006_", "_084260_", "_084265_", "_084280_", "_084281_", "_084282_", "_084283_",
+    "_084291_", "_084295_", "_084296_", "_084302_", "_084303_", "_084305_", "_084306_", "_084307_",
+    "_084308_", "_084309_", "_084310_", "_084311_", "_084312_", "_084313_", "_084314_", "_084315_",
+    "_084316_", "_084317_", "_084323_", "_084324_", "_084325_", "_084438_", "_084442_", "_084443_",
+    "_084444_", "_084445_", "_084446_", "_084447_", "_084448_", "_084449_", "_084450_", "_084451_",
+    "_084452_", "_084453_", "_084454_", "_084455_", "_084456_", "_084457_", "_084458_", "_084459_",
+    "_084460_", "_084568_", "_084569_", "_086041_", "_090992_", "_091071_", "_091099_", "_091100_",
+    "_091115_", "_091116_", "_091117_", "_091118_", "_091119_", "_091120_", "_091121_", "_091140_",
+    "_091141_", "_091147_", "_095055_", "_095129_", "_095130_", "_095146_", "_095147_", "_095151_",
+    "_095152_", "_095178_", "_095181_", "_095182_", "_095183_", "_095184_", "_095185_", "_095186_",
+    "_095187_", "_095188_", "_095189_", "_095190_", "_097622_", "_097623_", "_097624_", "_097862_",
+    "_097863_", "_098715_", "_099372_", "hold46031", "load_slew36306", "rebuffer37151", "rebuffer37152",
+    "rebuffer38764", "rebuffer38765", "rebuffer39590", "rebuffer39627", "rebuffer39628",
+    "rebuffer39721", "rebuffer39722", "rebuffer40123", "rebuffer40131", "rebuffer40361",
+    "rebuffer40525", "rebuffer41904", "rebuffer41905", "rebuffer45071", "rebuffer45208",
 ]
 
-# The ECO's own targets, from the patch's synthesized size: 363 gates copied
-# from the patched synthesis and 59 new registers and gates, 422 cells
+# The ECO's own targets, from the patch's synthesized size: 366 gates copied
+# from the patched synthesis and 59 new registers and gates, 425 cells
 # (reports/eco1_patch.rpt). The repair may add as many again in buffers, the
 # sweep may remove no more gates than the patch brings, no start cell may
 # move, and each added cell may reroute its own nets and about as many of
 # its neighbours', four nets a cell.
 [[goal]]
 figure = "cells_added"
-max = 844
+max = 850
 
 [[goal]]
 figure = "cells_removed"
-max = 363
+max = 366
 
 [[goal]]
 figure = "cells_moved"
@@ -65,7 +65,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3376
+max = 3400
 
 # recorded: cells of the release moved to a faster threshold flavour
 [[goal]]
