@@ -8,6 +8,7 @@ module reset_x_tb;
 
   localparam real CORE_HALF_NS     = 0.452;
   localparam real APB_HALF_NS      = 5.0;
+  localparam real CORE_RELEASE_NS  = 6.0;
   localparam real RESET_NS         = 200.0;
   localparam real SETTLE_NS        = 100.0;
   localparam real AFTER_RESET_NS   = 600.0;
@@ -126,18 +127,59 @@ module reset_x_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Register reads
+  // --------------------------------------------------------------------------
+
+  localparam int REGISTERS = 2;
+
+  logic [11:0] register_address [REGISTERS] = '{12'h008, 12'h020};
+  string       register_names   [REGISTERS] = '{"STATUS", "EVENT"};
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output bit done);
+    done = 1'b0;
+    data = 'x;
+    @(posedge apb_pclk);
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= 1'b0;
+    apb_paddr   <= address;
+    apb_pwdata  <= 32'd0;
+    @(posedge apb_pclk);
+    apb_penable <= 1'b1;
+    for (int wait_cycles = 0; wait_cycles < 64; wait_cycles++) begin
+      @(posedge apb_pclk);
+      if (apb_pready === 1'b1) begin
+        data = apb_prdata;
+        done = 1'b1;
+        break;
+      end
+    end
+    apb_psel    <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= 1'bx;
+    apb_paddr   <= 'x;
+    apb_pwdata  <= 'x;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
   initial begin : sequence_main
     int failures;
+    int register_failures;
+    logic [31:0] value;
+    bit done;
     for (int i = 0; i < 23; i++) unknown_samples[i] = 0;
 
-    // both resets from the start, with the clocks running
-    #(RESET_NS - SETTLE_NS);
+    // Both resets from the start, with the clocks running. The core pin
+    // rises before the first APB edge, so the core leaves its reset while
+    // the APB side still holds its unknown start.
+    #(CORE_RELEASE_NS);
+    rst_n = 1'b1;
+    #(RESET_NS - SETTLE_NS - CORE_RELEASE_NS);
     checking = 1'b1;
     #(SETTLE_NS);
-    rst_n       = 1'b1;
     apb_presetn = 1'b1;
     #(AFTER_RESET_NS);
     checking = 1'b0;
@@ -151,8 +193,20 @@ module reset_x_tb;
       end
     end
     $display("RESET_X outputs 23 samples %0d unknown %0d", samples, failures);
-    if (failures == 0) $display("RESET_X PASS");
-    else               $display("RESET_X FAIL");
+
+    // status and events as software reads them first
+    register_failures = 0;
+    for (int i = 0; i < REGISTERS; i++) begin
+      apb_read(register_address[i], value, done);
+      if (!done || $isunknown(value)) begin
+        register_failures++;
+        $display("RESET_X unknown %s read %b%s", register_names[i], value, done ? "" : " with no ready");
+      end
+    end
+    $display("RESET_X registers %0d unknown %0d", REGISTERS, register_failures);
+
+    if (failures == 0 && register_failures == 0) $display("RESET_X PASS");
+    else                                          $display("RESET_X FAIL");
     $finish;
   end
 
