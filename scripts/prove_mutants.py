@@ -299,6 +299,8 @@ def load(path):
 
 
 def prove(name, case, out, tool, timeout):
+    # A description may give a longer limit of its own
+    timeout = case.get("timeout", timeout)
     work = os.path.join(out, name)
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
