@@ -9,10 +9,11 @@ MUTANT_PROOF_RUN   = python3 scripts/prove_mutants.py --equivalence "$(MUTANT_EQ
 
 .PHONY: mutant-proofs test-mutant-proofs
 
-# Every proof must pass; an undecided, timed-out or broken one fails
-mutant-proofs:
+# Every proof must pass; an undecided, timed-out or broken one fails.
+# The proofs of ECO 1 read its patched copy.
+mutant-proofs: eco1-source
 	$(MUTANT_PROOF_RUN) tests/mutant_proofs --out $(MUTANT_PROOF_OUT)/proofs
 
 # Mutants that change an output must each end in a difference
-test-mutant-proofs:
+test-mutant-proofs: eco1-source
 	$(MUTANT_PROOF_RUN) tests/cases/mutant_proof_bad --out $(MUTANT_PROOF_OUT)/bad --expect fail
