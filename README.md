@@ -122,11 +122,12 @@ with no input before it, and the CONFIG commit is then refused). The patched syn
 netlist passes all four starts, and the final netlist passes from all ones, seed1 and
 seed3. The cause is not yet found; the equivalence checker's proof of the ECO netlist
 leaves registers free and lets the reference power up in any state, so it does not cover
-the start from reset. The sign-off's mutant row stays open (25 of 30, survivor 24 new and
-without a test or proof). In run s11 the own check check-reset-x-rtl also failed, because
-make expanded the patched copy's file list before the copy existed; that is fixed, and the
-check passes on the patched RTL (0 of 23 outputs unknown). `signoff run --release` on the
-ECO configuration has not been run to a verdict. Release 1.1 stays the signed-off state
+the start from reset. The sign-off's mutant row stays open (25 of 30); survivor 24, new in
+that draw, changes no output, which `make mutant-proofs` proves on the patched copy. In run
+s11 the own check check-reset-x-rtl also failed, because make expanded the patched copy's
+file list before the copy existed; that is fixed, and the check passes on the patched RTL
+(0 of 23 outputs unknown). `signoff run --release` on the ECO configuration has not been
+run to a verdict. Release 1.1 stays the signed-off state
 described above.
 
 Weak points that remain: the sign-off's mutant check stays open on its tool row; the
