@@ -327,6 +327,21 @@ reason for none, and the test or run that covers each are given in the following
      - The interface specification, table 12, states that the read-out waits for that
        beat and that LAST includes the wait. The case now sends the beats at once.
      - ``test=malformed``, ``test=stalls``
+   * - 37
+     - Power-up. The core pin rose before the APB reset had passed its two flops on the
+       10 ns clock, and the APB side, still in its power-up state, raised a commit request
+       one edge later. The core had armed its capture three cycles after its own reset,
+       so it captured the request, CONFIG_WAITING stayed 1 and every COMMIT was refused.
+       Gate-level simulation of the ECO's final netlist failed so from one of its random
+       starts (run s11). The RTL of release 1.1 has the same race, which its runs did
+       not draw.
+     - serious
+     - The core arms its capture three cycles after its sweep ends, about 23 APB cycles
+       after its reset, and acknowledges any earlier request without a capture. A commit
+       accepted during the sweep is taken by the recapture that follows it. The
+       four-state reset check now releases the core pin first and reads STATUS and EVENT,
+       and fails on the final netlist of release 1.1.
+     - gatesim and the own four-state reset check, run s12
 
 The same review worked the following cases through the changed design and found no fault.
 A beat, descriptor, word or event in the first cycle after a unit gate closes is not lost,

@@ -586,7 +586,10 @@ Each clock domain has its own reset pin, as given in the following table.
 
 Each pin drives a two-flop synchronizer whose output is the synchronous reset of its
 domain, so the domain's clock must run while the pin is low. Each synchronizer holds its
-reset for two cycles after the pin rises. The domains are reset independently. A reset of
+reset for two cycles after the pin rises. At power-up both pins must be low, and ``apb_presetn``
+must fall no later than 20 ``apb_pclk`` cycles after ``rst_n`` rises, because the core
+ignores configuration requests only until its first sweep has ended (about 235 ns after
+``rst_n`` rises). The domains are reset independently. A reset of
 one domain alone leaves the other running, with the outcome given in the interface
 specification, section 10.
 

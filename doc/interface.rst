@@ -724,8 +724,14 @@ The other malformed cases and their outcomes are given in the following table.
 10 Resets
 =========
 
-Each reset pin must be held low for at least two cycles of its own clock. A reset of one
-domain alone leaves the other running, with the outcome given in the following table.
+Each reset pin must be held low for at least two cycles of its own clock. At power-up both
+pins must be low, and ``apb_presetn`` must fall no later than 20 ``apb_pclk`` cycles after
+``rst_n`` rises. The core captures no configuration until three cycles after the sweep that
+follows its reset, and acknowledges an earlier request without a capture, so a request that
+the APB side raises from its power-up state before its reset acts is not taken. A COMMIT
+accepted during that sweep is acknowledged the same way, and its set is captured by the
+recapture after the sweep (section 7). A reset of one domain alone leaves the other
+running, with the outcome given in the following table.
 
 .. list-table:: Table 13. Reset of one domain alone
    :header-rows: 1

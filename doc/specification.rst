@@ -640,7 +640,11 @@ and any read-out, loses the words in flight, and clears the buffer by a sweep of
 that writes zero to all eight banks in parallel. The APB registers are kept. After the
 sweep the core raises ``core_ready``. If a commit has been accepted since the last APB
 reset, the APB side sends the COMMITTED copy again through the handshake, and the core
-accepts no descriptor until it has captured it. For an abandoned block the core waits
+accepts no descriptor until it has captured it. The core captures no request until three cycles
+after its sweep and acknowledges an earlier one without a capture. Until the APB reset has
+passed its synchronizer, the APB side may raise a request from its power-up state, and a
+commit cut by a core reset may leave a stale one. A commit accepted during the sweep is
+taken by the recapture (ECO 1). For an abandoned block the core waits
 until the pipeline is empty and then sweeps the same way. It drops the enable of the input
 ports one cycle ahead of that sweep, because the ready flops of the ports add a cycle, and
 CORE_READY stays 1 throughout.
