@@ -2,26 +2,51 @@
 # ci.mk : the checks of every landing
 # ----------------------------------------------------------------------------
 
-# Steps in order; each is a make target and fails on its own
-CI_STEPS := model-test cases-current bench-signoff eco1-cases-current eco1-bench mutant-proofs test-mutant-proofs \
-            place check-place \
-            test-check-place check-bump-sources test-check-bump-sources check-floorplan test-check-floorplan \
-            equivalence early
+# Steps in order; each is a make target and fails on its own. The mutant
+# proofs run beside the others at their own four jobs, from the patched copy
+# made once ahead of both lanes, so that no lane remakes it under the other.
+CI_STEPS       := model-test cases-current bench-signoff eco1-cases-current eco1-bench \
+                  place check-place \
+                  test-check-place check-bump-sources test-check-bump-sources check-floorplan test-check-floorplan \
+                  equivalence early
+CI_PROOF_STEPS := mutant-proofs test-mutant-proofs
 
-.PHONY: ci eco1-cases-current eco1-bench $(filter-out place equivalence early check-floorplan test-check-floorplan mutant-proofs test-mutant-proofs,$(CI_STEPS))
+.PHONY: ci eco1-cases-current eco1-bench $(filter-out place equivalence early check-floorplan test-check-floorplan,$(CI_STEPS))
+
+# One lane of steps; the summary line goes to the file given
+define ci_lane
+passed=0; failed=0; failures=""; \
+for step in $(1); do \
+    echo "==== $$step"; \
+    start=$$(date +%s); \
+    if $(MAKE) --no-print-directory $$step $(2); then \
+        passed=$$((passed + 1)); result=passed; \
+    else \
+        failed=$$((failed + 1)); result=FAILED; failures="$$failures $$step"; \
+    fi; \
+    echo "==== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+done; \
+echo "$$passed $$failed$$failures" > $(3)
+endef
 
 ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	    echo "==== $$step"; \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); result=passed; \
-	    else \
-	        failed=$$((failed + 1)); result=FAILED; failures="$$failures $$step"; \
-	    fi; \
-	    echo "==== $$step $$result in $$(( $$(date +%s) - start )) s"; \
-	done; \
+	@mkdir -p $(BUILD)
+	@rm -f $(BUILD)/ci_main.result $(BUILD)/ci_proofs.result $(BUILD)/ci_proofs.log
+	@$(MAKE) --no-print-directory eco1-source > /dev/null || echo "0 1 eco1-source" > $(BUILD)/ci_proofs.result
+	@if [ ! -f $(BUILD)/ci_proofs.result ]; then \
+	    ( $(call ci_lane,$(CI_PROOF_STEPS),-o $(ECO_SRC)/design.json,$(BUILD)/ci_proofs.result) ) > $(BUILD)/ci_proofs.log 2>&1 & \
+	fi; \
+	$(call ci_lane,$(CI_STEPS),,$(BUILD)/ci_main.result); \
+	wait; \
+	echo "==== lane of the mutant proofs"; \
+	cat $(BUILD)/ci_proofs.log 2>/dev/null; \
+	set -- $$(cat $(BUILD)/ci_main.result) ; main_passed=$$1; main_failed=$$2; shift 2; failures="$$*"; \
+	if [ -f $(BUILD)/ci_proofs.result ]; then \
+	    set -- $$(cat $(BUILD)/ci_proofs.result); proof_passed=$$1; proof_failed=$$2; shift 2; failures="$$failures $$*"; \
+	else \
+	    proof_passed=0; proof_failed=1; failures="$$failures mutant-proof-lane"; \
+	fi; \
+	passed=$$((main_passed + proof_passed)); failed=$$((main_failed + proof_failed)); \
 	if [ $$failed -gt 0 ]; then echo "failed steps:$$failures"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
