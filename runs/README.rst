@@ -68,6 +68,8 @@ s10 release          70d745c      sign-off (OPEN)     +26.51    --          7.44
 e01a gates on counter uncommitted  ECO final           +17.43    --          8.15      --                 0      --
 e01b gates on leaves  uncommitted  ECO final           --        --          --        --                 0      --
 e01 ECO 1            a35e3c7      ECO final           +19.49    --          8.25      --                 0      --
+s11 ECO 1 release    a35e3c7      sign-off (FAIL)     +19.49    --          8.25      --                 0      --
+s12 release 1.2      ffe84f9      sign-off (OPEN)     +16.80    --          8.25      --                 0      --
 ===================  ===========  ==================  ========  ==========  ========  =================  =====  ============
 
 Hold before the clock tree is with ideal clocks. The g runs give the figures
@@ -126,8 +128,11 @@ Records:
 - ``e01_eco1.rst``: ECO 1 on the release 1.1 database, its patch, the placement of the new
   cells (``e01_eco1_cells.png``), the hookup of the new clock gates, repair and the frozen
   check (e01a, e01b, e01).
+- ``s12_release.rst``: the gate-level miss of s11 from a random start, its cause and fix,
+  and the release sign-off of 1.2 from a clean clone with its hand-off, the new cells of the
+  ECO (``s12_eco1_cells.png``) and the release verdict.
 
-The placed block of r00 and r05 and the routed blocks of f05 and s10 are shown in
+The placed block of r00 and r05 and the routed blocks of f05 and s12 are shown in
 ``r00_place.png``, ``r05_place.png``, ``f05_final.png`` and ``final.png``. Sign-off
 runs give setup at SS and hold as the worst over corners; their area is in their
 records.

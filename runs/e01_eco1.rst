@@ -203,5 +203,7 @@ passed (``--only equiv,structure``), as did slack and electrical.
 -------------------
 
 The whole sign-off, power, IR drop and the own checks other than the scan shift and the
-clock check ran on this database in the release run s11, whose record gives them. The
-clock check's figures above are from SS alone; s11 gives all three corners.
+clock check ran on this database in run s11, which failed gate-level simulation from one
+random start (design review, finding 37). The patch was revised for that finding, and the
+release run s12 rebuilt the ECO from it; its record gives the revised figures and all
+three corners of the clock check.

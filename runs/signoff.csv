@@ -19,3 +19,23 @@ harq_combiner,setup_slack_ns,0.026513
 harq_combiner,synth_cells,57307
 harq_combiner,timed_endpoints,54558
 harq_combiner,wire_length_um,816482
+harq_combiner_eco1,bench_cycles,37622
+harq_combiner_eco1,bench_llr_words_per_kcycle,993
+harq_combiner_eco1,bench_output_latency_bank_conflict_cycles,23
+harq_combiner_eco1,bench_output_latency_cycles,11
+harq_combiner_eco1,bench_readout_words_per_kcycle,1000
+harq_combiner_eco1,bench_window_end_ns,33023
+harq_combiner_eco1,bench_window_start_ns,961
+harq_combiner_eco1,cell_area_um2,10639.6
+harq_combiner_eco1,core_area_um2,44797.8
+harq_combiner_eco1,die_area_um2,46646.5
+harq_combiner_eco1,excepted_endpoints,1984
+harq_combiner_eco1,exceptions,24
+harq_combiner_eco1,hold_slack_ns,0.008245
+harq_combiner_eco1,max_delays_ns,0.904
+harq_combiner_eco1,period_ns,0.904
+harq_combiner_eco1,power_mw,27.919
+harq_combiner_eco1,setup_slack_ns,0.016798
+harq_combiner_eco1,synth_cells,57337
+harq_combiner_eco1,timed_endpoints,54788
+harq_combiner_eco1,wire_length_um,823966

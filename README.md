@@ -9,92 +9,102 @@ confidence. It runs at 1,105.92 MHz (0.904 ns) in ASAP7, hardened flat, and take
 128-bit LLR word a cycle. The specification is `doc/specification.rst`, and everything
 seen at the ports and registers is in `doc/interface.rst`.
 
-<img src="runs/final.png" alt="Routed harq_combiner, run s10" width="320">
+<img src="runs/final.png" alt="Routed harq_combiner, run s12" width="320">
 
-The routed block of release 1.1 (run s10): 207.90 x 224.37 um, the eight SRAMs in two
+The routed block of release 1.2 (run s12): 207.90 x 224.37 um, the eight SRAMs in two
 rows along the south and north edges, the input logic in the west band.
 
 ## Targets
 
-The following table gives each target against the result of the release run s10, a
-`make signoff` on a clean clone of the release commit 70d745c. Sign-off figures come from
-the `signoff` command, the others from the project's own checks on the same database.
+The following table gives each target against the result of the release run s12, a
+`make signoff` on a clean clone of the release commit ffe84f9, which rebuilds release 1.1
+and applies ECO 1 to its final database. Sign-off figures come from the `signoff` command,
+the others from the project's own checks on the same database.
 
-| Target | Bound | Measured (run s10) |
+| Target | Bound | Measured (run s12) |
 |---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.904 ns | +26.5 ps worst slack |
-| Hold at SS and FF, 10 ps uncertainty | met | +7.4 ps worst slack |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.904 ns | +16.8 ps worst slack |
+| Hold at SS and FF, 10 ps uncertainty | met | +8.2 ps worst slack |
 | Sustained input | 990 words per 1,000 cycles | 993 (bench `test=workload`) |
 | Final LLR to first soft bit, no bank conflict | 16 cycles | 11 (23 when all final words fall in one bank) |
-| Size | about 50,000 cells | 57,307 synthesized; 69,014 placed with clock tree, buffers, hold and port cells (limit 100,000) |
+| Size | about 50,000 cells | 57,337 synthesized; 69,525 placed with clock tree, buffers, hold and port cells (limit 100,000) |
 | Clock insertion delay, every corner | 350 ps | 323.7 ps (SS, with derates) |
 | Clock skew, every register and SRAM pin | 80 ps | 75.5 ps (SS, with derates) |
-| SLVT share | at most 28% of cells | 3.1% |
-| Idle standard-cell power | at most 15% of full load | 3.8% |
-| Partial-load standard-cell power | at most 40% of full load | 38.5% (3.685 of 9.573 mW) |
+| SLVT share | at most 28% of cells | 3.5% |
+| Idle standard-cell power | at most 15% of full load | 4.0% |
+| Partial-load standard-cell power | at most 40% of full load | 38.8% (3.737 of 9.631 mW) |
 | Flops behind clock gates | at least 90% | 99.4% |
-| Static IR drop per rail, from the bumps | 2% | 1.44% (10.1 mV) VDD, 0.68% VSS; worst phase of the bump array 1.52% VDD, 1.20% VSS (`make ir-phases`, same database) |
+| Static IR drop per rail, from the bumps | 2% | 1.44% (10.1 mV) VDD, 0.68% VSS{IR_PHASE_TEXT} |
 | Starting utilization, aspect ratio | 46%, at most 1.3 | 46.1%, 1.081 |
 | Die area at RTL freeze | 46,640 to 46,650 um2 | 46,646.5 um2 |
 | DRC, LVS | clean | 0 router violations, DRC and LVS pass (judged in part, see below) |
-| Mutants caught | 85% of 30, 70% of 20 in control | **25 of 30 (open)**, 17 of 20; the five survivors proved by own check to change no output |
+| Mutants caught | 85% of 30, 70% of 20 in control | **25 of 30 (open)**, 17 of 20; the five survivors proved by own check to change no output, four of them on the RTL of release 1.1 only |
 
-## Release 1.1
+## Releases
 
-Release 1.1 is commit 70d745c. Run s10 built it from a clean clone with `make signoff` in
-one piece (46 minutes at 8 threads). The record is `runs/s10_release.rst`.
+Each release is identified by the commit from which its release run built it, as given in
+the following table. No release tag is part of this repository.
 
-The block is **not signed off**. The sign-off ended SIGNOFF OPEN: 27 checks passed and one
-is open under its row in `signoff/pending`. `signoff run signoff/harq_combiner.toml
---release` on the same database, where nothing may be open, ended **SIGNOFF FAIL** with 28
-checks passed and one failed, mutants, the open item; its `record` check found every main
-figure within 2% of `runs/signoff.csv`. The item that stays open is the following.
+| Release | Commit | Release run | Sign-off | With `--release` | Record |
+|---|---|---|---|---|---|
+| 1.0 | 6786b1d | s09 | SIGNOFF OPEN (mutants) | SIGNOFF FAIL (mutants) | `runs/s09_release.rst` |
+| 1.1 | 70d745c | s10 | SIGNOFF OPEN (mutants) | SIGNOFF FAIL (mutants) | `runs/s10_release.rst` |
+| 1.2 (ECO 1) | ffe84f9 | s12 | SIGNOFF OPEN (mutants) | {RELEASE_VERDICT} | `runs/s12_release.rst` |
+
+## Release 1.2
+
+Release 1.2 is ECO 1 on the database of release 1.1: the LATENCY register at 0x030, the
+LATE event at EVENT and IRQ_ENABLE bit 10, and ID revision 0x01 (interface specification,
+section 6). The patches in `eco/` apply to a copy of the 1.1 sources, and `make signoff`
+rebuilds release 1.1 bit for bit, synthesizes the copy, patches the changed cones into the
+routed database with every release cell in place, and signs off the result (records e01
+and s12). Run s12 built it from a clean clone of ffe84f9 in one piece (107.5
+minutes at 8 threads, on a machine shared with other runs for most of that time).
+
+The block is **not signed off**. The sign-off ended SIGNOFF OPEN: 28 checks passed and
+one is open under its row in `signoff/pending`. {RELEASE_TEXT} The item that stays open is
+the following.
 
 | Item | Figure | Cause |
 |---|---|---|
-| `harq_combiner:mutants:all` (sign-off) | 25 of 30 caught against 26 | The command's proof leaves four survivors undecided at its 20 s processor limit, which `patience = 30` did not raise, and for the fifth reports a difference from a start with no reset (run m01). Its row starts with 'tool:'. The own check `make mutant-proofs` stands in: it proves each of the five to change no output from reset, with every assumption proved or held by an assertion (`tb/mutants.rst`, section 3). |
+| `harq_combiner_eco1:mutants:all` (sign-off) | 25 of 30 caught against 26 | Survivors 20, 25, 27 and 28 are those of release 1.1, which the command's proof leaves undecided at its 20 s limit (tool row of release 1.1, run m01); the own proofs cover them on the frozen RTL only. Survivor 24 is new in the ECO's draw and changes no output, which `make mutant-proofs` proves on the patched copy. |
 
-Every other sign-off check passed, and every own check met its target, the partial-load
-power among them. Since release 1.0 (commit 6786b1d, run s09):
+The frozen check passed: 637 cells added, 126 removed, 519 resized to a faster flavour
+of the same footprint, none moved, and 1,393 nets rerouted, within the ECO's goals. Every
+other sign-off check passed, and every own check met its target. Since release 1.1:
 
-- Partial-load power went from 41.2% to 38.5% of full load. The beat data stays on the
-  last entry read while the input buffer is empty (run p06), unit gates stand ahead of
-  the register-group gates that hung on the raw clock in the input, the control and the
-  dispatch, whose age matrix now loads in blocks (run p07), and a threshold recovery
-  stage on the routed database halves the logic leakage (run p08). The specification,
-  sections 4.2, 6.1 and 7.4, and findings 28 and 29 of the design review describe them.
-- The register file asserts the APB3 transfer rule at its port, and the interface
-  specification, section 6, states it.
-- The five mutant survivors have proofs of their own (run m01), which CI runs.
-- The GDS is written without timestamps, so two builds of one layout give one hash, and
-  the hand-off manifest lists each file once.
+- ECO 1 adds LATENCY, LATE and the ID revision, and the read-out starts only after the
+  reader has been idle for a cycle (design review, findings 30 to 36).
+- The core arms its configuration capture only after its clear sweep. From one random
+  start, gate-level simulation of the first ECO build (run s11) showed the core capturing
+  a request that the APB side raised from its power-up state before its reset acted; the
+  RTL of release 1.1 has the same race (finding 37, run s12). At power-up, `apb_presetn`
+  must fall within 20 `apb_pclk` cycles of `rst_n` rising (integration notes, section 6).
+- The own four-state reset check raises the core pin first and reads STATUS and EVENT. It
+  fails on the final netlist of release 1.1 and passes on release 1.2.
 
 The hand-off folder `build/handoff/` (integration notes, section 11) holds the GDS, LEF,
 Liberty at SS and FF, the scan-inserted netlist, SPEF at SS and FF, the SDC of each mode,
-the timing and power reports with their activity files, and `MANIFEST.tsv`, which lists
-each of its 41 files once. Its two own checks passed in s10: the hand-off SDC alone gives
-the sign-off's worst setup and hold slack at SS in both modes to 0.000 ps, and the Liberty
-views agree with the timer on 72 of 72 port arcs (worst 3.0 ps). The GDS no longer carries
-a date, and the build of the working tree before s10 and the clean-clone build of s10 gave
-the same hash. The main files of the manifest are given in the following table.
+the timing and power reports with their activity files, and `MANIFEST.tsv`. It lists each of its 41 files once, each with the run s12. Its two own checks passed in
+s12: the hand-off SDC alone gives the sign-off's worst setup and hold slack at SS in both
+modes to 0.000 ps, and the Liberty views agree with the timer on 72 of 72 port arcs (worst
+3.0 ps). The main files of the manifest are given in the following table.
 
 | File | SHA-256 |
 |---|---|
-| `harq_combiner.gds` | `b751d4d48f4f9b16cf2d7b4adff691899c6cf20eba90414a24f75f4dc788274f` |
-| `harq_combiner.lef` | `4cdd195998fa1702c0f0871a574edf442a737ee28b0a58d3dfd7873c8fa0939f` |
-| `harq_combiner_ss.lib` | `14dd6f86c1f49566c15e066e357366041904e3f0ca6a902b8c01bb31ce4df4b8` |
-| `harq_combiner_ff.lib` | `b66271efb894a2d5062d09fc70f15c79db2b3330eeee7954515f4a608699144a` |
-| `harq_combiner.v` | `2524193e1b91ff7d495518efd204e5d4053bab15ea188a6bed91f32672656e9c` |
-| `harq_combiner_SS.spef`, `harq_combiner_FF.spef` | `a851e7c75c5ec8271c6fb47907b47dc75fa6e66d4fd5eeaba5eb5b4ddbcbd059` |
-| `harq_combiner_func.sdc` | `f1247258d1803ae46353a1a46a258117d67f610396d7132e04554fe1b4af3b90` |
-| `harq_combiner_shift.sdc` | `a76bc3d184064931fba1cfaf8e2a3a6d07ab1180522b4007bc88a354543b0095` |
-
-The LEF, both Liberty files and both SDC files are also committed in `views/`, and the
-sign-off holds them equal to the rebuilt ones. The integration notes
-(`doc/integration.rst`) give the chip team the outline, pins, clocks, budgets, resets, APB
-sequence, scan, power and bumps, and each check that sign-off judges only in part.
-Release 1.0 stays at commit 6786b1d (tag `harq_combiner-1.0`), from which run s09 built
-it, and release 1.1 is tagged `harq_combiner-1.1`.
+| `harq_combiner.gds` | `bc060ad5bfb43aa11e5dfc069db41320e22bce183acdef84edc3dfd55e8fe0d3` |
+| `harq_combiner.lef` | `31e5683137e9e243c800c0f0aaa2c9940effbb24914eb2448f0fd6dad3c8e42c` |
+| `harq_combiner_ss.lib` | `9bd2cdf84c17bf09948b010b8d2806a0e61e330a6a12efec3a5cbd67aa89e8a1` |
+| `harq_combiner_ff.lib` | `b05e8ac45a9d91f75f8d63cfdbbca64c16a4c2ad80d445f9733bf9461ac9c276` |
+| `harq_combiner.v` | `f24a62afa5ae0d3e150ed790b2bdb4d9caad1f2c54c8fd814d69e0f8c6a27c89` |
+| `harq_combiner_SS.spef`, `harq_combiner_FF.spef` | `216d6e45414dce09312477af41bb856a84a3e28ab7f5d1e9ffc7e41a70aab661` |
+| `harq_combiner_func.sdc` | `7b2119b12b213604266f2a0414c3885a771803794076664b0b795b44b1a31055` |
+| `harq_combiner_shift.sdc` | `a6454df4fe36670c58ffe6f5216de5a9a542c467ecc4d1615245c583b801b051` |
+The LEF, both Liberty files and both SDC files of release 1.2 are also committed in
+`views/eco1/`, and the sign-off holds them equal to the rebuilt ones; `views/` keeps those
+of release 1.1. The integration notes (`doc/integration.rst`) give the chip team the
+outline, pins, clocks, budgets, resets, APB sequence, scan, power and bumps, and each check
+that sign-off judges only in part.
 
 ## Status
 
@@ -102,35 +112,21 @@ it, and release 1.1 is tagged `harq_combiner-1.1`.
 220.05 um in a die of 207.90 x 224.37 um, is fixed with it. The RTL changed after freeze
 for the clock-gating plan (commits f18d01a and f18dace, runs p02 and s07), for the power
 of release 1.1 (commits cb0025c and 427f2d4, runs p06 and p07), and for the APB3
-assertion (commit 8c8c8bc, run m01), each with its reason in the record named.
+assertion (commit 8c8c8bc, run m01), and in release 1.2 for ECO 1 (`eco/latency_rtl.patch`,
+records e01 and s12), each with its reason in the record named.
 
 What sign-off judges only in part: LVS traces metal to the cells' pins (the kit has no LVS
-deck), DRC ran on a sample of windows (97 of 483 in s10), and the SRAM's timing and power
+deck), DRC ran on a sample of windows (97 of 483 in s12), and the SRAM's timing and power
 views are typical only, so every figure that rests on them is an estimate. IR drop is fed
 from one phase of a bump array whose phase over the block the specification does not fix;
 `make ir-phases` gives every phase (run s10, section 3), and the integration notes, section
 5, give both. The timing exceptions are accounted for in `doc/constraints.rst` (run x01).
 The whole flow repeats exactly from a clean checkout at a fixed thread count (runs r06,
-s09 and s10).
+s09, s10 and s12).
 
-**ECO 1 (issue for release 1.2) is not released.** The ECO'd database is built by `make
-signoff` (record `runs/e01_eco1.rst`), but the release run s11 (`make signoff
-SIGNOFF_ARGS=--record` on a clean clone of a35e3c7) and its repeat on a clean clone of
-7fc946b both ended SIGNOFF FAIL: gatesim fails on the ECO's final netlist in 12 of 12
-bench runs from the random start seed2 (STATUS after reset reads 0000000a, a read-out starts
-with no input before it, and the CONFIG commit is then refused). The patched synthesized
-netlist passes all four starts, and the final netlist passes from all ones, seed1 and
-seed3. The cause is not yet found; the equivalence checker's proof of the ECO netlist
-leaves registers free and lets the reference power up in any state, so it does not cover
-the start from reset. The sign-off's mutant row stays open (25 of 30); survivor 24, new in
-that draw, changes no output, which `make mutant-proofs` proves on the patched copy. In run
-s11 the own check check-reset-x-rtl also failed, because make expanded the patched copy's
-file list before the copy existed; that is fixed, and the check passes on the patched RTL
-(0 of 23 outputs unknown). `signoff run --release` on the ECO configuration has not been
-run to a verdict. Release 1.1 stays the signed-off state
-described above.
-
-Weak points that remain: the sign-off's mutant check stays open on its tool row; the
+Weak points that remain: the sign-off's mutant check stays open; the equivalence checker
+leaves registers free and lets the reference start in any state, so a start from reset is
+covered only by the gate-level runs and the four-state reset check; the
 equivalence of the gated design to the RTL without group and unit gates is shown by the
 testbench alone (an equivalence check gave no answer, p03); the own mutant proofs take the
 connections between units from the top level's RTL and join the two clock domains of one
@@ -155,11 +151,15 @@ placed design's M9 straps. It ends with a line `N passed, N failed`, and took 11
 on a clean clone of 70d745c (14 passed, 0 failed; the mutants of bench-signoff are open
 under their row in the pending list).
 
-`make signoff` rebuilds every stage from a clean build folder to GDS and the views, runs
-the whole sign-off, then the project's own checks on the final database (`make checks
-CHECK_STAGE=6_final`) and the bad-input test of each (`make test-checks`), and last
-`make handoff`, and prints where each result lies. It took 46 minutes with 8
-threads (run s10). It exits 0 when the sign-off ends PASS or OPEN and every own check, its
+`make signoff` rebuilds every stage of release 1.1 from a clean build folder to GDS,
+applies ECO 1 to its final database (`make eco1-source eco1-synth eco1`) and writes the
+ECO's views, runs the whole sign-off on the ECO's configuration
+(`signoff/harq_combiner_eco1.toml`), then the project's own checks on the ECO's final
+database and the bad-input test of each, the equivalence check of the ECO's netlist
+against the patched RTL, and last `make handoff`, and prints where each result lies. It
+took 107.5 minutes with 8 threads on a shared machine (run s12); release 1.1 alone took
+46 minutes (run s10). `make signoff-frozen` signs off release 1.1 alone, whose
+netlist now fails the revised four-state reset check (finding 37). It exits 0 when the sign-off ends PASS or OPEN and every own check, its
 bad-input test and the hand-off pass, and otherwise with make's status 2, as 1.0 did while
 its partial-load check failed. `SIGNOFF_ARGS=--record` writes
 the sign-off's figures into `runs/signoff.csv`, and `SIGNOFF_RUN` names the run in the
