@@ -13,8 +13,8 @@ from two TRPs in alternation. Each carries its own redundancy version and a weig
 from the SINR estimate of its TRP.
 
 The block is hardened flat in ASAP7 at 1,105.92 MHz (0.904 ns, nine times the 122.88 MHz
-sample rate). It contains eight ``fakeram_256x128`` single-port SRAMs and 54,784
-standard cells after synthesis. It accepts one 128-bit LLR word a cycle, sustained, which is 16 LLRs, or
+sample rate). It contains eight ``fakeram_256x128`` single-port SRAMs and 57,337
+standard cells after synthesis (release 1.2, run s12). It accepts one 128-bit LLR word a cycle, sustained, which is 16 LLRs, or
 12 at 64QAM. The first soft bit of a code block leaves at most 16 cycles after its final
 LLR when the final words meet no bank conflict.
 
@@ -858,7 +858,8 @@ build.
    * - Standard cells
      - 6,700 um2 at 50,000 cells, 7,900 um2 at the 59,000 cells of table 2
        (0.134 um2 a cell)
-     - 54,784 cells, 19,201 um2 with the SRAMs as synthesized
+     - 54,784 cells, 19,201 um2 with the SRAMs at the first synthesis; 57,337 cells in
+       release 1.2 (run s12)
    * - Macro area
      - 8 x 16.72 x 84 = 11,236 um2
      - 11,236 um2
