@@ -13,8 +13,8 @@ its north edge, and the scan pins lie on its south edge. The ports and their beh
 given in the interface specification, and the function in the specification.
 
 The outline was fixed at RTL freeze (run s04). The figures of the block as it stands are
-those of run s10, the release run of release 1.1 (commit 70d745c). They are given in the
-following table.
+those of run s12, the release run of release 1.2 (commit ffe84f9), which is ECO 1 applied
+to the database of release 1.1. They are given in the following table.
 
 .. list-table:: Table 1. Outline and size
    :header-rows: 1
@@ -25,28 +25,28 @@ following table.
      - Run
    * - Die
      - 207.90 x 224.37 um, 46,646 um2
-     - s10
+     - s12
    * - Core
      - 203.58 x 220.05 um (3,770 sites by 815 rows), 2.16 um inside the die on each side
-     - s10
+     - s12
    * - Aspect ratio, starting utilization
      - 1.081, 46.1%
-     - s10
+     - s12
    * - Placed utilization
-     - 47.4%
-     - s10
+     - 47.4% after placement, 49.3% in the final database
+     - s12
    * - Standard cells
-     - 57,307 synthesized, 69,014 placed with the clock tree, buffers, hold and port cells
-     - s10
+     - 57,337 synthesized, 69,525 placed with the clock tree, buffers, hold and port cells
+     - s12
    * - Flops
-     - 12,669, all of them scan flops
-     - s10
+     - 12,725, all of them scan flops
+     - s12
    * - Signal layers
      - M2 to M7 used, M1 to M7 allowed
-     - s10
+     - s12
    * - Power layers
      - M8 and M9, which carry nothing else
-     - s10
+     - s12
 
 The SRAMs stand in two rows of four along the south and north edges of the core. The
 standard cells of the input side lie in a band between the west edge and the first SRAM
@@ -98,9 +98,9 @@ the pin placer chooses. The bits of a bus therefore do not follow their index al
 edge, and the chip's wiring must take each position from the LEF. The inputs that the block
 never reads (``desc_data[31]``, ``desc_data[63:34]``, ``apb_pwdata[31:16]`` and
 ``apb_paddr[1:0]``) lie at the ends of their regions. The positions are those of the
-abstract of run s10. Most of them moved from those of release 1.0 with the new netlist,
-and a new netlist can reorder the pins within their regions again, so the LEF of the
-release is the reference.
+abstract of run s12. ECO 1 changed no pin, so they equal those of release 1.1. Most of them
+moved from those of release 1.0 with the netlist of release 1.1, and a new netlist can
+reorder the pins within their regions again, so the LEF of the release is the reference.
 
 The pins of the west edge are given in the following table, from south to north.
 
@@ -284,16 +284,16 @@ x = 41.100 um. The clocks of both modes are given in the following table.
 The tree of ``clk`` starts at one SLVT BUFx24 at the pin and runs through the group gates
 that stand beside it (the specification, section 7.4). The SRAM clock pins are clocked
 ahead of the registers so that the SRAM inputs meet hold, by 16 to 49 ps against the
-register mean at SS in run s10. The insertion delay is at most 350 ps and the skew at most
+register mean at SS in run s12. The insertion delay is at most 350 ps and the skew at most
 80 ps at every corner, over every register and SRAM clock pin of ``clk``, with 320 ps as
 the design target for insertion.
 
 The project's clock check measures both on the final database with extracted parasitics,
-over the 12,453 clock pins of ``clk``, 8 of them SRAM pins, on the hand-off SPEF. Its
-figures for run s10 are given in the following table, with the late arrivals under the
+over the 12,499 clock pins of ``clk``, 8 of them SRAM pins, on the hand-off SPEF. Its
+figures for run s12 are given in the following table, with the late arrivals under the
 derates of the constraints and without them.
 
-.. list-table:: Table 8. Insertion delay and skew of ``clk`` (run s10)
+.. list-table:: Table 8. Insertion delay and skew of ``clk`` (run s12)
    :header-rows: 1
    :widths: 12 18 18 14 38
 
@@ -309,14 +309,14 @@ derates of the constraints and without them.
      - 308.3, 71.9
    * - TT
      - 243.9
-     - 183.8
-     - 60.1
+     - 183.9
+     - 60.0
      - 232.3, 57.2
    * - FF
      - 201.2
-     - 147.5
+     - 147.6
      - 53.6
-     - 191.6, 51.1
+     - 191.6, 51.0
 
 The latest pins are crossbar registers behind a row gate and an entry gate. The earliest
 pin is the SRAM clock pin of bank 5 at SS and that of bank 2 at TT and FF.
@@ -333,8 +333,8 @@ pulse width and the minimum and maximum clock-tree path from the pin, as tables 
 input transition. Each input that reaches a register carries its setup and hold against its
 clock, and each output its delay from the clock edge. The views are nominal at their
 corner: they are written without the design-wide on-chip variation derates of the
-constraints, and the chip applies its own. In the views of run s10 the rising clock-tree
-path of ``clk`` at an input transition of 20 ps is 214.7 to 294.3 ps at SS and 130.0 to
+constraints, and the chip applies its own. In the views of run s12 the rising clock-tree
+path of ``clk`` at an input transition of 20 ps is 214.8 to 294.3 ps at SS and 130.0 to
 186.8 ps at FF. The shortest path ends at an SRAM clock pin, which the block clocks early
 on purpose, and the longest at a crossbar register, as in table 8. The views written up
 to run s08 were timed with no wires and gave paths about 70 ps shorter at SS; they must
@@ -431,9 +431,9 @@ asserts this rule in simulation (the interface specification, section 6). The re
 have no input delay. Their paths to the first synchronizer flop are bounded to one core
 period (904 ps), and in ``shift`` the paths from the reset pins are bounded the same way
 (the timing constraints, section 5). In the hand-off SDC each budget names the clock pin
-of one register of the block as its reference. Sign-off timing of run s10, which covers
-these paths, passed with a worst setup slack of +26.5 ps at SS and a worst hold slack
-of +7.4 ps at FF.
+of one register of the block as its reference. Sign-off timing of run s12, which covers
+these paths, passed with a worst setup slack of +16.8 ps at SS and a worst hold slack
+of +8.2 ps at FF.
 
 5 Power
 =======
@@ -498,8 +498,10 @@ net. The bumps of this phase are given in the following table.
 Runs i03 (on the block of s05) and i04 (on the block of s08) measured the drop at every
 phase of the array, and run s10 measured it again on the block of release 1.1. The rows
 were moved north over the 80 um period of a net's rows, and the bumps of each net were put
-on either strap of each pair of its straps, which are the only two distinct x phases. The
-results of run s10 are given in the following table.
+on either strap of each pair of its straps, which are the only two distinct x phases. Run
+s12 measured the drop of release 1.2 at the sign-off phase only. The drop at every phase
+(``make ir-phases``) was not measured again on release 1.2, so the worst of the 72 phases
+is that of release 1.1 in run s10. The results are given in the following table.
 
 .. list-table:: Table 13. Static IR drop
    :header-rows: 1
@@ -514,8 +516,8 @@ results of run s10 are given in the following table.
      - 1.44% (10.1 mV)
      - 0.68% (4.7 mV)
      - VDD (4.67, 7.29), VSS (144.56, 141.48)
-     - s10
-   * - Worst of 72 phases
+     - s12
+   * - Worst of 72 phases (release 1.1)
      - 1.52% (10.6 mV)
      - 1.20% (8.4 mV)
      - VDD (4.67, 7.29), VSS (11.58, 26.46)
@@ -527,19 +529,21 @@ results of run s10 are given in the following table.
      -
 
 At the sign-off phase the worst VDD cells lie in the south-west corner, about 65 um from
-the nearest VDD row. The worst phase of VDD moves the rows 75 um north and feeds the other
-strap of each pair, and that of VSS moves them 25 um north on the other straps. At every
-phase at least 0.48% of VDD's 2% is left for a chip grid. A chip whose bumps stand
-elsewhere can measure the drop with its own positions. They are the ``[power]`` table of
-the sign-off configuration (``signoff/harq_combiner.toml``), written by
-``signoff/bump_sources.py``, whose ``--shift`` and ``--odd`` options give the phases of
-run i03, and nothing else changes. ``make ir-phases`` solves every phase.
+the nearest VDD row. On release 1.1 (run s10) the worst phase of VDD moved the rows 75 um
+north and fed the other strap of each pair, and that of VSS moved them 25 um north on the
+other straps. At every phase of release 1.1 at least 0.48% of VDD's 2% was left for a chip
+grid. These figures of the phases were not measured again on release 1.2. A chip whose
+bumps stand elsewhere can measure the drop with its own positions. They are the
+``[power]`` table of the sign-off configuration (``signoff/harq_combiner_eco1.toml`` for
+release 1.2), written by ``signoff/bump_sources.py``, whose ``--shift`` and ``--odd``
+options give the phases of run i03, and nothing else changes. ``make ir-phases`` solves
+every phase.
 
 The power of the three activity runs, at the typical corner with extracted parasitics, is
 given in the following table. The SRAM figures rest on the kit's typical-only power view
 (section 9).
 
-.. list-table:: Table 14. Power (run s10)
+.. list-table:: Table 14. Power (run s12)
    :header-rows: 1
    :widths: 40 18 18 24
 
@@ -548,17 +552,17 @@ given in the following table. The SRAM figures rest on the kit's typical-only po
      - SRAMs
      - Share of full load
    * - Full load (``test=workload``)
-     - 9.573 mW
+     - 9.631 mW
      - 7.107 mW
      - 100%
    * - Idle, clock running, no repetition (``test=idle``)
-     - 0.365 mW
+     - 0.382 mW
      - 1.031 mW
-     - 3.8% (at most 15%)
+     - 4.0% (at most 15%)
    * - One TRP, QPSK, input valid one cycle in four (``test=partial``)
-     - 3.685 mW
+     - 3.737 mW
      - 3.373 mW
-     - 38.5% (at most 40%)
+     - 38.8% (at most 40%)
 
 The shares count standard cells only.
 
@@ -782,13 +786,14 @@ In a capture cycle every clock gate follows its enable, and ``rst_n`` is held hi
 the reset itself is under test, because with ``scan_mode`` at 1 the core reset opens every
 group gate. In ``shift`` both ``clk`` and ``apb_pclk`` run at 10 ns.
 
-Chains 0 to 6 hold the core flops in equal runs and chain 7 the APB flops, and no chain
-crosses a clock domain. The chains are stitched by location after the first placement, and
+Chains 0 to 6 hold the core flops and chain 7 the APB flops, and no chain crosses a clock
+domain. The chains are stitched by location after the first placement, and ECO 1 added its
+56 new flops to chains 0, 3, 4, 5 and 7, so the core chains hold 1,777 to 1,796 flops.
 ``scan_out`` is tied low in the RTL, so only the netlist of the hand-off has working
-chains. The SRAMs are not on the chains. The chains of run s10 are given in the following
+chains. The SRAMs are not on the chains. The chains of run s12 are given in the following
 table.
 
-.. list-table:: Table 19. Scan chains (run s10)
+.. list-table:: Table 19. Scan chains (run s12)
    :header-rows: 1
    :widths: 10 14 12 24 20 20
 
@@ -800,7 +805,7 @@ table.
      - ``scan_out`` x (um)
    * - 0
      - ``clk``
-     - 1,778
+     - 1,794
      - 108
      - 4.044
      - 42.348
@@ -818,19 +823,19 @@ table.
      - 42.732
    * - 3
      - ``clk``
-     - 1,778
+     - 1,789
      - 68
      - 4.428
      - 43.020
    * - 4
      - ``clk``
-     - 1,778
+     - 1,796
      - 240
      - 4.524
      - 42.156
    * - 5
      - ``clk``
-     - 1,778
+     - 1,779
      - 14
      - 4.620
      - 42.924
@@ -842,16 +847,17 @@ table.
      - 43.116
    * - 7
      - ``apb_pclk``
-     - 224
+     - 234
      - 8
      - 4.812
      - 43.212
 
 The ASAP7 scan flop (``SDFHx1_ASAP7_75t_R``) has only an inverted output, which feeds the
 shift input of the next flop. Each flop therefore inverts the bit that it passes on, and
-the inverters between flops add their own inversions. In run s10 chains 0 to 5 and 7 are
-non-inverting from ``scan_in`` to ``scan_out``, and chain 6, with an odd number of flops and
-an even number of inverters, is inverting. The shift check moved 96 bits through each chain
+the inverters between flops add their own inversions. In run s12 chains 0, 1, 2, 4 and 7
+are non-inverting from ``scan_in`` to ``scan_out``, and chains 3, 5 and 6, each with an odd
+number of flops and an even number of inverters, are inverting. Chains 3 and 5 were
+non-inverting in release 1.1. The shift check of run s12 moved 96 bits through each chain
 of the final netlist with none wrong. The pattern generator must take the order and
 the polarity of every flop from the scan-inserted netlist.
 
@@ -876,10 +882,10 @@ named ``fakeram_256x128``.
 ========================
 
 The block is not signed off. ``make signoff`` on a clean clone of the release commit
-70d745c (run s10) ended with SIGNOFF OPEN, with 27 groups passed and one open, mutants,
-which stands in ``signoff/pending`` under a row that starts with 'tool:'. The release
-verdict of the sign-off is given in the release record of run s10. Every own check of the
-project met its target, partial-load power among them. The checks that sign-off judges
+ffe84f9 (run s12) ended with SIGNOFF OPEN, with 28 groups passed and one open, mutants,
+which stands open under its row in ``signoff/pending``. The release verdict of the
+sign-off is given in the release record of run s12. Every own check of the project met its
+target, partial-load power among them. The checks that sign-off judges
 only in part are given in the following table.
 
 .. list-table:: Table 20. Checks judged in part
@@ -894,55 +900,61 @@ only in part are given in the following table.
      - the deck on 97 of the die's 483 windows, the router's check on the whole die with
        0 violations
      - the deck on the other 386 windows
-     - s10
+     - s12
    * - LVS
      - the metal and vias of the GDS traced to the cells' pins
      - a device comparison, because the kit has no LVS deck
-     - s10
+     - s12
    * - Antenna
      - not applicable in the sign-off
      - every antenna rule
-     - s10
+     - s12
    * - SRAM
      - typical views under a 10% derate
      - the SRAM at SS and FF, and its layout
-     - s10
+     - s12
    * - IR drop
-     - static drop at TT, at the sign-off phase and at all 72 phases of the bump array
-     - other corners, current density, a checkerboard array, the 1 um shift steps of run
-       i03 on the block of release 1.1
-     - s10
+     - static drop at TT at the sign-off phase on release 1.2, and at all 72 phases of
+       the bump array on release 1.1
+     - the 72 phases on release 1.2, other corners, current density, a checkerboard array,
+       the 1 um shift steps of run i03 on the blocks of releases 1.1 and 1.2
+     - s12, s10
    * - Crossings
      - the structure of every crossing in ``func``
      - a search showing that the chains keep out of the crossing registers in ``shift``
-     - s10
+     - s12
    * - Clock gating
      - the gated design against the model by the testbench
      - an equivalence proof against the RTL without group and unit gates, which gave no
        answer for the group gates
-     - s10, p03
+     - s12, p03
    * - Mutants
      - 25 of 30 caught against 26, and 17 of 20 of the control draw against 14
-     - the five survivors, which the project's own proofs show to change no output from
-       reset
-     - s10, m01
+     - the five survivors 20, 24, 25, 27 and 28. The project's own proofs show survivor 24
+       to change no output on the RTL of release 1.2, and the other four to change no
+       output from reset on the RTL of release 1.1 only.
+     - s12, m01
    * - Repeatability
      - the same DEF files from two builds at the same thread count, and the same final DEF
-       and GDS from two builds of the release layout
+       and GDS from two builds of each of the layouts of releases 1.1 and 1.2. Run s12
+       also rebuilt the final DEF of release 1.1 bit for bit.
      - builds at different thread counts
-     - r06, s10
+     - r06, s10, s12
 
 The following weak points remain.
 
 - The threshold recovery stage times setup in the flow, whose figure differs from the
   sign-off's by several picoseconds on single paths, and it spends 9.4 ps of the sign-off's
-  setup slack on the release layout (run p08).
+  setup slack on the layout of release 1.1 (run p08).
+- The repair of ECO 1 runs under the frozen placement, so the cone of the copied read-out
+  start keeps the sizes that the repair gave it in place. That cone holds the worst setup
+  path of ``func`` at SS, with +16.8 ps (run s12).
 - The test that clears an event while records wait and the QM 6 length check run inside
   ``test=registers``, because the sign-off allows twelve bench runs.
 - On the tree of release 1.0 the clock check gave 339 ps of insertion at SS (run s09),
   while build g15 of run p05, judged with parasitics extracted by a script of its own, gave
   315 ps on nearly the same tree. The 24 ps between them were not traced, and the
-  comparison was not repeated on the tree of release 1.1.
+  comparison was not repeated on the trees of releases 1.1 and 1.2.
 - The Liberty views leave out the timing exceptions that end on a pin, as the model writer
   does. They therefore give ``rst_n`` and ``apb_presetn`` plain setup and hold checks,
   where the block bounds each raw reset by one ``clk`` period with its hold cut, so the
@@ -1001,23 +1013,25 @@ Each Liberty view is written in a timing session that holds its corner alone, fr
 functional constraints without their ``set_driving_cell`` lines and design-wide derates,
 on the extraction that the SPEF hands off. Each SDC file is written
 in a timing session of its own mode's constraints, names no install path and sources no
-file. Committed copies of the LEF, both Liberty files and both SDC files stand in
-``views/``, and the sign-off holds them equal to the rebuilt ones.
+file. Committed copies of the LEF, both Liberty files and both SDC files of release 1.2
+stand in ``views/eco1/``, and the sign-off holds them equal to the rebuilt ones. Those of
+release 1.1 stay in ``views/``.
 
 Two own checks stand beside the hand-off. The first reads the hand-off SDC into a fresh
 timing session with only the hand-off netlist, SPEF and the kit, and must give the
 sign-off's worst setup and hold slack at SS within 1 ps in each mode. It also fails an SDC
 that names an absolute path or reads another file. The second compares the Liberty views
 with the timer on the final database over named port paths at SS and FF, and must agree
-within 2% or 2 ps. In run s10 the first gave exactly the sign-off's worst slacks at SS,
-which are +26.5 ps of setup in ``func``, +30.6 ps in ``shift`` and +14.2 ps of hold in
-each mode.
+within 2% or 2 ps. In run s12 the first gave exactly the sign-off's worst slacks at SS,
+which are +16.8 ps of setup in ``func``, +109.6 ps in ``shift`` and +28.0 ps of hold in
+each mode. The sign-off's worst hold over all corners is the FF figure of +8.2 ps.
 The second found all 72 arcs of its nine ports in agreement, the largest difference being
 3.0 ps on an output arc of about 400 ps.
 
 The GDS is written without timestamps, so two builds of one layout give the same bytes. Two
-builds of the release layout gave the same SHA-256, b751d4d48f4f9b16..., which the
-manifest of run s10 lists.
+builds of the layout of release 1.1 gave the same SHA-256, b751d4d48f4f9b16..., which the
+manifest of run s10 lists. Two builds of the layout of release 1.2 gave the same SHA-256,
+bc060ad5bfb43aa1..., which the manifest of run s12 lists.
 
 The kit's clock gates pass the falling clock edge under a condition of their enables, and
 OpenSTA drops every other arc from ``CLK`` to ``GCLK``, the rising one too, once case
@@ -1027,5 +1041,5 @@ almost untimed. The chip must time shift mode with that condition taken off the 
 arc, as the sign-off and the first check do in run-time copies of the kit's sequential
 views. On the database of release 1.0 (run s08) the layout tool's own extraction gave 7.7%
 more wire capacitance than the hand-off SPEF, and timing the block on it missed the
-sign-off's setup slack by 5 ps. This comparison was not repeated on the layout of release
-1.1.
+sign-off's setup slack by 5 ps. This comparison was not repeated on the layouts of
+releases 1.1 and 1.2.
