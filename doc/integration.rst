@@ -496,12 +496,11 @@ net. The bumps of this phase are given in the following table.
      - 10
 
 Runs i03 (on the block of s05) and i04 (on the block of s08) measured the drop at every
-phase of the array, and run s10 measured it again on the block of release 1.1. The rows
+phase of the array, and runs s10 and s12 measured it again on the blocks of releases 1.1
+and 1.2. The rows
 were moved north over the 80 um period of a net's rows, and the bumps of each net were put
-on either strap of each pair of its straps, which are the only two distinct x phases. Run
-s12 measured the drop of release 1.2 at the sign-off phase only. The drop at every phase
-(``make ir-phases``) was not measured again on release 1.2, so the worst of the 72 phases
-is that of release 1.1 in run s10. The results are given in the following table.
+on either strap of each pair of its straps, which are the only two distinct x phases. The
+results of run s12 are given in the following table.
 
 .. list-table:: Table 13. Static IR drop
    :header-rows: 1
@@ -517,11 +516,11 @@ is that of release 1.1 in run s10. The results are given in the following table.
      - 0.68% (4.7 mV)
      - VDD (4.67, 7.29), VSS (144.56, 141.48)
      - s12
-   * - Worst of 72 phases (release 1.1)
+   * - Worst of 72 phases
      - 1.52% (10.6 mV)
      - 1.20% (8.4 mV)
      - VDD (4.67, 7.29), VSS (11.58, 26.46)
-     - s10
+     - s12
    * - Limit
      - 2% (14 mV)
      - 2% (14 mV)
@@ -529,10 +528,10 @@ is that of release 1.1 in run s10. The results are given in the following table.
      -
 
 At the sign-off phase the worst VDD cells lie in the south-west corner, about 65 um from
-the nearest VDD row. On release 1.1 (run s10) the worst phase of VDD moved the rows 75 um
-north and fed the other strap of each pair, and that of VSS moved them 25 um north on the
-other straps. At every phase of release 1.1 at least 0.48% of VDD's 2% was left for a chip
-grid. These figures of the phases were not measured again on release 1.2. A chip whose
+the nearest VDD row. The worst phase of VDD moves the rows 75 um north and feeds the other
+strap of each pair, and that of VSS moves them 25 um north on the other straps, as in
+release 1.1 (run s10). At every phase at least 0.48% of VDD's 2% is left for a chip grid.
+A chip whose
 bumps stand elsewhere can measure the drop with its own positions. They are the
 ``[power]`` table of the sign-off configuration (``signoff/harq_combiner_eco1.toml`` for
 release 1.2), written by ``signoff/bump_sources.py``, whose ``--shift`` and ``--odd``
@@ -914,11 +913,10 @@ only in part are given in the following table.
      - the SRAM at SS and FF, and its layout
      - s12
    * - IR drop
-     - static drop at TT at the sign-off phase on release 1.2, and at all 72 phases of
-       the bump array on release 1.1
-     - the 72 phases on release 1.2, other corners, current density, a checkerboard array,
-       the 1 um shift steps of run i03 on the blocks of releases 1.1 and 1.2
-     - s12, s10
+     - static drop at TT at the sign-off phase and at all 72 phases of the bump array
+     - other corners, current density, a checkerboard array, the 1 um shift steps of run
+       i03 on the blocks of releases 1.1 and 1.2
+     - s12
    * - Crossings
      - the structure of every crossing in ``func``
      - a search showing that the chains keep out of the crossing registers in ``shift``

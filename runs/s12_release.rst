@@ -9,15 +9,16 @@ commit ffe84f9, with an empty build folder and 8 threads. It rebuilt release 1.1
 synthesis to GDS, applied ECO 1 to its final database, wrote the ECO's views, ran the whole
 sign-off on the ECO's configuration, the own checks on the ECO's final database and the
 bad-input test of each, the equivalence check of the ECO's netlist against the patched RTL,
-and then ``make handoff``. It took 107.5 minutes in one piece and exited 0, with a CI run on the same machine for
-its first 36 minutes and the release verdict run of section 6 for its last 14.
-``signoff run signoff/harq_combiner_eco1.toml --release`` then ran on the same database
-(section 5).
+and then ``make handoff``. It took 107.5 minutes in one piece and exited 0, with a CI
+run on the same machine for its first 36 minutes and the release verdict run of section 6
+for its last 14. ``signoff run signoff/harq_combiner_eco1.toml --release`` ran on the same
+database (section 6).
 
 The frozen layout rebuilt bit-identically to release 1.1 (``6_final.def`` SHA-256
-96883cb9fae2e142...). The ECO's layout has the SHA-256 cdf02a5a88e53037... in the clone
-and in the working tree built before the run, and the views it wrote equal the committed
-ones in ``views/eco1/``.
+96883cb9fae2e142...). The ECO's layout has the same ``6_final.def`` (SHA-256
+cdf02a5a88e53037...) and ``6_final.gds`` (bc060ad5bfb43aa1...) in the clone and in the
+working tree built before the run, and the views it wrote equal the committed ones in
+``views/eco1/``.
 
 2. Cause and fix of the gate-level miss
 ---------------------------------------
@@ -196,7 +197,13 @@ and each failed its bad input (``build/harq_combiner_eco1/test_checks.log``). Th
 equivalence checker found the ECO's final netlist EQUIVALENT to the patched RTL with
 ``scan_en`` at 0 and registers left free.
 
-{IR_PHASES}
+``make ir-phases`` with the ECO's database and power solved the static IR drop at the 72
+phases of the bump array in 16.9 minutes at four processes. The worst phases are those of
+release 1.1, 0.01 mV apart::
+
+    worst VDD: 1.516% (10.61 mV) at shift 75.0 um, odd straps, rows at y = 67.2, 147.2, 227.2 um, _060468_ (4.67, 7.29); solver's worst node 1.52%
+    worst VSS: 1.202% (8.41 mV) at shift 25.0 um, odd straps, rows at y = 57.2, 137.2, 217.2 um, clkbuf_leaf_5__014353_ (11.58, 26.46); solver's worst node 1.20%
+    phases over the limit: none
 
 5. Hand-off
 -----------
@@ -256,7 +263,26 @@ changed. The main files of ``build/handoff/MANIFEST.tsv`` are given in the follo
 6. Release verdict
 ------------------
 
-{RELEASE}
+``signoff run signoff/harq_combiner_eco1.toml --release -j 6 --out
+build/signoff/harq_combiner_eco1.release`` ran on the database of run s12 in the same
+clone and took about 66 minutes, part of it beside the hand-off and ``make ir-phases``.
+Under the release bars an item may not stay open, so the open mutant item fails the run.
+An excerpt of its log::
+
+    PASS  rebuilt      5 of 5 items passed, 2 s
+    PASS  frozen       7 of 7 items passed, 601 s
+    PASS  drc          3 of 3 items passed, 3699 s
+    FAIL  mutants      1 of 2 items passed, 3985 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL harq_combiner_eco1 (not signed off): 29 passed; failed: mutants; not applicable: lock, antenna, levels, faults
+
+The release verdict of harq_combiner 1.2 is therefore SIGNOFF FAIL, with mutants as its
+only failed check, as for releases 1.0 and 1.1. The ``record`` check found the 22 main
+figures of the run within 2% of ``runs/signoff.csv``, which ``--record`` had written in the
+same clone. Every own check passed, and the five mutant survivors change no output by the
+project's own proofs, four of them on the RTL of release 1.1 only. The block is released
+for integration as it stands and is not signed off.
 
 7. Open and unchecked
 ---------------------

@@ -34,7 +34,7 @@ the others from the project's own checks on the same database.
 | Idle standard-cell power | at most 15% of full load | 4.0% |
 | Partial-load standard-cell power | at most 40% of full load | 38.8% (3.737 of 9.631 mW) |
 | Flops behind clock gates | at least 90% | 99.4% |
-| Static IR drop per rail, from the bumps | 2% | 1.44% (10.1 mV) VDD, 0.68% VSS{IR_PHASE_TEXT} |
+| Static IR drop per rail, from the bumps | 2% | 1.44% (10.1 mV) VDD, 0.68% VSS; worst phase of the bump array 1.52% VDD, 1.20% VSS (`make ir-phases`, same database) |
 | Starting utilization, aspect ratio | 46%, at most 1.3 | 46.1%, 1.081 |
 | Die area at RTL freeze | 46,640 to 46,650 um2 | 46,646.5 um2 |
 | DRC, LVS | clean | 0 router violations, DRC and LVS pass (judged in part, see below) |
@@ -49,7 +49,7 @@ the following table. No release tag is part of this repository.
 |---|---|---|---|---|---|
 | 1.0 | 6786b1d | s09 | SIGNOFF OPEN (mutants) | SIGNOFF FAIL (mutants) | `runs/s09_release.rst` |
 | 1.1 | 70d745c | s10 | SIGNOFF OPEN (mutants) | SIGNOFF FAIL (mutants) | `runs/s10_release.rst` |
-| 1.2 (ECO 1) | ffe84f9 | s12 | SIGNOFF OPEN (mutants) | {RELEASE_VERDICT} | `runs/s12_release.rst` |
+| 1.2 (ECO 1) | ffe84f9 | s12 | SIGNOFF OPEN (mutants) | SIGNOFF FAIL (mutants) | `runs/s12_release.rst` |
 
 ## Release 1.2
 
@@ -62,7 +62,10 @@ and s12). Run s12 built it from a clean clone of ffe84f9 in one piece (107.5
 minutes at 8 threads, on a machine shared with other runs for most of that time).
 
 The block is **not signed off**. The sign-off ended SIGNOFF OPEN: 28 checks passed and
-one is open under its row in `signoff/pending`. {RELEASE_TEXT} The item that stays open is
+one is open under its row in `signoff/pending`. `signoff run signoff/harq_combiner_eco1.toml
+--release` on the same database, where nothing may be open, ended **SIGNOFF FAIL** with 29
+checks passed and one failed, mutants, the open item; its `record` check found every main
+figure within 2% of `runs/signoff.csv`. The item that stays open is
 the following.
 
 | Item | Figure | Cause |
@@ -119,7 +122,7 @@ What sign-off judges only in part: LVS traces metal to the cells' pins (the kit 
 deck), DRC ran on a sample of windows (97 of 483 in s12), and the SRAM's timing and power
 views are typical only, so every figure that rests on them is an estimate. IR drop is fed
 from one phase of a bump array whose phase over the block the specification does not fix;
-`make ir-phases` gives every phase (run s10, section 3), and the integration notes, section
+`make ir-phases` gives every phase (run s12, section 4), and the integration notes, section
 5, give both. The timing exceptions are accounted for in `doc/constraints.rst` (run x01).
 The whole flow repeats exactly from a clean checkout at a fixed thread count (runs r06,
 s09, s10 and s12).
@@ -147,8 +150,10 @@ survivors and their bad cases, synthesizes, floorplans and places the block, hol
 placed design to its constraints, macros and supplies and to the floorplan and scan
 targets, proves the placed netlist equal to the RTL, and runs the early sign-off on the
 placed design. It also checks that the IR sources in the sign-off configuration match the
-placed design's M9 straps. It ends with a line `N passed, N failed`, and took 11 minutes
-on a clean clone of 70d745c (14 passed, 0 failed; the mutants of bench-signoff are open
+placed design's M9 straps. It also runs ECO 1's case and bench checks on the patched copy.
+The two mutant-proof steps run in a lane of their own beside the others. It ends with a
+line `N passed, N failed`, and took 19 minutes on a clean clone of 84de16d, on a machine
+shared with a sign-off run (16 passed, 0 failed; the mutants of bench-signoff are open
 under their row in the pending list).
 
 `make signoff` rebuilds every stage of release 1.1 from a clean build folder to GDS,
