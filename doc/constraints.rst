@@ -239,7 +239,9 @@ exceptions, so the block has 24 exceptions in all, covering 1,858 endpoints (220
 ``func``, 1,638 in ``shift``). On the routed netlist of release 1.1 (run s10) every count
 is the same but that of the shift reset bound, which covers 722 endpoints of the reset
 network, so the exceptions cover 1,880 endpoints (220 in ``func``, 1,660 in ``shift``), the
-sign-off's figure of that run.
+sign-off's figure of that run. On the routed netlist of release 1.2 (run s12), with ECO 1's
+56 new flops and its patched crossing lists, the sign-off counts the same 24 exceptions
+covering 1,984 of 54,788 timed endpoints. That run did not split the count by mode.
 
 6 Counting
 ==========

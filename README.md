@@ -203,11 +203,12 @@ proofs) and Python 3.
 | `tb/` | the self-checking testbench, the SRAM and cell simulation models, the mutant notes |
 | `model/` | the bit-exact reference model, its self-test, the case generator and the cycle model |
 | `tests/` | case files (`tests/cases/`), own-check harnesses and their bad inputs, the mutant proofs |
+| `eco/` | ECO 1 as patches to the RTL, the constraints and the testbench of release 1.1 |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's own |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, threshold recovery, final, views, hand-off |
-| `scripts/` | the project's own checks, the hand-off checks and manifest, and the power, clock-tree, IR-phase and exception analyses |
+| `scripts/` | the project's own checks, the ECO patch, the hand-off checks and manifest, and the power, clock-tree, IR-phase and exception analyses |
 | `tools/` | the tool layer |
-| `signoff/` | the sign-off configuration, locked limits and the pending list |
-| `views/` | the committed hand-off LEF, Liberty and SDC |
+| `signoff/` | the sign-off configurations of release 1.1 and of ECO 1, locked limits and the pending list |
+| `views/` | the committed hand-off LEF, Liberty and SDC of release 1.1, and of release 1.2 in `views/eco1/` |
 | `doc/` | specification, interface, constraints, integration notes, design review |
 | `runs/` | the table of runs, a record of each run that decided something, pictures |
