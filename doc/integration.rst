@@ -928,9 +928,8 @@ only in part are given in the following table.
      - s12, p03
    * - Mutants
      - 25 of 30 caught against 26, and 17 of 20 of the control draw against 14
-     - the five survivors 20, 24, 25, 27 and 28. The project's own proofs show survivor 24
-       to change no output on the RTL of release 1.2, and the other four to change no
-       output from reset on the RTL of release 1.1 only.
+     - the five survivors 20, 24, 25, 27 and 28. The project's own proofs show each of
+       them to change no output from reset on the RTL of release 1.2.
      - s12, m01
    * - Repeatability
      - the same DEF files from two builds at the same thread count, and the same final DEF

@@ -281,16 +281,18 @@ The release verdict of harq_combiner 1.2 is therefore SIGNOFF FAIL, with mutants
 only failed check, as for releases 1.0 and 1.1. The ``record`` check found the 22 main
 figures of the run within 2% of ``runs/signoff.csv``, which ``--record`` had written in the
 same clone. Every own check passed, and the five mutant survivors change no output by the
-project's own proofs, four of them on the RTL of release 1.1 only. The block is released
+project's own proofs on the patched RTL. The block is released
 for integration as it stands and is not signed off.
 
 7. Open and unchecked
 ---------------------
 
 - Mutants: 25 of 30 of the draw caught against 26. Survivors 20, 25, 27 and 28 are those
-  of release 1.1, which the command's proof leaves undecided at its 20 s limit; the own
-  proofs cover them on the frozen RTL only. Survivor 24 changes no output, which ``make
-  mutant-proofs`` proves on the patched copy. The row in ``signoff/pending`` stays open.
+  of release 1.1, which the command's proof leaves undecided at its 20 s limit, and
+  survivor 24 is new. ``make mutant-proofs`` proves all five to change no output from
+  reset on the patched copy, the four older ones by their ``_eco1`` descriptions, added
+  after this run (m20 2.4 s, m25 8.5 s, m27 29.2 s, m28 28.1 s, A25 13.5 s, U27 0.3 s, A28
+  220.8 s alone). The row in ``signoff/pending`` stays open and starts with 'tool:'.
 - The equivalence checker leaves registers free and lets the reference start in any state,
   so it does not cover the start from reset. The race of section 2 was found by gatesim
   from a random start, and the four-state reset check now covers it.

@@ -38,7 +38,7 @@ the others from the project's own checks on the same database.
 | Starting utilization, aspect ratio | 46%, at most 1.3 | 46.1%, 1.081 |
 | Die area at RTL freeze | 46,640 to 46,650 um2 | 46,646.5 um2 |
 | DRC, LVS | clean | 0 router violations, DRC and LVS pass (judged in part, see below) |
-| Mutants caught | 85% of 30, 70% of 20 in control | **25 of 30 (open)**, 17 of 20; the five survivors proved by own check to change no output, four of them on the RTL of release 1.1 only |
+| Mutants caught | 85% of 30, 70% of 20 in control | **25 of 30 (open)**, 17 of 20; the five survivors proved by own check to change no output on the patched RTL |
 
 ## Releases
 
@@ -70,7 +70,7 @@ the following.
 
 | Item | Figure | Cause |
 |---|---|---|
-| `harq_combiner_eco1:mutants:all` (sign-off) | 25 of 30 caught against 26 | Survivors 20, 25, 27 and 28 are those of release 1.1, which the command's proof leaves undecided at its 20 s limit (tool row of release 1.1, run m01); the own proofs cover them on the frozen RTL only. Survivor 24 is new in the ECO's draw and changes no output, which `make mutant-proofs` proves on the patched copy. |
+| `harq_combiner_eco1:mutants:all` (sign-off) | 25 of 30 caught against 26 | The command's proof proved none of the five survivors equivalent. Survivors 20, 25, 27 and 28 are those of release 1.1, which it leaves undecided at its 20 s limit (run m01), and survivor 24 is new in the ECO's draw. Its row starts with 'tool:'. The own check `make mutant-proofs` stands in: it proves each of the five to change no output from reset on the patched copy (`tb/mutants.rst`, section 3). |
 
 The frozen check passed: 637 cells added, 126 removed, 519 resized to a faster flavour
 of the same footprint, none moved, and 1,393 nets rerouted, within the ECO's goals. Every
