@@ -18,7 +18,8 @@ The frozen layout rebuilt bit-identically to release 1.1 (``6_final.def`` SHA-25
 96883cb9fae2e142...). The ECO's layout has the same ``6_final.def`` (SHA-256
 cdf02a5a88e53037...) and ``6_final.gds`` (bc060ad5bfb43aa1...) in the clone and in the
 working tree built before the run, and the views it wrote equal the committed ones in
-``views/eco1/``.
+``views/eco1/``. After the run, ``make final`` on a clean clone of 6786b1d rebuilt release
+1.0 with the ``6_final.def`` of run s09 (SHA-256 7b42145ae8cf34c7...), in 4.3 minutes.
 
 2. Cause and fix of the gate-level miss
 ---------------------------------------
