@@ -193,7 +193,35 @@ given in the following table.
 The latest clock pin at SS is a crossbar register of row 3, as in s10, and the clock check
 passes at all three corners (TT 243.9 ps and 60.0 ps, FF 201.2 ps and 53.6 ps). The SLVT share rose with the 519 release cells that the ECO's repair moved
 to a faster flavour of the same footprint. Idle and partial power rose by 0.017 and
-0.052 mW, which this run did not break down by unit. Every own check passed,
+0.052 mW. ``make power-breakdown`` after the run split them by part, on this database and
+on the rebuilt database of release 1.1, as given in the following table.
+
+.. list-table:: Table 3. Standard-cell power by part that moved, TT, mW (1.2 against 1.1)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part
+     - Idle
+     - Partial load
+   * - clock tree, ungated part (21 clock gates and 49 flops on it, against 19 and 48)
+     - 0.215 against 0.204
+     - 0.215 against 0.204
+   * - logic and repair buffers without a unit name
+     - 0.058 against 0.054
+     - 1.718 against 1.698
+   * - flops of ``llr_input`` (490 against 474, the skid ages)
+     - 0.025 against 0.025
+     - 0.110 against 0.097
+   * - clock gates (683 against 680)
+     - 0.011 against 0.011
+     - 0.090 against 0.085
+   * - flops of ``core_ctrl`` (141 against 111)
+     - 0.032 against 0.031
+     - 0.032 against 0.031
+
+The two new gates of the core and ``reader_quiet`` hang on the raw clock's tree, which
+runs in every cycle, and account for most of the idle rise. The skid ages, the copied
+logic and the new gates add the rest under load. Every own check passed,
 and each failed its bad input (``build/harq_combiner_eco1/test_checks.log``). The
 equivalence checker found the ECO's final netlist EQUIVALENT to the patched RTL with
 ``scan_en`` at 0 and registers left free.
@@ -229,7 +257,7 @@ rewritten ``runs/signoff.csv`` in the clone before the hand-off ran; that file i
 committed after the release commit with the figures of this run, and no input of the build
 changed. The main files of ``build/handoff/MANIFEST.tsv`` are given in the following table.
 
-.. list-table:: Table 3. Hand-off manifest, main files (run s12)
+.. list-table:: Table 4. Hand-off manifest, main files (run s12)
    :header-rows: 1
    :widths: 30 14 56
 
