@@ -219,7 +219,7 @@ on the rebuilt database of release 1.1, as given in the following table.
      - 0.032 against 0.031
      - 0.032 against 0.031
 
-The two new gates of the core and ``reader_quiet`` hang on the raw clock's tree, which
+The two new clock gates of the core clock and ``reader_quiet`` hang on the raw clock's tree, which
 runs in every cycle, and account for most of the idle rise. The skid ages, the copied
 logic and the new gates add the rest under load. Every own check passed,
 and each failed its bad input (``build/harq_combiner_eco1/test_checks.log``). The
