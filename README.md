@@ -103,6 +103,7 @@ modes to 0.000 ps, and the Liberty views agree with the timer on 72 of 72 port a
 | `harq_combiner_SS.spef`, `harq_combiner_FF.spef` | `216d6e45414dce09312477af41bb856a84a3e28ab7f5d1e9ffc7e41a70aab661` |
 | `harq_combiner_func.sdc` | `7b2119b12b213604266f2a0414c3885a771803794076664b0b795b44b1a31055` |
 | `harq_combiner_shift.sdc` | `a6454df4fe36670c58ffe6f5216de5a9a542c467ecc4d1615245c583b801b051` |
+
 The LEF, both Liberty files and both SDC files of release 1.2 are also committed in
 `views/eco1/`, and the sign-off holds them equal to the rebuilt ones; `views/` keeps those
 of release 1.1. The integration notes (`doc/integration.rst`) give the chip team the
