@@ -153,8 +153,7 @@ targets, proves the placed netlist equal to the RTL, and runs the early sign-off
 placed design. It also checks that the IR sources in the sign-off configuration match the
 placed design's M9 straps. It also runs ECO 1's case and bench checks on the patched copy.
 The two mutant-proof steps run in a lane of their own beside the others. It ends with a
-line `N passed, N failed`, and took 19 minutes on a clean clone of 84de16d, on a machine
-shared with a sign-off run (16 passed, 0 failed; the mutants of bench-signoff are open
+line `N passed, N failed`, and took 20 minutes on a clean clone of 8546e36 (16 passed, 0 failed; the mutants of bench-signoff are open
 under their row in the pending list).
 
 `make signoff` rebuilds every stage of release 1.1 from a clean build folder to GDS,
