@@ -14,7 +14,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import check_report  # noqa: E402
 
 OUTPUTS = 23
-REGISTERS = 2
+REGISTERS = 3
 
 
 def group_names(names):
@@ -50,9 +50,10 @@ def check(args):
     lines = [line for line in output.splitlines() if line.startswith("RESET_X unknown")]
     summary = re.search(r"^RESET_X outputs (\d+) samples (\d+) unknown (\d+)$", output, re.M)
     registers = re.search(r"^RESET_X registers (\d+) unknown (\d+)$", output, re.M)
+    identity = re.search(r"^RESET_X read ID ([0-9a-fxzXZ]{8})$", output, re.M)
     verdict = re.findall(r"^RESET_X (PASS|FAIL)$", output, re.M)
     if summary is None or registers is None or len(verdict) != 1 or int(summary.group(1)) != OUTPUTS \
-            or int(summary.group(2)) == 0 or int(registers.group(1)) != REGISTERS:
+            or int(summary.group(2)) == 0 or int(registers.group(1)) != REGISTERS or identity is None:
         lines.append(f"simulation could not run or gave no result (exit {status}), see {args.log}")
         unknown = None
         passed = False
@@ -62,7 +63,7 @@ def check(args):
         passed = status == 0 and verdict[0] == "PASS" and unknown == 0 and unknown_registers == 0
     names = group_names([line.split()[2] for line in lines if line.startswith("RESET_X unknown")])
     figure = (f"{unknown} of {OUTPUTS} control output bits and {unknown_registers} of {REGISTERS} register reads"
-              " unknown after reset") if unknown is not None else "no result"
+              f" unknown after reset, ID read 0x{identity.group(1)}") if unknown is not None else "no result"
     lines.append(f"reset_x_{args.label} {'pass' if passed else 'FAIL'}: {figure}" + (f" ({names})" if names else ""))
 
     check_report.write(args.out, lines)

@@ -130,10 +130,10 @@ module reset_x_tb;
   // Register reads
   // --------------------------------------------------------------------------
 
-  localparam int REGISTERS = 2;
+  localparam int REGISTERS = 3;
 
-  logic [11:0] register_address [REGISTERS] = '{12'h008, 12'h020};
-  string       register_names   [REGISTERS] = '{"STATUS", "EVENT"};
+  logic [11:0] register_address [REGISTERS] = '{12'h000, 12'h008, 12'h020};
+  string       register_names   [REGISTERS] = '{"ID", "STATUS", "EVENT"};
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output bit done);
     done = 1'b0;
@@ -194,10 +194,11 @@ module reset_x_tb;
     end
     $display("RESET_X outputs 23 samples %0d unknown %0d", samples, failures);
 
-    // status and events as software reads them first
+    // identity, status and events as software reads them first
     register_failures = 0;
     for (int i = 0; i < REGISTERS; i++) begin
       apb_read(register_address[i], value, done);
+      $display("RESET_X read %s %h", register_names[i], value);
       if (!done || $isunknown(value)) begin
         register_failures++;
         $display("RESET_X unknown %s read %b%s", register_names[i], value, done ? "" : " with no ready");
