@@ -1,0 +1,489 @@
+# ----------------------------------------------------------------------------
+# spare_plan.py : ECO 2 spare clusters and revision bit cells
+# ----------------------------------------------------------------------------
+import argparse
+import collections
+import math
+import re
+import sys
+
+import numpy
+
+sys.path.insert(0, __file__.rsplit("/", 1)[0])
+from netlist import Netlist, is_physical  # noqa: E402
+
+# ----------------------------------------------------------------------------
+# Plan settings
+# ----------------------------------------------------------------------------
+HALO_UM = 3.5
+MOUTH_DEPTH_UM = 16.0
+MOUTH_SIDE_UM = 8.0
+EDGE_UM = 2.0
+SAMPLE_UM = 2.0
+SPARE_SHARE = 0.01
+GATES_PER_CLUSTER = 12
+FLOPS_PER_CLUSTER = 2
+FUNCTIONS_PER_CLUSTER = 8
+CONTROL_UNITS = ["u_apb_regs", "u_core_ctrl", "u_desc_unit", "u_buffer_reader", "u_engine_dispatch", "u_llr_input"]
+DENSE_UNITS = ["u_apb_regs", "u_core_ctrl", "u_desc_unit", "u_buffer_reader"]
+CLUSTERS_PER_DENSE_UNIT = 2
+FLOP_CELL = "SDFHx1_ASAP7_75t_R"
+TIE_LOW = "TIELOx1_ASAP7_75t_R"
+TIE_HIGH = "TIEHIx1_ASAP7_75t_R"
+REVISION = 0x02
+TOLERANCE_UM = 15.0
+MAX_FANOUT = 32
+TIES_PER_CLUSTER = 2
+
+# Buffers, delay cells and adders are left out of the mix: none of the fixes
+# that the spares are for needs a count or a buffer.
+NOT_IN_MIX = re.compile(r"^(BUF|HB|FA|HA|TIE|ICG|SDF|DFF|fakeram)")
+
+# Revision read path: the address decode of ID, its select and a multiplexer
+# for each bit in front of the read data register
+REVISION_GATES = [
+    ("eco2_revision_or_low", "OR5x1_ASAP7_75t_R"),
+    ("eco2_revision_or_high", "OR5x1_ASAP7_75t_R"),
+    ("eco2_revision_zero", "NOR2x1_ASAP7_75t_R"),
+    ("eco2_revision_select", "AND2x2_ASAP7_75t_R"),
+    ("eco2_revision_select_inv", "INVx1_ASAP7_75t_R"),
+] + [(f"eco2_revision_mux{bit}", "AO22x1_ASAP7_75t_R") for bit in range(8)]
+
+
+def function_of(cell):
+    match = re.match(r"^([A-Za-z0-9]+?)(x\d+p?\d*f?|xp\d+)_ASAP7", cell)
+    return match.group(1) if match else cell
+
+
+# ----------------------------------------------------------------------------
+# DEF reading
+# ----------------------------------------------------------------------------
+def read_def(path):
+    layout = {"rows": [], "components": {}, "nets": {}}
+    section = None
+    current = None
+    with open(path) as source:
+        for line in source:
+            text = line.strip()
+            if text.startswith("DIEAREA"):
+                numbers = [int(value) for value in re.findall(r"-?\d+", text)]
+                layout["die"] = numbers
+            elif text.startswith("UNITS DISTANCE MICRONS"):
+                layout["dbu"] = int(text.split()[3])
+            elif text.startswith("ROW "):
+                words = text.split()
+                x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
+                layout["rows"].append((y, x, x + count * step))
+            elif text.startswith("COMPONENTS "):
+                section = "components"
+            elif text.startswith("NETS "):
+                section = "nets"
+            elif text.startswith("END "):
+                section = None
+            elif section == "components" and text.startswith("- "):
+                words = text.split()
+                name = words[1].replace("\\", "")
+                placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", text)
+                if not placed:
+                    raise SystemExit(f"spare_plan: component {name} has no place on its first line")
+                layout["components"][name] = (words[2], int(placed.group(1)), int(placed.group(2)))
+            elif section == "nets":
+                if text.startswith("- "):
+                    current = text.split()[1].replace("\\", "")
+                    layout["nets"][current] = []
+                    text = text[len(text.split()[0]) + len(text.split()[1]) + 2:]
+                if current is not None and not text.startswith(("+", "NEW")):
+                    for inst, pin in re.findall(r"\( (\S+) (\S+) \)", text):
+                        layout["nets"][current].append((inst.replace("\\", ""), pin))
+                if text.startswith("+"):
+                    current = None
+    for key in ("die", "dbu"):
+        if key not in layout:
+            raise SystemExit(f"spare_plan: no {key} in {path}")
+    return layout
+
+
+def read_macro_size(lef_path, name):
+    text = open(lef_path).read()
+    match = re.search(r"MACRO %s\b.*?SIZE ([\d.]+) BY ([\d.]+)" % re.escape(name), text, re.S)
+    if not match:
+        raise SystemExit(f"spare_plan: no size of {name} in {lef_path}")
+    return float(match.group(1)), float(match.group(2))
+
+
+# ----------------------------------------------------------------------------
+# Geometry
+# ----------------------------------------------------------------------------
+def inside(point, box):
+    return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def keep_outs(layout, macro_size):
+    dbu = layout["dbu"]
+    width, height = macro_size
+    macros = []
+    for name, (cell, x, y) in layout["components"].items():
+        if cell == "fakeram_256x128":
+            macros.append((x / dbu, y / dbu, x / dbu + width, y / dbu + height))
+    if len(macros) != 8:
+        raise SystemExit(f"spare_plan: {len(macros)} SRAMs in the layout, 8 expected")
+    boxes = [(box[0] - HALO_UM, box[1] - HALO_UM, box[2] + HALO_UM, box[3] + HALO_UM) for box in macros]
+
+    # The channels between the facing macros of each row, with their mouths
+    die_height = layout["die"][3] / dbu
+    channels = []
+    for south in (True, False):
+        row = sorted(box for box in macros if (box[1] < die_height / 2) == south)
+        for first, second in ((row[0], row[1]), (row[2], row[3])):
+            x1, x2 = first[2], second[0]
+            if south:
+                spine_edge = first[3] + HALO_UM
+                channels.append((x1, first[1], x2, spine_edge))
+                channels.append((x1 - MOUTH_SIDE_UM, spine_edge, x2 + MOUTH_SIDE_UM, spine_edge + MOUTH_DEPTH_UM))
+            else:
+                spine_edge = first[1] - HALO_UM
+                channels.append((x1, spine_edge, x2, first[3]))
+                channels.append((x1 - MOUTH_SIDE_UM, spine_edge - MOUTH_DEPTH_UM, x2 + MOUTH_SIDE_UM, spine_edge))
+    return boxes, channels
+
+
+def row_samples(layout):
+    dbu = layout["dbu"]
+    samples = []
+    for y, x1, x2 in layout["rows"]:
+        count = max(1, int((x2 - x1) / dbu / SAMPLE_UM))
+        for index in range(count + 1):
+            samples.append((x1 / dbu + (x2 - x1) / dbu * index / count, y / dbu + 0.135))
+    return samples
+
+
+# ----------------------------------------------------------------------------
+# Netlist counts
+# ----------------------------------------------------------------------------
+def control_functions(netlist):
+    """Functions of the gates in the fan-in cones of the control units' registers."""
+    owner = {}
+    for name, (cell, pins) in netlist.instances.items():
+        if not cell.startswith(("SDFH", "DFF")):
+            continue
+        unit = name.split(".")[0]
+        if unit not in CONTROL_UNITS:
+            continue
+        pending = [pins.get("D")]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net is None:
+                continue
+            net = netlist.resolve(net)
+            if net in seen:
+                continue
+            seen.add(net)
+            for driver, _ in netlist.drivers.get(net, []):
+                cell = netlist.cell(driver)
+                if cell.startswith(("SDFH", "DFF", "fakeram", "ICG")) or driver in owner:
+                    continue
+                owner[driver] = unit
+                pending.extend(net_in for pin, net_in in netlist.instances[driver][1].items() if pin != "Y")
+    counts = collections.Counter()
+    cells = collections.defaultdict(collections.Counter)
+    for driver in owner:
+        cell = netlist.cell(driver)
+        counts[function_of(cell)] += 1
+        cells[function_of(cell)][re.sub(r"_ASAP7_75t_\w+$", "", cell)] += 1
+    return counts, cells
+
+
+def cluster_mix(counts, cells):
+    ranked = [(function, count) for function, count in counts.most_common() if not NOT_IN_MIX.match(function)]
+    top = ranked[:FUNCTIONS_PER_CLUSTER]
+    total = sum(count for _, count in top)
+    shares = [(function, GATES_PER_CLUSTER * count / total) for function, count in top]
+    slots = {function: int(share) for function, share in shares}
+    left = GATES_PER_CLUSTER - sum(slots.values())
+    for function, share in sorted(shares, key=lambda item: (int(item[1]) - item[1], item[0]))[:left]:
+        slots[function] += 1
+    mix = []
+    for function, _ in top:
+        if not slots[function]:
+            continue
+        usable = [name for name, _ in cells[function].most_common() if not re.search(r"xp\d|x1p", name)]
+        if not usable:
+            raise SystemExit(f"spare_plan: no usable drive of {function}")
+        mix.append((function, usable[0] + "_ASAP7_75t_R", slots[function]))
+    return top, mix
+
+
+# ----------------------------------------------------------------------------
+# Clusters
+# ----------------------------------------------------------------------------
+def register_places(layout, prefix):
+    dbu = layout["dbu"]
+    places = []
+    for name, (cell, x, y) in layout["components"].items():
+        if cell.startswith("SDFH") and name.startswith(prefix + "."):
+            places.append((x / dbu, y / dbu))
+    if not places:
+        raise SystemExit(f"spare_plan: no register of {prefix}")
+    return places
+
+
+def two_means(places):
+    """Two centres of a unit's registers, split along its longer side."""
+    xs = [place[0] for place in places]
+    ys = [place[1] for place in places]
+    axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
+    ordered = sorted(places, key=lambda place: place[axis])
+    halves = [ordered[:len(ordered) // 2], ordered[len(ordered) // 2:]]
+    return [(sum(p[0] for p in half) / len(half), sum(p[1] for p in half) / len(half)) for half in halves]
+
+
+def choose_clusters(layout, samples, blocked, channels, count, seeds):
+    """Seeds first, then the row point outside the channels that lies farthest
+    from any cluster, until the count is reached. Channel rows are reached
+    from outside them and are measured, not chosen."""
+    points = numpy.array(samples)
+    free = numpy.ones(len(samples), dtype=bool)
+    for box in blocked:
+        free &= ~((points[:, 0] >= box[0]) & (points[:, 0] <= box[2]) & (points[:, 1] >= box[1]) & (points[:, 1] <= box[3]))
+    die = [value / layout["dbu"] for value in layout["die"]]
+    free &= (points[:, 0] >= die[0] + EDGE_UM) & (points[:, 0] <= die[2] - EDGE_UM)
+    free &= (points[:, 1] >= die[1] + EDGE_UM) & (points[:, 1] <= die[3] - EDGE_UM)
+    candidates = points[free]
+    in_channel = numpy.zeros(len(samples), dtype=bool)
+    for box in channels:
+        in_channel |= (points[:, 0] >= box[0]) & (points[:, 0] <= box[2]) & (points[:, 1] >= box[1]) & (points[:, 1] <= box[3])
+
+    def reach(place):
+        return numpy.abs(points[:, 0] - place[0]) + numpy.abs(points[:, 1] - place[1])
+
+    def nearest_candidate(point):
+        steps = numpy.abs(candidates[:, 0] - point[0]) + numpy.abs(candidates[:, 1] - point[1])
+        return tuple(float(value) for value in candidates[int(numpy.argmin(steps))])
+
+    clusters = []
+    nearest = numpy.full(len(samples), numpy.inf)
+    for seed, tag in seeds:
+        place = nearest_candidate(seed)
+        clusters.append((place, tag))
+        nearest = numpy.minimum(nearest, reach(place))
+    while len(clusters) < count:
+        far = int(numpy.argmax(numpy.where(in_channel, -1.0, nearest)))
+        place = nearest_candidate(samples[far])
+        clusters.append((place, "cover"))
+        nearest = numpy.minimum(nearest, reach(place))
+    return clusters, nearest.tolist(), in_channel.tolist()
+
+
+# ----------------------------------------------------------------------------
+# Named nets for the spare flops
+# ----------------------------------------------------------------------------
+def clock_leaves(layout):
+    """Nets of a gated clock branch that clock registers, with their sinks' centre."""
+    dbu = layout["dbu"]
+    components = layout["components"]
+    driver_of = {}
+    input_of = {}
+    for net, pins in layout["nets"].items():
+        for inst, pin in pins:
+            if inst == "PIN" or inst not in components:
+                continue
+            cell = components[inst][0]
+            if pin in ("GCLK", "Y"):
+                driver_of[net] = (inst, cell)
+            if pin in ("A", "CLK") and re.match(r"^(BUF|INV|CKINV|ICG)", cell):
+                input_of[inst] = net
+
+    def gated(net):
+        for _ in range(32):
+            if net not in driver_of:
+                return False
+            inst, cell = driver_of[net]
+            if cell.startswith("ICG"):
+                return True
+            if not re.match(r"^(BUF|INV|CKINV)", cell) or inst not in input_of:
+                return False
+            net = input_of[inst]
+        return False
+
+    leaves = []
+    for net, pins in layout["nets"].items():
+        sinks = [components[inst] for inst, pin in pins
+                 if pin == "CLK" and inst in components and components[inst][0].startswith("SDFH")]
+        if sinks and gated(net):
+            centre = (sum(s[1] for s in sinks) / len(sinks) / dbu, sum(s[2] for s in sinks) / len(sinks) / dbu)
+            leaves.append((net, centre, len(pins) - 1))
+    return leaves
+
+
+def enable_nets(layout):
+    dbu = layout["dbu"]
+    components = layout["components"]
+    found = []
+    for net, pins in layout["nets"].items():
+        sinks = [components[inst] for inst, pin in pins if pin == "SE" and inst in components
+                 and components[inst][0].startswith("SDFH")]
+        if sinks:
+            centre = (sum(s[1] for s in sinks) / len(sinks) / dbu, sum(s[2] for s in sinks) / len(sinks) / dbu)
+            found.append((net, centre, len(pins) - 1))
+    return found
+
+
+# ----------------------------------------------------------------------------
+# Plan
+# ----------------------------------------------------------------------------
+def lef_inputs(path):
+    inputs = {}
+    for macro, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", open(path).read(), re.S | re.M):
+        inputs[macro] = re.findall(r"PIN (\w+)\s+DIRECTION INPUT", body)
+    return inputs
+
+
+def arguments():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True, help="final DEF of the start database")
+    parser.add_argument("--netlist", required=True, help="final netlist of the start database")
+    parser.add_argument("--lef", required=True, help="LEF of the SRAM")
+    parser.add_argument("--cell-lef", required=True, help="LEF of the cells of the spares")
+    parser.add_argument("--start-hash", required=True, help="hash of the start DEF, for the header")
+    parser.add_argument("--out", required=True)
+    return parser.parse_args()
+
+
+def main():
+    args = arguments()
+    layout = read_def(args.def_path)
+    netlist = Netlist(args.netlist)
+    placed = sum(1 for cell, _ in netlist.instances.values() if not is_physical(cell))
+
+    counts, cells = control_functions(netlist)
+    top, mix = cluster_mix(counts, cells)
+    cluster_cells = sum(slots for _, _, slots in mix) + FLOPS_PER_CLUSTER + TIES_PER_CLUSTER
+    count = round(SPARE_SHARE * placed / cluster_cells)
+
+    halos, channels = keep_outs(layout, read_macro_size(args.lef, "fakeram_256x128"))
+    samples = row_samples(layout)
+    seeds = []
+    for unit in DENSE_UNITS:
+        for centre in two_means(register_places(layout, unit)):
+            seeds.append((centre, unit))
+    clusters, nearest, in_channel = choose_clusters(layout, samples, halos + channels, channels, count, seeds)
+    reach = max(nearest)
+    reach_outside = max(value for value, channel in zip(nearest, in_channel) if not channel)
+
+    read_registers = {}
+    for name, (cell, x, y) in layout["components"].items():
+        match = re.match(r"^u_apb_regs\.read_data\[([0-7])\]", name)
+        if match:
+            read_registers[int(match.group(1))] = name
+    read_places = [(layout["components"][name][1] / layout["dbu"], layout["components"][name][2] / layout["dbu"])
+                   for name in read_registers.values()]
+    if len(read_places) != 8:
+        raise SystemExit(f"spare_plan: {len(read_places)} read data registers of bits 0 to 7 found, 8 expected")
+    revision_seed = (sum(p[0] for p in read_places) / 8, sum(p[1] for p in read_places) / 8)
+    usable = [sample for sample in samples if not any(inside(sample, box) for box in halos + channels)]
+    revision_place = min(usable, key=lambda sample: (distance(sample, revision_seed), sample))
+
+    leaves = clock_leaves(layout)
+    enables = enable_nets(layout)
+    if not leaves or not enables:
+        raise SystemExit("spare_plan: no gated clock leaf or scan enable net found")
+
+    lines = []
+    lines.append("# spare_plan.tsv : ECO 2 spare clusters and revision bit cells")
+    lines.append(f"# Generated by scripts/spare_plan.py from the final database of release 1.2 "
+                 f"(6_final.def {args.start_hash}); do not edit by hand.")
+    lines.append(f"# placed_cells {placed}")
+    lines.append(f"# control_functions " + " ".join(f"{function}={number}" for function, number in top))
+    lines.append(f"# cluster_mix " + " ".join(f"{cell}={slots}" for _, cell, slots in mix)
+                 + f" {FLOP_CELL}={FLOPS_PER_CLUSTER} {TIE_LOW}={TIES_PER_CLUSTER}")
+    lines.append(f"# clusters {len(clusters)} of {cluster_cells} cells, {len(clusters) * cluster_cells} spare cells")
+    lines.append(f"# distance_um {math.ceil(reach)}")
+    lines.append(f"# distance_outside_channels_um {math.ceil(reach_outside)}")
+    lines.append(f"# tolerance_um {TOLERANCE_UM:g}")
+    lines.append(f"# revision 0x{REVISION:02x}")
+    for index, (place, tag) in enumerate(clusters, start=1):
+        lines.append(f"# cluster c{index:02d} {place[0]:.2f} {place[1]:.2f} {tag}")
+    lines.append(f"# cluster revision {revision_place[0]:.2f} {revision_place[1]:.2f} u_apb_regs")
+    lines.append("instance\tcell\tcluster\tx_um\ty_um\tpins")
+
+    def row(instance, cell, cluster, place, pins):
+        lines.append(f"{instance}\t{cell}\t{cluster}\t{place[0]:.2f}\t{place[1]:.2f}\t{pins}")
+
+    # Each cluster's inputs are shared between its tie cells, so that no tie
+    # net comes near the fanout bound. A flop's clock and shift enable go to
+    # the nearest net of its kind that stays within the fanout bound.
+    inputs_of = lef_inputs(args.cell_lef)
+    added = collections.Counter()
+
+    def nearest_net(nets, place, taken):
+        usable = [item for item in nets if item[2] + added[item[0]] < MAX_FANOUT and item[0] not in taken]
+        return min(usable, key=lambda item: (distance(item[1], place), item[0]))[0]
+
+    for index, (place, tag) in enumerate(clusters, start=1):
+        cluster = f"c{index:02d}"
+        ties = [f"eco2_spare_{cluster}_tie{tie}" for tie in range(TIES_PER_CLUSTER)]
+        load = [0] * TIES_PER_CLUSTER
+        gates = []
+        for function, cell, slots in mix:
+            for slot in range(slots):
+                gates.append((f"eco2_spare_{cluster}_{function.lower()}{slot}", cell))
+        flops = [f"eco2_spare_{cluster}_flop{flop}" for flop in range(FLOPS_PER_CLUSTER)]
+        tie_of = {}
+        for name, cell in sorted(gates, key=lambda gate: -len(inputs_of[gate[1]])):
+            tie = load.index(min(load))
+            tie_of[name] = tie
+            load[tie] += len(inputs_of[cell])
+        for name in flops:
+            tie = load.index(min(load))
+            tie_of[name] = tie
+            load[tie] += 1
+        for tie, name in enumerate(ties):
+            row(name, TIE_LOW, cluster, place, f"L={name}_net")
+        for name, cell in gates:
+            row(name, cell, cluster, place, f"inputs={ties[tie_of[name]]}_net;Y=-")
+        clocks = []
+        for name in flops:
+            clock = nearest_net(leaves, place, clocks)
+            clocks.append(clock)
+            added[clock] += 1
+            enable = nearest_net(enables, place, [])
+            added[enable] += 1
+            row(name, FLOP_CELL, cluster, place,
+                f"CLK={clock};D={ties[tie_of[name]]}_net;SE={enable};SI=chain;QN=chain")
+
+    for bit in range(8):
+        value = (REVISION >> bit) & 1
+        high_pins = f"H=eco2_revision_bit{bit}" if value else "H=-"
+        low_pins = "L=-" if value else f"L=eco2_revision_bit{bit}"
+        row(f"eco2_revision_high{bit}", TIE_HIGH, "revision", revision_place, high_pins)
+        row(f"eco2_revision_low{bit}", TIE_LOW, "revision", revision_place, low_pins)
+    for name, cell in REVISION_GATES:
+        if name == "eco2_revision_or_low":
+            pins = ";".join(f"{pin}=port:apb_paddr[{bit}]" for pin, bit in zip("ABCDE", range(2, 7))) + ";Y=eco2_revision_or_low_net"
+        elif name == "eco2_revision_or_high":
+            pins = ";".join(f"{pin}=port:apb_paddr[{bit}]" for pin, bit in zip("ABCDE", range(7, 12))) + ";Y=eco2_revision_or_high_net"
+        elif name == "eco2_revision_zero":
+            pins = "A=eco2_revision_or_low_net;B=eco2_revision_or_high_net;Y=eco2_revision_zero_net"
+        elif name == "eco2_revision_select":
+            pins = f"A=eco2_revision_zero_net;B=was:{read_registers[0]}/D;Y=eco2_revision_select_net"
+        elif name == "eco2_revision_select_inv":
+            pins = "A=eco2_revision_select_net;Y=eco2_revision_select_inv_net"
+        else:
+            bit = int(name[-1])
+            pins = (f"A1=eco2_revision_select_net;A2=eco2_revision_bit{bit};"
+                    f"B1=eco2_revision_select_inv_net;B2=was:{read_registers[bit]}/D;Y=to:{read_registers[bit]}/D")
+        row(name, cell, "revision", revision_place, pins)
+
+    with open(args.out, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    print(f"spare_plan: {len(clusters)} clusters of {cluster_cells} cells, rows within {math.ceil(reach)} um "
+          f"({math.ceil(reach_outside)} um outside the channels), {placed} placed cells")
+
+
+if __name__ == "__main__":
+    main()
