@@ -1,0 +1,779 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# check_spares.py : ECO 2 spare cells and revision bits against plan
+# ----------------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import sys
+
+import numpy
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_report  # noqa: E402
+from spare_plan import keep_outs  # noqa: E402
+
+
+class InputError(Exception):
+    pass
+
+
+SRAM = "fakeram_256x128"
+BUFFER = re.compile(r"^(BUF|HB)")
+CHAIN_CELL = re.compile(r"^(BUF|HB|INV)")
+SCAN_FLOP = re.compile(r"^SDFH")
+TIE = re.compile(r"^TIE(HI|LO)")
+SPECIAL = re.compile(r"^(-$|chain$|was:|to:|port:)")
+READ_REGISTER = "u_apb_regs.read_data[{bit}]"
+SAMPLE_UM = 1.0
+MAX_HOPS = 64
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def pin_list(pins):
+    return ", ".join(f"{inst}/{pin}" for inst, pin in pins) or "none"
+
+
+# ----------------------------------------------------------------------------
+# LEF: sizes, sites and pin directions
+# ----------------------------------------------------------------------------
+def read_lefs(paths):
+    macros = {}
+    sites = {}
+    for path in paths:
+        macro = None
+        site = None
+        pin = None
+        properties = False
+        with open(path) as source:
+            for line in source:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "PROPERTYDEFINITIONS":
+                    properties = True
+                elif properties:
+                    properties = words[:2] != ["END", "PROPERTYDEFINITIONS"]
+                elif words[0] == "MACRO" and len(words) > 1:
+                    macro = {"size": None, "pins": {}, "class": None}
+                    macros[words[1]] = macro
+                    pin = None
+                elif words[0] == "SITE" and len(words) > 1 and macro is None:
+                    site = words[1]
+                elif words[0] == "SIZE" and len(words) >= 4:
+                    size = (float(words[1]), float(words[3]))
+                    if macro is not None:
+                        macro["size"] = size
+                    elif site is not None:
+                        sites[site] = size
+                elif words[0] == "CLASS" and macro is not None and pin is None:
+                    macro["class"] = words[1]
+                elif words[0] == "PIN" and macro is not None and len(words) > 1:
+                    pin = words[1]
+                    macro["pins"][pin] = None
+                elif words[0] == "DIRECTION" and pin is not None:
+                    macro["pins"][pin] = words[1]
+                elif words[0] == "END" and len(words) > 1:
+                    if pin is not None and words[1] == pin:
+                        pin = None
+                    elif site is not None and words[1] == site:
+                        site = None
+                    elif macro is not None and len(words) > 1 and macros.get(words[1]) is macro:
+                        macro = None
+    if not macros:
+        raise InputError(f"no MACRO in {' '.join(paths)}")
+    for name, macro in macros.items():
+        if macro["size"] is None:
+            raise InputError(f"LEF macro {name} has no SIZE")
+    return macros, sites
+
+
+# ----------------------------------------------------------------------------
+# DEF
+# ----------------------------------------------------------------------------
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
+
+
+class Layout:
+    def __init__(self):
+        self.dbu = None
+        self.die = None
+        self.rows = []
+        self.components = {}
+        self.ports = {}
+        self.nets = {}
+        self.net_use = {}
+        self.pin_net = {}
+
+    def connect(self, net, inst, pin):
+        self.nets[net].append((inst, pin))
+        key = (inst, pin)
+        if key in self.pin_net and self.pin_net[key] != net:
+            raise InputError(f"pin {inst}/{pin} on both {self.pin_net[key]} and {net}")
+        self.pin_net[key] = net
+
+
+def net_header(layout, text, current):
+    """Reads the connections of a net statement up to its first '+' or ';'."""
+    cut = len(text)
+    for mark in ("+", ";"):
+        position = text.find(mark)
+        if position >= 0:
+            cut = min(cut, position)
+    for inst, pin in CONNECTION.findall(text[:cut]):
+        layout.connect(current, unescape(inst), unescape(pin))
+    use = re.search(r"\+\s*USE\s+(\w+)", text)
+    if use:
+        layout.net_use[current] = use.group(1)
+    return cut < len(text)
+
+
+def read_def(path, components=True):
+    """Reads a DEF; with components False its COMPONENTS are skipped."""
+    layout = Layout()
+    declared = {}
+    counted = {"COMPONENTS": 0, "PINS": 0, "NETS": 0}
+    section = None
+    statement = []
+    current = None
+    in_header = False
+    with open(path) as source:
+        for line in source:
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            if section is None:
+                words = text.split()
+                if words[0] in counted:
+                    if len(words) < 3 or not words[1].isdigit():
+                        raise InputError(f"{path}: section line not read: {text[:80]}")
+                    section = words[0]
+                    declared[section] = int(words[1])
+                elif words[0] == "UNITS" and text.startswith("UNITS DISTANCE MICRONS"):
+                    layout.dbu = int(words[3])
+                elif words[0] == "DIEAREA":
+                    numbers = [int(value) for value in re.findall(r"-?\d+", text)]
+                    if len(numbers) != 4:
+                        raise InputError(f"{path}: DIEAREA not read: {text[:80]}")
+                    layout.die = numbers
+                elif words[0] == "ROW":
+                    if len(words) < 12 or words[6] != "DO" or words[8] != "BY" or words[10] != "STEP":
+                        raise InputError(f"{path}: ROW not read: {text[:80]}")
+                    layout.rows.append((words[2], int(words[3]), int(words[4]), int(words[7]), int(words[9]),
+                                        int(words[11])))
+                continue
+            if text.startswith("END "):
+                if text.split()[1] == section:
+                    if statement:
+                        raise InputError(f"{path}: {section} ends inside a statement")
+                    section = None
+                    current = None
+                continue
+
+            # Components
+            if section == "COMPONENTS":
+                if not components:
+                    continue
+                statement.append(text)
+                if not text.endswith(";"):
+                    continue
+                body = " ".join(statement)
+                statement = []
+                words = body.split()
+                if len(words) < 3 or words[0] != "-":
+                    raise InputError(f"{path}: component not read: {body[:80]}")
+                placed = PLACEMENT.search(body)
+                place = (int(placed.group(2)), int(placed.group(3)), placed.group(4)) if placed else None
+                layout.components[unescape(words[1])] = (words[2], place)
+                counted["COMPONENTS"] += 1
+
+            # Ports
+            elif section == "PINS":
+                statement.append(text)
+                if not text.endswith(";"):
+                    continue
+                body = " ".join(statement)
+                statement = []
+                words = body.split()
+                if len(words) < 2 or words[0] != "-":
+                    raise InputError(f"{path}: pin not read: {body[:80]}")
+                direction = re.search(r"\+\s*DIRECTION\s+(\w+)", body)
+                layout.ports[unescape(words[1])] = direction.group(1) if direction else None
+                counted["PINS"] += 1
+
+            # Nets: the connections and USE of each, the routing skipped
+            elif section == "NETS":
+                if text.startswith("- "):
+                    words = text.split(None, 2)
+                    current = unescape(words[1])
+                    if current in layout.nets:
+                        raise InputError(f"{path}: net {current} twice")
+                    layout.nets[current] = []
+                    counted["NETS"] += 1
+                    in_header = not net_header(layout, words[2] if len(words) > 2 else "", current)
+                    if text.endswith(";"):
+                        current = None
+                    continue
+                if current is None:
+                    raise InputError(f"{path}: net line outside a net: {text[:80]}")
+                if in_header:
+                    in_header = not net_header(layout, text, current)
+                elif "+ USE " in text:
+                    net_header(layout, text, current)
+                if text.endswith(";"):
+                    current = None
+
+    for key in counted:
+        if key == "COMPONENTS" and not components:
+            continue
+        if key not in declared:
+            raise InputError(f"{path}: no {key} section")
+        if declared[key] != counted[key]:
+            raise InputError(f"{path}: {key} declares {declared[key]} and holds {counted[key]}")
+    if section is not None:
+        raise InputError(f"{path}: {section} section not ended")
+    if components:
+        for key, value in (("UNITS DISTANCE MICRONS", layout.dbu), ("DIEAREA", layout.die)):
+            if value is None:
+                raise InputError(f"{path}: no {key}")
+        if not layout.rows:
+            raise InputError(f"{path}: no ROW")
+    return layout
+
+
+# ----------------------------------------------------------------------------
+# Plan
+# ----------------------------------------------------------------------------
+FACTS = ("distance_um", "distance_outside_channels_um", "tolerance_um", "revision")
+
+
+def read_plan(path):
+    facts = {}
+    clusters = {}
+    rows = []
+    header = None
+    with open(path) as source:
+        for number, line in enumerate(source, start=1):
+            text = line.rstrip("\n")
+            where = f"{path}:{number}"
+            if not text.strip():
+                continue
+            if text.startswith("#"):
+                words = text[1:].split()
+                if words and words[0] in FACTS:
+                    if len(words) != 2:
+                        raise InputError(f"{where}: fact not read: {text}")
+                    facts[words[0]] = int(words[1], 16) if words[0] == "revision" else float(words[1])
+                elif words and words[0] == "cluster":
+                    if len(words) != 5:
+                        raise InputError(f"{where}: cluster not read: {text}")
+                    clusters[words[1]] = (float(words[2]), float(words[3]))
+                continue
+            fields = text.split("\t")
+            if header is None:
+                if fields != ["instance", "cell", "cluster", "x_um", "y_um", "pins"]:
+                    raise InputError(f"{where}: header row expected, found: {text[:80]}")
+                header = fields
+                continue
+            if len(fields) != 6:
+                raise InputError(f"{where}: {len(fields)} fields, 6 expected")
+            instance, cell, cluster, x, y, pin_text = fields
+            if cluster not in clusters:
+                raise InputError(f"{where}: cluster {cluster} not declared")
+            if abs(float(x) - clusters[cluster][0]) > 0.005 or abs(float(y) - clusters[cluster][1]) > 0.005:
+                raise InputError(f"{where}: place of {instance} is not the centre of {cluster}")
+            pins = []
+            for item in pin_text.split(";"):
+                pin, equals, value = item.partition("=")
+                if not equals or not pin or not value:
+                    raise InputError(f"{where}: pin not read: {item}")
+                pins.append((pin, value))
+            rows.append({"instance": instance, "cell": cell, "cluster": cluster, "pins": pins})
+    for fact in FACTS:
+        if fact not in facts:
+            raise InputError(f"{path}: no '# {fact}' line")
+    if header is None or not rows:
+        raise InputError(f"{path}: no cell rows")
+    names = [row["instance"] for row in rows]
+    if len(set(names)) != len(names):
+        raise InputError(f"{path}: an instance is planned twice")
+    return facts, clusters, rows
+
+
+# ----------------------------------------------------------------------------
+# Connectivity
+# ----------------------------------------------------------------------------
+class Graph:
+    def __init__(self, layout, macros):
+        self.layout = layout
+        self.macros = macros
+        self.drivers = {}
+        self.loads = {}
+        unknown = sorted({cell for cell, _ in layout.components.values() if cell not in macros})
+        if unknown:
+            raise InputError(f"{len(unknown)} cells of the DEF not in the LEF files, such as {unknown[0]}")
+        for net, pins in layout.nets.items():
+            drivers = []
+            loads = []
+            for inst, pin in pins:
+                direction = self.direction(inst, pin)
+                if direction == "OUTPUT":
+                    drivers.append((inst, pin))
+                elif direction == "INPUT":
+                    loads.append((inst, pin))
+            self.drivers[net] = drivers
+            self.loads[net] = loads
+        self.register_names = {}
+        for name in layout.components:
+            if "$" in name:
+                self.register_names.setdefault(name.split("$")[0], []).append(name)
+
+    def cell(self, inst):
+        return self.layout.components[inst][0]
+
+    def direction(self, inst, pin):
+        """Direction as seen from the net: a top input port drives it."""
+        if inst == "PIN":
+            port = self.layout.ports.get(pin)
+            return {"INPUT": "OUTPUT", "OUTPUT": "INPUT"}.get(port)
+        if inst not in self.layout.components:
+            raise InputError(f"net pin on an unknown instance {inst}")
+        pins = self.macros[self.cell(inst)]["pins"]
+        if pin not in pins:
+            raise InputError(f"pin {pin} is not a pin of {self.cell(inst)} ({inst})")
+        return pins[pin]
+
+    def pins_of(self, cell, direction):
+        return [pin for pin, kind in self.macros[cell]["pins"].items() if kind == direction]
+
+    def resolve(self, name):
+        """An instance of the plan, by its own name or the register it names."""
+        if name in self.layout.components:
+            return name
+        found = self.register_names.get(name, [])
+        return found[0] if len(found) == 1 else None
+
+    def net_of(self, inst, pin):
+        return self.layout.pin_net.get((inst, pin))
+
+    def sequential(self, inst):
+        """Registers, latches, clock gates and macros, where a trace stops."""
+        cell = self.cell(inst)
+        return "CLK" in self.macros[cell]["pins"] or self.macros[cell]["class"] == "BLOCK"
+
+    def single_input(self, inst):
+        inputs = self.pins_of(self.cell(inst), "INPUT")
+        return self.net_of(inst, inputs[0]) if len(inputs) == 1 else None
+
+    def back_to(self, net, through, goal):
+        """Follows net back through cells matching through until goal(net,
+        driver) holds; returns the reason it stopped, or None when it held."""
+        for _ in range(MAX_HOPS):
+            drivers = self.drivers.get(net, [])
+            if len(drivers) != 1:
+                return f"{net} has {len(drivers)} drivers"
+            if goal(net, drivers[0]):
+                return None
+            inst, pin = drivers[0]
+            if inst == "PIN" or not through.match(self.cell(inst)):
+                return f"{net} is driven by {inst}/{pin}"
+            net = self.single_input(inst)
+            if net is None:
+                return f"{inst} has no input net"
+        return f"more than {MAX_HOPS} cells back from {net}"
+
+    def forward(self, net, through):
+        """Nets reached from net through cells matching through, with the
+        loads found on them."""
+        seen = {net}
+        pending = [net]
+        loads = []
+        while pending:
+            current = pending.pop()
+            for inst, pin in self.loads.get(current, []):
+                loads.append((inst, pin))
+                if inst == "PIN" or not through(inst):
+                    continue
+                for output in self.pins_of(self.cell(inst), "OUTPUT"):
+                    following = self.net_of(inst, output)
+                    if following is not None and following not in seen:
+                        seen.add(following)
+                        pending.append(following)
+        return seen, loads
+
+
+def cell_centre(macros, cell, place, dbu):
+    x, y, orient = place
+    width, height = macros[cell]["size"]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return x / dbu + width / 2, y / dbu + height / 2
+
+
+# ----------------------------------------------------------------------------
+# Pin rules
+# ----------------------------------------------------------------------------
+def check_pin(graph, start, row, pin, value, inst, driver_of):
+    """Returns the miss of one planned pin, or None."""
+    net = graph.net_of(inst, pin)
+    cell = row["cell"]
+    where = f"{inst}/{pin}"
+
+    if value == "-":
+        return None if net is None else f"{where} is on {net}, planned free"
+
+    if value == "chain":
+        if net is None:
+            return f"{where} is on no net, planned in the scan chain"
+        if pin == "SI":
+            stop = graph.back_to(net, CHAIN_CELL, lambda _, driver: driver[0] not in ("PIN", inst)
+                                 and driver[1] == "QN" and SCAN_FLOP.match(graph.cell(driver[0])))
+            return None if stop is None else f"{where} is not driven by a scan flop QN ({stop})"
+        _, loads = graph.forward(net, lambda load: CHAIN_CELL.match(graph.cell(load)) is not None)
+        if any(load != "PIN" and load != inst and load_pin == "SI" and SCAN_FLOP.match(graph.cell(load))
+               for load, load_pin in loads):
+            return None
+        return f"{where} reaches no scan flop SI"
+
+    if value.startswith("was:"):
+        target = value[4:]
+        old = start.get(target)
+        if net is None:
+            return f"{where} is on no net, planned on {old} (was {target})"
+        stop = graph.back_to(net, BUFFER, lambda current, _: current == old)
+        return None if stop is None else f"{where} is on {net}, not on {old} that drove {target} ({stop})"
+
+    if value.startswith("to:"):
+        target_inst, _, target_pin = value[3:].rpartition("/")
+        resolved = graph.resolve(target_inst)
+        if resolved is None:
+            return f"{where}: {target_inst} not found"
+        target_net = graph.net_of(resolved, target_pin)
+        if net is None or target_net is None:
+            return f"{where} does not drive {value[3:]} (no net)"
+        stop = graph.back_to(target_net, BUFFER, lambda _, driver: driver == (inst, pin))
+        return None if stop is None else f"{value[3:]} is not driven by {where} ({stop})"
+
+    if value.startswith("port:"):
+        port = value[5:]
+        port_net = graph.net_of("PIN", port)
+        if port_net is None:
+            return f"{where}: port {port} is on no net"
+        reached, _ = graph.forward(port_net, lambda load: BUFFER.match(graph.cell(load)) is not None)
+        if net in reached:
+            return None
+        return f"{where} is on {net}, not on port {port} or behind its input buffer"
+
+    # A named net
+    if net != value:
+        return f"{where} is on {net or 'no net'}, planned on {value}"
+    if pin == "CLK" and graph.layout.net_use.get(net) != "CLOCK":
+        return f"{where}: {net} is not a clock net"
+    direction = graph.macros[cell]["pins"][pin]
+    drivers = graph.drivers.get(net, [])
+    if direction == "OUTPUT":
+        if drivers != [(inst, pin)]:
+            return f"{net} is driven by {pin_list(drivers)}, planned {where} alone"
+    elif net in driver_of:
+        planned_inst, planned_pin, planned_row = driver_of[net]
+        if TIE.match(planned_row["cell"]) and planned_row["cluster"] != row["cluster"]:
+            return f"{where} is tied by {planned_inst} of another cluster"
+        if drivers != [(planned_inst, planned_pin)]:
+            return f"{net} on {where} is driven by {pin_list(drivers)}, planned {planned_inst}/{planned_pin}"
+    return None
+
+
+# ----------------------------------------------------------------------------
+# Groups of the report, each returning its line and its misses
+# ----------------------------------------------------------------------------
+def check_instances(layout, macros, clusters, rows, tolerance):
+    found = []
+    present = wrong_cell = unplaced = far = 0
+    farthest = 0.0
+    centres = {}
+    for row in rows:
+        inst = row["instance"]
+        if inst not in layout.components:
+            found.append(f"{inst} is missing")
+            continue
+        present += 1
+        cell, place = layout.components[inst]
+        if cell != row["cell"]:
+            wrong_cell += 1
+            found.append(f"{inst} is {cell}, planned {row['cell']}")
+        if place is None:
+            unplaced += 1
+            found.append(f"{inst} is not placed")
+            continue
+        centre = cell_centre(macros, cell, place, layout.dbu)
+        centres[inst] = centre
+        target = clusters[row["cluster"]]
+        step = abs(centre[0] - target[0]) + abs(centre[1] - target[1])
+        farthest = max(farthest, step)
+        if step > tolerance:
+            far += 1
+            found.append(f"{inst} stands {step:.2f} um from the centre of {row['cluster']} "
+                         f"(tolerance {tolerance:g} um)")
+    text = (f"{len(rows)} planned, {present} present, {wrong_cell} of another cell, {unplaced} unplaced, "
+            f"{far} beyond {tolerance:g} um (farthest {farthest:.2f} um)")
+    return text, found, centres
+
+
+def check_pins(graph, rows, start, start_nets):
+    macros = graph.macros
+    driver_of = {}
+    for row in rows:
+        for pin, value in row["pins"]:
+            if pin != "inputs" and macros[row["cell"]]["pins"][pin] == "OUTPUT" and not SPECIAL.match(value):
+                driver_of[value] = (row["instance"], pin, row)
+    found = []
+    planned_pins = 0
+    for row in rows:
+        inst = row["instance"]
+        if graph.layout.components.get(inst, (None,))[0] != row["cell"]:
+            continue
+        for pin, value in row["pins"]:
+            if pin == "inputs":
+                pins = [(name, value) for name in graph.pins_of(row["cell"], "INPUT")]
+            else:
+                pins = [(pin, value)]
+            for name, net in pins:
+                planned_pins += 1
+                miss = check_pin(graph, start, row, name, net, inst, driver_of)
+                if miss:
+                    found.append(miss)
+                if net.startswith("eco2_") and net in start_nets:
+                    found.append(f"{inst}/{name}: {net} already existed in release 1.2")
+                elif not SPECIAL.match(net) and not net.startswith("eco2_") and net not in start_nets:
+                    found.append(f"{inst}/{name}: {net} is not a net of release 1.2")
+    return f"{planned_pins} planned pins of the present cells, {len(found)} not as planned", found
+
+
+def check_revision(graph, rows, planned_revision):
+    layout = graph.layout
+    found = []
+    bits = sorted({int(row["instance"][len("eco2_revision_high"):]) for row in rows
+                   if re.match(r"^eco2_revision_high\d+$", row["instance"])})
+    by_name = {row["instance"]: row for row in rows}
+    revision = 0
+    known = True
+    for bit in bits:
+        net = f"eco2_revision_bit{bit}"
+        twins = [(f"eco2_revision_high{bit}", "H"), (f"eco2_revision_low{bit}", "L")]
+        planned = [twin for twin in twins if twin[0] in by_name and (twin[1], net) in by_name[twin[0]]["pins"]]
+        if len(planned) != 1:
+            raise InputError(f"plan: bit {bit} has {len(planned)} tie cells on {net}")
+        planned = planned[0]
+        other = twins[1] if planned == twins[0] else twins[0]
+
+        # Tie cell
+        if net not in layout.nets:
+            found.append(f"bit {bit}: no net {net}")
+            known = False
+            continue
+        drivers = graph.drivers[net]
+        if len(drivers) != 1 or drivers[0][0] == "PIN" or not TIE.match(graph.cell(drivers[0][0])):
+            found.append(f"bit {bit}: {net} is driven by {pin_list(drivers)}, one tie cell expected")
+            known = False
+            continue
+        if drivers[0] != planned:
+            found.append(f"bit {bit}: {net} is driven by {pin_list(drivers)}, planned {pin_list([planned])}")
+        other_net = graph.net_of(*other) if other[0] in layout.components else None
+        if other_net is not None and other_net != net:
+            found.append(f"bit {bit}: {pin_list([other])} is on {other_net}, planned free")
+        if graph.cell(drivers[0][0]).startswith("TIEHI"):
+            revision |= 1 << bit
+
+        # Registers reached
+        # Every port, macro pin or register pin reached other than the read
+        # data register's D is a miss, not only another register's D.
+        register = graph.resolve(READ_REGISTER.format(bit=bit))
+        _, loads = graph.forward(net, lambda load: not graph.sequential(load))
+        ends = sorted({(inst, pin) for inst, pin in loads if inst == "PIN" or graph.sequential(inst)})
+        if register is None or (register, "D") not in ends:
+            found.append(f"bit {bit}: {net} does not reach {READ_REGISTER.format(bit=bit)}/D")
+        others = [end for end in ends if end != (register, "D")]
+        if others:
+            more = f" and {len(others) - 4} more" if len(others) > 4 else ""
+            found.append(f"bit {bit}: {net} also reaches {pin_list(others[:4])}{more}")
+
+    if not known:
+        return f"not known, {len(bits)} bits traced (plan 0x{planned_revision:02x})", found
+    if revision != planned_revision:
+        found.append(f"the tie cells read 0x{revision:02x}, planned 0x{planned_revision:02x}")
+    return f"0x{revision:02x} read from the tie cells of {len(bits)} bits (plan 0x{planned_revision:02x})", found
+
+
+def row_points(layout, sites):
+    samples = []
+    for site, x, y, count_x, count_y, step_x in layout.rows:
+        if site not in sites:
+            raise InputError(f"site {site} of the rows not in the LEF files")
+        if count_y != 1:
+            raise InputError(f"a row of {count_y} sites high is not read")
+        start_x = x / layout.dbu
+        end_x = (x + count_x * step_x) / layout.dbu
+        xs = numpy.append(numpy.arange(start_x, end_x, SAMPLE_UM), end_x)
+        middle = y / layout.dbu + sites[site][1] / 2
+        samples.append(numpy.column_stack((xs, numpy.full(len(xs), middle))))
+    return numpy.concatenate(samples)
+
+
+def channel_boxes(layout, macros):
+    if SRAM not in macros:
+        raise InputError(f"no {SRAM} in the LEF files")
+    srams = {
+        "dbu": layout.dbu,
+        "die": layout.die,
+        "components": {name: (cell, place[0], place[1]) for name, (cell, place) in layout.components.items()
+                       if cell == SRAM and place is not None},
+    }
+    try:
+        _, channels = keep_outs(srams, macros[SRAM]["size"])
+    except SystemExit as error:
+        raise InputError(str(error))
+    return channels
+
+
+def check_distance(layout, macros, sites, clusters, rows, centres, facts):
+    # The revision cluster holds no spare cells, so it is not one of the centres.
+    found = []
+    members = {}
+    for row in rows:
+        if row["cluster"] != "revision" and row["instance"] in centres:
+            members.setdefault(row["cluster"], []).append(centres[row["instance"]])
+    placed = []
+    for name in sorted(cluster for cluster in clusters if cluster != "revision"):
+        if name not in members:
+            found.append(f"cluster {name} has no placed cell")
+            continue
+        points = members[name]
+        placed.append((sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
+    if not placed:
+        raise InputError("no spare cluster has a placed cell")
+
+    # Row points and their nearest centre
+    points = row_points(layout, sites)
+    nearest = numpy.full(len(points), numpy.inf)
+    for x, y in placed:
+        nearest = numpy.minimum(nearest, numpy.abs(points[:, 0] - x) + numpy.abs(points[:, 1] - y))
+    in_channel = numpy.zeros(len(points), dtype=bool)
+    for box in channel_boxes(layout, macros):
+        in_channel |= ((points[:, 0] >= box[0]) & (points[:, 0] <= box[2])
+                       & (points[:, 1] >= box[1]) & (points[:, 1] <= box[3]))
+    outside = numpy.where(in_channel, -1.0, nearest)
+
+    # Figures against the limits
+    reach = float(nearest.max())
+    reach_outside = max(0.0, float(outside.max()))
+    limit = facts["distance_um"]
+    limit_outside = facts["distance_outside_channels_um"]
+    if reach > limit:
+        worst = points[int(numpy.argmax(nearest))]
+        found.append(f"row point ({worst[0]:.2f}, {worst[1]:.2f}) is {reach:.2f} um from the nearest cluster "
+                     f"(limit {limit:g} um)")
+    if reach_outside > limit_outside:
+        worst = points[int(numpy.argmax(outside))]
+        found.append(f"row point ({worst[0]:.2f}, {worst[1]:.2f}) outside the channels is {reach_outside:.2f} um "
+                     f"from the nearest cluster (limit {limit_outside:g} um)")
+    text = (f"{len(points)} row points of {len(layout.rows)} rows within {reach:.2f} um of {len(placed)} "
+            f"cluster centres as placed (limit {limit:g} um), {reach_outside:.2f} um outside the channels "
+            f"(limit {limit_outside:g} um)")
+    return text, found
+
+
+def check_threshold(layout, rows):
+    found = []
+    checked = 0
+    for row in rows:
+        inst = row["instance"]
+        if not re.match(r"^eco2_(spare_|revision_high|revision_low)", inst) or inst not in layout.components:
+            continue
+        checked += 1
+        cell = layout.components[inst][0]
+        if cell.endswith("_SL"):
+            found.append(f"{inst} is SLVT ({cell})")
+    return f"{len(found)} of {checked} spare and bit cells SLVT", found
+
+
+# ----------------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------------
+def arguments():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--def", dest="def_path", required=True, help="final DEF of ECO 2")
+    parser.add_argument("--start", required=True, help="final DEF of release 1.2")
+    parser.add_argument("--lef", action="append", required=True, help="cell and SRAM LEF files")
+    parser.add_argument("--out", required=True)
+    return parser.parse_args()
+
+
+def start_nets_of(path, rows):
+    """Nets of release 1.2: all names, and the net of each 'was:' pin."""
+    wanted = set()
+    for row in rows:
+        for _, value in row["pins"]:
+            if value.startswith("was:"):
+                target_inst, _, target_pin = value[4:].rpartition("/")
+                wanted.add((target_inst, target_pin))
+    layout = read_def(path, components=False)
+    found = {}
+    for (inst, pin), net in layout.pin_net.items():
+        for name in {inst, inst.split("$")[0]}:
+            if (name, pin) in wanted:
+                found.setdefault((name, pin), []).append(net)
+    start = {}
+    for inst, pin in wanted:
+        nets = found.get((inst, pin), [])
+        if len(nets) != 1:
+            raise InputError(f"{path}: {len(nets)} nets on {inst}/{pin}, one expected")
+        start[f"{inst}/{pin}"] = nets[0]
+    return start, set(layout.nets)
+
+
+def check(args):
+    for path in [args.plan, args.def_path, args.start] + args.lef:
+        if not os.path.isfile(path):
+            raise InputError(f"no file {path}")
+    facts, clusters, rows = read_plan(args.plan)
+    macros, sites = read_lefs(args.lef)
+    for row in rows:
+        if row["cell"] not in macros:
+            raise InputError(f"planned cell {row['cell']} not in the LEF files")
+        for pin, value in row["pins"]:
+            if pin != "inputs" and pin not in macros[row["cell"]]["pins"]:
+                raise InputError(f"plan: {pin} is not a pin of {row['cell']} ({row['instance']})")
+            if value == "chain" and pin not in ("SI", "QN"):
+                raise InputError(f"plan: {row['instance']}/{pin} is 'chain', which only SI and QN can be")
+    layout = read_def(args.def_path)
+    graph = Graph(layout, macros)
+    start, start_nets = start_nets_of(args.start, rows)
+
+    lines = [f"spares: {args.def_path} against {args.plan}"]
+    misses = []
+
+    def group(label, text, found):
+        lines.append(f"{label:<12s}{text}  {'PASS' if not found else 'FAIL'}")
+        misses.extend(f"miss {label}: {miss}" for miss in found)
+
+    text, found, centres = check_instances(layout, macros, clusters, rows, facts["tolerance_um"])
+    group("instances", text, found)
+    group("pins", *check_pins(graph, rows, start, start_nets))
+    group("revision", *check_revision(graph, rows, facts["revision"]))
+    group("distance", *check_distance(layout, macros, sites, clusters, rows, centres, facts))
+    group("threshold", *check_threshold(layout, rows))
+
+    lines.extend(misses)
+    lines.append("SPARES PASS" if not misses else f"SPARES FAIL: {len(misses)} misses")
+    check_report.write(args.out, lines)
+    return 0 if not misses else 1
+
+
+if __name__ == "__main__":
+    check_report.run("spares", check, arguments(), (InputError, OSError, ValueError, IndexError, KeyError))
