@@ -631,7 +631,7 @@ registers used are given in the following table.
    * - 0x000
      - ID
      - RO
-     - reads 0x4851_0101 with ECO 1, 0x4851_0100 before
+     - reads 0x4851_0102 with ECO 2, 0x4851_0101 with ECO 1, 0x4851_0100 before
    * - 0x004
      - CONTROL
      - WO
@@ -1040,3 +1040,50 @@ views. On the database of release 1.0 (run s08) the layout tool's own extraction
 more wire capacitance than the hand-off SPEF, and timing the block on it missed the
 sign-off's setup slack by 5 ps. This comparison was not repeated on the layouts of
 releases 1.1 and 1.2.
+
+12 Spare cells and metal-only changes
+=====================================
+
+This section was added by ECO 2. Release 1.3 carries 43 clusters of spare cells and a
+metal-programmable revision in its base layers, so that a fix after tapeout needs new metal
+masks only. The plan, the cluster mix and the pin connections are given in the
+specification, section 9, and every spare cell is named in ``eco/eco2/spare_plan.tsv``.
+The spares are given in the following table.
+
+.. list-table:: Table 22. Spares of release 1.3
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Item
+     - Value
+     - Source
+   * - Clusters
+     - 43 of 16 cells, 688 cells, RVT
+     - spare plan
+   * - Gates of a cluster
+     - 5 INVx1, 2 AO32x1, AO221x1, AO33x2, AO21x1, AND2x2, OA21x2
+     - spare plan
+   * - Flops of a cluster
+     - 2 SDFHx1 on gated leaf nets, in the scan chains
+     - spare plan
+   * - Ties of a cluster
+     - 2 TIELOx1, each on at most 19 pins
+     - spare plan
+   * - Reach
+     - every row within 70 um of a cluster, 29 um outside the SRAM channels
+     - spare plan
+   * - Revision
+     - ID bits [7:0], 0x02, eight abutting tie-high and tie-low pairs at about (28, 218) um
+     - specification, section 9.5
+
+A metal-only change takes its cells from the nearest clusters. Each input that it uses is
+cut from its tie net and joined to the new net, each output that it uses gets a net, and a
+spare flop keeps its clock, shift enable and chain. Such a change reroutes on M1 to M7 and
+adds vias from V1 upward, and changes no base layer. It is timed, extracted and checked as
+a layout change, and the frozen check of the sign-off with ``base_layers`` kept shows that
+the base layers are unchanged. A flip of one revision bit changes V1 and M2 over 0.162 um
+beside its pair.
+
+The spares add 688 cells and the revision 29, with 87 delay cells from the hold repair of
+the new shift links. They leave every pin, the outline and the place of every cell of
+release 1.2 unchanged, and their clock and power figures are those of the README.

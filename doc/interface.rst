@@ -315,7 +315,7 @@ writes to unmapped addresses or to read-only registers are ignored without an er
    * - 0x000
      - ID
      - RO
-     - 0x4851_0101
+     - 0x4851_0102
      - identification, [7:0] revision
    * - 0x004
      - CONTROL
@@ -379,7 +379,10 @@ writes to unmapped addresses or to read-only registers are ignored without an er
      - [7:0] LAST, latency of the latest read-out, saturating at 255 (section 6.1)
 
 LATENCY, EVENT bit 10 and IRQ_ENABLE bit 10 were added by ECO 1, which also raised the
-revision in ID bits [7:0] from 0x00 to 0x01. ID bits [31:8] are 0x4851_01 in every revision.
+revision in ID bits [7:0] from 0x00 to 0x01. ECO 2 raised it to 0x02 and made each of the
+eight bits metal-programmable (specification, section 9.5), so a later metal-only change
+can raise it again without a change of the base layers. ID bits [31:8] are 0x4851_01 in
+every revision. ID reads known from the first access after an APB reset.
 
 The bits of STATUS are given in the following table. Bits 1, 3, 4 and 5 come from the core
 through two-flop synchronizers and follow it a few APB cycles late.

@@ -1240,3 +1240,206 @@ among them and minislot repetitions of 16 beats or more, with the source always 
 the sink always ready. The bound of 990 allows a stall for the rare beat that touches three
 or four words of a row. The run also gives the full-load activity for sign-off power, against which
 the idle and partial-load runs are compared.
+
+9 Spare cells and revision
+==========================
+
+This section was added by ECO 2, which places spare cells and a metal-programmable
+revision in the base layers of release 1.3, so that a fix after tapeout needs new metal
+masks only. ECO 2 changes no port and no function other than the revision. Its stage runs
+on the final database of release 1.2 and is described in section 9.6.
+
+9.1 Fixes the spares serve
+--------------------------
+
+The spares are sized for three kinds of metal-only fix, given in the following table with
+the cells that each takes. The first is the event bit LATE of ECO 1 without its latency
+count: the decode of its condition, the core's event bit, the event register bit, its read
+data bit and the interrupt term.
+
+.. list-table:: Table 18. Fixes and their cells
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Fix
+     - Gates
+     - Flops
+     - Domains
+   * - Decode or event bit of the size of LATE, without a count
+     - 10 to 21
+     - 1 or 2
+     - one or both
+   * - Mask or polarity change in a control unit
+     - 1 or 2
+     - none
+     - one
+   * - Register of a few bits
+     - 2 to 4
+     - 2 to 4
+     - either
+
+A cluster of 12 gates and 2 flops holds one fix of the first kind within one domain. A fix
+that spans both domains, or a register of four bits, takes two neighbouring clusters, which
+is why the register file, core control, descriptor and read-out areas have two clusters each.
+
+9.2 Cluster mix and count
+-------------------------
+
+The gate mix follows the functions of the control logic, counted over the fan-in cones of
+the registers of ``apb_regs``, ``core_ctrl``, ``desc_unit``, ``buffer_reader``,
+``engine_dispatch`` and ``llr_input`` in the 1.2 netlist. Buffers, delay cells and adders
+are left out, since no fix of table 18 needs a count or a buffer. The eight most used
+functions share the 12 gate slots of a cluster by their counts, as given in the following
+table.
+
+.. list-table:: Table 19. Spare cluster
+   :header-rows: 1
+   :widths: 28 30 20 22
+
+   * - Function
+     - Count in the control logic
+     - Cell
+     - In a cluster
+   * - Inverter
+     - 3,056
+     - INVx1
+     - 5
+   * - AND-OR 3-2
+     - 1,083
+     - AO32x1
+     - 2
+   * - AND-OR 2-2-1
+     - 620
+     - AO221x1
+     - 1
+   * - AND-OR 3-3
+     - 515
+     - AO33x2
+     - 1
+   * - AND-OR 2-1
+     - 486
+     - AO21x1
+     - 1
+   * - AND 2
+     - 464
+     - AND2x2
+     - 1
+   * - OR-AND 2-1
+     - 464
+     - OA21x2
+     - 1
+   * - AND 3
+     - 306
+     - AND3x1
+     - 0
+   * - Scan flop, as every register
+     -
+     - SDFHx1
+     - 2
+   * - Tie-low
+     -
+     - TIELOx1
+     - 2
+
+Every spare is of the RVT flavour (``_75t_R``), none SLVT. About 1% of the 69,533 placed
+cells of release 1.2 gives 695 cells, which is 43 clusters of 16 cells, 688 spare cells.
+
+9.3 Places
+----------
+
+Two clusters stand at the register centres of each of ``apb_regs``, ``core_ctrl``,
+``desc_unit`` and ``buffer_reader``, one for each half of the unit along its longer side.
+The other 35 stand one by one at the free place nearest the row point that lies farthest
+from every cluster so far, counted over the rows outside the channels. No cluster stands in
+an SRAM halo, in a channel or in a channel mouth, since the channels' congestion set the
+floorplan (section 7.2). Distances are Manhattan, between a row point and the cluster
+centre.
+
+Every point of every standard-cell row lies within 70 um of a cluster, and every point
+outside the channels within 29 um. The channel rows are reached from the bands and the spine,
+across the SRAMs on M5 to M7, which the SRAMs leave free. The plan is generated from the 1.2
+database by ``scripts/spare_plan.py`` into ``eco/eco2/spare_plan.tsv``, which names every
+cell, its cluster centre and each pin's net. A spare stands within 15 um of its cluster
+centre.
+
+9.4 Pins of the spares
+----------------------
+
+Each pin of a spare is connected as given in the following table.
+
+.. list-table:: Table 20. Spare pins
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Pin
+     - Connection
+   * - Gate inputs
+     - one of the cluster's two tie-low nets, which share the inputs so that each ties at
+       most 19 pins, within the fanout bound of 32
+   * - Gate outputs
+     - free
+   * - Flop ``CLK``
+     - the leaf net of a gated branch nearest the cluster that stays within 32 loads; the
+       two flops of a cluster take two different nets
+   * - Flop ``D``
+     - a tie-low net of the cluster
+   * - Flop ``SE``
+     - the scan-enable net nearest the cluster that stays within 32 loads
+   * - Flop ``SI``, ``QN``
+     - stitched into the chain of the flop's clock domain, at the link whose detour through
+       the flop is shortest
+
+A flop whose clock pin is tied or gated off is an unclocked register to the timer, so every
+spare flop hangs on a live gated clock net. The 86 spare flops hang on 80 leaf nets, 82 of
+them in the ``clk`` domain and 4 in the ``apb_pclk`` domain, and add 86 loads to the tree
+against the skew margin of 4.5 ps of release 1.2. A flop on a gated branch draws clock
+power only while its gate is open, which keeps the partial-load share within its margin of
+about 0.19 mW. A sink on the raw core clock costs about 4 uW at partial load. Section 9.7
+gives the figures of the stage.
+
+The spare flops are in the scan chains, so the shift test reaches their clock pins and a
+metal-only change that uses one keeps its scan. Such a change moves the flop's ``D`` from
+its tie net to the new logic and may load ``QN``, which already drives the next shift input.
+A fix that needs a clock that its branch does not give moves ``CLK`` to another leaf net of
+the same domain, which is a metal change too, and is timed again. A spare flop has no reset,
+so it is unknown after reset until its branch clocks the tie-low value in. Its output feeds
+only a shift input, which the multiplexer of the next scan flop ignores while ``scan_en`` is
+0.
+
+9.5 Revision
+------------
+
+ID bits [7:0] come from eight metal-programmable bit cells in ``revision_id``. Each bit has
+a TIEHIx1 and a TIELOx1 cell that abut in one row. The bit's net is wired to one of them,
+and the other's output is free. Release 1.3 reads revision 0x02, so bit 1 is on its tie-high
+cell and the others on their tie-low cells. The pairs stand beside the read data registers
+of bits 0 to 7, at about (28, 218) um in the APB corner.
+
+A flip moves the bit's via from the output pin of one cell to the pin of its twin, 0.162 um
+away, and the short M2 wire to it. It changes V1 and M2 and at most the layers that the
+bit's net already uses, up to M4, and no base layer. The run record of ECO 2 works one flip
+through.
+
+Synthesis reads a tie cell as a constant, so the bit cells and their read path go in by an
+edit of their own rather than from the synthesized netlist. The read path decodes ID from
+``apb_paddr[11:2]`` by two OR5 gates and a NOR2, qualifies it with the read data of bit 0 of
+the old read path, which is 1 for an ID read in the setup phase with no reset and no write,
+and selects each bit with an AO22 gate in front of its read data register.
+
+9.6 The stage
+-------------
+
+ECO 2 runs on the final database of release 1.2 in five steps, each of which saves its
+database: the revision bit cells and their read path, the spares, an incremental route of
+the nets that changed, a timing repair of the new cells, and the fill. Every start cell is
+held in place and size. The fill of release 1.2 is taken out at the first step and put back
+at the last under its own names, except where a new cell covers it, and the sites left
+beside the new cells are filled again. Every new cell and net has the prefix ``eco2_``, and
+the stage stops on a name that the 1.2 database holds. Spares and bit cells are held through
+the repair, which would otherwise size them or remove them as unloaded.
+
+9.7 Results
+-----------
+
+The figures of the stage and of release 1.3 are given in the run record of ECO 2 and in the
+README.
