@@ -16,9 +16,11 @@ threshold recovery stage), worked on the changed specification, RTL and routed d
 by a reviewer who had no part in them. Findings 30 to 35 came from the review of ECO 1 (the
 LATENCY register and the LATE event), worked on its specification and RTL patch, with a
 probe of t1 - t0 beside the testbench and directed cases, by a reviewer who had no part in
-it. Each case below was shown on the design as it then
-stood, and the design carries each fix. The findings, their severity, the fix or the
-reason for none, and the test or run that covers each are given in the following table.
+it. Findings 38 to 44 came from the review of ECO 2 (spare cells and the revision), worked
+on its specification, patch and stage by a reviewer who had no part in it. Each case below
+was shown on the design as it then stood. The design carries each fix except those of the
+findings marked open, which still wait for theirs. The findings, their severity, the fix or
+the reason for none, and the test or run that covers each are given in the following table.
 
 .. list-table:: Table 1. Findings
    :header-rows: 1
@@ -342,6 +344,93 @@ reason for none, and the test or run that covers each are given in the following
        four-state reset check now releases the core pin first and reads STATUS and EVENT,
        and fails on the final netlist of release 1.1.
      - gatesim and the own four-state reset check, run s12
+   * - 38
+     - A register of two bits written over APB (the specification, table 18) on the spare
+       flops of clusters c01 and c02. Three of the four APB spare flops
+       (``eco2_spare_c01_flop1``, ``eco2_spare_c02_flop0``, ``eco2_spare_c02_flop1``) hang
+       on leaves of ``u_apb_regs.u_committed_gate``, whose enable is ``commit_accept``
+       alone. A write to the new address does not clock them, and an APB reset leaves them
+       unknown even with a reset term added on D. The fourth hangs on the event gate. The
+       plan takes the nearest gated leaf whatever its gate's enable, so only 11 of the 86
+       spare flops sit behind a gate with the reset in its enable, and the committed leaves
+       toggled in none of the idle, partial-load and workload runs of release 1.2.
+     - minor
+     - The four APB spare flops go on the ungated ``apb_pclk`` leaves beside them
+       (``clknet_leaf_7``, ``_8``, ``_10`` and ``_11_apb_pclk``, 4 to 7 flops each), where
+       their clock costs little at 100 MHz, and a fix takes its load enable and reset on D
+       from spare gates. Core spares prefer leaves of gates whose enable holds
+       ``core_reset``. The specification, section 9.4, states that a fix's flop takes its
+       enable and reset on D or moves CLK.
+     - open
+   * - 39
+     - Flip of revision bit 2 or bit 6. The router put V1 of each of these bit nets on an M2
+       track that the twin's output pin does not reach, 45 nm above the row base for bit 2
+       (y 218.205 um, twin pin 70 to 243 nm) and 225 nm for bit 6 (y 217.575 um, twin pin
+       27 to 200 nm). The via cannot move 0.162 um along its wire as section 9.5 says, and
+       the flip needs another M2 track and an M3 edit. For bit 6, four of the five tracks
+       over the twin's pin hold other nets' M2 between the pin and the bit's M3
+       (``eco2_revision_select_net`` at 217.395 and 217.431 um, ``eco1__000065_`` at
+       217.503 um, bit 3 at 217.539 um), which leaves the track at 217.467 um, and bit 2
+       keeps two of five. Bits 0, 1, 3, 4, 5 and 7 move along free M2.
+     - minor
+     - Before the route, the revision step draws each bit's M2 across both pins of its pair
+       on a track that both pins cover (81 to 189 nm above the row base), with V1 on the
+       cell in use, so that every flip moves V1 alone. The run record of ECO 2 works the
+       flip on bit 2 or 6.
+     - open (the revision check covers the logic of each flip)
+   * - 40
+     - The centres of clusters c22, c24, c33, c37 and c39 lie 0.04 to 0.84 um outside a
+       channel mouth, and the legalizer's spread put 15 of their cells into it. Nine of them
+       belong to c22, in the mouth at x 132 to 172 um that ends at y 105.66 um, where its
+       cells stand from y 105.03 um. Section 9.3 says that no cluster stands in a channel
+       mouth, and the own spare check tests the centres only.
+     - minor
+     - The generator keeps each centre at least 3 um, the spread of a cluster after
+       legalization, from every halo, channel and mouth, and the own spare check tests
+       every spare cell against these boxes.
+     - open
+   * - 41
+     - The repair of the stage added 87 delay cells on the new shift links (``hold47855``
+       to ``hold47942``) and 87 nets (``net47211`` to ``net47298``) under the tool's names.
+       Section 9.6 says that every new cell and net has the prefix ``eco2_``, so a list of
+       ECO 2's cells taken from the 1.3 netlist by that prefix misses them.
+     - minor
+     - After the repair, the stage gives every instance and net that its routed database
+       does not hold the prefix ``eco2_hold`` and stops on a repair cell without it.
+     - open
+   * - 42
+     - The integration notes, section 8, table 19, give the chains of release 1.2. ECO 2
+       puts its 86 flops on them, so in release 1.3 the chains hold 1,806, 1,785, 1,788,
+       1,796, 1,808, 1,791, 1,799 and 238 flops, and chains 1 and 3 change polarity
+       (chains 1, 5 and 6 now invert). Section 12 says only that a spare flop keeps its
+       chain. A tester set-up that checks the chains against the table fails on every
+       length and on the polarity of chains 1 and 3.
+     - minor
+     - Table 19 gives the chains of release 1.3 (12,811 flops), and section 12 says which
+       chains the spares joined and that chains 1 and 3 changed polarity.
+     - open
+   * - 43
+     - The specification, table 18, gives 10 to 21 gates for a fix of the first kind, and
+       section 9.1 says that one cluster of 12 gates holds such a fix within one domain. A
+       decode of 13 to 21 gates takes a second cluster, which the dense units keep for a
+       fix across both domains or a register of four bits.
+     - minor
+     - Section 9.1 says that a fix of more than 12 gates takes the neighbouring cluster too,
+       or the clusters of the dense units hold 21 gates.
+     - open
+   * - 44
+     - The specification, section 9.5, says that synthesis reads a tie cell as a constant.
+       The synthesized netlist of the patched RTL, the reference of the sign-off's
+       equivalence, keeps the eight bit cells in use, feeds their outputs into the read
+       path (an AO32, an AO221 and inverters) without folding them and drops only the eight
+       unloaded twins. The equivalence checker reads both cells as constants from the
+       library, so the proof holds, but the reason given for the edit is not what synthesis
+       does.
+     - minor
+     - Section 9.5 gives the reason that holds: the stage keeps every cell of the 1.2
+       database, so the bit cells and their read path go in by an edit and not from a new
+       netlist, and synthesis drops the unloaded twins.
+     - open
 
 The same review worked the following cases through the changed design and found no fault.
 A beat, descriptor, word or event in the first cycle after a unit gate closes is not lost,
@@ -370,3 +459,36 @@ block left LATENCY unchanged. Every new gate opens under ``scan_en`` and every n
 is reset on D or not at all, so nothing stops a shift. A four-state run of the ECO's
 netlist read LATENCY as 0 after reset with no unknown control output. Over 271 read-outs
 of the testbench's twelve runs the core's LAST equalled t1 - t0.
+
+The review of ECO 2 worked the following cases and found no fault. Each of the 86 tie nets
+drives 18 inputs. The longest is 16.2 um of routed wire (``eco2_spare_c27_tie0_net``),
+with its longest piece 4.9 um on M5, and the antenna check of the final database found no
+net or pin violation. All 688 spare cells and all 16 bit cells, the eight unloaded twins
+among them, are in the final DEF, its netlist and the hand-off netlist, and no cell of
+release 1.2 moved or changed size. The read path takes ``apb_paddr[11:2]`` from the
+ports' input buffers, and its select is 1 only for word 0 with the former read data of bit
+0 at 1, which is a read without reset or write. Every other address and every write keeps
+the former data, and the read data gate opens only in the setup phase or in reset, so the
+phase needs no term. The revision check read ID as 0x48510102 from the final netlist and
+the right value with each of the eight bits moved. Of the fill of release 1.2, 641,729
+fillers went back and 3,129 were covered by new cells, 220 new ones filled the rest, and
+the 586 rows that hold new cells show no overlap and no gap that release 1.2 did not have.
+DRC found no violation. With the hand-off parasitics, the own clock check at SS gives
+324.1 ps of insertion and 74.5 ps of skew over 12,581 clock pins, against 323.7 and
+75.5 ps for release 1.2, with the same latest pin. The spare flops hang on 80 leaf nets
+and add 0.48 fF of pin to each and a median of 3.8 um of wire, at most 77.6 um on
+``clknet_leaf_4__013786_`` for two flops of c10 and c28 that stand 58 to 65 um from its
+sinks, 896 um in all. With the activity of release 1.2, partial-load standard-cell power is
+3.750 mW against 3.737 mW and full load 9.668 mW against 9.631 mW, a share of 38.8% as
+before, and idle power is unchanged because none of the 80 leaf nets is clocked in the idle
+run. Every spare flop is on the chain of its clock's domain, 82 on chains 0 to 6 and 4 on
+chain 7, between two flops of that domain, and every shift enable comes from ``scan_en``
+through buffers and an even number of inverters, at most 32 loads a net. The own shift
+check moved 96 bits through all eight chains of the final netlist, 12,811 flops, with none
+wrong. The 75 spare flops behind gates without a reset term stay unknown after reset.
+Their QN drives only the next shift input, and with ``scan_en`` at 0 the scan flop's next
+state does not depend on that input, so the four-state reset check of the final netlist
+found no unknown control output and read ID as 0x48510102. Sampled every 0.25 um along the
+rows, every row point lies within 69.2 um of a planned cluster centre and every point
+outside the channels within 28.8 um, and no spare stands more than 12.3 um from its
+centre.
