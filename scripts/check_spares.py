@@ -624,6 +624,42 @@ def row_points(layout, sites):
     return numpy.concatenate(samples)
 
 
+def keep_out_boxes(layout, macros):
+    """SRAM halos, channels and channel mouths, as the plan derives them."""
+    if SRAM not in macros:
+        raise InputError(f"no {SRAM} in the LEF files")
+    srams = {
+        "dbu": layout.dbu,
+        "die": layout.die,
+        "components": {name: (cell, place[0], place[1]) for name, (cell, place) in layout.components.items()
+                       if cell == SRAM and place is not None},
+    }
+    try:
+        halos, channels = keep_outs(srams, macros[SRAM]["size"])
+    except SystemExit as error:
+        raise InputError(str(error))
+    return halos, channels
+
+
+def check_keep_outs(layout, macros, rows):
+    """No spare stands, even in part, in an SRAM halo, a channel or a mouth."""
+    halos, channels = keep_out_boxes(layout, macros)
+    found = []
+    for row in rows:
+        inst = row["instance"]
+        if inst not in layout.components or layout.components[inst][1] is None:
+            continue
+        cell, (x, y, orient) = layout.components[inst]
+        width, height = macros[cell]["size"]
+        box = (x / layout.dbu, y / layout.dbu, x / layout.dbu + width, y / layout.dbu + height)
+        for kind, boxes in (("an SRAM halo", halos), ("a channel or mouth", channels)):
+            for other in boxes:
+                if box[0] < other[2] and box[2] > other[0] and box[1] < other[3] and box[3] > other[1]:
+                    found.append(f"{inst} stands in {kind} ({other[0]:.2f}, {other[1]:.2f}, {other[2]:.2f}, {other[3]:.2f})")
+                    break
+    return f"{len(rows)} planned cells against {len(halos)} halos and {len(channels)} channels and mouths", found
+
+
 def channel_boxes(layout, macros):
     if SRAM not in macros:
         raise InputError(f"no {SRAM} in the LEF files")
@@ -767,6 +803,7 @@ def check(args):
     group("pins", *check_pins(graph, rows, start, start_nets))
     group("revision", *check_revision(graph, rows, facts["revision"]))
     group("distance", *check_distance(layout, macros, sites, clusters, rows, centres, facts))
+    group("keep-outs", *check_keep_outs(layout, macros, rows))
     group("threshold", *check_threshold(layout, rows))
 
     lines.extend(misses)

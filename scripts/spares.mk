@@ -29,8 +29,8 @@ check-spares:
 # ----------------------------------------------------------------------------
 # One gate 30 um from its cluster and one SLVT, a spare flop without clock,
 # revision bit 1 tied by its low twin, bit 0 also reaching a status register,
-# the select on the wrong old net and a row far from every cluster. The
-# report must name each of them and nothing else.
+# the select on the wrong old net, a row far from every cluster and an
+# inverter in a channel. The report must name each of them and nothing else.
 SPARES_PLANTED := "eco2_spare_c01_ao210 stands 30.00 um from the centre of c01" \
                   "eco2_spare_c01_and20 is SLVT" \
                   "eco2_spare_c01_flop0/CLK is on no net" \
@@ -38,7 +38,8 @@ SPARES_PLANTED := "eco2_spare_c01_ao210 stands 30.00 um from the centre of c01" 
                   "the tie cells read 0x00, planned 0x02" \
                   "eco2_revision_bit0 also reaches u_apb_regs.status[0]" \
                   "eco2_revision_select/B is on _000101_, not on _000100_" \
-                  "outside the channels is 185.20 um"
+                  "outside the channels is 196.89 um" \
+                  "eco2_spare_c01_inv0 stands in a channel or mouth"
 
 test-check-spares:
 	$(call expect_failure,spares,python3 scripts/check_spares.py --plan tests/cases/bad_spares_plan.tsv \
@@ -47,6 +48,6 @@ test-check-spares:
 	@for miss in $(SPARES_PLANTED); do \
 	    grep -qF "$$miss" $(BAD_OUT)/spares.txt || { echo "spares did not report: $$miss"; exit 1; }; \
 	done
-	@grep -qx "SPARES FAIL: 13 misses" $(BAD_OUT)/spares.txt \
+	@grep -qx "SPARES FAIL: 15 misses" $(BAD_OUT)/spares.txt \
 	    || { echo "spares reported other misses than the planted ones"; exit 1; }
 	@echo "spares reported every planted miss"

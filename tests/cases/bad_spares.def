@@ -31,7 +31,7 @@ COMPONENTS 33 ;
     - repair_buf1 BUFx2_ASAP7_75t_R + PLACED ( 25000 27270 ) N ;
     - repair_buf2 BUFx2_ASAP7_75t_R + PLACED ( 42000 27270 ) N ;
     - eco2_spare_c01_tie TIELOx1_ASAP7_75t_R + PLACED ( 19919 29865 ) N ;
-    - eco2_spare_c01_inv0 INVx1_ASAP7_75t_R + PLACED ( 19919 29865 ) N ;
+    - eco2_spare_c01_inv0 INVx1_ASAP7_75t_R + PLACED ( 90018 29865 ) N ;
     - eco2_spare_c01_ao210 AO21x1_ASAP7_75t_R + PLACED ( 49838 29865 ) N ;
     - eco2_spare_c01_and20 AND2x2_ASAP7_75t_SL + PLACED ( 19838 29865 ) N ;
     - eco2_spare_c01_flop0 SDFHx1_ASAP7_75t_R + PLACED ( 19325 29865 ) N ;
