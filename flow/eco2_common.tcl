@@ -11,15 +11,18 @@ set eco2_prefix eco2_
 # Rows of the plan as {instance cell cluster x y pins}, and the cluster
 # centres in database units
 proc read_plan {path} {
-    global eco2_rows eco2_clusters eco2_header
+    global eco2_rows eco2_clusters eco2_header eco2_keepouts
     set eco2_rows {}
+    set eco2_keepouts {}
     set eco2_clusters {}
     set eco2_header {}
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set in [open $path]
     set seen_columns 0
     while {[gets $in line] >= 0} {
-        if {[regexp {^# cluster (\S+) (\S+) (\S+) (\S+)$} $line -> name x y tag]} {
+        if {[regexp {^# keepout (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> name x1 y1 x2 y2]} {
+            lappend eco2_keepouts [list $name {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]]
+        } elseif {[regexp {^# cluster (\S+) (\S+) (\S+) (\S+)$} $line -> name x y tag]} {
             dict set eco2_clusters $name [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $tag]
         } elseif {[regexp {^# (\w+) (.*)$} $line -> key value]} {
             dict set eco2_header $key $value
@@ -170,8 +173,17 @@ proc read_touched {path} {
 # ----------------------------------------------------------------------------
 # New cells start at their cluster centre; every start cell is locked, so
 # the legalizer can only move the new ones into free sites.
-proc place_held {new_cells} {
+proc place_held {new_cells {keepouts {}}} {
     set block [ord::get_db_block]
+
+    # The channels and their mouths are closed to the new cells while they
+    # are legalized, so that no spare lands where the congestion set the
+    # floorplan.
+    set closed {}
+    foreach keepout $keepouts {
+        lassign $keepout name x1 y1 x2 y2
+        lappend closed [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+    }
     set new_ids {}
     foreach inst $new_cells {
         dict set new_ids [$inst getId] 1
@@ -185,6 +197,9 @@ proc place_held {new_cells} {
         $inst setPlacementStatus LOCKED
     }
     detailed_placement
+    foreach blockage $closed {
+        odb::dbBlockage_destroy $blockage
+    }
     check_placement -verbose
     set moved 0
     dict for {inst start} $held {

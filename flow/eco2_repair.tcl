@@ -38,10 +38,36 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
 }
 
+set start_nets {}
+foreach net [$block getNets] {
+    dict set start_nets [$net getName] 1
+}
+set start_insts {}
+foreach inst [$block getInsts] {
+    dict set start_insts [$inst getName] 1
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 repair_routed $rounds $setup_margin $hold_margin $rules
+
+# The cells and nets that the repair added take the ECO's prefix, as every
+# other new object of the stage does.
+set renamed 0
+foreach inst [$block getInsts] {
+    if {![dict exists $start_insts [$inst getName]] && ![string match eco2_* [$inst getName]]} {
+        $inst rename eco2_[$inst getName]
+        incr renamed
+    }
+}
+foreach net [$block getNets] {
+    if {![dict exists $start_nets [$net getName]] && ![string match eco2_* [$net getName]]} {
+        $net rename eco2_[$net getName]
+        incr renamed
+    }
+}
+puts "eco2: $renamed cells and nets of the repair renamed"
 
 set changed 0
 dict for {inst start} $held {

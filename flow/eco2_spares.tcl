@@ -58,7 +58,7 @@ foreach row [plan_rows c*] {
 }
 puts "eco2: [llength $new_cells] spare cells created, [llength $flops] of them flops"
 
-place_held $new_cells
+place_held $new_cells $eco2_keepouts
 report_cluster_spread $spread "spare cells"
 
 # ----------------------------------------------------------------------------

@@ -19,7 +19,9 @@ HALO_UM = 3.5
 MOUTH_DEPTH_UM = 16.0
 MOUTH_SIDE_UM = 8.0
 EDGE_UM = 2.0
+CLEARANCE_UM = 2.0
 SAMPLE_UM = 2.0
+MEASURE_UM = 1.0
 SPARE_SHARE = 0.01
 GATES_PER_CLUSTER = 12
 FLOPS_PER_CLUSTER = 2
@@ -151,11 +153,11 @@ def keep_outs(layout, macro_size):
     return boxes, channels
 
 
-def row_samples(layout):
+def row_samples(layout, step=SAMPLE_UM):
     dbu = layout["dbu"]
     samples = []
     for y, x1, x2 in layout["rows"]:
-        count = max(1, int((x2 - x1) / dbu / SAMPLE_UM))
+        count = max(1, int((x2 - x1) / dbu / step))
         for index in range(count + 1):
             samples.append((x1 / dbu + (x2 - x1) / dbu * index / count, y / dbu + 0.135))
     return samples
@@ -248,8 +250,10 @@ def choose_clusters(layout, samples, blocked, channels, count, seeds):
     from outside them and are measured, not chosen."""
     points = numpy.array(samples)
     free = numpy.ones(len(samples), dtype=bool)
+    margin = CLEARANCE_UM
     for box in blocked:
-        free &= ~((points[:, 0] >= box[0]) & (points[:, 0] <= box[2]) & (points[:, 1] >= box[1]) & (points[:, 1] <= box[3]))
+        free &= ~((points[:, 0] >= box[0] - margin) & (points[:, 0] <= box[2] + margin)
+                  & (points[:, 1] >= box[1] - margin) & (points[:, 1] <= box[3] + margin))
     die = [value / layout["dbu"] for value in layout["die"]]
     free &= (points[:, 0] >= die[0] + EDGE_UM) & (points[:, 0] <= die[2] - EDGE_UM)
     free &= (points[:, 1] >= die[1] + EDGE_UM) & (points[:, 1] <= die[3] - EDGE_UM)
@@ -283,14 +287,20 @@ def choose_clusters(layout, samples, blocked, channels, count, seeds):
 # Named nets for the spare flops
 # ----------------------------------------------------------------------------
 def clock_leaves(layout):
-    """Nets of a gated clock branch that clock registers, with their sinks' centre."""
+    """Leaf nets that clock registers, each with its sinks' centre, load count
+    and clock port, for the core clock behind a clock gate and for the APB
+    clock without one."""
     dbu = layout["dbu"]
     components = layout["components"]
     driver_of = {}
     input_of = {}
+    port_of = {}
     for net, pins in layout["nets"].items():
         for inst, pin in pins:
-            if inst == "PIN" or inst not in components:
+            if inst == "PIN":
+                port_of[net] = pin
+                continue
+            if inst not in components:
                 continue
             cell = components[inst][0]
             if pin in ("GCLK", "Y"):
@@ -298,23 +308,28 @@ def clock_leaves(layout):
             if pin in ("A", "CLK") and re.match(r"^(BUF|INV|CKINV|ICG)", cell):
                 input_of[inst] = net
 
-    def gated(net):
-        for _ in range(32):
+    def source(net):
+        gated = False
+        for _ in range(64):
+            if net in port_of:
+                return gated, port_of[net]
             if net not in driver_of:
-                return False
+                return gated, None
             inst, cell = driver_of[net]
-            if cell.startswith("ICG"):
-                return True
-            if not re.match(r"^(BUF|INV|CKINV)", cell) or inst not in input_of:
-                return False
+            if not re.match(r"^(BUF|INV|CKINV|ICG)", cell) or inst not in input_of:
+                return gated, None
+            gated = gated or cell.startswith("ICG")
             net = input_of[inst]
-        return False
+        return gated, None
 
     leaves = []
     for net, pins in layout["nets"].items():
         sinks = [components[inst] for inst, pin in pins
                  if pin == "CLK" and inst in components and components[inst][0].startswith("SDFH")]
-        if sinks and gated(net):
+        if not sinks:
+            continue
+        gated, port = source(net)
+        if (port == "clk" and gated) or (port == "apb_pclk" and not gated):
             centre = (sum(s[1] for s in sinks) / len(sinks) / dbu, sum(s[2] for s in sinks) / len(sinks) / dbu)
             leaves.append((net, centre, len(pins) - 1))
     return leaves
@@ -372,8 +387,17 @@ def main():
         for centre in two_means(register_places(layout, unit)):
             seeds.append((centre, unit))
     clusters, nearest, in_channel = choose_clusters(layout, samples, halos + channels, channels, count, seeds)
-    reach = max(nearest)
-    reach_outside = max(value for value, channel in zip(nearest, in_channel) if not channel)
+    # The reach is measured again on a finer sampling of the rows than the
+    # one that chose the places.
+    points = numpy.array(row_samples(layout, MEASURE_UM))
+    nearest = numpy.full(len(points), numpy.inf)
+    for place, _ in clusters:
+        nearest = numpy.minimum(nearest, numpy.abs(points[:, 0] - place[0]) + numpy.abs(points[:, 1] - place[1]))
+    in_channel = numpy.zeros(len(points), dtype=bool)
+    for box in channels:
+        in_channel |= (points[:, 0] >= box[0]) & (points[:, 0] <= box[2]) & (points[:, 1] >= box[1]) & (points[:, 1] <= box[3])
+    reach = float(nearest.max())
+    reach_outside = float(nearest[~in_channel].max())
 
     read_registers = {}
     for name, (cell, x, y) in layout["components"].items():
@@ -385,7 +409,9 @@ def main():
     if len(read_places) != 8:
         raise SystemExit(f"spare_plan: {len(read_places)} read data registers of bits 0 to 7 found, 8 expected")
     revision_seed = (sum(p[0] for p in read_places) / 8, sum(p[1] for p in read_places) / 8)
-    usable = [sample for sample in samples if not any(inside(sample, box) for box in halos + channels)]
+    grown = [(box[0] - CLEARANCE_UM, box[1] - CLEARANCE_UM, box[2] + CLEARANCE_UM, box[3] + CLEARANCE_UM)
+             for box in halos + channels]
+    usable = [sample for sample in samples if not any(inside(sample, box) for box in grown)]
     revision_place = min(usable, key=lambda sample: (distance(sample, revision_seed), sample))
 
     leaves = clock_leaves(layout)
@@ -406,6 +432,8 @@ def main():
     lines.append(f"# distance_outside_channels_um {math.ceil(reach_outside)}")
     lines.append(f"# tolerance_um {TOLERANCE_UM:g}")
     lines.append(f"# revision 0x{REVISION:02x}")
+    for index, box in enumerate(channels):
+        lines.append(f"# keepout channel{index} {box[0]:.2f} {box[1]:.2f} {box[2]:.2f} {box[3]:.2f}")
     for index, (place, tag) in enumerate(clusters, start=1):
         lines.append(f"# cluster c{index:02d} {place[0]:.2f} {place[1]:.2f} {tag}")
     lines.append(f"# cluster revision {revision_place[0]:.2f} {revision_place[1]:.2f} u_apb_regs")
