@@ -12,6 +12,8 @@ include scripts/mutant_proofs.mk
 # The project's own sign-off checks; without them the step fails
 ifneq ($(wildcard scripts/checks.mk),)
 include scripts/checks.mk
+include scripts/spares.mk
+include scripts/revision.mk
 else
 .PHONY: checks
 checks:

@@ -150,53 +150,76 @@ include flow/eco2.mk
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The release is the ECO'd database. Every stage of the frozen design is
-# rebuilt from an empty build folder, ECO 1 is applied to its final
-# database, then the sign-off command runs on the ECO's configuration, the
-# project's own checks run on its final database with the patched bench,
-# each check is shown to fail on its bad input, and the hand-off is built
-# from it. SIGNOFF_ARGS=--record writes the run's figures into
-# runs/signoff.csv, and SIGNOFF_RUN names the run in the hand-off manifest.
+# The release is ECO 2's database. Every stage of the frozen design is
+# rebuilt from an empty build folder, ECO 1 is applied to its final database
+# and ECO 2 to ECO 1's, and both earlier layouts are held to the hashes of
+# their releases. The sign-off command then runs on ECO 2's configuration,
+# the project's own checks run on its final database with the twice-patched
+# bench, each check is shown to fail on its bad input, and the hand-off is
+# built from it. The committed views of releases 1.1 and 1.2 are held by
+# their own configurations' rebuilt checks. SIGNOFF_ARGS=--record writes the
+# run's figures into runs/signoff.csv, and SIGNOFF_RUN names the run in the
+# hand-off manifest.
 SIGNOFF_ARGS ?=
 SIGNOFF_RUN  ?= unrecorded
 ECO_CONFIG   := signoff/$(DESIGN)_eco1.toml
 ECO_VIEWS    := build/views_eco1
-ECO_CHECKS   := build/checks_eco1
 ECO_SIGNOFF  := build/signoff/$(DESIGN)_eco1
-# A make call on the ECO's folder takes its final DEF and GDS as they are,
+ECO2_CONFIG  := signoff/$(DESIGN)_eco2.toml
+ECO2_VIEWS   := build/views_eco2
+ECO2_CHECKS  := build/checks_eco2
+ECO2_SIGNOFF := build/signoff/$(DESIGN)_eco2
+# A make call on an ECO's folder takes its final DEF and GDS as they are,
 # since the frozen flow's rules would otherwise rebuild them there.
 ECO_AS_BUILD  = BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.def -o $(ECO_BUILD)/6_final.gds \
                 FUNC_SDC=$(ECO_SRC)/constraints/func.sdc
-ECO_ON_FINAL  = CHECK_STAGE=6_final $(ECO_AS_BUILD) VIEWS=$(ECO_VIEWS) CHECK_OUT=$(ECO_CHECKS) \
-                CHECK_DESIGN_JSON=$(ECO_SRC)/design.json CHECK_BENCH=$(ECO_SRC)/tb/harq_combiner_tb.sv CHECK_CONFIG=$(ECO_CONFIG) \
-                FLOORPLAN_BUILD=$(BUILD) SIGNOFF_POWER=$(ECO_SIGNOFF)/power/instances.tsv \
-                HANDOFF_CHECKS=$(ECO_CHECKS) HANDOFF_REPORT=$(ECO_SIGNOFF)/report.json
+ECO2_AS_BUILD = BUILD=$(ECO2_BUILD) -o $(ECO2_BUILD)/6_final.def -o $(ECO2_BUILD)/6_final.gds \
+                FUNC_SDC=$(ECO2_SRC)/constraints/func.sdc
+ECO2_ON_FINAL = CHECK_STAGE=6_final $(ECO2_AS_BUILD) VIEWS=$(ECO2_VIEWS) CHECK_OUT=$(ECO2_CHECKS) \
+                CHECK_DESIGN_JSON=$(ECO2_SRC)/design.json CHECK_BENCH=$(ECO2_SRC)/tb/harq_combiner_tb.sv \
+                CHECK_CONFIG=$(ECO2_CONFIG) FLOORPLAN_BUILD=$(BUILD) SIGNOFF_POWER=$(ECO2_SIGNOFF)/power/instances.tsv \
+                HANDOFF_CHECKS=$(ECO2_CHECKS) HANDOFF_REPORT=$(ECO2_SIGNOFF)/report.json \
+                SPARES_DEF=$(ECO2_BUILD)/6_final.def SPARES_START=$(ECO_BUILD)/6_final.def
+ECO2_OWN      = checks test-checks check-spares test-check-spares check-revision test-check-revision
 
 signoff:
-	rm -rf $(BUILD) $(VIEWS) $(HANDOFF) build/checks $(ECO_SRC) $(ECO_BUILD) $(ECO_VIEWS) $(ECO_CHECKS)
-	$(MAKE) --no-print-directory final eco1-source
-	$(MAKE) --no-print-directory eco1-synth
-	$(MAKE) --no-print-directory eco1 eco1-image
-	$(MAKE) --no-print-directory views image-final $(ECO_AS_BUILD) VIEWS=$(ECO_VIEWS)
+	rm -rf $(BUILD) $(VIEWS) $(HANDOFF) build/checks $(ECO_SRC) $(ECO_BUILD) $(ECO_VIEWS) $(ECO2_SRC) $(ECO2_BUILD) \
+	    $(ECO2_VIEWS) $(ECO2_CHECKS)
+	$(MAKE) --no-print-directory final eco1-source eco2-source
+	$(MAKE) --no-print-directory eco1-synth eco2-synth
+	$(MAKE) --no-print-directory eco1
 	@status=0; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF) $(SIGNOFF_ARGS) > $(ECO_BUILD)/signoff.log 2>&1 || status=1; \
-	tail -1 $(ECO_BUILD)/signoff.log; \
-	$(MAKE) --no-print-directory checks $(ECO_ON_FINAL) > $(ECO_BUILD)/checks.log 2>&1 || status=1; \
-	tail -1 $(ECO_BUILD)/checks.log; \
-	$(MAKE) --no-print-directory test-checks $(ECO_ON_FINAL) > $(ECO_BUILD)/test_checks.log 2>&1 || status=1; \
-	tail -1 $(ECO_BUILD)/test_checks.log; \
-	$(MAKE) --no-print-directory eco1-equivalence > $(ECO_BUILD)/equivalence.log 2>&1 || status=1; \
-	tail -1 $(ECO_BUILD)/equivalence.log; \
-	$(MAKE) --no-print-directory handoff $(ECO_ON_FINAL) HANDOFF_RUN=$(SIGNOFF_RUN) > $(ECO_BUILD)/handoff.log 2>&1 || status=1; \
-	tail -1 $(ECO_BUILD)/handoff.log; \
-	echo "frozen layout: $(BUILD)/6_final.def, $(BUILD)/6_final.odb"; \
-	echo "ECO layout:    $(ECO_BUILD)/6_final.def, $(ECO_BUILD)/6_final.odb, $(ECO_BUILD)/6_final.gds"; \
-	echo "reports:       $(ECO_BUILD)/reports/"; \
-	echo "views:         $(ECO_VIEWS)/"; \
-	echo "sign-off:      $(ECO_SIGNOFF)/report.json (log $(ECO_BUILD)/signoff.log)"; \
-	echo "own checks:    $(ECO_BUILD)/checks.log, figures in $(ECO_CHECKS)/"; \
-	echo "bad inputs:    $(ECO_BUILD)/test_checks.log"; \
-	echo "hand-off:      $(HANDOFF)/, manifest $(HANDOFF)/MANIFEST.tsv (log $(ECO_BUILD)/handoff.log)"; \
+	sha256sum -c eco/releases.sha256 > $(BUILD)/releases.log 2>&1 || status=1; \
+	cat $(BUILD)/releases.log; \
+	$(MAKE) --no-print-directory eco2-plan-current > $(BUILD)/eco2_plan.log 2>&1 || status=1; \
+	tail -1 $(BUILD)/eco2_plan.log; \
+	exit $$status
+	$(MAKE) --no-print-directory eco2 eco2-image
+	$(MAKE) --no-print-directory views image-final $(ECO2_AS_BUILD) VIEWS=$(ECO2_VIEWS)
+	@status=0; \
+	signoff run $(ECO2_CONFIG) -j $(THREADS) --out $(ECO2_SIGNOFF) $(SIGNOFF_ARGS) > $(ECO2_BUILD)/signoff.log 2>&1 || status=1; \
+	tail -1 $(ECO2_BUILD)/signoff.log; \
+	for step in $(ECO2_OWN); do \
+	    $(MAKE) --no-print-directory $$step $(ECO2_ON_FINAL) > $(ECO2_BUILD)/$$step.log 2>&1 || status=1; \
+	    echo "$$step: $$(tail -1 $(ECO2_BUILD)/$$step.log)"; \
+	done; \
+	$(MAKE) --no-print-directory eco2-equivalence > $(ECO2_BUILD)/equivalence.log 2>&1 || status=1; \
+	tail -1 $(ECO2_BUILD)/equivalence.log; \
+	$(MAKE) --no-print-directory handoff $(ECO2_ON_FINAL) HANDOFF_RUN=$(SIGNOFF_RUN) > $(ECO2_BUILD)/handoff.log 2>&1 || status=1; \
+	tail -1 $(ECO2_BUILD)/handoff.log; \
+	$(MAKE) --no-print-directory views VIEWS=$(VIEWS) > $(BUILD)/views_rebuilt.log 2>&1 || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only rebuilt --out $(SIGNOFF_OUT).rebuilt > $(BUILD)/rebuilt.log 2>&1 || status=1; \
+	echo "release 1.1 views: $$(tail -1 $(BUILD)/rebuilt.log)"; \
+	$(MAKE) --no-print-directory views $(ECO_AS_BUILD) VIEWS=$(ECO_VIEWS) > $(ECO_BUILD)/views_rebuilt.log 2>&1 || status=1; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only rebuilt --out $(ECO_SIGNOFF).rebuilt > $(ECO_BUILD)/rebuilt.log 2>&1 || status=1; \
+	echo "release 1.2 views: $$(tail -1 $(ECO_BUILD)/rebuilt.log)"; \
+	echo "release 1.1 layout: $(BUILD)/6_final.def; release 1.2 layout: $(ECO_BUILD)/6_final.def"; \
+	echo "ECO 2 layout:  $(ECO2_BUILD)/6_final.def, $(ECO2_BUILD)/6_final.odb, $(ECO2_BUILD)/6_final.gds"; \
+	echo "reports:       $(ECO2_BUILD)/reports/"; \
+	echo "views:         $(ECO2_VIEWS)/"; \
+	echo "sign-off:      $(ECO2_SIGNOFF)/report.json (log $(ECO2_BUILD)/signoff.log)"; \
+	echo "own checks:    $(ECO2_BUILD)/<check>.log, figures in $(ECO2_CHECKS)/"; \
+	echo "hand-off:      $(HANDOFF)/, manifest $(HANDOFF)/MANIFEST.tsv (log $(ECO2_BUILD)/handoff.log)"; \
 	exit $$status
 
 # The frozen design alone, as release 1.1 was signed off
@@ -228,6 +251,16 @@ $(ECO_BUILD)/$(DESIGN)_eco1_cells.png: $(ECO_BUILD)/6_final.def $(BUILD)/6_final
 	    open(sys.argv[3], "w").write("".join(name + "\n" for name in new))' \
 	    $(ECO_BUILD)/6_final.def $(BUILD)/6_final.def $(ECO_BUILD)/eco1_new_cells.txt
 	python3 scripts/eco_picture.py --def $(ECO_BUILD)/6_final.def --new $(ECO_BUILD)/eco1_new_cells.txt --out $@
+
+# The new cells of ECO 2, spares and revision, over its layout
+eco2-image: $(ECO2_BUILD)/$(DESIGN)_eco2_cells.png
+$(ECO2_BUILD)/$(DESIGN)_eco2_cells.png: $(ECO2_BUILD)/6_final.def scripts/eco_picture.py
+	grep -o '^ *- eco2_[^ ]*' $(ECO2_BUILD)/6_final.def | sed 's/^ *- //' | sort > $(ECO2_BUILD)/eco2_new_cells.txt
+	python3 scripts/eco_picture.py --def $(ECO2_BUILD)/6_final.def --new $(ECO2_BUILD)/eco2_new_cells.txt --out $@
+
+# ECO 2's final netlist against the twice-patched RTL
+eco2-equivalence:
+	BUILD=$(ECO2_BUILD) DESIGN=$(DESIGN) RTL_FILES="$(ECO2_RTL)" THREADS=$(THREADS) EQUIV_DB=$(ECO2_BUILD)/6_final.odb $(EQUIV)
 
 # The ECO's final netlist against the patched RTL
 eco1-equivalence:
