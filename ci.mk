@@ -3,15 +3,17 @@
 # ----------------------------------------------------------------------------
 
 # Steps in order; each is a make target and fails on its own. The mutant
-# proofs run beside the others at their own four jobs, from the patched copy
-# made once ahead of both lanes, so that no lane remakes it under the other.
-CI_STEPS       := model-test cases-current bench-signoff eco1-cases-current eco1-bench \
+# proofs run beside the others at their own four jobs, from the patched
+# copies made once ahead of both lanes, so that no lane remakes them under the
+# other. Of the ECOs, the newest configuration's groups run: ECO 2's copy
+# holds ECO 1's patches too.
+CI_STEPS       := model-test cases-current bench-signoff eco2-cases-current eco2-bench \
                   place check-place \
                   test-check-place check-bump-sources test-check-bump-sources check-floorplan test-check-floorplan \
                   equivalence early
 CI_PROOF_STEPS := mutant-proofs test-mutant-proofs
 
-.PHONY: ci eco1-cases-current eco1-bench $(filter-out place equivalence early check-floorplan test-check-floorplan,$(CI_STEPS))
+.PHONY: ci eco2-cases-current eco2-bench $(filter-out place equivalence early check-floorplan test-check-floorplan,$(CI_STEPS))
 
 # One lane of steps; the summary line goes to the file given
 define ci_lane
@@ -32,9 +34,10 @@ endef
 ci:
 	@mkdir -p $(BUILD)
 	@rm -f $(BUILD)/ci_main.result $(BUILD)/ci_proofs.result $(BUILD)/ci_proofs.log
-	@$(MAKE) --no-print-directory eco1-source > /dev/null || echo "0 1 eco1-source" > $(BUILD)/ci_proofs.result
+	@$(MAKE) --no-print-directory eco1-source eco2-source > /dev/null || echo "0 1 eco-sources" > $(BUILD)/ci_proofs.result
 	@if [ ! -f $(BUILD)/ci_proofs.result ]; then \
-	    ( $(call ci_lane,$(CI_PROOF_STEPS),-o $(ECO_SRC)/design.json,$(BUILD)/ci_proofs.result) ) > $(BUILD)/ci_proofs.log 2>&1 & \
+	    ( $(call ci_lane,$(CI_PROOF_STEPS),-o $(ECO_SRC)/design.json -o $(ECO2_SRC)/design.json,$(BUILD)/ci_proofs.result) ) \
+	        > $(BUILD)/ci_proofs.log 2>&1 & \
 	fi; \
 	$(call ci_lane,$(CI_STEPS),,$(BUILD)/ci_main.result); \
 	wait; \
@@ -74,20 +77,20 @@ bench-signoff:
 	    --out build/signoff/$(DESIGN).bench
 
 # ----------------------------------------------------------------------------
-# ECO 1 on its patched copy
+# ECO 2 on its patched copy
 # ----------------------------------------------------------------------------
 # The copy's case files are what its generator writes, and its bench passes
-# on the patched RTL.
-eco1-cases-current: eco1-source
-	rm -rf $(BUILD)/eco1_cases
-	python3 $(ECO_SRC)/model/generate_cases.py $(BUILD)/eco1_cases > /dev/null
-	@for file in $(ECO_SRC)/tests/cases/*.mem; do \
-	    cmp -s $$file $(BUILD)/eco1_cases/$$(basename $$file) || { echo "$$file is not what the generator writes"; exit 1; }; \
+# on the twice-patched RTL. ECO 1's own groups left CI for these.
+eco2-cases-current: eco2-source
+	rm -rf $(BUILD)/eco2_cases
+	python3 $(ECO2_SRC)/model/generate_cases.py $(BUILD)/eco2_cases > /dev/null
+	@for file in $(ECO2_SRC)/tests/cases/*.mem; do \
+	    cmp -s $$file $(BUILD)/eco2_cases/$$(basename $$file) || { echo "$$file is not what the generator writes"; exit 1; }; \
 	done
 	@echo "every case file of the patched copy is current"
 
-eco1-bench: eco1-source
-	signoff run $(ECO_CONFIG) -j $(THREADS) --only design,bench --out $(ECO_SIGNOFF).bench
+eco2-bench: eco2-source
+	signoff run $(ECO2_CONFIG) -j $(THREADS) --only design,bench --out $(ECO2_SIGNOFF).bench
 
 # ----------------------------------------------------------------------------
 # Placement gate

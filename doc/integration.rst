@@ -1064,13 +1064,13 @@ The spares are given in the following table.
      - 5 INVx1, 2 AO32x1, AO221x1, AO33x2, AO21x1, AND2x2, OA21x2
      - spare plan
    * - Flops of a cluster
-     - 2 SDFHx1 on gated leaf nets, in the scan chains
+     - 2 SDFHx1 on gated core leaf nets or APB clock leaves, in the scan chains
      - spare plan
    * - Ties of a cluster
      - 2 TIELOx1, each on at most 19 pins
      - spare plan
    * - Reach
-     - every row within 70 um of a cluster, 29 um outside the SRAM channels
+     - every row within 66 um of a cluster, 29 um outside the SRAM channels
      - spare plan
    * - Revision
      - ID bits [7:0], 0x02, eight abutting tie-high and tie-low pairs at about (28, 218) um
@@ -1084,6 +1084,6 @@ a layout change, and the frozen check of the sign-off with ``base_layers`` kept 
 the base layers are unchanged. A flip of one revision bit changes V1 and M2 over 0.162 um
 beside its pair.
 
-The spares add 688 cells and the revision 29, with 87 delay cells from the hold repair of
+The spares add 688 cells and the revision 29, with 95 delay cells from the hold repair of
 the new shift links. They leave every pin, the outline and the place of every cell of
 release 1.2 unchanged, and their clock and power figures are those of the README.

@@ -1278,9 +1278,10 @@ data bit and the interrupt term.
      - 2 to 4
      - either
 
-A cluster of 12 gates and 2 flops holds one fix of the first kind within one domain. A fix
-that spans both domains, or a register of four bits, takes two neighbouring clusters, which
-is why the register file, core control, descriptor and read-out areas have two clusters each.
+A cluster of 12 gates and 2 flops holds a fix of up to 12 gates within one domain. A larger
+decode, a fix that spans both domains, or a register of four bits takes two neighbouring
+clusters, which is why the register file, core control, descriptor and read-out areas have
+two clusters each.
 
 9.2 Cluster mix and count
 -------------------------
@@ -1350,13 +1351,14 @@ cells of release 1.2 gives 695 cells, which is 43 clusters of 16 cells, 688 spar
 Two clusters stand at the register centres of each of ``apb_regs``, ``core_ctrl``,
 ``desc_unit`` and ``buffer_reader``, one for each half of the unit along its longer side.
 The other 35 stand one by one at the free place nearest the row point that lies farthest
-from every cluster so far, counted over the rows outside the channels. No cluster stands in
+from every cluster so far, counted over the rows outside the channels. No spare stands in
 an SRAM halo, in a channel or in a channel mouth, since the channels' congestion set the
-floorplan (section 7.2). Distances are Manhattan, between a row point and the cluster
-centre.
+floorplan (section 7.2). A cluster centre keeps 2 um from them, and they are closed to the
+spares while these are legalized. Distances are Manhattan, between a row point and the
+cluster centre.
 
-Every point of every standard-cell row lies within 70 um of a cluster, and every point
-outside the channels within 29 um. The channel rows are reached from the bands and the spine,
+Every point of every standard-cell row lies within 66 um of a cluster, and every point
+outside the channels within 29 um, measured on steps of 1 um along the rows. The channel rows are reached from the bands and the spine,
 across the SRAMs on M5 to M7, which the SRAMs leave free. The plan is generated from the 1.2
 database by ``scripts/spare_plan.py`` into ``eco/eco2/spare_plan.tsv``, which names every
 cell, its cluster centre and each pin's net. A spare stands within 15 um of its cluster
@@ -1379,8 +1381,9 @@ Each pin of a spare is connected as given in the following table.
    * - Gate outputs
      - free
    * - Flop ``CLK``
-     - the leaf net of a gated branch nearest the cluster that stays within 32 loads; the
-       two flops of a cluster take two different nets
+     - in the ``clk`` domain, the leaf net of a gated branch nearest the cluster that stays
+       within 32 loads; in the ``apb_pclk`` domain, the nearest leaf of the ungated APB
+       clock; the two flops of a cluster take two different nets
    * - Flop ``D``
      - a tie-low net of the cluster
    * - Flop ``SE``
@@ -1390,18 +1393,21 @@ Each pin of a spare is connected as given in the following table.
        the flop is shortest
 
 A flop whose clock pin is tied or gated off is an unclocked register to the timer, so every
-spare flop hangs on a live gated clock net. The 86 spare flops hang on 80 leaf nets, 82 of
-them in the ``clk`` domain and 4 in the ``apb_pclk`` domain, and add 86 loads to the tree
-against the skew margin of 4.5 ps of release 1.2. A flop on a gated branch draws clock
-power only while its gate is open, which keeps the partial-load share within its margin of
-about 0.19 mW. A sink on the raw core clock costs about 4 uW at partial load. Section 9.7
-gives the figures of the stage.
+spare flop hangs on a live clock net. The 82 spare flops of the ``clk`` domain hang on leaf
+nets of gated branches. A flop there draws clock power only while its gate is open, which
+keeps the partial-load share within its margin of about 0.19 mW, where a sink on the raw
+core clock costs about 4 uW. The 4 spare flops of the ``apb_pclk`` domain hang on leaves of
+the ungated APB clock, whose sinks cost little at 100 MHz, so that a register written over
+APB is clocked at every write and at reset. The 86 flops add 86 loads to the tree against
+the skew margin of 4.5 ps of release 1.2. Section 9.7 gives the figures of the stage.
 
 The spare flops are in the scan chains, so the shift test reaches their clock pins and a
 metal-only change that uses one keeps its scan. Such a change moves the flop's ``D`` from
 its tie net to the new logic and may load ``QN``, which already drives the next shift input.
-A fix that needs a clock that its branch does not give moves ``CLK`` to another leaf net of
-the same domain, which is a metal change too, and is timed again. A spare flop has no reset,
+A core spare flop is clocked only while its gate is open, and most of the gates do not
+open at reset. A fix therefore takes its load enable and reset on ``D`` from spare gates
+where its branch's gate serves, or moves ``CLK`` to another leaf net of the same domain,
+which is a metal change too and is timed again. A spare flop has no reset,
 so it is unknown after reset until its branch clocks the tie-low value in. Its output feeds
 only a shift input, which the multiplexer of the next scan flop ignores while ``scan_en`` is
 0.
@@ -1416,12 +1422,15 @@ cell and the others on their tie-low cells. The pairs stand beside the read data
 of bits 0 to 7, at about (28, 218) um in the APB corner.
 
 A flip moves the bit's via from the output pin of one cell to the pin of its twin, 0.162 um
-away, and the short M2 wire to it. It changes V1 and M2 and at most the layers that the
-bit's net already uses, up to M4, and no base layer. The run record of ECO 2 works one flip
-through.
+away, and the short M2 wire to it. It changes V1 and M2 and no base layer. Where the router
+put the bit's V1 on an M2 track that the twin's pin does not reach, the flip also takes
+another M2 track and an M3 edit, still on the metal layers. The run record of ECO 2 works
+the flips through.
 
-Synthesis reads a tie cell as a constant, so the bit cells and their read path go in by an
-edit of their own rather than from the synthesized netlist. The read path decodes ID from
+The stage keeps every cell of the 1.2 database, and the cone method of ECO 1 reads a tie
+output as a constant, so that bits whose value did not change and every unused twin would
+fall in no changed cone. The bit cells and their read path therefore go in by an edit of
+their own rather than from the synthesized netlist. The read path decodes ID from
 ``apb_paddr[11:2]`` by two OR5 gates and a NOR2, qualifies it with the read data of bit 0 of
 the old read path, which is 1 for an ID read in the setup phase with no reset and no write,
 and selects each bit with an AO22 gate in front of its read data register.
@@ -1434,8 +1443,9 @@ database: the revision bit cells and their read path, the spares, an incremental
 the nets that changed, a timing repair of the new cells, and the fill. Every start cell is
 held in place and size. The fill of release 1.2 is taken out at the first step and put back
 at the last under its own names, except where a new cell covers it, and the sites left
-beside the new cells are filled again. Every new cell and net has the prefix ``eco2_``, and
-the stage stops on a name that the 1.2 database holds. Spares and bit cells are held through
+beside the new cells are filled again. Every new cell and net has the prefix ``eco2_``,
+the delay cells and nets of the repair included, and the stage stops on a name that the 1.2
+database holds. Spares and bit cells are held through
 the repair, which would otherwise size them or remove them as unloaded.
 
 9.7 Results

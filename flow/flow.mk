@@ -255,7 +255,8 @@ $(ECO_BUILD)/$(DESIGN)_eco1_cells.png: $(ECO_BUILD)/6_final.def $(BUILD)/6_final
 # The new cells of ECO 2, spares and revision, over its layout
 eco2-image: $(ECO2_BUILD)/$(DESIGN)_eco2_cells.png
 $(ECO2_BUILD)/$(DESIGN)_eco2_cells.png: $(ECO2_BUILD)/6_final.def scripts/eco_picture.py
-	grep -o '^ *- eco2_[^ ]*' $(ECO2_BUILD)/6_final.def | sed 's/^ *- //' | sort > $(ECO2_BUILD)/eco2_new_cells.txt
+	sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $(ECO2_BUILD)/6_final.def | grep -o '^ *- eco2_[^ ]*' | sed 's/^ *- //' \
+	    | sort > $(ECO2_BUILD)/eco2_new_cells.txt
 	python3 scripts/eco_picture.py --def $(ECO2_BUILD)/6_final.def --new $(ECO2_BUILD)/eco2_new_cells.txt --out $@
 
 # ECO 2's final netlist against the twice-patched RTL
