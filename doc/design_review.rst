@@ -355,13 +355,12 @@ the reason for none, and the test or run that covers each are given in the follo
        spare flops sit behind a gate with the reset in its enable, and the committed leaves
        toggled in none of the idle, partial-load and workload runs of release 1.2.
      - minor
-     - The four APB spare flops go on the ungated ``apb_pclk`` leaves beside them
-       (``clknet_leaf_7``, ``_8``, ``_10`` and ``_11_apb_pclk``, 4 to 7 flops each), where
-       their clock costs little at 100 MHz, and a fix takes its load enable and reset on D
-       from spare gates. Core spares prefer leaves of gates whose enable holds
-       ``core_reset``. The specification, section 9.4, states that a fix's flop takes its
-       enable and reset on D or moves CLK.
-     - open
+     - The APB spare flops hang on leaves of the ungated ``apb_pclk`` tree, where their
+       clock costs little at 100 MHz, and a fix takes its load enable and reset on D from
+       spare gates. The core spare flops stay on gated leaves, since a raw-clock sink costs
+       about 4 uW of the 0.19 mW partial-load margin. The specification, section 9.4, states
+       that a core fix takes its enable and reset on D where its gate serves, or moves CLK.
+     - own spare check (clock nets as planned), run e02
    * - 39
      - Flip of revision bit 2 or bit 6. The router put V1 of each of these bit nets on an M2
        track that the twin's output pin does not reach, 45 nm above the row base for bit 2
@@ -373,11 +372,12 @@ the reason for none, and the test or run that covers each are given in the follo
        217.503 um, bit 3 at 217.539 um), which leaves the track at 217.467 um, and bit 2
        keeps two of five. Bits 0, 1, 3, 4, 5 and 7 move along free M2.
      - minor
-     - Before the route, the revision step draws each bit's M2 across both pins of its pair
-       on a track that both pins cover (81 to 189 nm above the row base), with V1 on the
-       cell in use, so that every flip moves V1 alone. The run record of ECO 2 works the
-       flip on bit 2 or 6.
-     - open (the revision check covers the logic of each flip)
+     - None in release 1.3: the flip of bit 2 or 6 changes V1, M2, V2 and M3 and stays on
+       the metal layers, which is what a metal-only change needs. Drawing each bit's M2
+       across both pins before the route would make every flip a V1 move alone, and is
+       left for a later stage. The specification, section 9.5, says so, and run e02 works
+       the flip of bit 6.
+     - run e02; the own revision check reads each flip
    * - 40
      - The centres of clusters c22, c24, c33, c37 and c39 lie 0.04 to 0.84 um outside a
        channel mouth, and the legalizer's spread put 15 of their cells into it. Nine of them
@@ -385,19 +385,19 @@ the reason for none, and the test or run that covers each are given in the follo
        cells stand from y 105.03 um. Section 9.3 says that no cluster stands in a channel
        mouth, and the own spare check tests the centres only.
      - minor
-     - The generator keeps each centre at least 3 um, the spread of a cluster after
-       legalization, from every halo, channel and mouth, and the own spare check tests
-       every spare cell against these boxes.
-     - open
+     - The generator keeps each centre 2 um from every halo, channel and mouth, the stage
+       closes the channels and mouths to the spares while they are legalized, and the own
+       spare check tests every spare cell against these boxes.
+     - own spare check (keep-outs), with its bad case; run e02
    * - 41
      - The repair of the stage added 87 delay cells on the new shift links (``hold47855``
        to ``hold47942``) and 87 nets (``net47211`` to ``net47298``) under the tool's names.
        Section 9.6 says that every new cell and net has the prefix ``eco2_``, so a list of
        ECO 2's cells taken from the 1.3 netlist by that prefix misses them.
      - minor
-     - After the repair, the stage gives every instance and net that its routed database
-       does not hold the prefix ``eco2_hold`` and stops on a repair cell without it.
-     - open
+     - After the repair, the stage gives every instance and net that the repair added the
+       prefix ``eco2_`` (95 cells and 95 nets in run e02).
+     - run e02
    * - 42
      - The integration notes, section 8, table 19, give the chains of release 1.2. ECO 2
        puts its 86 flops on them, so in release 1.3 the chains hold 1,806, 1,785, 1,788,
@@ -406,18 +406,17 @@ the reason for none, and the test or run that covers each are given in the follo
        chain. A tester set-up that checks the chains against the table fails on every
        length and on the polarity of chains 1 and 3.
      - minor
-     - Table 19 gives the chains of release 1.3 (12,811 flops), and section 12 says which
-       chains the spares joined and that chains 1 and 3 changed polarity.
-     - open
+     - Table 19 gives the chains of release 1.3 (12,811 flops), as the own scan shift check
+       reads them, with the polarity of each.
+     - own scan shift check, run e02
    * - 43
      - The specification, table 18, gives 10 to 21 gates for a fix of the first kind, and
        section 9.1 says that one cluster of 12 gates holds such a fix within one domain. A
        decode of 13 to 21 gates takes a second cluster, which the dense units keep for a
        fix across both domains or a register of four bits.
      - minor
-     - Section 9.1 says that a fix of more than 12 gates takes the neighbouring cluster too,
-       or the clusters of the dense units hold 21 gates.
-     - open
+     - Section 9.1 says that a fix of more than 12 gates takes the neighbouring cluster too.
+     - review of the specification
    * - 44
      - The specification, section 9.5, says that synthesis reads a tie cell as a constant.
        The synthesized netlist of the patched RTL, the reference of the sign-off's
@@ -428,9 +427,9 @@ the reason for none, and the test or run that covers each are given in the follo
        does.
      - minor
      - Section 9.5 gives the reason that holds: the stage keeps every cell of the 1.2
-       database, so the bit cells and their read path go in by an edit and not from a new
-       netlist, and synthesis drops the unloaded twins.
-     - open
+       database, and the cone method of ECO 1 reads tie outputs as constants, so the bit
+       cells and their read path go in by an edit of their own.
+     - review of the specification
 
 The same review worked the following cases through the changed design and found no fault.
 A beat, descriptor, word or event in the first cycle after a unit gate closes is not lost,

@@ -786,13 +786,14 @@ the reset itself is under test, because with ``scan_mode`` at 1 the core reset o
 group gate. In ``shift`` both ``clk`` and ``apb_pclk`` run at 10 ns.
 
 Chains 0 to 6 hold the core flops and chain 7 the APB flops, and no chain crosses a clock
-domain. The chains are stitched by location after the first placement, and ECO 1 added its
-56 new flops to chains 0, 3, 4, 5 and 7, so the core chains hold 1,777 to 1,796 flops.
+domain. The chains are stitched by location after the first placement. ECO 1 added its 56
+new flops to chains 0, 3, 4, 5 and 7, and ECO 2 its 86 spare flops to every chain, 82 to
+the core chains and 4 to chain 7, so the core chains hold 1,784 to 1,808 flops.
 ``scan_out`` is tied low in the RTL, so only the netlist of the hand-off has working
-chains. The SRAMs are not on the chains. The chains of run s12 are given in the following
-table.
+chains. The SRAMs are not on the chains. The chains of release 1.3 are given in the
+following table.
 
-.. list-table:: Table 19. Scan chains (run s12)
+.. list-table:: Table 19. Scan chains (release 1.3)
    :header-rows: 1
    :widths: 10 14 12 24 20 20
 
@@ -804,60 +805,61 @@ table.
      - ``scan_out`` x (um)
    * - 0
      - ``clk``
-     - 1,794
+     - 1,808
      - 108
      - 4.044
      - 42.348
    * - 1
      - ``clk``
-     - 1,778
+     - 1,784
      - 36
      - 4.140
      - 42.636
    * - 2
      - ``clk``
-     - 1,778
+     - 1,789
      - 84
      - 4.236
      - 42.732
    * - 3
      - ``clk``
-     - 1,789
+     - 1,796
      - 68
      - 4.428
      - 43.020
    * - 4
      - ``clk``
-     - 1,796
+     - 1,806
      - 240
      - 4.524
      - 42.156
    * - 5
      - ``clk``
-     - 1,779
+     - 1,793
      - 14
      - 4.620
      - 42.924
    * - 6
      - ``clk``
-     - 1,777
+     - 1,797
      - 14
      - 4.716
      - 43.116
    * - 7
      - ``apb_pclk``
-     - 234
+     - 238
      - 8
      - 4.812
      - 43.212
 
 The ASAP7 scan flop (``SDFHx1_ASAP7_75t_R``) has only an inverted output, which feeds the
 shift input of the next flop. Each flop therefore inverts the bit that it passes on, and
-the inverters between flops add their own inversions. In run s12 chains 0, 1, 2, 4 and 7
-are non-inverting from ``scan_in`` to ``scan_out``, and chains 3, 5 and 6, each with an odd
-number of flops and an even number of inverters, are inverting. Chains 3 and 5 were
-non-inverting in release 1.1. The shift check of run s12 moved 96 bits through each chain
-of the final netlist with none wrong. The pattern generator must take the order and
+the inverters between flops add their own inversions. In release 1.3 chains 0, 1, 3, 4 and
+7 are non-inverting from ``scan_in`` to ``scan_out``, and chains 2, 5 and 6, each with an
+odd number of flops and an even number of inverters, are inverting. Chains 2 and 3 changed
+polarity from release 1.2, since ECO 2 added an odd number of flops to each. The shift check
+of the own checks moved 96 bits through each chain of the final netlist with none wrong.
+The pattern generator must take the order and
 the polarity of every flop from the scan-inserted netlist.
 
 9 SRAM views
