@@ -70,6 +70,8 @@ e01b gates on leaves  uncommitted  ECO final           --        --          -- 
 e01 ECO 1            a35e3c7      ECO final           +19.49    --          8.25      --                 0      --
 s11 ECO 1 release    a35e3c7      sign-off (FAIL)     +19.49    --          8.25      --                 0      --
 s12 release 1.2      ffe84f9      sign-off (OPEN)     +16.80    --          8.25      --                 0      --
+e02a first stage     7d54e90      ECO final           --        --          --        --                 0      --
+e02 ECO 2            b0a57ba      sign-off (FAIL)     +16.65    --          8.26      --                 0      --
 ===================  ===========  ==================  ========  ==========  ========  =================  =====  ============
 
 Hold before the clock tree is with ideal clocks. The g runs give the figures
@@ -131,6 +133,9 @@ Records:
 - ``s12_release.rst``: the gate-level miss of s11 from a random start, its cause and fix,
   and the release sign-off of 1.2 from a clean clone with its hand-off, the new cells of the
   ECO (``s12_eco1_cells.png``) and the release verdict.
+- ``e02_eco2.rst``: ECO 2 on the release 1.2 database, its spares by region, the reach of
+  the clusters (``e02_eco2_cells.png``), the review and the second run, the figures before
+  and after, the frozen check, and two metal-only changes worked on paper (e02a, e02).
 
 The placed block of r00 and r05 and the routed blocks of f05 and s12 are shown in
 ``r00_place.png``, ``r05_place.png``, ``f05_final.png`` and ``final.png``. Sign-off
