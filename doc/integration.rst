@@ -13,8 +13,8 @@ its north edge, and the scan pins lie on its south edge. The ports and their beh
 given in the interface specification, and the function in the specification.
 
 The outline was fixed at RTL freeze (run s04). The figures of the block as it stands are
-those of run s12, the release run of release 1.2 (commit ffe84f9), which is ECO 1 applied
-to the database of release 1.1. They are given in the following table.
+those of run s13, the release run of release 1.3 (commit ed30080), which is ECO 2 applied
+to the database of release 1.2. They are given in the following table.
 
 .. list-table:: Table 1. Outline and size
    :header-rows: 1
@@ -25,28 +25,29 @@ to the database of release 1.1. They are given in the following table.
      - Run
    * - Die
      - 207.90 x 224.37 um, 46,646 um2
-     - s12
+     - s13
    * - Core
      - 203.58 x 220.05 um (3,770 sites by 815 rows), 2.16 um inside the die on each side
-     - s12
+     - s13
    * - Aspect ratio, starting utilization
      - 1.081, 46.1%
-     - s12
+     - s13
    * - Placed utilization
-     - 47.4% after placement, 49.3% in the final database
-     - s12
+     - 47.4% after placement, 49.5% in the final database
+     - s13
    * - Standard cells
-     - 57,337 synthesized, 69,525 placed with the clock tree, buffers, hold and port cells
-     - s12
+     - 57,480 synthesized, 70,337 placed with the clock tree, buffers, hold, port and spare
+       cells
+     - s13
    * - Flops
-     - 12,725, all of them scan flops
-     - s12
+     - 12,811, all of them scan flops, 86 of them spare flops
+     - s13
    * - Signal layers
      - M2 to M7 used, M1 to M7 allowed
-     - s12
+     - s13
    * - Power layers
      - M8 and M9, which carry nothing else
-     - s12
+     - s13
 
 The SRAMs stand in two rows of four along the south and north edges of the core. The
 standard cells of the input side lie in a band between the west edge and the first SRAM
@@ -98,9 +99,10 @@ the pin placer chooses. The bits of a bus therefore do not follow their index al
 edge, and the chip's wiring must take each position from the LEF. The inputs that the block
 never reads (``desc_data[31]``, ``desc_data[63:34]``, ``apb_pwdata[31:16]`` and
 ``apb_paddr[1:0]``) lie at the ends of their regions. The positions are those of the
-abstract of run s12. ECO 1 changed no pin, so they equal those of release 1.1. Most of them
-moved from those of release 1.0 with the netlist of release 1.1, and a new netlist can
-reorder the pins within their regions again, so the LEF of the release is the reference.
+abstract of run s13. Neither ECO 1 nor ECO 2 changed a pin, so they equal those of release
+1.1. Most of them moved from those of release 1.0 with the netlist of release 1.1, and a
+new netlist can reorder the pins within their regions again, so the LEF of the release is
+the reference.
 
 The pins of the west edge are given in the following table, from south to north.
 
@@ -283,17 +285,17 @@ x = 41.100 um. The clocks of both modes are given in the following table.
 
 The tree of ``clk`` starts at one SLVT BUFx24 at the pin and runs through the group gates
 that stand beside it (the specification, section 7.4). The SRAM clock pins are clocked
-ahead of the registers so that the SRAM inputs meet hold, by 16 to 49 ps against the
-register mean at SS in run s12. The insertion delay is at most 350 ps and the skew at most
+ahead of the registers so that the SRAM inputs meet hold, by 16 to 50 ps against the
+register mean at SS in run s13. The insertion delay is at most 350 ps and the skew at most
 80 ps at every corner, over every register and SRAM clock pin of ``clk``, with 320 ps as
 the design target for insertion.
 
 The project's clock check measures both on the final database with extracted parasitics,
-over the 12,499 clock pins of ``clk``, 8 of them SRAM pins, on the hand-off SPEF. Its
-figures for run s12 are given in the following table, with the late arrivals under the
+over the 12,581 clock pins of ``clk``, 8 of them SRAM pins, on the hand-off SPEF. Its
+figures for run s13 are given in the following table, with the late arrivals under the
 derates of the constraints and without them.
 
-.. list-table:: Table 8. Insertion delay and skew of ``clk`` (run s12)
+.. list-table:: Table 8. Insertion delay and skew of ``clk`` (run s13)
    :header-rows: 1
    :widths: 12 18 18 14 38
 
@@ -304,19 +306,19 @@ derates of the constraints and without them.
      - Without derates, latest and skew (ps)
    * - SS
      - 323.7
-     - 248.2
-     - 75.5
-     - 308.3, 71.9
+     - 249.6
+     - 74.1
+     - 308.3, 70.6
    * - TT
      - 243.9
-     - 183.9
-     - 60.0
-     - 232.3, 57.2
+     - 183.5
+     - 60.4
+     - 232.3, 57.5
    * - FF
      - 201.2
-     - 147.6
-     - 53.6
-     - 191.6, 51.0
+     - 147.3
+     - 53.8
+     - 191.6, 51.3
 
 The latest pins are crossbar registers behind a row gate and an entry gate. The earliest
 pin is the SRAM clock pin of bank 5 at SS and that of bank 2 at TT and FF.
@@ -333,8 +335,8 @@ pulse width and the minimum and maximum clock-tree path from the pin, as tables 
 input transition. Each input that reaches a register carries its setup and hold against its
 clock, and each output its delay from the clock edge. The views are nominal at their
 corner: they are written without the design-wide on-chip variation derates of the
-constraints, and the chip applies its own. In the views of run s12 the rising clock-tree
-path of ``clk`` at an input transition of 20 ps is 214.8 to 294.3 ps at SS and 130.0 to
+constraints, and the chip applies its own. In the views of run s13 the rising clock-tree
+path of ``clk`` at an input transition of 20 ps is 214.3 to 294.3 ps at SS and 129.8 to
 186.8 ps at FF. The shortest path ends at an SRAM clock pin, which the block clocks early
 on purpose, and the longest at a crossbar register, as in table 8. The views written up
 to run s08 were timed with no wires and gave paths about 70 ps shorter at SS; they must
@@ -431,9 +433,9 @@ asserts this rule in simulation (the interface specification, section 6). The re
 have no input delay. Their paths to the first synchronizer flop are bounded to one core
 period (904 ps), and in ``shift`` the paths from the reset pins are bounded the same way
 (the timing constraints, section 5). In the hand-off SDC each budget names the clock pin
-of one register of the block as its reference. Sign-off timing of run s12, which covers
-these paths, passed with a worst setup slack of +16.8 ps at SS and a worst hold slack
-of +8.2 ps at FF.
+of one register of the block as its reference. Sign-off timing of run s13, which covers
+these paths, passed with a worst setup slack of +16.6 ps at SS and a worst hold slack
+of +8.3 ps at FF.
 
 5 Power
 =======
@@ -496,11 +498,10 @@ net. The bumps of this phase are given in the following table.
      - 10
 
 Runs i03 (on the block of s05) and i04 (on the block of s08) measured the drop at every
-phase of the array, and runs s10 and s12 measured it again on the blocks of releases 1.1
-and 1.2. The rows
-were moved north over the 80 um period of a net's rows, and the bumps of each net were put
-on either strap of each pair of its straps, which are the only two distinct x phases. The
-results of run s12 are given in the following table.
+phase of the array, and runs s10, s12 and s13 measured it again on the blocks of releases
+1.1, 1.2 and 1.3. The rows were moved north over the 80 um period of a net's rows, and the
+bumps of each net were put on either strap of each pair of its straps, which are the only
+two distinct x phases. The results of run s13 are given in the following table.
 
 .. list-table:: Table 13. Static IR drop
    :header-rows: 1
@@ -512,15 +513,15 @@ results of run s12 are given in the following table.
      - Worst cells (um)
      - Run
    * - Sign-off phase
-     - 1.44% (10.1 mV)
+     - 1.45% (10.1 mV)
      - 0.68% (4.7 mV)
      - VDD (4.67, 7.29), VSS (144.56, 141.48)
-     - s12
+     - s13
    * - Worst of 72 phases
      - 1.52% (10.6 mV)
      - 1.20% (8.4 mV)
      - VDD (4.67, 7.29), VSS (11.58, 26.46)
-     - s12
+     - s13
    * - Limit
      - 2% (14 mV)
      - 2% (14 mV)
@@ -533,8 +534,8 @@ strap of each pair, and that of VSS moves them 25 um north on the other straps, 
 release 1.1 (run s10). At every phase at least 0.48% of VDD's 2% is left for a chip grid.
 A chip whose
 bumps stand elsewhere can measure the drop with its own positions. They are the
-``[power]`` table of the sign-off configuration (``signoff/harq_combiner_eco1.toml`` for
-release 1.2), written by ``signoff/bump_sources.py``, whose ``--shift`` and ``--odd``
+``[power]`` table of the sign-off configuration (``signoff/harq_combiner_eco2.toml`` for
+release 1.3), written by ``signoff/bump_sources.py``, whose ``--shift`` and ``--odd``
 options give the phases of run i03, and nothing else changes. ``make ir-phases`` solves
 every phase.
 
@@ -542,7 +543,7 @@ The power of the three activity runs, at the typical corner with extracted paras
 given in the following table. The SRAM figures rest on the kit's typical-only power view
 (section 9).
 
-.. list-table:: Table 14. Power (run s12)
+.. list-table:: Table 14. Power (run s13)
    :header-rows: 1
    :widths: 40 18 18 24
 
@@ -551,16 +552,16 @@ given in the following table. The SRAM figures rest on the kit's typical-only po
      - SRAMs
      - Share of full load
    * - Full load (``test=workload``)
-     - 9.631 mW
+     - 9.668 mW
      - 7.107 mW
      - 100%
    * - Idle, clock running, no repetition (``test=idle``)
-     - 0.382 mW
+     - 0.383 mW
      - 1.031 mW
      - 4.0% (at most 15%)
    * - One TRP, QPSK, input valid one cycle in four (``test=partial``)
-     - 3.737 mW
-     - 3.373 mW
+     - 3.750 mW
+     - 3.374 mW
      - 38.8% (at most 40%)
 
 The shares count standard cells only.
@@ -883,11 +884,11 @@ named ``fakeram_256x128``.
 ========================
 
 The block is not signed off. ``make signoff`` on a clean clone of the release commit
-ffe84f9 (run s12) ended with SIGNOFF OPEN, with 28 groups passed and one open, mutants,
-which stands open under its row in ``signoff/pending``. The release verdict of the
-sign-off is given in the release record of run s12. Every own check of the project met its
-target, partial-load power among them. The checks that sign-off judges
-only in part are given in the following table.
+ed30080 (run s13) ended with SIGNOFF OPEN, with 27 groups passed and two open, mutants and
+equiv, each of which stands open under its row in ``signoff/pending``. The release verdict
+of the sign-off is given in the release record of run s13. Every own check of the project
+met its target, partial-load power among them. The checks that sign-off judges only in
+part are given in the following table.
 
 .. list-table:: Table 20. Checks judged in part
    :header-rows: 1
@@ -901,44 +902,51 @@ only in part are given in the following table.
      - the deck on 97 of the die's 483 windows, the router's check on the whole die with
        0 violations
      - the deck on the other 386 windows
-     - s12
+     - s13
    * - LVS
      - the metal and vias of the GDS traced to the cells' pins
      - a device comparison, because the kit has no LVS deck
-     - s12
+     - s13
    * - Antenna
      - not applicable in the sign-off
      - every antenna rule
-     - s12
+     - s13
    * - SRAM
      - typical views under a 10% derate
      - the SRAM at SS and FF, and its layout
-     - s12
+     - s13
    * - IR drop
      - static drop at TT at the sign-off phase and at all 72 phases of the bump array
      - other corners, current density, a checkerboard array, the 1 um shift steps of run
-       i03 on the blocks of releases 1.1 and 1.2
-     - s12
+       i03 on the blocks of releases 1.1 to 1.3
+     - s13
    * - Crossings
      - the structure of every crossing in ``func``
      - a search showing that the chains keep out of the crossing registers in ``shift``
-     - s12
+     - s13
    * - Clock gating
      - the gated design against the model by the testbench
      - an equivalence proof against the RTL without group and unit gates, which gave no
        answer for the group gates
-     - s12, p03
+     - s13, p03
+   * - Equivalence
+     - the outputs, macro inputs, register clocks and resets and the other next states of
+       the final netlist against the synthesized one, and the final netlist against the RTL
+       of release 1.3 with ``scan_en`` at 0 by the project's equivalence check
+     - the next states of 46 of the 86 spare flops, which have no register to pair with in
+       the synthesized netlist and which the RTL comparison covers by 20,000 random cycles
+     - s13
    * - Mutants
      - 25 of 30 caught against 26, and 17 of 20 of the control draw against 14
      - the five survivors 20, 24, 25, 27 and 28. The project's own proofs show each of
-       them to change no output from reset on the RTL of release 1.2.
-     - s12, m01
+       them to change no output from reset on the RTL of release 1.3.
+     - s13, m01
    * - Repeatability
      - the same DEF files from two builds at the same thread count, and the same final DEF
-       and GDS from two builds of each of the layouts of releases 1.1 and 1.2. Run s12
-       also rebuilt the final DEF of release 1.1 bit for bit.
+       and GDS from two builds of each of the layouts of releases 1.1, 1.2 and 1.3. Run
+       s13 also rebuilt the final DEFs of releases 1.1 and 1.2 bit for bit.
      - builds at different thread counts
-     - r06, s10, s12
+     - r06, s10, s12, s13
 
 The following weak points remain.
 
@@ -947,13 +955,13 @@ The following weak points remain.
   setup slack on the layout of release 1.1 (run p08).
 - The repair of ECO 1 runs under the frozen placement, so the cone of the copied read-out
   start keeps the sizes that the repair gave it in place. That cone holds the worst setup
-  path of ``func`` at SS, with +16.8 ps (run s12).
+  path of ``func`` at SS, with +16.6 ps (run s13).
 - The test that clears an event while records wait and the QM 6 length check run inside
   ``test=registers``, because the sign-off allows twelve bench runs.
 - On the tree of release 1.0 the clock check gave 339 ps of insertion at SS (run s09),
   while build g15 of run p05, judged with parasitics extracted by a script of its own, gave
   315 ps on nearly the same tree. The 24 ps between them were not traced, and the
-  comparison was not repeated on the trees of releases 1.1 and 1.2.
+  comparison was not repeated on the trees of releases 1.1 to 1.3.
 - The Liberty views leave out the timing exceptions that end on a pin, as the model writer
   does. They therefore give ``rst_n`` and ``apb_presetn`` plain setup and hold checks,
   where the block bounds each raw reset by one ``clk`` period with its hold cut, so the
@@ -1012,25 +1020,27 @@ Each Liberty view is written in a timing session that holds its corner alone, fr
 functional constraints without their ``set_driving_cell`` lines and design-wide derates,
 on the extraction that the SPEF hands off. Each SDC file is written
 in a timing session of its own mode's constraints, names no install path and sources no
-file. Committed copies of the LEF, both Liberty files and both SDC files of release 1.2
-stand in ``views/eco1/``, and the sign-off holds them equal to the rebuilt ones. Those of
-release 1.1 stay in ``views/``.
+file. Committed copies of the LEF, both Liberty files and both SDC files of release 1.3
+stand in ``views/eco2/``, and the sign-off holds them equal to the rebuilt ones. Those of
+release 1.2 stay in ``views/eco1/`` and those of release 1.1 in ``views/``.
 
 Two own checks stand beside the hand-off. The first reads the hand-off SDC into a fresh
 timing session with only the hand-off netlist, SPEF and the kit, and must give the
 sign-off's worst setup and hold slack at SS within 1 ps in each mode. It also fails an SDC
 that names an absolute path or reads another file. The second compares the Liberty views
 with the timer on the final database over named port paths at SS and FF, and must agree
-within 2% or 2 ps. In run s12 the first gave exactly the sign-off's worst slacks at SS,
-which are +16.8 ps of setup in ``func``, +109.6 ps in ``shift`` and +28.0 ps of hold in
-each mode. The sign-off's worst hold over all corners is the FF figure of +8.2 ps.
+within 2% or 2 ps. In run s13 the first gave exactly the sign-off's worst slacks at SS,
+which are +16.6 ps of setup in ``func``, +109.8 ps in ``shift`` and +27.3 ps of hold in
+each mode. The sign-off's worst hold over all corners is the FF figure of +8.3 ps.
 The second found all 72 arcs of its nine ports in agreement, the largest difference being
 3.0 ps on an output arc of about 400 ps.
 
 The GDS is written without timestamps, so two builds of one layout give the same bytes. Two
 builds of the layout of release 1.1 gave the same SHA-256, b751d4d48f4f9b16..., which the
 manifest of run s10 lists. Two builds of the layout of release 1.2 gave the same SHA-256,
-bc060ad5bfb43aa1..., which the manifest of run s12 lists.
+bc060ad5bfb43aa1..., which the manifest of run s12 lists. Two builds of the layout of
+release 1.3 gave the same SHA-256, 370914636fde4b1b..., which the manifest of run s13
+lists.
 
 The kit's clock gates pass the falling clock edge under a condition of their enables, and
 OpenSTA drops every other arc from ``CLK`` to ``GCLK``, the rising one too, once case
@@ -1041,7 +1051,7 @@ arc, as the sign-off and the first check do in run-time copies of the kit's sequ
 views. On the database of release 1.0 (run s08) the layout tool's own extraction gave 7.7%
 more wire capacitance than the hand-off SPEF, and timing the block on it missed the
 sign-off's setup slack by 5 ps. This comparison was not repeated on the layouts of
-releases 1.1 and 1.2.
+releases 1.1 to 1.3.
 
 12 Spare cells and metal-only changes
 =====================================
