@@ -39,3 +39,23 @@ harq_combiner_eco1,setup_slack_ns,0.016798
 harq_combiner_eco1,synth_cells,57337
 harq_combiner_eco1,timed_endpoints,54788
 harq_combiner_eco1,wire_length_um,823966
+harq_combiner_eco2,bench_cycles,37622
+harq_combiner_eco2,bench_llr_words_per_kcycle,993
+harq_combiner_eco2,bench_output_latency_bank_conflict_cycles,23
+harq_combiner_eco2,bench_output_latency_cycles,11
+harq_combiner_eco2,bench_readout_words_per_kcycle,1000
+harq_combiner_eco2,bench_window_end_ns,33023
+harq_combiner_eco2,bench_window_start_ns,961
+harq_combiner_eco2,cell_area_um2,10726.5
+harq_combiner_eco2,core_area_um2,44797.8
+harq_combiner_eco2,die_area_um2,46646.5
+harq_combiner_eco2,excepted_endpoints,1998
+harq_combiner_eco2,exceptions,24
+harq_combiner_eco2,hold_slack_ns,0.00826
+harq_combiner_eco2,max_delays_ns,0.904
+harq_combiner_eco2,period_ns,0.904
+harq_combiner_eco2,power_mw,27.9531
+harq_combiner_eco2,setup_slack_ns,0.016648
+harq_combiner_eco2,synth_cells,57480
+harq_combiner_eco2,timed_endpoints,54967
+harq_combiner_eco2,wire_length_um,826612
