@@ -72,6 +72,7 @@ s11 ECO 1 release    a35e3c7      sign-off (FAIL)     +19.49    --          8.25
 s12 release 1.2      ffe84f9      sign-off (OPEN)     +16.80    --          8.25      --                 0      --
 e02a first stage     7d54e90      ECO final           --        --          --        --                 0      --
 e02 ECO 2            b0a57ba      sign-off (FAIL)     +16.65    --          8.26      --                 0      --
+s13 release 1.3      ed30080      sign-off (OPEN)     +16.65    --          8.26      --                 0      --
 ===================  ===========  ==================  ========  ==========  ========  =================  =====  ============
 
 Hold before the clock tree is with ideal clocks. The g runs give the figures
@@ -136,8 +137,10 @@ Records:
 - ``e02_eco2.rst``: ECO 2 on the release 1.2 database, its spares by region, the reach of
   the clusters (``e02_eco2_cells.png``), the review and the second run, the figures before
   and after, the frozen check, and two metal-only changes worked on paper (e02a, e02).
+- ``s13_release.rst``: the release sign-off of 1.3 from a clean clone, with releases 1.1
+  and 1.2 rebuilt to their hashes, the own checks, the hand-off and the release verdict.
 
-The placed block of r00 and r05 and the routed blocks of f05 and s12 are shown in
+The placed block of r00 and r05 and the routed blocks of f05 and s13 are shown in
 ``r00_place.png``, ``r05_place.png``, ``f05_final.png`` and ``final.png``. Sign-off
 runs give setup at SS and hold as the worst over corners; their area is in their
 records.
