@@ -1,0 +1,28 @@
+# ----------------------------------------------------------------------------
+# eco3_final.tcl : final database, checks and timing of ECO 3
+# ----------------------------------------------------------------------------
+source flow/setup.tcl
+
+read_def $build_dir/9_3_splice.def
+source flow/eco1_constraints.tcl
+load_rc
+
+# ----------------------------------------------------------------------------
+# Database
+# ----------------------------------------------------------------------------
+# Written before extraction, which drops the router's patches
+write_stage 6_final
+write_verilog $build_dir/6_final.v
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+drt::check_drc -output_file $build_dir/reports/final_drc.rpt
+check_placement -verbose
+check_routed_wiring
+set rules $platform/rcx_patterns.rules
+extract_for_timing $rules
+report_stage_timing final
+report_clock_latency > $build_dir/reports/final_latency.rpt
+report_clock_skew >> $build_dir/reports/final_latency.rpt
+report_clock_skew -hold >> $build_dir/reports/final_latency.rpt

@@ -1,0 +1,113 @@
+# ----------------------------------------------------------------------------
+# eco3_route.tcl : route of ECO 3's nets with every other wire held
+# ----------------------------------------------------------------------------
+# A scratch session read from the edit's DEF. Every net outside the plan's
+# list becomes a special net whose wiring the router may not touch, so the
+# router moves no neighbour and no clock trunk. The routed nets are spliced
+# back into the edit's DEF afterwards.
+source flow/setup.tcl
+
+read_def $build_dir/9_1_edit.def
+set block [ord::get_db_block]
+
+proc find_pin {block path} {
+    regexp {^(.*)/([^/]+)$} $path -> name pin
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco3: no instance $name"
+    }
+    return [$inst findITerm $pin]
+}
+
+# ----------------------------------------------------------------------------
+# Nets of the plan
+# ----------------------------------------------------------------------------
+set routed {}
+set branches {}
+set in [open $build_dir/9_1_edit.routes]
+while {[gets $in line] >= 0} {
+    if {[string match "#*" $line]} {
+        continue
+    }
+    lassign [split $line \t] name route new_pins target
+    if {$route eq "whole"} {
+        dict set routed $name 1
+    } else {
+        dict set branches $name [list [split $new_pins ,] $target]
+    }
+}
+close $in
+
+# ----------------------------------------------------------------------------
+# Held wiring
+# ----------------------------------------------------------------------------
+# Each held net's wire is copied shape for shape into special wiring.
+set shape [odb::dbShape]
+set walker [odb::dbWireShapeItr]
+set held 0
+set held_shapes 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $routed [$net getName]]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set swire [odb::dbSWire_create $net ROUTED]
+        $walker begin $wire
+        while {[$walker next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    error "eco3: [$net getName] holds a via that is not a technology via"
+                }
+                set box [$via getBBox]
+                odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] \
+                    [expr {[$shape yMin] - [$box yMin]}] NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                    [$shape xMax] [$shape yMax] NONE
+            }
+            incr held_shapes
+        }
+        odb::dbWire_destroy $wire
+    }
+    $net setSpecial
+    incr held
+}
+puts "eco3: $held nets held with $held_shapes shapes"
+
+# A tapped net stays held. Its new pins and the pin that the branch reaches
+# move to a branch net of their own, whose wiring joins the net afterwards.
+dict for {name branch} $branches {
+    lassign $branch new_pins target
+    set net [odb::dbNet_create $block eco3_branch_$name]
+    foreach path [concat $new_pins [list $target]] {
+        set iterm [find_pin $block $path]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    dict set routed eco3_branch_$name 1
+}
+puts "eco3: [dict size $routed] nets to route, [dict size $branches] of them branches"
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+# The change is kept to M2 and M3, so that V3 and the layers above it keep
+# their masks.
+set_routing_layers -signal M2-M3
+global_route -congestion_report_file $build_dir/reports/eco3_congestion.rpt -verbose
+detailed_route -bottom_routing_layer M2 -top_routing_layer M3 \
+    -output_drc $build_dir/reports/eco3_route_drc.rpt -verbose 1
+
+set unrouted {}
+dict for {name flag} $routed {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} {
+        lappend unrouted $name
+    }
+}
+if {[llength $unrouted]} {
+    error "eco3: not routed: $unrouted"
+}
+write_def $build_dir/9_2_scratch.def
