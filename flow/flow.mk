@@ -152,16 +152,17 @@ include flow/eco3.mk
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The release is ECO 2's database. Every stage of the frozen design is
-# rebuilt from an empty build folder, ECO 1 is applied to its final database
-# and ECO 2 to ECO 1's, and both earlier layouts are held to the hashes of
-# their releases. The sign-off command then runs on ECO 2's configuration,
-# the project's own checks run on its final database with the twice-patched
-# bench, each check is shown to fail on its bad input, and the hand-off is
-# built from it. The committed views of releases 1.1 and 1.2 are held by
-# their own configurations' rebuilt checks. SIGNOFF_ARGS=--record writes the
-# run's figures into runs/signoff.csv, and SIGNOFF_RUN names the run in the
-# hand-off manifest.
+# The release is ECO 3's database. Every stage of the frozen design is
+# rebuilt from an empty build folder, ECO 1 is applied to its final database,
+# ECO 2 to ECO 1's and ECO 3 to ECO 2's, and each earlier layout is held to
+# the hash of its release once its own build has run. The sign-off command
+# then runs on ECO 3's configuration, the project's own checks run on its
+# final database with the thrice-patched bench, each check is shown to fail
+# on its bad input, the masks of the change are listed against release 1.3,
+# and the hand-off is built from it. The committed views of releases 1.1 to
+# 1.3 are held by their own configurations' rebuilt checks.
+# SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv, and
+# SIGNOFF_RUN names the run in the hand-off manifest.
 SIGNOFF_ARGS ?=
 SIGNOFF_RUN  ?= unrecorded
 ECO_CONFIG   := signoff/$(DESIGN)_eco1.toml
@@ -171,57 +172,72 @@ ECO2_CONFIG  := signoff/$(DESIGN)_eco2.toml
 ECO2_VIEWS   := build/views_eco2
 ECO2_CHECKS  := build/checks_eco2
 ECO2_SIGNOFF := build/signoff/$(DESIGN)_eco2
+ECO3_CONFIG  := signoff/$(DESIGN)_eco3.toml
+ECO3_VIEWS   := build/views_eco3
+ECO3_CHECKS  := build/checks_eco3
+ECO3_SIGNOFF := build/signoff/$(DESIGN)_eco3
 # A make call on an ECO's folder takes its final DEF and GDS as they are,
 # since the frozen flow's rules would otherwise rebuild them there.
 ECO_AS_BUILD  = BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.def -o $(ECO_BUILD)/6_final.gds \
                 FUNC_SDC=$(ECO_SRC)/constraints/func.sdc
 ECO2_AS_BUILD = BUILD=$(ECO2_BUILD) -o $(ECO2_BUILD)/6_final.def -o $(ECO2_BUILD)/6_final.gds \
                 FUNC_SDC=$(ECO2_SRC)/constraints/func.sdc
-ECO2_ON_FINAL = CHECK_STAGE=6_final $(ECO2_AS_BUILD) VIEWS=$(ECO2_VIEWS) CHECK_OUT=$(ECO2_CHECKS) \
-                CHECK_DESIGN_JSON=$(ECO2_SRC)/design.json CHECK_BENCH=$(ECO2_SRC)/tb/harq_combiner_tb.sv \
-                CHECK_CONFIG=$(ECO2_CONFIG) FLOORPLAN_BUILD=$(BUILD) SIGNOFF_POWER=$(ECO2_SIGNOFF)/power/instances.tsv \
-                HANDOFF_CHECKS=$(ECO2_CHECKS) HANDOFF_REPORT=$(ECO2_SIGNOFF)/report.json \
-                SPARES_DEF=$(ECO2_BUILD)/6_final.def SPARES_START=$(ECO_BUILD)/6_final.def
-ECO2_OWN      = checks test-checks check-spares test-check-spares check-revision test-check-revision
+ECO3_AS_BUILD = BUILD=$(ECO3_BUILD) -o $(ECO3_BUILD)/6_final.def -o $(ECO3_BUILD)/6_final.gds \
+                FUNC_SDC=$(ECO3_SRC)/constraints/func.sdc
+ECO3_ON_FINAL = CHECK_STAGE=6_final $(ECO3_AS_BUILD) VIEWS=$(ECO3_VIEWS) CHECK_OUT=$(ECO3_CHECKS) \
+                CHECK_DESIGN_JSON=$(ECO3_SRC)/design.json CHECK_BENCH=$(ECO3_SRC)/tb/harq_combiner_tb.sv \
+                CHECK_CONFIG=$(ECO3_CONFIG) FLOORPLAN_BUILD=$(BUILD) SIGNOFF_POWER=$(ECO3_SIGNOFF)/power/instances.tsv \
+                HANDOFF_CHECKS=$(ECO3_CHECKS) HANDOFF_REPORT=$(ECO3_SIGNOFF)/report.json \
+                $(ECO3_SPARES_ARGS)
+ECO3_OWN      = checks test-checks check-spares test-check-spares check-revision test-check-revision \
+                mask-list test-mask-list
+RELEASE_HASH  = grep ' $(1)$$' eco/releases.sha256 | sha256sum -c
 
 signoff:
 	rm -rf $(BUILD) $(VIEWS) $(HANDOFF) build/checks $(ECO_SRC) $(ECO_BUILD) $(ECO_VIEWS) $(ECO2_SRC) $(ECO2_BUILD) \
-	    $(ECO2_VIEWS) $(ECO2_CHECKS)
-	$(MAKE) --no-print-directory final eco1-source eco2-source
-	$(MAKE) --no-print-directory eco1-synth eco2-synth
+	    $(ECO2_VIEWS) $(ECO2_CHECKS) $(ECO3_SRC) $(ECO3_BUILD) $(ECO3_VIEWS) $(ECO3_CHECKS)
+	$(MAKE) --no-print-directory final eco1-source eco2-source eco3-source
+	$(MAKE) --no-print-directory eco1-synth eco2-synth eco3-synth
 	$(MAKE) --no-print-directory eco1
 	@status=0; \
-	sha256sum -c eco/releases.sha256 > $(BUILD)/releases.log 2>&1 || status=1; \
+	$(call RELEASE_HASH,$(BUILD)/6_final.def) > $(BUILD)/releases.log 2>&1 || status=1; \
+	$(call RELEASE_HASH,$(ECO_BUILD)/6_final.def) >> $(BUILD)/releases.log 2>&1 || status=1; \
 	cat $(BUILD)/releases.log; \
 	$(MAKE) --no-print-directory eco2-plan-current > $(BUILD)/eco2_plan.log 2>&1 || status=1; \
 	tail -1 $(BUILD)/eco2_plan.log; \
 	exit $$status
-	$(MAKE) --no-print-directory eco2 eco2-image
-	$(MAKE) --no-print-directory views image-final $(ECO2_AS_BUILD) VIEWS=$(ECO2_VIEWS)
+	$(MAKE) --no-print-directory eco2
+	@$(call RELEASE_HASH,$(ECO2_BUILD)/6_final.def) >> $(BUILD)/releases.log 2>&1; status=$$?; \
+	tail -1 $(BUILD)/releases.log; exit $$status
+	$(MAKE) --no-print-directory eco3 eco3-image
+	$(MAKE) --no-print-directory views image-final $(ECO3_AS_BUILD) VIEWS=$(ECO3_VIEWS)
 	@status=0; \
-	signoff run $(ECO2_CONFIG) -j $(THREADS) --out $(ECO2_SIGNOFF) $(SIGNOFF_ARGS) > $(ECO2_BUILD)/signoff.log 2>&1 || status=1; \
-	tail -1 $(ECO2_BUILD)/signoff.log; \
-	for step in $(ECO2_OWN); do \
-	    $(MAKE) --no-print-directory $$step $(ECO2_ON_FINAL) > $(ECO2_BUILD)/$$step.log 2>&1 || status=1; \
-	    echo "$$step: $$(tail -1 $(ECO2_BUILD)/$$step.log)"; \
+	signoff run $(ECO3_CONFIG) -j $(THREADS) --out $(ECO3_SIGNOFF) $(SIGNOFF_ARGS) > $(ECO3_BUILD)/signoff.log 2>&1 || status=1; \
+	tail -1 $(ECO3_BUILD)/signoff.log; \
+	for step in $(ECO3_OWN); do \
+	    $(MAKE) --no-print-directory $$step $(ECO3_ON_FINAL) > $(ECO3_BUILD)/$$step.log 2>&1 || status=1; \
+	    echo "$$step: $$(tail -1 $(ECO3_BUILD)/$$step.log)"; \
 	done; \
-	$(MAKE) --no-print-directory eco2-equivalence > $(ECO2_BUILD)/equivalence.log 2>&1 || status=1; \
-	tail -1 $(ECO2_BUILD)/equivalence.log; \
-	$(MAKE) --no-print-directory handoff $(ECO2_ON_FINAL) HANDOFF_RUN=$(SIGNOFF_RUN) > $(ECO2_BUILD)/handoff.log 2>&1 || status=1; \
-	tail -1 $(ECO2_BUILD)/handoff.log; \
+	$(MAKE) --no-print-directory eco3-equivalence > $(ECO3_BUILD)/equivalence.log 2>&1 || status=1; \
+	tail -1 $(ECO3_BUILD)/equivalence.log; \
+	$(MAKE) --no-print-directory handoff $(ECO3_ON_FINAL) HANDOFF_RUN=$(SIGNOFF_RUN) > $(ECO3_BUILD)/handoff.log 2>&1 || status=1; \
+	tail -1 $(ECO3_BUILD)/handoff.log; \
 	$(MAKE) --no-print-directory views VIEWS=$(VIEWS) > $(BUILD)/views_rebuilt.log 2>&1 || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only rebuilt --out $(SIGNOFF_OUT).rebuilt > $(BUILD)/rebuilt.log 2>&1 || status=1; \
 	echo "release 1.1 views: $$(tail -1 $(BUILD)/rebuilt.log)"; \
 	$(MAKE) --no-print-directory views $(ECO_AS_BUILD) VIEWS=$(ECO_VIEWS) > $(ECO_BUILD)/views_rebuilt.log 2>&1 || status=1; \
 	signoff run $(ECO_CONFIG) -j $(THREADS) --only rebuilt --out $(ECO_SIGNOFF).rebuilt > $(ECO_BUILD)/rebuilt.log 2>&1 || status=1; \
 	echo "release 1.2 views: $$(tail -1 $(ECO_BUILD)/rebuilt.log)"; \
-	echo "release 1.1 layout: $(BUILD)/6_final.def; release 1.2 layout: $(ECO_BUILD)/6_final.def"; \
-	echo "ECO 2 layout:  $(ECO2_BUILD)/6_final.def, $(ECO2_BUILD)/6_final.odb, $(ECO2_BUILD)/6_final.gds"; \
-	echo "reports:       $(ECO2_BUILD)/reports/"; \
-	echo "views:         $(ECO2_VIEWS)/"; \
-	echo "sign-off:      $(ECO2_SIGNOFF)/report.json (log $(ECO2_BUILD)/signoff.log)"; \
-	echo "own checks:    $(ECO2_BUILD)/<check>.log, figures in $(ECO2_CHECKS)/"; \
-	echo "hand-off:      $(HANDOFF)/, manifest $(HANDOFF)/MANIFEST.tsv (log $(ECO2_BUILD)/handoff.log)"; \
+	$(MAKE) --no-print-directory views $(ECO2_AS_BUILD) VIEWS=$(ECO2_VIEWS) > $(ECO2_BUILD)/views_rebuilt.log 2>&1 || status=1; \
+	signoff run $(ECO2_CONFIG) -j $(THREADS) --only rebuilt --out $(ECO2_SIGNOFF).rebuilt > $(ECO2_BUILD)/rebuilt.log 2>&1 || status=1; \
+	echo "release 1.3 views: $$(tail -1 $(ECO2_BUILD)/rebuilt.log)"; \
+	echo "release 1.1 layout: $(BUILD)/6_final.def; release 1.2: $(ECO_BUILD)/6_final.def; release 1.3: $(ECO2_BUILD)/6_final.def"; \
+	echo "ECO 3 layout:  $(ECO3_BUILD)/6_final.def, $(ECO3_BUILD)/6_final.odb, $(ECO3_BUILD)/6_final.gds"; \
+	echo "reports:       $(ECO3_BUILD)/reports/"; \
+	echo "views:         $(ECO3_VIEWS)/"; \
+	echo "sign-off:      $(ECO3_SIGNOFF)/report.json (log $(ECO3_BUILD)/signoff.log)"; \
+	echo "own checks:    $(ECO3_BUILD)/<check>.log, figures in $(ECO3_CHECKS)/, masks in $(ECO3_BUILD)/masks/"; \
+	echo "hand-off:      $(HANDOFF)/, manifest $(HANDOFF)/MANIFEST.tsv (log $(ECO3_BUILD)/handoff.log)"; \
 	exit $$status
 
 # The frozen design alone, as release 1.1 was signed off
@@ -264,6 +280,17 @@ $(ECO2_BUILD)/$(DESIGN)_eco2_cells.png: $(ECO2_BUILD)/6_final.def scripts/eco_pi
 # ECO 2's final netlist against the twice-patched RTL
 eco2-equivalence:
 	BUILD=$(ECO2_BUILD) DESIGN=$(DESIGN) RTL_FILES="$(ECO2_RTL)" THREADS=$(THREADS) EQUIV_DB=$(ECO2_BUILD)/6_final.odb $(EQUIV)
+
+# The wiring that ECO 3 changed, over its cells
+eco3-image: $(ECO3_BUILD)/$(DESIGN)_eco3_wiring.png
+$(ECO3_BUILD)/$(DESIGN)_eco3_wiring.png: $(ECO3_BUILD)/6_final.def scripts/eco_wiring_picture.py
+	python3 scripts/eco_wiring_picture.py --start $(ECO2_BUILD)/6_final.def --final $(ECO3_BUILD)/6_final.def --out $@ \
+	    --lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	        $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# ECO 3's final netlist against the thrice-patched RTL
+eco3-equivalence:
+	BUILD=$(ECO3_BUILD) DESIGN=$(DESIGN) RTL_FILES="$(ECO3_RTL)" THREADS=$(THREADS) EQUIV_DB=$(ECO3_BUILD)/6_final.odb $(EQUIV)
 
 # The ECO's final netlist against the patched RTL
 eco1-equivalence:
