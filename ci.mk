@@ -5,15 +5,15 @@
 # Steps in order; each is a make target and fails on its own. The mutant
 # proofs run beside the others at their own four jobs, from the patched
 # copies made once ahead of both lanes, so that no lane remakes them under the
-# other. Of the ECOs, the newest configuration's groups run: ECO 2's copy
-# holds ECO 1's patches too.
-CI_STEPS       := model-test cases-current bench-signoff eco2-cases-current eco2-bench \
+# other. Of the ECOs, the newest configuration's groups run: ECO 3's copy
+# holds the patches of ECO 1 and ECO 2 too.
+CI_STEPS       := model-test cases-current bench-signoff eco3-cases-current eco3-bench \
                   place check-place \
                   test-check-place check-bump-sources test-check-bump-sources check-floorplan test-check-floorplan \
                   equivalence early
 CI_PROOF_STEPS := mutant-proofs test-mutant-proofs
 
-.PHONY: ci eco2-cases-current eco2-bench $(filter-out place equivalence early check-floorplan test-check-floorplan,$(CI_STEPS))
+.PHONY: ci eco3-cases-current eco3-bench $(filter-out place equivalence early check-floorplan test-check-floorplan,$(CI_STEPS))
 
 # One lane of steps; the summary line goes to the file given
 define ci_lane
@@ -34,9 +34,9 @@ endef
 ci:
 	@mkdir -p $(BUILD)
 	@rm -f $(BUILD)/ci_main.result $(BUILD)/ci_proofs.result $(BUILD)/ci_proofs.log
-	@$(MAKE) --no-print-directory eco1-source eco2-source > /dev/null || echo "0 1 eco-sources" > $(BUILD)/ci_proofs.result
+	@$(MAKE) --no-print-directory eco1-source eco2-source eco3-source > /dev/null || echo "0 1 eco-sources" > $(BUILD)/ci_proofs.result
 	@if [ ! -f $(BUILD)/ci_proofs.result ]; then \
-	    ( $(call ci_lane,$(CI_PROOF_STEPS),-o $(ECO_SRC)/design.json -o $(ECO2_SRC)/design.json,$(BUILD)/ci_proofs.result) ) \
+	    ( $(call ci_lane,$(CI_PROOF_STEPS),-o $(ECO_SRC)/design.json -o $(ECO2_SRC)/design.json -o $(ECO3_SRC)/design.json,$(BUILD)/ci_proofs.result) ) \
 	        > $(BUILD)/ci_proofs.log 2>&1 & \
 	fi; \
 	$(call ci_lane,$(CI_STEPS),,$(BUILD)/ci_main.result); \
@@ -77,20 +77,20 @@ bench-signoff:
 	    --out build/signoff/$(DESIGN).bench
 
 # ----------------------------------------------------------------------------
-# ECO 2 on its patched copy
+# ECO 3 on its patched copy
 # ----------------------------------------------------------------------------
 # The copy's case files are what its generator writes, and its bench passes
-# on the twice-patched RTL. ECO 1's own groups left CI for these.
-eco2-cases-current: eco2-source
-	rm -rf $(BUILD)/eco2_cases
-	python3 $(ECO2_SRC)/model/generate_cases.py $(BUILD)/eco2_cases > /dev/null
-	@for file in $(ECO2_SRC)/tests/cases/*.mem; do \
-	    cmp -s $$file $(BUILD)/eco2_cases/$$(basename $$file) || { echo "$$file is not what the generator writes"; exit 1; }; \
+# on the thrice-patched RTL. The groups of ECO 1 and ECO 2 left CI for these.
+eco3-cases-current: eco3-source
+	rm -rf $(BUILD)/eco3_cases
+	python3 $(ECO3_SRC)/model/generate_cases.py $(BUILD)/eco3_cases > /dev/null
+	@for file in $(ECO3_SRC)/tests/cases/*.mem; do \
+	    cmp -s $$file $(BUILD)/eco3_cases/$$(basename $$file) || { echo "$$file is not what the generator writes"; exit 1; }; \
 	done
 	@echo "every case file of the patched copy is current"
 
-eco2-bench: eco2-source
-	signoff run $(ECO2_CONFIG) -j $(THREADS) --only design,bench --out $(ECO2_SIGNOFF).bench
+eco3-bench: eco3-source
+	signoff run $(ECO3_CONFIG) -j $(THREADS) --only design,bench --out $(ECO3_SIGNOFF).bench
 
 # ----------------------------------------------------------------------------
 # Placement gate

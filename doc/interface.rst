@@ -301,7 +301,8 @@ the gap, and the source must follow ``llr_tready`` and ``desc_ready``.
 
 The registers are 32 bits wide at byte addresses, and ``apb_paddr[1:0]`` is ignored. The
 register map is given in the following table. Reads of unmapped addresses return 0, and
-writes to unmapped addresses or to read-only registers are ignored without an error.
+writes to unmapped addresses are ignored without an error. A write to a read-only register
+is refused (section 7), from ECO 3 on.
 
 .. list-table:: Table 4. Register map
    :header-rows: 1
@@ -315,7 +316,7 @@ writes to unmapped addresses or to read-only registers are ignored without an er
    * - 0x000
      - ID
      - RO
-     - 0x4851_0102
+     - 0x4851_0103
      - identification, [7:0] revision
    * - 0x004
      - CONTROL
@@ -381,7 +382,8 @@ writes to unmapped addresses or to read-only registers are ignored without an er
 LATENCY, EVENT bit 10 and IRQ_ENABLE bit 10 were added by ECO 1, which also raised the
 revision in ID bits [7:0] from 0x00 to 0x01. ECO 2 raised it to 0x02 and made each of the
 eight bits metal-programmable (specification, section 9.5), so a later metal-only change
-can raise it again without a change of the base layers. ID bits [31:8] are 0x4851_01 in
+can raise it again without a change of the base layers. ECO 3, a metal-only change,
+raised it to 0x03 (specification, section 10). ID bits [31:8] are 0x4851_01 in
 every revision. ID reads known from the first access after an APB reset.
 
 The bits of STATUS are given in the following table. Bits 1, 3, 4 and 5 come from the core
@@ -546,9 +548,10 @@ one jump among eight consecutive LLRs of a row.
    * - fillers
      - when NFILL > 0, FS >= 8 and Ncb - FE >= 8
 
-Some accesses are refused while a commit is in progress. A refused access returns
-``apb_pslverr`` = 1 in its access phase, sets EVENT.REFUSED and writes nothing. The cases
-are given in the following table. CONFIG_WAITING is taken as STATUS shows it, through its
+A write to a read-only register is refused at all times, and some other accesses are
+refused while a commit is in progress. A refused access returns ``apb_pslverr`` = 1 in its
+access phase, sets EVENT.REFUSED and writes nothing. The cases are given in the following
+table, whose first row was added by ECO 3. CONFIG_WAITING is taken as STATUS shows it, through its
 synchronizer.
 
 .. list-table:: Table 8. Refused accesses
@@ -557,6 +560,8 @@ synchronizer.
 
    * - Access
      - Refused while
+   * - write to ID, STATUS, BLOCK_COUNT, REPETITION_COUNT or LATENCY
+     - always
    * - write to BASE_GRAPH, LIFT_SIZE, NCB, FILL_START or FILL_END
      - COMMIT_BUSY = 1
    * - COMMIT

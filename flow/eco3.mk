@@ -61,7 +61,7 @@ $(ECO3_BUILD)/%.stamp: $$(STAMP_$$*) FORCE
 	@sha256sum $(STAMP_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: eco3 eco3-edit eco3-route eco3-splice eco3-final
+.PHONY: eco3 eco3-edit eco3-route eco3-splice eco3-final eco3-timing
 
 eco3: $(ECO3_BUILD)/6_final.gds
 
@@ -89,6 +89,19 @@ $(ECO3_BUILD)/9_3_splice.def: $(ECO3_BUILD)/eco3_splice.stamp
 eco3-final: $(ECO3_LAYOUT)
 $(ECO3_LAYOUT): $(ECO3_BUILD)/eco3_final.stamp
 	$(PNR) flow/eco3_final.tcl > $(ECO3_BUILD)/eco3_final.log 2>&1 || (tail -20 $(ECO3_BUILD)/eco3_final.log; exit 1)
+
+# Slack, slew and load on every pin of the changed nets, on release 1.3 and
+# on ECO 3, for the plan's timing table
+ECO3_TIMED_NETS = $(ECO3_BUILD)/reports/eco3_nets.txt
+ECO3_TIMING     = FLOW_LABEL="release $(1)" FLOW_DATABASE=$(2)/6_final FLOW_FUNC_SDC=$(3)/constraints/func.sdc \
+                  FLOW_NETS=$(ECO3_TIMED_NETS) FLOW_REPORT=$(ECO3_BUILD)/reports/eco3_nets_$(1).tsv \
+                  $(PNR) flow/eco3_timing.tcl > $(ECO3_BUILD)/eco3_timing_$(1).log 2>&1 \
+                  || (tail -20 $(ECO3_BUILD)/eco3_timing_$(1).log; exit 1)
+
+eco3-timing: $(ECO3_LAYOUT)
+	grep -v '^#' $(ECO3_BUILD)/9_1_edit.routes | cut -f1 > $(ECO3_TIMED_NETS)
+	$(call ECO3_TIMING,1.3,$(ECO2_BUILD),$(ECO2_SRC))
+	$(call ECO3_TIMING,1.4,$(ECO3_BUILD),$(ECO3_SRC))
 
 $(ECO3_BUILD)/6_final.gds: $(ECO3_LAYOUT)
 	$(MAKE) --no-print-directory $@ BUILD=$(ECO3_BUILD) -o $(ECO3_LAYOUT)
