@@ -1453,3 +1453,151 @@ the repair, which would otherwise size them or remove them as unloaded.
 
 The figures of the stage and of release 1.3 are given in the run record of ECO 2 and in the
 README.
+
+10 Metal-only change of release 1.4
+===================================
+
+This section was added by ECO 3, the first change made on the spares of release 1.3. ECO 3
+refuses a write to a read-only register and raises the revision to 0x03. It changes wires
+and vias on M1 to M3 only: every cell of release 1.3, fill included, keeps its place, size
+and orientation, and no cell is added or removed. The interface specification gives the
+new behaviour (sections 6 and 7).
+
+10.1 Function
+-------------
+
+A write to ID, STATUS, BLOCK_COUNT, REPETITION_COUNT or LATENCY (word addresses 0x000,
+0x002, 0x00A, 0x00B and 0x00C) is refused as a write during a commit is. It returns
+``apb_pslverr`` = 1 in its access phase, sets EVENT.REFUSED and writes nothing. Writes to
+CONTROL, to the other writable registers and to unmapped addresses keep their behaviour,
+and no port changes. In the RTL the refusal is decided in the setup phase with the others
+and goes into the flops ``refused_busy`` and ``refused``:
+
+.. code-block:: verilog
+
+   wire read_only_address = (word_address == ADDR_ID) || (word_address == ADDR_STATUS) ||
+                            (word_address == ADDR_BLOCKS) || (word_address == ADDR_REPETITIONS) ||
+                            (word_address == ADDR_LATENCY);
+   wire refuse_read_only  = pwrite && read_only_address;
+
+``refused_busy`` sets EVENT.REFUSED through the event gate, and ``refused`` drives
+``apb_pslverr`` and clears ``write_accept``. Both flops keep their cells, so only their
+``D`` logic changes: each new ``D`` is the old ``D`` or T, where T is the setup phase with no
+reset, a write and a read-only word address. The flops keep their clock, which is a leaf of
+the free-running APB tree, and their place in the scan chain.
+
+10.2 Gates
+----------
+
+T is built from nets that the 1.3 netlist already holds, on five spares of cluster c02
+(24.22, 218.02 um), the cluster nearest the eleven nets that are tapped. The read-only word
+address is the OR of words 0 and 2, words 10 and 11, and word 12. Each of the first two is a
+product of three existing address decode nets on an AO33 gate. Word 12 has no such product,
+so the LATENCY read decode ``eco1__015408_``, which is 0 only at word 12, is inverted. The
+write with no reset is ``_039380_`` (reset or ``apb_pwrite``) with ``_039533_`` (the setup
+phase with no reset), one gate after the input buffer of ``apb_pwrite``. The spares and their
+new connections are given in the following table.
+
+.. list-table:: Table 21. Spares of ECO 3
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Spare
+     - Cell
+     - Function
+   * - ``eco2_spare_c02_ao330``
+     - AO33x2
+     - words 0 and 2 (``_015289_``, ``_015495_``, ``_014374_``) or words 10 and 11
+       (``net33005``, ``_015291_``, ``_015293_``), net ``eco3_read_only_pair``
+   * - ``eco2_spare_c02_inv4``
+     - INVx1
+     - word 12 from ``eco1__015408_``, net ``eco3_read_only_latency``
+   * - ``eco2_spare_c02_ao210``
+     - AO21x1
+     - both inputs of A on ``eco3_read_only_pair``, B on ``eco3_read_only_latency``, net
+       ``eco3_read_only_word``
+   * - ``eco2_spare_c02_ao320``
+     - AO32x1
+     - ``_039533_``, ``_039380_`` and ``eco3_read_only_word``, or both B inputs on the old
+       ``D`` net ``_039576_``, net ``eco3_refused_busy_next`` to ``refused_busy`` D
+   * - ``eco2_spare_c02_ao321``
+     - AO32x1
+     - the same with the old ``D`` net ``_055320_``, net ``eco3_refused_next`` to
+       ``refused`` D
+
+Each input pin of these spares leaves its tie net for a signal, so no spare input floats.
+The 29 pin moves, each with the net that it leaves and the net that it joins, stand in the
+connection plan of the ECO, which the stage reads. Revision bit 0 moves from
+``eco2_revision_low0`` to ``eco2_revision_high0``, so ID reads 0x4851_0103, and the tie-low
+cell keeps its output open as every unused twin does.
+
+After the change cluster c02 keeps 11 spares: four inverters, AO221, AND2, OA21, two
+tie cells and the two spare flops. ``eco2_spare_c02_flop0`` on the APB clock leaf of the
+refusal flops stays free for an APB-domain fix, and ``eco2_spare_c02_flop1`` on a gated
+core leaf for a core-domain fix. The other 42 clusters are untouched.
+
+10.3 Wiring
+-----------
+
+A net that loses a pin (the two old ``D`` nets, the two tie nets of c02 and revision bit 0)
+and each of the five new nets is routed whole. A net that only gains pins keeps its wiring
+of release 1.3 and takes a branch from its new pins to one pin that it already has, the
+nearest that the router can reach with the net held. For five of the nine tapped nets that
+is the nearest pin. For the others the nearest pins are either shut in by the net's own via
+and its neighbours, or leave an M2 end-of-line fault against a held neighbour, and the
+branch goes to the next; these pins are listed with the plan. The change reroutes 19 nets.
+
+The router is held to M2 and M3, so the change takes the masks of M1 (the landing pads of
+V1), V1, M2, V2 and M3. V3 and every layer above it, and every base layer, keep their masks.
+The frozen check of the sign-off holds the base layers and each layer from V3 to Pad to
+release 1.3, and the mask list compares the two GDS files layer by layer.
+
+10.4 Timing
+-----------
+
+Timing in a metal-only change is fixed only by the wiring, the choice of spare and spare
+inverter pairs. The stage therefore runs no timing or antenna repair. The kit has no antenna
+rules. The slack of every pin of the 19 nets at SS and FF, with its slew and the net's load,
+is tabled by ``make eco3-timing`` for release 1.3 and for ECO 3, and the tables are kept with
+the plan. The figures that bound the change are given in the following table. The APB paths
+have a period of 10 ns, so setup keeps over 4 ns on every pin; hold is the margin that counts.
+
+.. list-table:: Table 22. Timing of the changed nets (flow extraction)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.3
+     - ECO 3
+   * - worst setup slack through a changed net, SS
+     - 4,186.87 ps
+     - 4,172.54 ps
+   * - worst hold slack through a changed net, FF
+     - 28.05 ps (``_039576_``)
+     - 47.57 ps (``refused_busy`` D)
+   * - hold slack from ``apb_pwrite`` through ``_039380_`` to the new AO32 inputs, FF
+     - none
+     - 67.09 ps
+   * - largest slew on a changed net
+     - 132.4 ps
+     - 153.5 ps (``eco1__015408_``, which gains the longest branch)
+   * - largest load of a changed net, SS
+     - 13.8 fF (``_039380_``)
+     - 15.7 fF (``_039380_``)
+
+If hold had fallen short on a new path, the spare inverters ``eco2_spare_c02_inv0`` and
+``inv1`` in series would have delayed its leg. If a slew or load had broken its limit, the
+AO33x2, the one spare of drive 2 in the cluster, would have taken the longest net.
+
+10.5 The stage
+--------------
+
+ECO 3 runs on the final database of release 1.3 in four steps, each of which saves its
+database. The edit moves the pins of the plan and stops on a pin whose net differs from the
+plan or on a new net name that the 1.3 database holds. The route runs in a scratch session
+read from the edit's DEF, in which every net outside the plan is made special with its
+wiring copied shape for shape, so that the router moves no neighbour and no clock trunk.
+Each branch is routed as a net of its own between the new pins and the pin it reaches. The
+routed wiring is then spliced into the edit's DEF, a branch appended to its net's wiring,
+and the final step reads the result, checks it with the router's rule check and writes the
+database, DEF, netlist and GDS. The run record of ECO 3 gives the figures.
