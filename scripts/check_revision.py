@@ -33,6 +33,7 @@ def arguments():
     parser.add_argument("--expect", required=True, type=lambda text: int(text, 0), help="ID value of the netlist")
     parser.add_argument("--flip", default=",".join(str(bit) for bit in range(BITS)),
                         help="comma-separated revision bits to move to the other tie cell")
+    parser.add_argument("--source", help="revision_id.v whose REVISION parameter must match the expected ID")
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--timeout", type=float, default=600.0, help="seconds allowed for one simulation")
     parser.add_argument("--work", required=True)
@@ -154,11 +155,19 @@ def flip_run(args, text, source, bit):
     return passed, f"{label} moved {move}: {figure}"
 
 
+def source_revision(path):
+    with open(path) as source:
+        found = re.findall(r"\bREVISION\s*=\s*\d*'h([0-9a-fA-F_]+)", source.read())
+    if len(found) != 1:
+        raise ValueError(f"{path}: {len(found)} REVISION parameters, one expected")
+    return int(found[0].replace("_", ""), 16)
+
+
 def check(args):
     bits = [int(bit) for bit in args.flip.split(",") if bit.strip()]
     if any(bit < 0 or bit >= BITS for bit in bits):
         raise ValueError(f"revision bits are 0 to {BITS - 1}, not {args.flip}")
-    for path in [args.harness, args.netlist] + args.files:
+    for path in [args.harness, args.netlist] + args.files + ([args.source] if args.source else []):
         if not os.path.isfile(path):
             raise OSError(f"no file {path}")
     args.harness = os.path.abspath(args.harness)
@@ -177,6 +186,13 @@ def check(args):
         runs += [pool.submit(flip_run, args, text, args.netlist, bit) for bit in bits]
         results = [run.result() for run in runs]
     results[0] = (results[0][0], f"as_is: {results[0][1]}")
+
+    # The netlist alone cannot tell a stale expected ID, so the source is read too.
+    if args.source:
+        revision = source_revision(args.source)
+        agrees = revision == args.expect & (1 << BITS) - 1
+        results.insert(0, (agrees, f"source: REVISION 0x{revision:02x} in {args.source}, "
+                                   f"expected ID 0x{args.expect:08x} {'pass' if agrees else 'FAIL'}"))
 
     lines = [line for _, line in results]
     passed = all(result for result, _ in results)

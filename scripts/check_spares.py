@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# check_spares.py : ECO 2 spare cells and revision bits against plan
+# check_spares.py : spare cells and revision bits against plan
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -305,6 +305,78 @@ def read_plan(path):
     return facts, clusters, rows
 
 
+def read_connections(path):
+    moves = []
+    header = None
+    seen = set()
+    with open(path) as source:
+        for number, line in enumerate(source, start=1):
+            text = line.rstrip("\n")
+            where = f"{path}:{number}"
+            if not text.strip() or text.startswith("#"):
+                continue
+            fields = text.split("\t")
+            if header is None:
+                if fields != ["instance", "pin", "from", "to"]:
+                    raise InputError(f"{where}: header row expected, found: {text[:80]}")
+                header = fields
+                continue
+            if len(fields) != 4 or not all(fields):
+                raise InputError(f"{where}: {len(fields)} fields, 4 expected")
+            instance, pin, before, after = fields
+            if (instance, pin) in seen:
+                raise InputError(f"{where}: {instance}/{pin} is listed twice")
+            if before == after:
+                raise InputError(f"{where}: {instance}/{pin} stays on {before}")
+            seen.add((instance, pin))
+            moves.append({"instance": instance, "pin": pin, "from": None if before == "-" else before,
+                          "to": None if after == "-" else after})
+    if not moves:
+        raise InputError(f"{path}: no pin rows")
+    return moves
+
+
+def read_revision(text):
+    """A revision value, or the REVISION parameter of a Verilog source."""
+    if not os.path.isfile(text):
+        return int(text, 0)
+    with open(text) as source:
+        found = re.findall(r"\bREVISION\s*=\s*\d*'h([0-9a-fA-F_]+)", source.read())
+    if len(found) != 1:
+        raise InputError(f"{text}: {len(found)} REVISION parameters, one expected")
+    return int(found[0].replace("_", ""), 16)
+
+
+def moved_plan(rows, moves, macros):
+    """The plan with the listed pins on their new nets; a moved cell's
+    'inputs' entry is written out pin by pin first."""
+    by_instance = {}
+    for move in moves:
+        by_instance.setdefault(move["instance"], {})[move["pin"]] = move
+    result = []
+    for row in rows:
+        listed = by_instance.get(row["instance"])
+        if not listed:
+            result.append(row)
+            continue
+        pins = []
+        for pin, value in row["pins"]:
+            if pin == "inputs":
+                pins.extend((name, value) for name in macros[row["cell"]]["pins"]
+                            if macros[row["cell"]]["pins"][name] == "INPUT")
+            else:
+                pins.append((pin, value))
+        planned = dict(pins)
+        for pin in listed:
+            if pin not in macros[row["cell"]]["pins"]:
+                raise InputError(f"connections: {pin} is not a pin of {row['cell']} ({row['instance']})")
+            if pin not in planned:
+                pins.append((pin, "-"))
+        pins = [(pin, listed[pin]["to"] or "-") if pin in listed else (pin, value) for pin, value in pins]
+        result.append(dict(row, pins=pins, before=planned))
+    return result
+
+
 # ----------------------------------------------------------------------------
 # Connectivity
 # ----------------------------------------------------------------------------
@@ -418,8 +490,9 @@ def cell_centre(macros, cell, place, dbu):
 # ----------------------------------------------------------------------------
 # Pin rules
 # ----------------------------------------------------------------------------
-def check_pin(graph, start, row, pin, value, inst, driver_of):
-    """Returns the miss of one planned pin, or None."""
+def check_pin(graph, start, row, pin, value, inst, driver_of, kept=None):
+    """Returns the miss of one planned pin, or None. With kept, the nets of
+    the start database by pin, a 'was:' pin keeps its start net."""
     net = graph.net_of(inst, pin)
     cell = row["cell"]
     where = f"{inst}/{pin}"
@@ -439,6 +512,10 @@ def check_pin(graph, start, row, pin, value, inst, driver_of):
                for load, load_pin in loads):
             return None
         return f"{where} reaches no scan flop SI"
+
+    if value.startswith("was:") and kept is not None:
+        old = kept.get((inst, pin))
+        return None if net == old else f"{where} is on {net or 'no net'}, on {old or 'no net'} in the start database"
 
     if value.startswith("was:"):
         target = value[4:]
@@ -524,7 +601,9 @@ def check_instances(layout, macros, clusters, rows, tolerance):
     return text, found, centres
 
 
-def check_pins(graph, rows, start, start_nets):
+def check_pins(graph, rows, start, start_nets, kept=None, new_nets=None):
+    """With kept, the pins of the start database, planned nets must be nets of
+    the start database or the new nets of the listed moves."""
     macros = graph.macros
     driver_of = {}
     for row in rows:
@@ -544,10 +623,13 @@ def check_pins(graph, rows, start, start_nets):
                 pins = [(pin, value)]
             for name, net in pins:
                 planned_pins += 1
-                miss = check_pin(graph, start, row, name, net, inst, driver_of)
+                miss = check_pin(graph, start, row, name, net, inst, driver_of, kept)
                 if miss:
                     found.append(miss)
-                if net.startswith("eco2_") and net in start_nets:
+                if kept is not None:
+                    if not SPECIAL.match(net) and net not in start_nets and net not in new_nets:
+                        found.append(f"{inst}/{name}: {net} is neither a net of the start database nor listed new")
+                elif net.startswith("eco2_") and net in start_nets:
                     found.append(f"{inst}/{name}: {net} already existed in release 1.2")
                 elif not SPECIAL.match(net) and not net.startswith("eco2_") and net not in start_nets:
                     found.append(f"{inst}/{name}: {net} is not a net of release 1.2")
@@ -559,17 +641,21 @@ def check_revision(graph, rows, planned_revision):
     found = []
     bits = sorted({int(row["instance"][len("eco2_revision_high"):]) for row in rows
                    if re.match(r"^eco2_revision_high\d+$", row["instance"])})
+    if planned_revision >> len(bits):
+        raise InputError(f"revision 0x{planned_revision:02x} needs more than the {len(bits)} bits of the plan")
     by_name = {row["instance"]: row for row in rows}
     revision = 0
     known = True
     for bit in bits:
         net = f"eco2_revision_bit{bit}"
         twins = [(f"eco2_revision_high{bit}", "H"), (f"eco2_revision_low{bit}", "L")]
-        planned = [twin for twin in twins if twin[0] in by_name and (twin[1], net) in by_name[twin[0]]["pins"]]
-        if len(planned) != 1:
-            raise InputError(f"plan: bit {bit} has {len(planned)} tie cells on {net}")
-        planned = planned[0]
-        other = twins[1] if planned == twins[0] else twins[0]
+        in_plan = [twin for twin in twins if twin[0] in by_name and (twin[1], net) in by_name[twin[0]]["pins"]]
+        if len(in_plan) != 1:
+            raise InputError(f"plan: bit {bit} has {len(in_plan)} tie cells on {net}")
+        planned, other = (twins[0], twins[1]) if planned_revision >> bit & 1 else (twins[1], twins[0])
+        if in_plan[0] != planned:
+            found.append(f"bit {bit}: the plan ties {net} to {pin_list(in_plan)}, "
+                         f"revision 0x{planned_revision:02x} needs {pin_list([planned])}")
 
         # Tie cell
         if net not in layout.nets:
@@ -738,14 +824,168 @@ def check_threshold(layout, rows):
 
 
 # ----------------------------------------------------------------------------
+# Metal-only change on the start database
+# ----------------------------------------------------------------------------
+MOST_LISTED = 10
+
+
+def capped(found, items, text):
+    found.extend(text(item) for item in items[:MOST_LISTED])
+    if len(items) > MOST_LISTED:
+        found.append(f"and {len(items) - MOST_LISTED} more like the above")
+
+
+def check_moves(graph, start, rows, moves):
+    """Each listed pin was on its 'from' net in the start database. Pins of
+    unplanned cells are also held to their 'to' net here, the planned ones in
+    the pins group."""
+    layout = graph.layout
+    by_name = {row["instance"]: row for row in rows}
+    driver_of = {}
+    for row in rows:
+        for pin, value in row["pins"]:
+            if pin != "inputs" and graph.macros[row["cell"]]["pins"][pin] == "OUTPUT" and not SPECIAL.match(value):
+                driver_of[value] = (row["instance"], pin)
+    found = []
+    for move in moves:
+        inst, pin = move["instance"], move["pin"]
+        where = f"{inst}/{pin}"
+        if inst not in layout.components or inst not in start.components:
+            found.append(f"{where}: {inst} is not in both databases")
+            continue
+        before = start.pin_net.get((inst, pin))
+        if before != move["from"]:
+            found.append(f"{where} is on {before or 'no net'} in the start database, "
+                         f"listed from {move['from'] or 'none'}")
+        row = by_name.get(inst)
+        if row is not None:
+            planned = row["before"].get(pin, "-")
+            if not SPECIAL.match(planned) and planned != (move["from"] or "-"):
+                found.append(f"{where} is listed from {move['from'] or 'none'}, the spare plan has {planned}")
+            continue
+        after = layout.pin_net.get((inst, pin))
+        if after != move["to"]:
+            found.append(f"{where} is on {after or 'no net'}, listed to {move['to'] or 'none'}")
+        elif after in driver_of and graph.drivers.get(after) != [driver_of[after]]:
+            found.append(f"{after} on {where} is driven by {pin_list(graph.drivers.get(after, []))}, "
+                         f"planned {pin_list([driver_of[after]])}")
+    cells = len({move["instance"] for move in moves})
+    planned = sum(1 for move in moves if move["instance"] in by_name)
+    text = (f"{len(moves)} listed pins of {cells} cells, {planned} on planned cells, "
+            f"{len(found)} not as listed")
+    return text, found
+
+
+def placed(component):
+    cell, place = component
+    return f"{cell} at ({place[0]} {place[1]}) {place[2]}" if place else f"{cell} unplaced"
+
+
+def check_unchanged(layout, start, moves):
+    """Cells, places and every unlisted pin as in the start database."""
+    found = []
+    added = sorted(set(layout.components) - set(start.components))
+    removed = sorted(set(start.components) - set(layout.components))
+    changed = sorted(name for name in set(layout.components) & set(start.components)
+                     if layout.components[name] != start.components[name])
+    capped(found, added, lambda name: f"{name} is new")
+    capped(found, removed, lambda name: f"{name} is gone")
+    capped(found, changed, lambda name: f"{name} is {placed(layout.components[name])}, "
+                                        f"{placed(start.components[name])} before")
+
+    listed = {(move["instance"], move["pin"]) for move in moves}
+    pins = set(layout.pin_net) | set(start.pin_net)
+    moved = sorted(key for key in pins - listed if layout.pin_net.get(key) != start.pin_net.get(key))
+    capped(found, moved, lambda key: f"{key[0]}/{key[1]} is on {layout.pin_net.get(key) or 'no net'}, "
+                                     f"on {start.pin_net.get(key) or 'no net'} before and not listed")
+
+    new_nets = {move["to"] for move in moves if move["to"] and move["to"] not in start.nets}
+    added_nets = set(layout.nets) - set(start.nets)
+    capped(found, sorted(added_nets - new_nets), lambda net: f"net {net} is new and not listed")
+    capped(found, sorted(new_nets - added_nets), lambda net: f"listed net {net} is not in the database")
+    capped(found, sorted(set(start.nets) - set(layout.nets)), lambda net: f"net {net} is gone")
+    text = (f"{len(layout.components)} cells, {len(pins) - len(listed)} unlisted pins and {len(start.nets)} nets "
+            f"against the start database, {len(added_nets)} nets added, {len(found)} differences")
+    return text, found
+
+
+def check_inputs(graph, rows, moves):
+    """Every input of a planned cell or listed pin has one driver."""
+    layout = graph.layout
+    pins = set()
+    for row in rows:
+        if layout.components.get(row["instance"], (None,))[0] == row["cell"]:
+            pins.update((row["instance"], pin) for pin in graph.pins_of(row["cell"], "INPUT"))
+    for move in moves:
+        if move["instance"] in layout.components and graph.direction(move["instance"], move["pin"]) == "INPUT":
+            pins.add((move["instance"], move["pin"]))
+    found = []
+    for inst, pin in sorted(pins):
+        net = graph.net_of(inst, pin)
+        if net is None:
+            found.append(f"{inst}/{pin} floats (no net)")
+        elif len(graph.drivers[net]) != 1:
+            found.append(f"{inst}/{pin} is on {net} with {len(graph.drivers[net])} drivers")
+    return f"{len(pins)} inputs of planned cells and listed pins, {len(found)} without one driver", found
+
+
+def clock_source(graph, net):
+    """The port at the root of a clock net, through buffers and clock gates,
+    and the gates passed."""
+    gates = []
+    for _ in range(MAX_HOPS):
+        drivers = graph.drivers.get(net, [])
+        if len(drivers) != 1:
+            return None, gates
+        inst, pin = drivers[0]
+        if inst == "PIN":
+            return pin, gates
+        if "CLK" in graph.macros[graph.cell(inst)]["pins"]:
+            gates.append(inst)
+            net = graph.net_of(inst, "CLK")
+        else:
+            net = graph.single_input(inst)
+        if net is None:
+            return None, gates
+    return None, gates
+
+
+def unused_spares(graph, rows, moves):
+    """Spare cells of each cluster that no listed pin touches."""
+    used = {move["instance"] for move in moves}
+    clusters = {}
+    for row in rows:
+        if row["cluster"] == "revision" or TIE.match(row["cell"]):
+            continue
+        clusters.setdefault(row["cluster"], []).append(row)
+    lines = []
+    for cluster, members in sorted(clusters.items()):
+        prefix = f"eco2_spare_{cluster}_"
+        free = [row for row in members if row["instance"] not in used]
+        names = []
+        for row in free:
+            name = row["instance"][len(prefix):] if row["instance"].startswith(prefix) else row["instance"]
+            if "CLK" in graph.macros[row["cell"]]["pins"]:
+                net = graph.net_of(row["instance"], "CLK")
+                source, gates = clock_source(graph, net) if net else (None, [])
+                gated = f" through {' and '.join(gates)}" if gates else ""
+                name += f" (on {net or 'no net'} from {source or 'no port'}{gated})"
+            names.append(name)
+        lines.append(f"unused {cluster:<6s}{len(free)} of {len(members)}: {', '.join(names) or 'none'}")
+    return lines
+
+
+# ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
 def arguments():
     parser = argparse.ArgumentParser()
     parser.add_argument("--plan", required=True)
-    parser.add_argument("--def", dest="def_path", required=True, help="final DEF of ECO 2")
-    parser.add_argument("--start", required=True, help="final DEF of release 1.2")
+    parser.add_argument("--def", dest="def_path", required=True, help="final DEF with the spares")
+    parser.add_argument("--start", required=True, help="release 1.2, or the DEF a listed change starts from")
     parser.add_argument("--lef", action="append", required=True, help="cell and SRAM LEF files")
+    parser.add_argument("--connections", help="pin moves of a metal-only change on the start DEF")
+    parser.add_argument("--revision", help="revision the tie cells read, or a source with its REVISION parameter")
     parser.add_argument("--out", required=True)
     return parser.parse_args()
 
@@ -774,10 +1014,11 @@ def start_nets_of(path, rows):
 
 
 def check(args):
-    for path in [args.plan, args.def_path, args.start] + args.lef:
+    for path in [args.plan, args.def_path, args.start] + args.lef + ([args.connections] if args.connections else []):
         if not os.path.isfile(path):
             raise InputError(f"no file {path}")
     facts, clusters, rows = read_plan(args.plan)
+    revision = facts["revision"] if args.revision is None else read_revision(args.revision)
     macros, sites = read_lefs(args.lef)
     for row in rows:
         if row["cell"] not in macros:
@@ -787,11 +1028,20 @@ def check(args):
                 raise InputError(f"plan: {pin} is not a pin of {row['cell']} ({row['instance']})")
             if value == "chain" and pin not in ("SI", "QN"):
                 raise InputError(f"plan: {row['instance']}/{pin} is 'chain', which only SI and QN can be")
+    # A metal-only change starts from the final database of the spares, so
+    # 'was:' pins keep their start nets instead of tracing an older release.
+    moves = read_connections(args.connections) if args.connections else []
+    if moves:
+        rows = moved_plan(rows, moves, macros)
+        start_layout = read_def(args.start)
+        start, start_nets = {}, set(start_layout.nets)
+    else:
+        start, start_nets = start_nets_of(args.start, rows)
     layout = read_def(args.def_path)
     graph = Graph(layout, macros)
-    start, start_nets = start_nets_of(args.start, rows)
 
-    lines = [f"spares: {args.def_path} against {args.plan}"]
+    source = f"{args.plan} and {args.connections}" if moves else args.plan
+    lines = [f"spares: {args.def_path} against {source}"]
     misses = []
 
     def group(label, text, found):
@@ -800,12 +1050,21 @@ def check(args):
 
     text, found, centres = check_instances(layout, macros, clusters, rows, facts["tolerance_um"])
     group("instances", text, found)
-    group("pins", *check_pins(graph, rows, start, start_nets))
-    group("revision", *check_revision(graph, rows, facts["revision"]))
+    if moves:
+        new_nets = {move["to"] for move in moves if move["to"] and move["to"] not in start_nets}
+        group("pins", *check_pins(graph, rows, start, start_nets, start_layout.pin_net, new_nets))
+        group("moves", *check_moves(graph, start_layout, rows, moves))
+        group("unchanged", *check_unchanged(layout, start_layout, moves))
+        group("inputs", *check_inputs(graph, rows, moves))
+    else:
+        group("pins", *check_pins(graph, rows, start, start_nets))
+    group("revision", *check_revision(graph, rows, revision))
     group("distance", *check_distance(layout, macros, sites, clusters, rows, centres, facts))
     group("keep-outs", *check_keep_outs(layout, macros, rows))
     group("threshold", *check_threshold(layout, rows))
 
+    if moves:
+        lines.extend(unused_spares(graph, rows, moves))
     lines.extend(misses)
     lines.append("SPARES PASS" if not misses else f"SPARES FAIL: {len(misses)} misses")
     check_report.write(args.out, lines)
