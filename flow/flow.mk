@@ -188,7 +188,9 @@ ECO3_ON_FINAL = CHECK_STAGE=6_final $(ECO3_AS_BUILD) VIEWS=$(ECO3_VIEWS) CHECK_O
                 CHECK_DESIGN_JSON=$(ECO3_SRC)/design.json CHECK_BENCH=$(ECO3_SRC)/tb/harq_combiner_tb.sv \
                 CHECK_CONFIG=$(ECO3_CONFIG) FLOORPLAN_BUILD=$(BUILD) SIGNOFF_POWER=$(ECO3_SIGNOFF)/power/instances.tsv \
                 HANDOFF_CHECKS=$(ECO3_CHECKS) HANDOFF_REPORT=$(ECO3_SIGNOFF)/report.json \
-                $(ECO3_SPARES_ARGS)
+                SPARES_DEF=$(ECO3_BUILD)/6_final.def SPARES_START=$(ECO2_BUILD)/6_final.def \
+                SPARES_CONNECTIONS=$(ECO3_CONNECTIONS) SPARES_REVISION=$(ECO3_SRC)/rtl/revision_id.v \
+                REVISION_EXPECT=0x48510103 REVISION_PREVIOUS=0x48510102 REVISION_SOURCE=$(ECO3_SRC)/rtl/revision_id.v
 ECO3_OWN      = checks test-checks check-spares test-check-spares check-revision test-check-revision \
                 mask-list test-mask-list
 RELEASE_HASH  = grep ' $(1)$$' eco/releases.sha256 | sha256sum -c
