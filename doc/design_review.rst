@@ -491,3 +491,167 @@ found no unknown control output and read ID as 0x48510102. Sampled every 0.25 um
 rows, every row point lies within 69.2 um of a planned cluster centre and every point
 outside the channels within 28.8 um, and no spare stands more than 12.3 um from its
 centre.
+
+2 Release 1.4
+=============
+
+Release 1.4 is ECO 3, a metal-only change on the routed database of release 1.3. It refuses
+writes to the read-only registers with five spares of cluster c02 and raises the revision
+to 0x03 by moving revision bit 0 to its tie-high twin (specification, section 10). A
+reviewer who had no part in the change worked it on its specification, plan, RTL patch,
+stage scripts and timing tables, and on the databases of the stage. The equivalence of
+the final netlist to the thrice-patched RTL with ``scan_en`` at 0 was already proved, so the
+review ran its cases on the built databases. It used a directed testbench on the RTL and on
+the final netlist, timing queries on the final databases of releases 1.3 and 1.4 with flow
+extraction, a net-by-net comparison of the two final DEFs, the mask list of the two GDS
+files, and runs of the edit and final steps of the stage on changed inputs. The findings
+are given in the following table, numbered after those of section 1.
+
+.. list-table:: Table 2. Findings of the review of ECO 3
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 45
+     - The ECO's patches held no bench change, so the thrice-patched bench still expected ID
+       0x4851_0102 and no PSLVERR on a write to a read-only register. On the ECO 3 RTL,
+       ``test=registers`` failed 18 checks (the ID reads, the five read-only writes, EVENT
+       after the out-of-range commit, which held REFUSED too, and the reset probes), so the
+       bench step of CI and the bench group of the ECO's sign-off failed.
+     - serious
+     - The ECO's bench patch, added while the review ran, expects ID 0x4851_0103 and the
+       refusal of the five writes, with REFUSED set and cleared, idle, while CONFIG_WAITING
+       and back to back with a COMMIT.
+     - ``test=registers`` on the ECO 3 RTL, 18 failed checks before the patch and none
+       after it
+   * - 46
+     - A route that leaves M2 and M3 is caught by neither the stage nor the mask list. The
+       route step limits the router to M2 and M3, but nothing reads back the layers of the
+       spliced wiring, and the mask list counts every M and V layer as metal, so a change on
+       M4 would be listed as one more mask and pass. Only the frozen check of the sign-off,
+       which holds V3 to Pad, would stop it.
+     - minor, open
+     - The mask list takes the masks that the plan allows (M1, V1, M2, V2 and M3 for ECO 3)
+       and fails on any other layer, with a bad case that adds an M4 shape in the window of
+       c02. The splice stops on a routed segment outside M1 to M3.
+     - mask list of the review, M1, V1, M2, V2 and M3 in two 10 um windows at (20, 210)
+       and (30, 210) um
+   * - 47
+     - The stage does not stop on a DRC violation. The scratch route ends with 18
+       violations, a Min Area and a Short on M1 for each of the nine branches where the
+       branch and its held net share the pin it reaches, and the step goes on whatever the
+       count. The final step writes its DRC report and wiring check and goes on too. With an
+       M2 segment of ``_039576_`` copied into ``eco3_read_only_word`` in the spliced DEF, it
+       wrote the database, DEF and netlist with 4 DRC violations and 1 wiring fault and
+       returned 0.
+     - minor, open
+     - The route step accepts only violations between a tapped net and its own branch at
+       the pin that the branch reaches, and the final step stops on any DRC violation or
+       wiring fault, as the threshold recovery stage does since finding 29. The planted
+       segment is the bad case.
+     - final step of the review on the spliced DEF with the planted segment
+   * - 48
+     - The edit stops on an input of a spare left without a net, and on no other. A plan
+       that moves the D pin of ``u_apb_regs.refused$_SDFFE_PP0P_`` to no net and drops the
+       output row of ``eco2_spare_c02_ao321`` passed the edit, which wrote its database.
+       Only the spare check among the sign-off's own checks reported the pin floating.
+     - minor, open
+     - The edit stops on any input left without a net on a cell that the plan touches. The
+       changed plan is its bad case.
+     - edit step and spare check of the review on the changed plan
+   * - 49
+     - The revision counts in binary, so one flip undone re-creates the ID of an earlier
+       release. Bit 0 moved back reads 0x4851_0102 (release 1.3) and bit 1 moved reads
+       0x4851_0101 (release 1.2). The next count, 0x04, takes three flips, one of them on
+       bit 2, which is off its track (finding 39). Without that flip ID reads 0x4851_0100,
+       the ID of release 1.1. The revision check holds the netlist to the expected value and
+       the REVISION parameter only, so it cannot tell an expected value that repeats an
+       earlier release.
+     - minor, open
+     - The specification gives each later revision as a value never issued that one flip of
+       a bit on its own track reaches from the one before (0x0B by bit 3 from 0x03). The
+       revision check fails on an expected ID that an earlier release carries.
+     - revision check of the review with each bit moved
+
+The ten cases of the review, the run that worked each and its result are given in the
+following table. The directed testbench checks every transfer at both phases and sweeps a
+write over all 1,024 word addresses. It passed with no error on the ECO 3 RTL and on the
+final netlist, and failed with 41 errors on the RTL and netlist of release 1.3.
+
+.. list-table:: Table 3. Cases of the review of ECO 3
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Case
+     - Run
+     - Result
+   * - Write to a read-only register during a commit and during the configuration
+       handshake
+     - directed testbench, RTL and final netlist
+     - No fault. BLOCK_COUNT written straight after an accepted COMMIT, with COMMIT_BUSY
+       still 1 at the next read, REPETITION_COUNT and ID in the accesses that followed and
+       LATENCY while CONFIG_WAITING were each refused with REFUSED set. The set was
+       captured as usual (STATUS 0x0E).
+   * - Read-only write and COMMIT back to back, in both orders
+     - directed testbench, RTL and final netlist
+     - No fault. An ID write before a COMMIT and a STATUS write after one, with no idle
+       cycle, were refused while the COMMIT was accepted, EVENT read 0x200 and the set was
+       captured. A range refusal and a read-only refusal back to back set BAD_CONFIG and
+       REFUSED, and a clear of REFUSED straight after a refusal left it 0.
+   * - PSLVERR and EVENT.REFUSED against the access phase and the enable of
+       ``u_apb_regs.u_event_gate``
+     - directed testbench, RTL and final netlist
+     - No fault. PSLVERR was 1 in the access phase of a refused write alone, checked at
+       every falling edge of 1,108 transfers. The gate's enable was 0 in the setup phase
+       and 1 in the access phase, and the edge that ends it set EVENT bit 9. The sweep
+       refused the five read-only words and no other.
+   * - Hold at FF on the new short paths from ``apb_paddr`` and ``apb_pwrite``
+     - timing query at FF
+     - No fault. Through the spares, the worst hold from an address bit is 73.01 ps
+       (``apb_paddr[3]``, ``input33005``, ``eco2_spare_c02_ao330`` B1). From
+       ``apb_pwrite`` it is 47.57 ps on the old D leg and 67.09 ps on the new A2 leg. The
+       worst hold of every APB input stays within 1 ps of release 1.3 or grows
+       (``apb_pwrite`` 28.05 to 38.73 ps).
+   * - Spare of the smallest drive on the longest new net
+     - timing query at SS, DEF lengths
+     - No fault. The longest new net, ``eco3_refused_next`` (8.15 um), is driven by an
+       AO32x1 with 46.1 ps of slew and 2.28 fF, against 200 ps and 46.08 fF. The largest
+       slews are on nets of existing drivers, 153.5 ps on ``eco1__015408_`` (OR4x1) and
+       142.6 ps with 5.64 fF on ``net33005`` (HB1xp67, against 23.04 fF). No net of either
+       release breaks a slew, load or fanout limit. The fallback that section 10.4 names,
+       the AO33x2, is used by ECO 3, so a slew fix in c02 would take the AND2x2 as a buffer.
+   * - Spare input cut from its tie and left floating
+     - edit step and spare check on changed plans
+     - The edit stopped on ``eco2_spare_c02_ao330`` A1 moved to no net, as planned. A listed
+       pin of another cell is not checked by the edit (finding 48).
+   * - Move of revision bit 0 and the tie cell of its twin
+     - DEF comparison, revision check, four-state reset check
+     - No fault in release 1.4. ``eco2_revision_bit0`` runs from ``eco2_revision_mux0`` A2
+       to ``eco2_revision_high0`` H on M2 and M3, with its M3 moved from x 27.657 to
+       27.585 um rather than the via move of run e02, and ``eco2_revision_low0`` L has no
+       net, as every unused twin. ID reads 0x4851_0103 in the revision check, the
+       four-state reset check and the directed testbench. Flips combined with others,
+       finding 49.
+   * - Tapped nets, their 1.3 wiring and the APB input hold on their loads
+     - DEF comparison, timing query at FF
+     - No fault. The 1.3 wiring of each of the nine tapped nets stands unchanged at the head
+       of its 1.4 wiring, followed by its branch on M2, M3, V1 and V2 (2.3 um on
+       ``_014374_`` to 9.0 um on ``eco1__015408_``). APB input hold through the 61 load
+       pins that the nets had grew by 3.2 to 29.1 ps, the worst 49.63 ps at
+       ``eco1__060635_`` A, where the branch of ``_039380_`` lands. Six of the nine
+       branches reach the nearest pin, not five as section 10.3 says.
+   * - Rerouted neighbour on a core path with the 16.6 ps setup margin
+     - DEF comparison, timing query at SS and FF
+     - No fault. The two final DEFs differ in 19 nets (14 changed, 5 new), and every other
+       net and every line outside the NETS section are the same. The 20 worst setup
+       endpoints at SS and hold endpoints at FF of the core clock keep their slacks to
+       0.01 ps. The sign-off extraction with coupling was not run by the review.
+   * - Mask list against a router that touched a layer outside the plan
+     - mask list of the two GDS files, DEF comparison
+     - No fault in this build. The mask list gives M1, V1, M2, V2 and M3, and the new wiring
+       in the DEF lies on M2, M3, V1 and V2. A change on M4 would pass the mask list
+       (finding 46).
