@@ -1542,10 +1542,10 @@ core leaf for a core-domain fix. The other 42 clusters are untouched.
 A net that loses a pin (the two old ``D`` nets, the two tie nets of c02 and revision bit 0)
 and each of the five new nets is routed whole. A net that only gains pins keeps its wiring
 of release 1.3 and takes a branch from its new pins to one pin that it already has, the
-nearest that the router can reach with the net held. For five of the nine tapped nets that
-is the nearest pin. For the others the nearest pins are either shut in by the net's own via
-and its neighbours, or leave an M2 end-of-line fault against a held neighbour, and the
-branch goes to the next; these pins are listed with the plan. The change reroutes 19 nets.
+nearest that the router can reach with the net held. For six of the nine tapped nets that
+is the nearest pin. For the other three the nearest pins are either shut in by the net's
+own via and its neighbours, or leave an M2 end-of-line fault against a held neighbour, and
+the branch goes to the next; these six pins are listed with the plan. The change reroutes 19 nets.
 
 The router is held to M2 and M3, so the change takes the masks of M1 (the landing pads of
 V1), V1, M2, V2 and M3. V3 and every layer above it, and every base layer, keep their masks.
@@ -1587,7 +1587,9 @@ have a period of 10 ns, so setup keeps over 4 ns on every pin; hold is the margi
 
 If hold had fallen short on a new path, the spare inverters ``eco2_spare_c02_inv0`` and
 ``inv1`` in series would have delayed its leg. If a slew or load had broken its limit, the
-AO33x2, the one spare of drive 2 in the cluster, would have taken the longest net.
+branch would have gone to a nearer pin of its net, or a pair of the spare inverters would
+have repeated it. The stage stops on any fault that the router leaves outside the branches'
+own pins, and on any rule or wiring fault of the final database.
 
 10.5 The stage
 --------------

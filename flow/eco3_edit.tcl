@@ -148,9 +148,14 @@ close $out
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-# No spare input may float, and every new net needs a driver and a load.
+# No input of a spare or of a cell that the plan touches may float, and
+# every new net needs a driver and a load.
+set touched {}
+foreach row $rows {
+    dict set touched [start_instance [lindex $row 0]] 1
+}
 foreach inst [$block getInsts] {
-    if {![string match eco2_spare_* [$inst getName]]} {
+    if {![string match eco2_spare_* [$inst getName]] && ![dict exists $touched $inst]} {
         continue
     }
     foreach iterm [$inst getITerms] {

@@ -17,9 +17,19 @@ write_verilog $build_dir/6_final.v
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+# The stage stops on any rule fault or wiring fault.
 drt::check_drc -output_file $build_dir/reports/final_drc.rpt
+set in [open $build_dir/reports/final_drc.rpt]
+set faults [regexp -all {violation type:} [read $in]]
+close $in
+if {$faults} {
+    error "eco3: $faults rule faults in the final database"
+}
 check_placement -verbose
-check_routed_wiring
+set faults [check_routed_wiring]
+if {![string is integer -strict $faults] || $faults} {
+    error "eco3: wiring check gave $faults"
+}
 set rules $platform/rcx_patterns.rules
 extract_for_timing $rules
 report_stage_timing final

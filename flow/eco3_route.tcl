@@ -100,6 +100,33 @@ global_route -congestion_report_file $build_dir/reports/eco3_congestion.rpt -ver
 detailed_route -bottom_routing_layer M2 -top_routing_layer M3 \
     -output_drc $build_dir/reports/eco3_route_drc.rpt -verbose 1
 
+# The only faults the router may leave are those of a branch on the pin it
+# reaches, where the held net's via lands on the same pin: a short and the
+# via's M1 pad, which the splice joins into one net.
+set in [open $build_dir/reports/eco3_route_drc.rpt]
+set report [read $in]
+close $in
+set entries [regexp -all -inline \
+    {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = [^\n]* on Layer (\S+)} $report]
+if {[llength $entries] / 4 != [regexp -all {violation type:} $report]} {
+    error "eco3: the router's report holds faults that were not read"
+}
+set faults 0
+foreach {-> type sources layer} $entries {
+    set nets [lsort [lmap source $sources {string range $source 4 end}]]
+    set held [lindex [lsearch -all -inline -not -glob $nets eco3_branch_*] 0]
+    set own [expr {[dict exists $branches $held] && $layer eq "M1" &&
+                   ($nets eq [list $held] || $nets eq [lsort [list $held eco3_branch_$held]])}]
+    if {!$own || $type ni {Short {Min Area}}} {
+        puts "eco3: router fault $type on $layer between $nets"
+        incr faults
+    }
+}
+if {$faults} {
+    error "eco3: the router left $faults faults outside the branches' own pins"
+}
+puts "eco3: [expr {[llength $entries] / 4}] router faults, each a branch against its own net's via on the pin it reaches"
+
 set unrouted {}
 dict for {name flag} $routed {
     set net [$block findNet $name]

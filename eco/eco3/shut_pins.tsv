@@ -2,9 +2,9 @@
 # shut_pins.tsv : pins a branch cannot reach with their net held
 # ----------------------------------------------------------------------------
 # With the net's own wiring and its neighbours held as fixed metal, the
-# router finds no access point on the first two pins (DRT-0073), and leaves
-# M2 end-of-line spacing faults against held neighbours at the last two. A
-# branch goes to the next nearest pin of its net instead.
+# router finds no access point on some of these pins (DRT-0073) and leaves
+# an M2 end-of-line fault against a held neighbour at the others. A branch
+# goes to the next nearest pin of its net instead.
 pin	net	fault
 _084298_/A2	_015291_	no access point
 eco1__060612_/B1	eco1__015408_	no access point
