@@ -548,20 +548,22 @@ are given in the following table, numbered after those of section 1.
        M2 segment of ``_039576_`` copied into ``eco3_read_only_word`` in the spliced DEF, it
        wrote the database, DEF and netlist with 4 DRC violations and 1 wiring fault and
        returned 0.
-     - minor, open
-     - The route step accepts only violations between a tapped net and its own branch at
-       the pin that the branch reaches, and the final step stops on any DRC violation or
-       wiring fault, as the threshold recovery stage does since finding 29. The planted
-       segment is the bad case.
-     - final step of the review on the spliced DEF with the planted segment
+     - minor, fixed
+     - The route step accepts only a Short or Min Area fault on M1 between a tapped net and
+       its own branch, and stops on any other or on a report line it cannot read. The final
+       step stops on any DRC fault or wiring fault, as the threshold recovery stage does
+       since finding 29. The final DEF is unchanged.
+     - route step accepts its 18 faults, all of the branches; final step with an M2 segment
+       of ``eco3_refused_next`` planted into ``eco3_refused_busy_next`` stops with 5 rule
+       faults (run e03)
    * - 48
      - The edit stops on an input of a spare left without a net, and on no other. A plan
        that moves the D pin of ``u_apb_regs.refused$_SDFFE_PP0P_`` to no net and drops the
        output row of ``eco2_spare_c02_ao321`` passed the edit, which wrote its database.
        Only the spare check among the sign-off's own checks reported the pin floating.
-     - minor, open
-     - The edit stops on any input left without a net on a cell that the plan touches. The
-       changed plan is its bad case.
+     - minor, fixed
+     - The edit stops on any input left without a net on a spare or on a cell that the plan
+       touches. The final DEF is unchanged.
      - edit step and spare check of the review on the changed plan
    * - 49
      - The revision counts in binary, so one flip undone re-creates the ID of an earlier

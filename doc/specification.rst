@@ -1529,7 +1529,10 @@ Each input pin of these spares leaves its tie net for a signal, so no spare inpu
 The 29 pin moves, each with the net that it leaves and the net that it joins, stand in the
 connection plan of the ECO, which the stage reads. Revision bit 0 moves from
 ``eco2_revision_low0`` to ``eco2_revision_high0``, so ID reads 0x4851_0103, and the tie-low
-cell keeps its output open as every unused twin does.
+cell keeps its output open as every unused twin does. The revision counts in binary, so
+undoing this flip would read the ID of release 1.3 again. A later revision should therefore
+take a value never issued that one flip on the bit's own track reaches, such as 0x0B by
+bit 3 (design review, finding 49).
 
 After the change cluster c02 keeps 11 spares: four inverters, AO221, AND2, OA21, two
 tie cells and the two spare flops. ``eco2_spare_c02_flop0`` on the APB clock leaf of the
