@@ -13,6 +13,7 @@ include scripts/mutant_proofs.mk
 ifneq ($(wildcard scripts/checks.mk),)
 include scripts/checks.mk
 include scripts/spares.mk
+include scripts/masks.mk
 include scripts/revision.mk
 else
 .PHONY: checks
