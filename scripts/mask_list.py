@@ -38,6 +38,7 @@ def arguments():
     parser.add_argument("--top", help="top cell, by default the only top cell of the start GDS")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--out", required=True, help="mask list as TSV")
+    parser.add_argument("--allowed", nargs="+", help="the masks that the plan of the change allows; any other fails")
     return parser.parse_args()
 
 
@@ -415,6 +416,11 @@ def check(args):
     masks = sorted({name for _, name, _, kind, _, _ in rows if kind == "metal"},
                    key=lambda mask: (int(mask[1:]), mask[0]))
     lines.append(f"{'masks':<12s}{' '.join(masks) if masks else 'none'}")
+    if args.allowed:
+        outside = [mask for mask in masks if mask not in args.allowed]
+        listed(lines, "masks", [f"{mask} is not a mask that the plan allows ({' '.join(args.allowed)})"
+                                for mask in outside])
+        misses += outside
     if misses:
         result = f"MASKS FAIL: {len(misses)} difference{'s' if len(misses) > 1 else ''} outside the metal and via masks"
     else:

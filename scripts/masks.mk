@@ -8,14 +8,17 @@
 # Inputs
 # ----------------------------------------------------------------------------
 # Release 1.3 against ECO 3's layout, which must change metal and vias
-# alone. Both GDS are read as they stand; the target never builds them.
+# alone, and only the masks of the plan (specification, section 10.3). Both
+# GDS are read as they stand; the target never builds them.
 ECO3_BUILD   ?= build/$(DESIGN)_eco3
 MASKS_START  ?= $(ECO2_BUILD)/6_final.gds
 MASKS_NEW    ?= $(ECO3_BUILD)/6_final.gds
 MASKS_OUT    ?= $(ECO3_BUILD)/masks
 MASKS_TECH   := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 MASKS_CASES  := $(BAD_OUT)/masks
-MASKS_LIST    = python3 scripts/mask_list.py --start $(MASKS_START) --tech $(MASKS_TECH) --threads $(CHECK_THREADS)
+MASKS_ALLOWED ?= M1 V1 M2 V2 M3
+MASKS_LIST    = python3 scripts/mask_list.py --start $(MASKS_START) --tech $(MASKS_TECH) --threads $(CHECK_THREADS) \
+                --allowed $(MASKS_ALLOWED)
 
 .PHONY: mask-list test-mask-list
 
@@ -31,9 +34,10 @@ mask-list:
 # Bad inputs and a metal-only copy
 # ----------------------------------------------------------------------------
 # The copies are made from the start GDS at each run: one scan flop moved
-# four sites east, a gate stripe drawn in the top, and an M2 wire with a V1
-# cut added and another M2 wire moved one track. The first two must fail on
-# exactly their own change, the third must pass with V1 and M2 alone.
+# four sites east, an M4 wire that the plan does not allow, a gate stripe
+# drawn in the top, and an M2 wire with a V1
+# cut added and another M2 wire moved one track. The first three must fail
+# on their own change, the last must pass with V1 and M2 alone.
 test-mask-list:
 	python3 tests/cases/mask_list_cases.py --start $(MASKS_START) --out $(MASKS_CASES)
 	$(call expect_failure,masks_move_cell,$(MASKS_LIST) --new $(MASKS_CASES)/move_cell.gds \
@@ -42,6 +46,10 @@ test-mask-list:
 	    || { echo "masks did not report the moved flop"; exit 1; }
 	@grep -qx "MASKS FAIL: 1 difference outside the metal and via masks" $(BAD_OUT)/masks_move_cell.log \
 	    || { echo "masks reported more than the moved flop"; exit 1; }
+	$(call expect_failure,masks_upper_metal,$(MASKS_LIST) --new $(MASKS_CASES)/upper_metal.gds \
+	    --out $(BAD_OUT)/masks_upper_metal.tsv)
+	@grep -q "^miss masks: M4 is not a mask that the plan allows" $(BAD_OUT)/masks_upper_metal.log \
+	    || { echo "masks did not report the M4 wire"; exit 1; }
 	$(call expect_failure,masks_base_layer,$(MASKS_LIST) --new $(MASKS_CASES)/base_layer.gds \
 	    --out $(BAD_OUT)/masks_base_layer.tsv)
 	@grep -q "^miss layers: 7/0 Gate drawing is below M1" $(BAD_OUT)/masks_base_layer.log \

@@ -16,6 +16,7 @@ GATE = (7, 0)
 M2 = (20, 0)
 V1 = (21, 0)
 M2_PITCH_UM = 0.036
+M4 = (40, 0)
 
 
 def micron(layout, value):
@@ -64,6 +65,12 @@ def main():
     gate = top.shapes(layout.layer(*GATE)).insert(box(layout, 52.0, 61.0, 52.016, 61.5))
     write(layout, os.path.join(args.out, "base_layer.gds"))
     top.shapes(layout.layer(*GATE)).erase(gate)
+
+    # Upper metal: an M4 wire beside cluster c02, a mask that ECO 3's plan
+    # does not allow
+    upper = top.shapes(layout.layer(*M4)).insert(box(layout, 24.0, 218.0, 26.0, 218.024))
+    write(layout, os.path.join(args.out, "upper_metal.gds"))
+    top.shapes(layout.layer(*M4)).erase(upper)
 
     # Metal only: an M2 wire with a V1 cut in window 10,12, the first M2
     # wire of 1 to 5 um one track north, and a second VIA12 on an
