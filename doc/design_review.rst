@@ -534,12 +534,12 @@ are given in the following table, numbered after those of section 1.
        spliced wiring, and the mask list counts every M and V layer as metal, so a change on
        M4 would be listed as one more mask and pass. Only the frozen check of the sign-off,
        which holds V3 to Pad, would stop it.
-     - minor, open
+     - minor, fixed
      - The mask list takes the masks that the plan allows (M1, V1, M2, V2 and M3 for ECO 3)
        and fails on any other layer, with a bad case that adds an M4 shape in the window of
-       c02. The splice stops on a routed segment outside M1 to M3.
-     - mask list of the review, M1, V1, M2, V2 and M3 in two 10 um windows at (20, 210)
-       and (30, 210) um
+       c02. The splice stops on a routed wire or via outside M1 to M3, V1 and V2.
+     - make test-mask-list fails the M4 copy; the splice with M3 and V2 left out of its
+       layers stops on the first branch (run e03)
    * - 47
      - The stage does not stop on a DRC violation. The scratch route ends with 18
        violations, a Min Area and a Short on M1 for each of the nine branches where the

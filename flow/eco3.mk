@@ -52,7 +52,7 @@ ECO3_SDC    := $(ECO3_SRC)/constraints/func.sdc
 
 STAMP_eco3_edit   := $(ECO3_START).odb $(ECO3_CONNECTIONS) $(ECO3_SHUT_PINS) $(LAYOUT_COMMON) flow/eco3_edit.tcl
 STAMP_eco3_route  := $(ECO3_BUILD)/9_1_edit.def $(ECO3_BUILD)/9_1_edit.routes $(LAYOUT_COMMON) flow/eco3_route.tcl
-STAMP_eco3_splice := $(ECO3_BUILD)/9_1_edit.def $(ECO3_BUILD)/9_2_scratch.def scripts/splice_wiring.py
+STAMP_eco3_splice := $(ECO3_BUILD)/9_1_edit.def $(ECO3_BUILD)/9_2_scratch.def scripts/splice_wiring.py flow/eco3.mk
 STAMP_eco3_final  := $(ECO3_BUILD)/9_3_splice.def $(LAYOUT_COMMON) $(ECO3_SDC) flow/eco1_constraints.tcl \
                      flow/eco3_final.tcl
 
@@ -83,7 +83,8 @@ $(ECO3_BUILD)/9_2_scratch.def: $(ECO3_BUILD)/eco3_route.stamp
 eco3-splice: $(ECO3_BUILD)/9_3_splice.def
 $(ECO3_BUILD)/9_3_splice.def: $(ECO3_BUILD)/eco3_splice.stamp
 	python3 scripts/splice_wiring.py --edit $(ECO3_BUILD)/9_1_edit.def --scratch $(ECO3_BUILD)/9_2_scratch.def \
-	    --routes $(ECO3_BUILD)/9_1_edit.routes --out $@ > $(ECO3_BUILD)/eco3_splice.log 2>&1 \
+	    --routes $(ECO3_BUILD)/9_1_edit.routes --layers M1 M2 M3 VIA12 VIA23 --out $@ \
+	    > $(ECO3_BUILD)/eco3_splice.log 2>&1 \
 	    || (cat $(ECO3_BUILD)/eco3_splice.log; exit 1)
 
 eco3-final: $(ECO3_LAYOUT)

@@ -8,16 +8,10 @@ source flow/eco1_constraints.tcl
 load_rc
 
 # ----------------------------------------------------------------------------
-# Database
-# ----------------------------------------------------------------------------
-# Written before extraction, which drops the router's patches
-write_stage 6_final
-write_verilog $build_dir/6_final.v
-
-# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-# The stage stops on any rule fault or wiring fault.
+# The stage stops on any rule fault or wiring fault, before it writes the
+# final database, so that a failed run leaves none behind.
 drt::check_drc -output_file $build_dir/reports/final_drc.rpt
 set in [open $build_dir/reports/final_drc.rpt]
 set faults [regexp -all {violation type:} [read $in]]
@@ -30,6 +24,17 @@ set faults [check_routed_wiring]
 if {![string is integer -strict $faults] || $faults} {
     error "eco3: wiring check gave $faults"
 }
+
+# ----------------------------------------------------------------------------
+# Database
+# ----------------------------------------------------------------------------
+# Written before extraction, which drops the router's patches
+write_stage 6_final
+write_verilog $build_dir/6_final.v
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
 set rules $platform/rcx_patterns.rules
 extract_for_timing $rules
 report_stage_timing final

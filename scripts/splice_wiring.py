@@ -52,6 +52,7 @@ def main():
     parser.add_argument("--scratch", required=True)
     parser.add_argument("--routes", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--layers", nargs="+", required=True, help="routing and via layers the change may use")
     args = parser.parse_args()
 
     edit = open(args.edit).read().split("\n")
@@ -78,6 +79,11 @@ def main():
         new_wiring = wiring(scratch, *scratch_nets[source])
         if new_wiring is None:
             sys.exit(f"splice_wiring: {source} has no wiring in {args.scratch}")
+        used = set(re.findall(r"(?:ROUTED|NEW) (\w+)", " ".join(new_wiring)))
+        used |= set(re.findall(r"\)\s+(VIA\w+)", " ".join(new_wiring)))
+        outside = sorted(used - set(args.layers))
+        if outside:
+            sys.exit(f"splice_wiring: {source} uses {' '.join(outside)}, outside {' '.join(args.layers)}")
         start, end = edit_nets[name]
         old_wiring = wiring(edit, start, end)
         if route == "whole":
