@@ -14,11 +14,11 @@ diff -ruN a/tb/harq_combiner_tb.sv b/tb/harq_combiner_tb.sv
        report_error("apb_irq high while IRQ_ENABLE is zero");
    end
  
-+  // PSLVERR belongs to the access phase alone. It is sampled at the falling
-+  // edge, because at the rising edge simulators differ on whether the bus
-+  // driven at that edge has already changed.
++  // Once the APB reset has ended, PSLVERR belongs to the access phase alone.
++  // It is sampled at the falling edge, because at the rising edge simulators
++  // differ on whether the bus driven at that edge has already changed.
 +  always @(negedge apb_pclk) begin
-+    if (apb_pslverr && !(apb_psel && apb_penable))
++    if (apb_presetn && apb_cycle > apb_reset_rise + RESET_EXIT_CYCLES && apb_pslverr && !(apb_psel && apb_penable))
 +      report_error($sformatf("apb_pslverr high outside an access phase (psel %b penable %b)", apb_psel, apb_penable));
 +  end
 +
