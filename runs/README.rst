@@ -73,6 +73,12 @@ s12 release 1.2      ffe84f9      sign-off (OPEN)     +16.80    --          8.25
 e02a first stage     7d54e90      ECO final           --        --          --        --                 0      --
 e02 ECO 2            b0a57ba      sign-off (FAIL)     +16.65    --          8.26      --                 0      --
 s13 release 1.3      ed30080      sign-off (OPEN)     +16.65    --          8.26      --                 0      --
+e03a nearest pins    uncommitted  ECO route (failed)  --        --          --        --                 --     --
+e03b two pins shut   uncommitted  ECO route           --        --          --        --                 9      --
+e03c four pins shut  uncommitted  ECO route (failed)  --        --          --        --                 --     --
+e03d branch to drive uncommitted  ECO route           --        --          --        --                 2      --
+e03e six pins, M4    uncommitted  ECO final           --        --          --        --                 0      --
+e03 ECO 3            4c7328c      sign-off part       +16.65    --          8.26      --                 0      --
 ===================  ===========  ==================  ========  ==========  ========  =================  =====  ============
 
 Hold before the clock tree is with ideal clocks. The g runs give the figures
@@ -139,6 +145,11 @@ Records:
   and after, the frozen check, and two metal-only changes worked on paper (e02a, e02).
 - ``s13_release.rst``: the release sign-off of 1.3 from a clean clone, with releases 1.1
   and 1.2 rebuilt to their hashes, the own checks, the hand-off and the release verdict.
+- ``e03_eco3.rst``: ECO 3, the metal-only refusal of writes to read-only registers on the
+  release 1.3 database, the runs of its route step, the changed wiring
+  (``e03_eco3_wiring.png``), the frozen check, the mask list, DRC on the changed windows,
+  the figures before and after and the built change against the paper change of e02
+  (e03a to e03e, e03).
 
 The placed block of r00 and r05 and the routed blocks of f05 and s13 are shown in
 ``r00_place.png``, ``r05_place.png``, ``f05_final.png`` and ``final.png``. Sign-off

@@ -69,7 +69,7 @@ database. Each took about a minute.
    * - e03e
      - that pin shut, M2 to M4
      - clean; the added wiring used M4 and V3 on 18 of the 19 nets
-   * - e03f
+   * - e03
      - M2 and M3 only
      - clean, the stage as committed: M4 and V3 keep their masks
 
