@@ -578,6 +578,23 @@ are given in the following table, numbered after those of section 1.
        a bit on its own track reaches from the one before (0x0B by bit 3 from 0x03). The
        revision check fails on an expected ID that an earlier release carries.
      - revision check of the review with each bit moved
+   * - 50
+     - The bench's check that PSLVERR is high only in an access phase ran from time 0. In
+       the sign-off's gate-level runs from an all-ones start, ``refused`` starts at 1 and
+       holds PSLVERR until the APB reset reaches it, so all 24 runs failed in the first APB
+       cycle, although PSLVERR is free outside a transfer and the bench's own reset check
+       already holds the outputs to zero in reset.
+     - serious, fixed
+     - The check starts once the APB reset has ended, as the bench's other output checks
+       do.
+     - gatesim group on the fixed bench, 24 of 24 (runs before s14), and gatesim of run s14
+   * - 51
+     - The final step of the stage wrote its database and DEF before its rule and wiring
+       checks, so a failed run left a final DEF newer than its inputs, which a later make
+       call would take as current.
+     - minor, fixed
+     - The checks run first, and the database is written only after they pass.
+     - final step on the spliced DEF with the planted M2 short writes no final DEF (run e03)
 
 The ten cases of the review, the run that worked each and its result are given in the
 following table. The directed testbench checks every transfer at both phases and sweeps a
