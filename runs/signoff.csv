@@ -59,3 +59,23 @@ harq_combiner_eco2,setup_slack_ns,0.016648
 harq_combiner_eco2,synth_cells,57480
 harq_combiner_eco2,timed_endpoints,54967
 harq_combiner_eco2,wire_length_um,826612
+harq_combiner_eco3,bench_cycles,37622
+harq_combiner_eco3,bench_llr_words_per_kcycle,993
+harq_combiner_eco3,bench_output_latency_bank_conflict_cycles,23
+harq_combiner_eco3,bench_output_latency_cycles,11
+harq_combiner_eco3,bench_readout_words_per_kcycle,1000
+harq_combiner_eco3,bench_window_end_ns,33023
+harq_combiner_eco3,bench_window_start_ns,961
+harq_combiner_eco3,cell_area_um2,10726.5
+harq_combiner_eco3,core_area_um2,44797.8
+harq_combiner_eco3,die_area_um2,46646.5
+harq_combiner_eco3,excepted_endpoints,1996
+harq_combiner_eco3,exceptions,24
+harq_combiner_eco3,hold_slack_ns,0.00826
+harq_combiner_eco3,max_delays_ns,0.904
+harq_combiner_eco3,period_ns,0.904
+harq_combiner_eco3,power_mw,27.9531
+harq_combiner_eco3,setup_slack_ns,0.016648
+harq_combiner_eco3,synth_cells,57388
+harq_combiner_eco3,timed_endpoints,54966
+harq_combiner_eco3,wire_length_um,826697
