@@ -13,8 +13,10 @@ its north edge, and the scan pins lie on its south edge. The ports and their beh
 given in the interface specification, and the function in the specification.
 
 The outline was fixed at RTL freeze (run s04). The figures of the block as it stands are
-those of run s13, the release run of release 1.3 (commit ed30080), which is ECO 2 applied
-to the database of release 1.2. They are given in the following table.
+those of run s14, the release run of release 1.4, which is ``make signoff`` on a clean clone
+of commit db10c01. Release 1.4 is ECO 3 applied to the routed database of release 1.3. ECO 3
+changes wires and vias on M1 to M3 only, so every cell of release 1.3, fill included, keeps
+its place and size, and no port changes. The figures are given in the following table.
 
 .. list-table:: Table 1. Outline and size
    :header-rows: 1
@@ -25,29 +27,29 @@ to the database of release 1.2. They are given in the following table.
      - Run
    * - Die
      - 207.90 x 224.37 um, 46,646 um2
-     - s13
+     - s14
    * - Core
      - 203.58 x 220.05 um (3,770 sites by 815 rows), 2.16 um inside the die on each side
-     - s13
+     - s14
    * - Aspect ratio, starting utilization
      - 1.081, 46.1%
-     - s13
+     - s14
    * - Placed utilization
      - 47.4% after placement, 49.5% in the final database
-     - s13
+     - s14
    * - Standard cells
-     - 57,480 synthesized, 70,337 placed with the clock tree, buffers, hold, port and spare
-       cells
-     - s13
+     - 57,388 synthesized from the RTL of release 1.4, 70,337 placed with the clock tree,
+       buffers, hold, port and spare cells
+     - s14
    * - Flops
      - 12,811, all of them scan flops, 86 of them spare flops
-     - s13
+     - s14
    * - Signal layers
      - M2 to M7 used, M1 to M7 allowed
-     - s13
+     - s14
    * - Power layers
      - M8 and M9, which carry nothing else
-     - s13
+     - s14
 
 The SRAMs stand in two rows of four along the south and north edges of the core. The
 standard cells of the input side lie in a band between the west edge and the first SRAM
@@ -99,10 +101,9 @@ the pin placer chooses. The bits of a bus therefore do not follow their index al
 edge, and the chip's wiring must take each position from the LEF. The inputs that the block
 never reads (``desc_data[31]``, ``desc_data[63:34]``, ``apb_pwdata[31:16]`` and
 ``apb_paddr[1:0]``) lie at the ends of their regions. The positions are those of the
-abstract of run s13. Neither ECO 1 nor ECO 2 changed a pin, so they equal those of release
-1.1. Most of them moved from those of release 1.0 with the netlist of release 1.1, and a
-new netlist can reorder the pins within their regions again, so the LEF of the release is
-the reference.
+abstract of run s14. No ECO changed a pin, so they equal those of release 1.1. Most of
+them moved from those of release 1.0 with the netlist of release 1.1, and a new netlist can
+reorder the pins within their regions again, so the LEF of the release is the reference.
 
 The pins of the west edge are given in the following table, from south to north.
 
@@ -286,16 +287,17 @@ x = 41.100 um. The clocks of both modes are given in the following table.
 The tree of ``clk`` starts at one SLVT BUFx24 at the pin and runs through the group gates
 that stand beside it (the specification, section 7.4). The SRAM clock pins are clocked
 ahead of the registers so that the SRAM inputs meet hold, by 16 to 50 ps against the
-register mean at SS in run s13. The insertion delay is at most 350 ps and the skew at most
-80 ps at every corner, over every register and SRAM clock pin of ``clk``, with 320 ps as
-the design target for insertion.
+register mean at SS in run s14, as in release 1.3. The insertion delay is at most 350 ps
+and the skew at most 80 ps at every corner, over every register and SRAM clock pin of
+``clk``, with 320 ps as the design target for insertion.
 
 The project's clock check measures both on the final database with extracted parasitics,
-over the 12,581 clock pins of ``clk``, 8 of them SRAM pins, on the hand-off SPEF. Its
-figures for run s13 are given in the following table, with the late arrivals under the
-derates of the constraints and without them.
+over the 12,581 clock pins of ``clk``, 8 of them SRAM pins, on the hand-off SPEF. ECO 3
+did not touch the tree, and the figures of run s14 equal those of run s13 to 0.1 ps. They
+are given in the following table, with the late arrivals under the derates of the
+constraints and without them.
 
-.. list-table:: Table 8. Insertion delay and skew of ``clk`` (run s13)
+.. list-table:: Table 8. Insertion delay and skew of ``clk`` (run s14)
    :header-rows: 1
    :widths: 12 18 18 14 38
 
@@ -335,7 +337,7 @@ pulse width and the minimum and maximum clock-tree path from the pin, as tables 
 input transition. Each input that reaches a register carries its setup and hold against its
 clock, and each output its delay from the clock edge. The views are nominal at their
 corner: they are written without the design-wide on-chip variation derates of the
-constraints, and the chip applies its own. In the views of run s13 the rising clock-tree
+constraints, and the chip applies its own. In the views of run s14 the rising clock-tree
 path of ``clk`` at an input transition of 20 ps is 214.3 to 294.3 ps at SS and 129.8 to
 186.8 ps at FF. The shortest path ends at an SRAM clock pin, which the block clocks early
 on purpose, and the longest at a crossbar register, as in table 8. The views written up
@@ -433,9 +435,9 @@ asserts this rule in simulation (the interface specification, section 6). The re
 have no input delay. Their paths to the first synchronizer flop are bounded to one core
 period (904 ps), and in ``shift`` the paths from the reset pins are bounded the same way
 (the timing constraints, section 5). In the hand-off SDC each budget names the clock pin
-of one register of the block as its reference. Sign-off timing of run s13, which covers
+of one register of the block as its reference. Sign-off timing of run s14, which covers
 these paths, passed with a worst setup slack of +16.6 ps at SS and a worst hold slack
-of +8.3 ps at FF.
+of +8.3 ps at FF, as in release 1.3.
 
 5 Power
 =======
@@ -501,7 +503,10 @@ Runs i03 (on the block of s05) and i04 (on the block of s08) measured the drop a
 phase of the array, and runs s10, s12 and s13 measured it again on the blocks of releases
 1.1, 1.2 and 1.3. The rows were moved north over the 80 um period of a net's rows, and the
 bumps of each net were put on either strap of each pair of its straps, which are the only
-two distinct x phases. The results of run s13 are given in the following table.
+two distinct x phases. Run s14 measured the sign-off phase on the block of release 1.4 and
+found the drop of release 1.3 at the same cells. It did not solve the other phases, so the
+row of the 72 phases is that of release 1.3 (run s13). ECO 3 moved no cell and changed no
+supply wiring. The results are given in the following table.
 
 .. list-table:: Table 13. Static IR drop
    :header-rows: 1
@@ -516,7 +521,7 @@ two distinct x phases. The results of run s13 are given in the following table.
      - 1.45% (10.1 mV)
      - 0.68% (4.7 mV)
      - VDD (4.67, 7.29), VSS (144.56, 141.48)
-     - s13
+     - s14
    * - Worst of 72 phases
      - 1.52% (10.6 mV)
      - 1.20% (8.4 mV)
@@ -534,16 +539,16 @@ strap of each pair, and that of VSS moves them 25 um north on the other straps, 
 release 1.1 (run s10). At every phase at least 0.48% of VDD's 2% is left for a chip grid.
 A chip whose
 bumps stand elsewhere can measure the drop with its own positions. They are the
-``[power]`` table of the sign-off configuration (``signoff/harq_combiner_eco2.toml`` for
-release 1.3), written by ``signoff/bump_sources.py``, whose ``--shift`` and ``--odd``
-options give the phases of run i03, and nothing else changes. ``make ir-phases`` solves
-every phase.
+``[power]`` table of the sign-off configuration (``signoff/harq_combiner_eco3.toml`` for
+release 1.4, the same as for release 1.3), written by ``signoff/bump_sources.py``, whose
+``--shift`` and ``--odd`` options give the phases of run i03, and nothing else changes.
+``make ir-phases`` solves every phase.
 
 The power of the three activity runs, at the typical corner with extracted parasitics, is
-given in the following table. The SRAM figures rest on the kit's typical-only power view
-(section 9).
+given in the following table. The figures of run s14 equal those of release 1.3 to the
+microwatt. The SRAM figures rest on the kit's typical-only power view (section 9).
 
-.. list-table:: Table 14. Power (run s13)
+.. list-table:: Table 14. Power (run s14)
    :header-rows: 1
    :widths: 40 18 18 24
 
@@ -619,7 +624,9 @@ resets under direct control of ``rst_n`` and ``apb_presetn``.
 
 The configuration of a code block is loaded into the core by a commit over APB, with a
 four-phase handshake between the domains (the interface specification, section 7). The
-registers used are given in the following table.
+registers used are given in the following table. The read-only registers are ID, STATUS,
+BLOCK_COUNT, REPETITION_COUNT (0x02C, not used by the sequence) and LATENCY, and software
+must not write them.
 
 .. list-table:: Table 16. Registers of the configuration sequence
    :header-rows: 1
@@ -632,7 +639,8 @@ registers used are given in the following table.
    * - 0x000
      - ID
      - RO
-     - reads 0x4851_0102 with ECO 2, 0x4851_0101 with ECO 1, 0x4851_0100 before
+     - reads 0x4851_0103 with ECO 3, 0x4851_0102 with ECO 2, 0x4851_0101 with ECO 1,
+       0x4851_0100 before
    * - 0x004
      - CONTROL
      - WO
@@ -711,10 +719,14 @@ on BLOCK_DONE, since a later read-out replaces it. After a core reset alone the 
 committed set again by itself. After an APB reset alone steps 3 to 8 must be repeated, and
 a COMMIT is refused until a FIRST descriptor has taken any set that the core still holds.
 
-The accesses that the block refuses or fails are given in the following table. A COMMIT
-is checked in the order of the first two rows, and the first check that fails decides the
-outcome, so a refused COMMIT never sets BAD_CONFIG. CONFIG_WAITING is taken as STATUS shows
-it, through its synchronizer.
+From ECO 3 on, a write to a read-only register is refused at all times. It returns
+``apb_pslverr`` = 1 in its access phase, sets EVENT.REFUSED and writes nothing. Up to
+release 1.3 such a write was ignored without an error, so a driver that wrote a read-only
+register, for example to clear it, now sees the error and a REFUSED event that the
+configuration sequence did not cause. The accesses that the block refuses or fails are
+given in the following table. A COMMIT is checked in the order of the first two rows, and
+the first check that fails decides the outcome, so a refused COMMIT never sets BAD_CONFIG.
+CONFIG_WAITING is taken as STATUS shows it, through its synchronizer.
 
 .. list-table:: Table 17. Refused and failed accesses
    :header-rows: 1
@@ -740,7 +752,12 @@ it, through its synchronizer.
      - 1
      - REFUSED
      - nothing written
-   * - Write to an unmapped address or a read-only register
+   * - Write to ID, STATUS, BLOCK_COUNT, REPETITION_COUNT or LATENCY
+     - any, from ECO 3 on
+     - 1
+     - REFUSED
+     - nothing written
+   * - Write to an unmapped address
      - any
      - 0
      - none
@@ -791,10 +808,11 @@ domain. The chains are stitched by location after the first placement. ECO 1 add
 new flops to chains 0, 3, 4, 5 and 7, and ECO 2 its 86 spare flops to every chain, 82 to
 the core chains and 4 to chain 7, so the core chains hold 1,784 to 1,808 flops.
 ``scan_out`` is tied low in the RTL, so only the netlist of the hand-off has working
-chains. The SRAMs are not on the chains. The chains of release 1.3 are given in the
+chains. The SRAMs are not on the chains. ECO 3 used no spare flop and changed no shift
+link, so the chains of release 1.4 are those of release 1.3. They are given in the
 following table.
 
-.. list-table:: Table 19. Scan chains (release 1.3)
+.. list-table:: Table 19. Scan chains (releases 1.3 and 1.4)
    :header-rows: 1
    :widths: 10 14 12 24 20 20
 
@@ -855,13 +873,13 @@ following table.
 
 The ASAP7 scan flop (``SDFHx1_ASAP7_75t_R``) has only an inverted output, which feeds the
 shift input of the next flop. Each flop therefore inverts the bit that it passes on, and
-the inverters between flops add their own inversions. In release 1.3 chains 0, 1, 3, 4 and
-7 are non-inverting from ``scan_in`` to ``scan_out``, and chains 2, 5 and 6, each with an
-odd number of flops and an even number of inverters, are inverting. Chains 2 and 3 changed
-polarity from release 1.2, since ECO 2 added an odd number of flops to each. The shift check
-of the own checks moved 96 bits through each chain of the final netlist with none wrong.
-The pattern generator must take the order and
-the polarity of every flop from the scan-inserted netlist.
+the inverters between flops add their own inversions. In releases 1.3 and 1.4 chains 0, 1,
+3, 4 and 7 are non-inverting from ``scan_in`` to ``scan_out``, and chains 2, 5 and 6, each
+with an odd number of flops and an even number of inverters, are inverting. Chains 2 and 3
+changed polarity from release 1.2, since ECO 2 added an odd number of flops to each. The
+shift check of the own checks moved 96 bits through each chain of the final netlist of run
+s14 with none wrong. The pattern generator must take the order and the polarity of every
+flop from the scan-inserted netlist.
 
 9 SRAM views
 ============
@@ -884,9 +902,10 @@ named ``fakeram_256x128``.
 ========================
 
 The block is not signed off. ``make signoff`` on a clean clone of the release commit
-ed30080 (run s13) ended with SIGNOFF OPEN, with 27 groups passed and two open, mutants and
-equiv, each of which stands open under its row in ``signoff/pending``. The release verdict
-of the sign-off is given in the release record of run s13. Every own check of the project
+db10c01 (run s14) ended with SIGNOFF OPEN, with 27 groups passed and two open, mutants and
+equiv, each of which stands open under its row in ``signoff/pending``. No release verdict
+was run on release 1.4. That of release 1.3, in which the same two items failed under the
+release bars, is given in the release record of run s13. Every own check of the project
 met its target, partial-load power among them. The checks that sign-off judges only in
 part are given in the following table.
 
@@ -899,54 +918,60 @@ part are given in the following table.
      - Not judged
      - Run
    * - DRC
-     - the deck on 97 of the die's 483 windows, the router's check on the whole die with
-       0 violations
-     - the deck on the other 386 windows
-     - s13
+     - the deck on 97 of the die's 483 windows, window (2, 22) of the change among them,
+       and in two further runs of the group on the same GDS with seeds 1 and 11, which drew
+       windows (2, 22) and (3, 22), so that the whole change was checked, with 0 violations
+       in each; the router's check on the whole die with 0 violations
+     - the deck on the other windows
+     - s14, e03
    * - LVS
      - the metal and vias of the GDS traced to the cells' pins
      - a device comparison, because the kit has no LVS deck
-     - s13
+     - s14
    * - Antenna
      - not applicable in the sign-off
      - every antenna rule
-     - s13
+     - s14
    * - SRAM
      - typical views under a 10% derate
      - the SRAM at SS and FF, and its layout
-     - s13
+     - s14
    * - IR drop
-     - static drop at TT at the sign-off phase and at all 72 phases of the bump array
-     - other corners, current density, a checkerboard array, the 1 um shift steps of run
-       i03 on the blocks of releases 1.1 to 1.3
-     - s13
+     - static drop at TT at the sign-off phase, and at all 72 phases of the bump array on
+       the block of release 1.3
+     - other corners, current density, a checkerboard array, the 72 phases on the block of
+       release 1.4, the 1 um shift steps of run i03 on the blocks of releases 1.1 to 1.4
+     - s14, s13
    * - Crossings
      - the structure of every crossing in ``func``
      - a search showing that the chains keep out of the crossing registers in ``shift``
-     - s13
+     - s14
    * - Clock gating
      - the gated design against the model by the testbench
      - an equivalence proof against the RTL without group and unit gates, which gave no
        answer for the group gates
-     - s13, p03
+     - s14, p03
    * - Equivalence
      - the outputs, macro inputs, register clocks and resets and the other next states of
        the final netlist against the synthesized one, and the final netlist against the RTL
-       of release 1.3 with ``scan_en`` at 0 by the project's equivalence check
-     - the next states of 46 of the 86 spare flops, which have no register to pair with in
-       the synthesized netlist and which the RTL comparison covers by 20,000 random cycles
-     - s13
+       of release 1.4 with ``scan_en`` at 0 by the project's equivalence check
+     - the next states of 46 of the 86 spare flops, none of which ECO 3 uses. They are the
+       spare flops whose ``QN`` drives the shift input of a functional register and whose
+       leaf clock gate has no reset term in its enable, so the group's reset run never
+       clocks their tie value in. No spare flop is observable with ``scan_en`` at 0, and the
+       RTL comparison covers these by 20,000 random cycles.
+     - s14
    * - Mutants
      - 25 of 30 caught against 26, and 17 of 20 of the control draw against 14
      - the five survivors 20, 24, 25, 27 and 28. The project's own proofs show each of
-       them to change no output from reset on the RTL of release 1.3.
-     - s13, m01
+       them to change no output from reset on the RTL of release 1.4.
+     - s14, m01
    * - Repeatability
      - the same DEF files from two builds at the same thread count, and the same final DEF
-       and GDS from two builds of each of the layouts of releases 1.1, 1.2 and 1.3. Run
-       s13 also rebuilt the final DEFs of releases 1.1 and 1.2 bit for bit.
+       and GDS from two builds of each of the layouts of releases 1.1 to 1.4. Run s14 also
+       rebuilt the final DEFs of releases 1.1, 1.2 and 1.3 bit for bit.
      - builds at different thread counts
-     - r06, s10, s12, s13
+     - r06, s10, s12, s13, s14
 
 The following weak points remain.
 
@@ -955,13 +980,13 @@ The following weak points remain.
   setup slack on the layout of release 1.1 (run p08).
 - The repair of ECO 1 runs under the frozen placement, so the cone of the copied read-out
   start keeps the sizes that the repair gave it in place. That cone holds the worst setup
-  path of ``func`` at SS, with +16.6 ps (run s13).
+  path of ``func`` at SS, with +16.6 ps (run s14).
 - The test that clears an event while records wait and the QM 6 length check run inside
   ``test=registers``, because the sign-off allows twelve bench runs.
 - On the tree of release 1.0 the clock check gave 339 ps of insertion at SS (run s09),
   while build g15 of run p05, judged with parasitics extracted by a script of its own, gave
   315 ps on nearly the same tree. The 24 ps between them were not traced, and the
-  comparison was not repeated on the trees of releases 1.1 to 1.3.
+  comparison was not repeated on the trees of releases 1.1 to 1.4.
 - The Liberty views leave out the timing exceptions that end on a pin, as the model writer
   does. They therefore give ``rst_n`` and ``apb_presetn`` plain setup and hold checks,
   where the block bounds each raw reset by one ``clk`` period with its hold cut, so the
@@ -1020,27 +1045,35 @@ Each Liberty view is written in a timing session that holds its corner alone, fr
 functional constraints without their ``set_driving_cell`` lines and design-wide derates,
 on the extraction that the SPEF hands off. Each SDC file is written
 in a timing session of its own mode's constraints, names no install path and sources no
-file. Committed copies of the LEF, both Liberty files and both SDC files of release 1.3
-stand in ``views/eco2/``, and the sign-off holds them equal to the rebuilt ones. Those of
-release 1.2 stay in ``views/eco1/`` and those of release 1.1 in ``views/``.
+file. Committed copies of the LEF, both Liberty files and both SDC files of release 1.4
+stand in ``views/eco3/``, and the sign-off of run s14 held them equal to the rebuilt ones.
+Those of release 1.3 stay in ``views/eco2/``, those of release 1.2 in ``views/eco1/`` and
+those of release 1.1 in ``views/``. The SDC files of release 1.4 equal those of release
+1.3, and its LEF differs only in the order in which it lists the supply pins. Its Liberty
+views differ from those of release 1.3 only on arcs of the ``apb_pclk`` domain, which
+ECO 3 rewired. The largest changes are the setup of ``apb_pwdata[0]``, 300.2 ps at SS and
+132.2 ps at FF against 217.4 and 91.2 ps, and the minimum period of ``apb_pclk``, 1,484.8 ps
+at SS and 721.1 ps at FF against 1,403.3 and 680.6 ps. Both stay far inside the APB period
+of 10 ns and its budget of 5 ns.
 
 Two own checks stand beside the hand-off. The first reads the hand-off SDC into a fresh
 timing session with only the hand-off netlist, SPEF and the kit, and must give the
 sign-off's worst setup and hold slack at SS within 1 ps in each mode. It also fails an SDC
 that names an absolute path or reads another file. The second compares the Liberty views
 with the timer on the final database over named port paths at SS and FF, and must agree
-within 2% or 2 ps. In run s13 the first gave exactly the sign-off's worst slacks at SS,
+within 2% or 2 ps. In run s14 the first gave exactly the sign-off's worst slacks at SS,
 which are +16.6 ps of setup in ``func``, +109.8 ps in ``shift`` and +27.3 ps of hold in
-each mode. The sign-off's worst hold over all corners is the FF figure of +8.3 ps.
-The second found all 72 arcs of its nine ports in agreement, the largest difference being
-3.0 ps on an output arc of about 400 ps.
+each mode, as in release 1.3. The sign-off's worst hold over all corners is the FF figure
+of +8.3 ps. The second found all 72 arcs of its nine ports in agreement, the largest
+difference being 3.0 ps on an output arc of about 400 ps.
 
 The GDS is written without timestamps, so two builds of one layout give the same bytes. Two
 builds of the layout of release 1.1 gave the same SHA-256, b751d4d48f4f9b16..., which the
 manifest of run s10 lists. Two builds of the layout of release 1.2 gave the same SHA-256,
 bc060ad5bfb43aa1..., which the manifest of run s12 lists. Two builds of the layout of
 release 1.3 gave the same SHA-256, 370914636fde4b1b..., which the manifest of run s13
-lists.
+lists. Two builds of the layout of release 1.4 gave the same SHA-256, f773080134f335f4...,
+which the manifest of run s14 lists.
 
 The kit's clock gates pass the falling clock edge under a condition of their enables, and
 OpenSTA drops every other arc from ``CLK`` to ``GCLK``, the rising one too, once case
@@ -1051,18 +1084,19 @@ arc, as the sign-off and the first check do in run-time copies of the kit's sequ
 views. On the database of release 1.0 (run s08) the layout tool's own extraction gave 7.7%
 more wire capacitance than the hand-off SPEF, and timing the block on it missed the
 sign-off's setup slack by 5 ps. This comparison was not repeated on the layouts of
-releases 1.1 to 1.3.
+releases 1.1 to 1.4.
 
 12 Spare cells and metal-only changes
 =====================================
 
-This section was added by ECO 2. Release 1.3 carries 43 clusters of spare cells and a
-metal-programmable revision in its base layers, so that a fix after tapeout needs new metal
-masks only. The plan, the cluster mix and the pin connections are given in the
-specification, section 9, and every spare cell is named in ``eco/eco2/spare_plan.tsv``.
-The spares are given in the following table.
+This section was added by ECO 2 and extended by ECO 3. Release 1.3 placed 43 clusters of
+spare cells and a metal-programmable revision in its base layers, so that a fix after
+tapeout needs new metal masks only, and release 1.4 is the first such fix. The plan, the
+cluster mix and the pin connections are given in the specification, section 9, and every
+spare cell is named in ``eco/eco2/spare_plan.tsv``. The spares are given in the following
+table.
 
-.. list-table:: Table 22. Spares of release 1.3
+.. list-table:: Table 22. Spares of release 1.4
    :header-rows: 1
    :widths: 34 40 26
 
@@ -1070,8 +1104,8 @@ The spares are given in the following table.
      - Value
      - Source
    * - Clusters
-     - 43 of 16 cells, 688 cells, RVT
-     - spare plan
+     - 43 of 16 cells, 688 cells, RVT, of which 5 of cluster c02 are used by ECO 3
+     - spare plan, spare check of run s14
    * - Gates of a cluster
      - 5 INVx1, 2 AO32x1, AO221x1, AO33x2, AO21x1, AND2x2, OA21x2
      - spare plan
@@ -1085,8 +1119,9 @@ The spares are given in the following table.
      - every row within 66 um of a cluster, 29 um outside the SRAM channels
      - spare plan
    * - Revision
-     - ID bits [7:0], 0x02, eight abutting tie-high and tie-low pairs at about (28, 218) um
-     - specification, section 9.5
+     - ID bits [7:0], 0x03 (0x02 in release 1.3), eight abutting tie-high and tie-low pairs
+       at about (28, 218) um
+     - specification, sections 9.5 and 10.2
 
 A metal-only change takes its cells from the nearest clusters. Each input that it uses is
 cut from its tie net and joined to the new net, each output that it uses gets a net, and a
@@ -1099,3 +1134,91 @@ beside its pair.
 The spares add 688 cells and the revision 29, with 95 delay cells from the hold repair of
 the new shift links. They leave every pin, the outline and the place of every cell of
 release 1.2 unchanged, and their clock and power figures are those of the README.
+
+After ECO 3 cluster c02, at (24.22, 218.02) um in the APB corner, keeps nine spare cells
+and its two tie cells, as given in the following table. The other 42 clusters keep all
+their spares. The spare check of run s14 lists the unused spares of every cluster with the
+clock root of each flop.
+
+.. list-table:: Table 23. Spares left in cluster c02
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cells (``eco2_spare_c02_``)
+     - Type
+     - Use
+   * - ``inv0``, ``inv1``, ``inv2``, ``inv3``
+     - INVx1
+     - free
+   * - ``ao2210``, ``and20``, ``oa210``
+     - AO221x1, AND2x2, OA21x2
+     - free
+   * - ``flop0``
+     - SDFHx1
+     - on ``clknet_leaf_8_apb_pclk``, the APB clock leaf of the refusal flops, for a fix in
+       the APB domain
+   * - ``flop1``
+     - SDFHx1
+     - on a gated core leaf (``clknet_leaf_2__013702_``, behind the snapshot and counter
+       gates of ``u_core_ctrl``), for a fix in the core domain
+   * - ``tie0``, ``tie1``
+     - TIELOx1
+     - tie the inputs of the unused spares
+
+The revision counts in binary, so undoing the flip of bit 0 would read the ID of release 1.3
+again. The next revision must take a value never issued that one flip on the bit's own
+track reaches, such as 0x0B by bit 3 (the specification, section 10.2).
+
+12.1 How ECO 3 was made
+-----------------------
+
+ECO 3 was made on the routed database of release 1.3 by the connection plan of the
+specification, section 10. It moved 29 pins: 25 pins of five spares of c02 (AO33x2, INVx1,
+AO21x1 and two AO32x1), the ``D`` pins of the refusal flops ``refused_busy`` and
+``refused``, and revision bit 0 from ``eco2_revision_low0`` to its tie-high twin
+``eco2_revision_high0``. The route ran in a scratch session in which every other net was
+held as special wiring, copied shape for shape, so that no neighbour and no clock trunk
+moved. Each of the nine tapped nets kept its wiring of release 1.3 and took a branch from
+its new pins to a pin that it already had. The five nets that lost a pin and the five new
+nets were routed whole. The router was held to M2 and M3. The figures of the change are
+given in the following table.
+
+.. list-table:: Table 24. ECO 3 on the database of release 1.3
+   :header-rows: 1
+   :widths: 34 56 10
+
+   * - Figure
+     - Value
+     - Run
+   * - Pins moved, nets added
+     - 29, 5
+     - s14
+   * - Nets rerouted
+     - 19: 9 branches of tapped nets and 10 nets routed whole
+     - s14
+   * - Layers changed
+     - M1 (the landing pads of V1), V1, M2, V2 and M3
+     - s14
+   * - Router's check of the final database
+     - 0 rule violations, 0 wiring faults
+     - s14
+   * - Frozen check
+     - 21 of 21 items: ports, pins, outline, placement, clock tree, base layers and every
+       layer from V3 to Pad unchanged
+     - s14
+   * - Cells added, removed, moved, resized
+     - 1, 1, 0, 0
+     - s14
+   * - Masks to make (``make mask-list``)
+     - M1, V1, M2, V2 and M3, each changed within the 10 um windows at (20, 210) and
+       (30, 210) um
+     - s14
+
+The frozen check counts only cells with a connected pin, so it counts
+``eco2_revision_high0`` as added and ``eco2_revision_low0`` as removed. Both stand in
+place in the base layers of release 1.3. The five spares were connected to their tie nets
+before, and count as neither. The mask list holds every cell definition and every placed
+instance of the 1.3 GDS, fill included, to the 1.4 GDS, and then compares the top's own
+shapes layer by layer. Every base layer and every layer from V3 up therefore keeps its
+mask of release 1.3. The SRAMs are streamed as empty cells, so their own layers rest on the
+frozen placement of their instances.
