@@ -215,8 +215,9 @@ Seed 1 drew window (2, 22), checked as the cells of x 19.19 to 30.29 um and y 21
 um and y 214.02 to 222.68 um (``window74.gds``). Both passed, so every changed shape that the
 mask list finds lies in a window that the deck checked. Of the other draws that were looked at before
 their runs were stopped, seeds 5, 6 and 10 held window (2, 22), seed 9 window (3, 22), and
-seeds 2, 3, 4, 7 and 8 neither. The stock markers that the deck does not judge are in the
-same rules as in release 1.3.
+seeds 2, 3, 4, 7 and 8 neither. The default draw of the release run s14 holds window
+(2, 22) as well. The stock markers that the deck does not judge are in the same rules as in
+release 1.3.
 
 7. Figures before and after
 ---------------------------
