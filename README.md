@@ -9,25 +9,27 @@ confidence. It runs at 1,105.92 MHz (0.904 ns) in ASAP7, hardened flat, and take
 128-bit LLR word a cycle. The specification is `doc/specification.rst`, and everything
 seen at the ports and registers is in `doc/interface.rst`.
 
-<img src="runs/final.png" alt="Routed harq_combiner, run s13" width="320">
+<img src="runs/final.png" alt="Routed harq_combiner, run s14" width="320">
 
-The routed block of release 1.3 (run s13): 207.90 x 224.37 um, the eight SRAMs in two
+The routed block of release 1.4 (run s14): 207.90 x 224.37 um, the eight SRAMs in two
 rows along the south and north edges, the input logic in the west band.
 
 ## Targets
 
-The following table gives each target against the result of the release run s13, a
-`make signoff` on a clean clone of the release commit ed30080, which rebuilds release 1.1,
-applies ECO 1 and then ECO 2 to the final databases. Sign-off figures come from the
-`signoff` command, the others from the project's own checks on the same database.
+The following table gives each target against the result of the release run s14, a
+`make signoff` on a clean clone of the release commit db10c01, which rebuilds release 1.1,
+applies ECO 1, ECO 2 and then ECO 3 to the final databases. Sign-off figures come from the
+`signoff` command, the others from the project's own checks on the same database. ECO 3
+changes wires and vias on M1 to M3 only, and no figure moved against release 1.3 (run s13)
+by more than 1 ps or 0.1 point.
 
-| Target | Bound | Measured (run s13) |
+| Target | Bound | Measured (run s14) |
 |---|---|---|
 | Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 0.904 ns | +16.6 ps worst slack |
 | Hold at SS and FF, 10 ps uncertainty | met | +8.3 ps worst slack |
 | Sustained input | 990 words per 1,000 cycles | 993 (bench `test=workload`) |
 | Final LLR to first soft bit, no bank conflict | 16 cycles | 11 (23 when all final words fall in one bank) |
-| Size | about 50,000 cells | 57,480 synthesized; 70,337 placed with clock tree, buffers, hold, port and 688 spare cells (limit 100,000) |
+| Size | about 50,000 cells | 57,388 synthesized from the RTL of release 1.4; 70,337 placed with clock tree, buffers, hold, port and 688 spare cells (limit 100,000) |
 | Clock insertion delay, every corner | 350 ps | 323.7 ps (SS, with derates) |
 | Clock skew, every register and SRAM pin | 80 ps | 74.1 ps (SS, with derates) |
 | SLVT share | at most 28% of cells | 3.5% |
@@ -38,8 +40,9 @@ applies ECO 1 and then ECO 2 to the final databases. Sign-off figures come from 
 | Starting utilization, aspect ratio | 46%, at most 1.3 | 46.1%, 1.081 |
 | Die area at RTL freeze | 46,640 to 46,650 um2 | 46,646.5 um2 |
 | DRC, LVS | clean | 0 router violations, DRC and LVS pass (judged in part: DRC on 97 of 483 windows, LVS traces metal to the cells' pins) |
-| Spare cells (release 1.3) | about 1% of placed cells, every row near a cluster | 688 in 43 clusters, every row within 65.5 um, 28.8 um outside the SRAM channels (own spare check) |
-| Mutants caught | 85% of 30, 70% of 20 in control | **25 of 30 (open)**, 17 of 20; the five survivors proved by own check to change no output on the patched RTL |
+| Spare cells (release 1.3) | about 1% of placed cells, every row near a cluster | 688 in 43 clusters, every row within 65.5 um, 28.8 um outside the SRAM channels; ECO 3 used 5 of cluster c02 (own spare check) |
+| Metal-only change (release 1.4) | no cell of 1.3 added, removed, moved or resized | 0 moved, 0 resized; 1 added and 1 removed by the count, the two revision twins of bit 0; 19 nets rerouted on M2 and M3; masks M1, V1, M2, V2, M3 (frozen check, mask list) |
+| Mutants caught | 85% of 30, 70% of 20 in control | **25 of 30 (open)**, 17 of 20; the five survivors proved by own check to change no output on the thrice-patched RTL |
 
 ## Releases
 
@@ -53,66 +56,84 @@ release run holds its figures, hand-off hashes and what changed.
 | 1.1 | 70d745c | s10 | SIGNOFF OPEN (mutants) | SIGNOFF FAIL (mutants) | `runs/s10_release.rst` |
 | 1.2 (ECO 1) | ffe84f9 | s12 | SIGNOFF OPEN (mutants) | SIGNOFF FAIL (mutants) | `runs/s12_release.rst` |
 | 1.3 (ECO 2) | ed30080 | s13 | SIGNOFF OPEN (mutants, equiv) | SIGNOFF FAIL (mutants, equiv) | `runs/s13_release.rst` |
+| 1.4 (ECO 3) | db10c01 | s14 | SIGNOFF OPEN (mutants, equiv) | SIGNOFF FAIL (mutants, equiv) | `runs/s14_release.rst` |
 
-Release 1.3 is ECO 2 on the database of release 1.2. It adds 43 clusters of spare cells
-(688 cells, about 1% of the placed cells) and makes the revision in ID bits [7:0]
-metal-programmable, at 0x02, so that a fix after tapeout needs new metal masks only
-(specification, section 9; integration notes, section 12). No port and no other function
-changes. Its patches lie in `eco/eco2/`, apart from ECO 1's, and its stage (records e02
-and s13) keeps every cell of release 1.2 in its place and size. Releases 1.1 and 1.2
-rebuild with their `6_final.def` hashes in `eco/releases.sha256`.
+Release 1.4 is ECO 3, a metal-only change on the database of release 1.3: a write to a
+read-only register (ID, STATUS, BLOCK_COUNT, REPETITION_COUNT, LATENCY) is now refused with
+`apb_pslverr` and EVENT.REFUSED, and ID reads 0x4851_0103 (specification, section 10;
+interface specification, sections 6 and 7). It uses five spares of cluster c02 and moves
+revision bit 0 to its tie-high twin, reroutes 19 nets on M2 and M3, and keeps every cell of
+release 1.3, fill included, in its place and size. It needs five new masks, M1, V1, M2, V2
+and M3 (`make mask-list`); every base layer and every layer from V3 up keeps its mask of
+release 1.3. Its patches and plan lie in `eco/eco3/` (records e03 and s14).
+
+Release 1.3 is ECO 2 on the database of release 1.2, with 43 clusters of spare cells (688
+cells) and a metal-programmable revision in the base layers (specification, section 9;
+integration notes, section 12). Releases 1.1, 1.2 and 1.3 rebuild with their `6_final.def`
+hashes in `eco/releases.sha256`, each checked in `make signoff` once its own build has run.
 
 ## What stays open
 
-The block is **not signed off**. The sign-off of run s13 ended SIGNOFF OPEN: 27 checks passed, and two
-are open under their rows in `signoff/pending`. `signoff run signoff/harq_combiner_eco2.toml
---release` on the same database, where nothing may be open, ended **SIGNOFF FAIL** with 28 checks passed and the two open items failed; its `record` check found every main figure within 2% of `runs/signoff.csv`. Every
-own check and its bad-input test passed, and the hand-off passed.
+The block is **not signed off**. The sign-off of run s14 ended SIGNOFF OPEN: 27 checks
+passed, and two are open under their rows in `signoff/pending`. `signoff run
+signoff/harq_combiner_eco3.toml --release` on the same database, where nothing may be open,
+ended **SIGNOFF FAIL** with 28 checks passed and the two open items failed; its `record`
+check found every main figure within 2% of `runs/signoff.csv`. Every own check and its bad-input test passed, the mask list passed,
+and the hand-off passed.
 
 | Item | Figure | Cause |
 |---|---|---|
-| `harq_combiner_eco2:mutants:all` (sign-off) | 25 of 30 caught against 26 | The command's proof proves none of the five survivors (20, 24, 25, 27, 28) equivalent. Its row starts with 'tool:'. The own check `make mutant-proofs` stands in: it proves each to change no output from reset on ECO 2's patched copy (`tb/mutants.rst`, section 3). |
-| `harq_combiner_eco2:equiv:registers` (sign-off) | 46 of 86 spare flops undecided | The synthesized netlist has no register to pair with a spare flop, and no setting names extra registers. Its row starts with 'tool:'. The equivalence checker in the flow (`make eco2-equivalence`) proves the final netlist equal to the patched RTL, the command's rtl group passes, and the own spare check holds every spare flop's D on its tie net. |
+| `harq_combiner_eco3:mutants:all` (sign-off) | 25 of 30 caught against 26 | The draw is that of ECO 2, and the command's proof proves none of the five survivors (20, 24, 25, 27, 28) equivalent. Its row starts with 'tool:'. The own check `make mutant-proofs` stands in: it proves each to change no output from reset on ECO 3's patched copy (`tb/mutants.rst`, section 3). |
+| `harq_combiner_eco3:equiv:registers` (sign-off) | 46 of 86 spare flops undecided | Exactly the spare flops of release 1.3 whose output shifts into a functional register behind a clock gate that does not open at reset; the 29 that shift into another spare are not compared and 11 are proved constant. No spare flop is seen with `scan_en` at 0, and ECO 3 uses none. Its row starts with 'tool:'. The equivalence checker in the flow (`make eco3-equivalence`) proves the final netlist equal to the thrice-patched RTL, the command's rtl group passes, and the own spare check holds every spare flop's D on its tie net. |
 
 Weak points: the equivalence checker leaves registers free, so a start from reset is
 covered only by the gate-level runs and the four-state reset check; the gated design's
 equivalence to the RTL without group and unit gates rests on the testbench (run p03); the
 own mutant proofs take the connections between units from the top level's RTL; the core
 spare flops hang on gated branches, so a fix that needs a free-running or reset clock
-moves its clock pin (specification, section 9.4); the flips of revision bits 2 and 6 take
-an M2 track and an M3 edit beside the via move (run e02); LVS traces metal to the cells'
-pins, DRC runs on a sample of windows, and the SRAM's views are typical only, so figures
-that rest on them are estimates; IR drop is fed from one phase of a bump array whose phase
-the specification does not fix (`make ir-phases` gives every phase); the Liberty views give
-the raw resets plain setup and hold checks; `make signoff-frozen` (release 1.1 alone) fails
-the stricter four-state reset check on the 1.1 netlist, whose race release 1.2 fixed.
+moves its clock pin (specification, section 9.4); the revision counts in binary, so the
+next revision should take a value never issued (design review, finding 49), and the flips
+of bits 2 and 6 take an M2 track and an M3 edit; ECO 3's timing plan rests on the flow's
+extraction of the changed nets, which the sign-off then timed whole; LVS traces metal to the
+cells' pins, DRC runs on a sample of windows (and on the two windows of ECO 3 by two more
+draws), and the SRAM's views are typical only, so figures that rest on them are estimates;
+IR drop is fed from one phase of a bump array whose phase the specification does not fix
+(`make ir-phases` gives every phase); the Liberty views give the raw resets plain setup and
+hold checks; `make signoff-frozen` (release 1.1 alone) fails the stricter four-state reset
+check on the 1.1 netlist, whose race release 1.2 fixed.
 
 ## Building and testing
 
 The test command is `make ci`. It runs the model's self-test, checks that the case files
 are what the generator writes, runs the sign-off groups that need only the sources (lock,
-design, bench, coverage, mutants), runs ECO 2's case and bench checks on its patched copy,
+design, bench, coverage, mutants), runs ECO 3's case and bench checks on its patched copy,
 runs the own proofs of the mutant survivors and their bad cases in a lane of their own,
 synthesizes, floorplans and places the block, holds the placed design to its constraints,
 macros, supplies, floorplan and scan targets and its IR sources to the M9 straps, proves
-the placed netlist equal to the RTL, and runs the early sign-off. ECO 1's own case and bench
-groups left CI when ECO 2's took their place, since ECO 2's copy holds ECO 1's patches. It
-ends with a line `N passed, N failed`, and took 20.8 minutes on a clean clone of ed30080 beside the release run (16 passed, 0 failed; the mutants of bench-signoff are open under their row in the pending list).
+the placed netlist equal to the RTL, and runs the early sign-off. The case and bench groups
+of ECO 1 and ECO 2 left CI when ECO 3's took their place, since ECO 3's copy holds their
+patches. It ends with a line `N passed, N failed`, and took 21.8 minutes on a clean clone
+of c1a2610 beside the release run (16 passed, 0 failed; the mutants of bench-signoff are
+open under their row in the pending list).
 
-`make signoff` rebuilds release 1.1 from a clean build folder to GDS, applies ECO 1 and
-then ECO 2 (`make eco2`), holds 1.1 and 1.2 to their release hashes and the spare plan to
-its generator, runs the whole sign-off on `signoff/harq_combiner_eco2.toml`, then the own
-checks on ECO 2's final database with their bad inputs (among them the spare check and
-the revision check), the equivalence check against the twice-patched RTL and `make
-handoff`, and last the rebuilt-view checks of releases 1.1 and 1.2. It took 115 minutes with 8 threads on a machine shared with a CI run for 21 of them
-(run s13). It exits 0 when the sign-off ends PASS or OPEN and every own check, its
-bad-input test and the hand-off pass. `SIGNOFF_ARGS=--record` writes the sign-off's
-figures into `runs/signoff.csv`, and `SIGNOFF_RUN` names the run in the hand-off manifest.
+`make signoff` rebuilds release 1.1 from a clean build folder to GDS, applies ECO 1, holds
+1.1 and 1.2 to their release hashes and the spare plan to its generator, applies ECO 2 and
+holds 1.3 to its hash, applies ECO 3 (`make eco3`), runs the whole sign-off on
+`signoff/harq_combiner_eco3.toml`, then the own checks on ECO 3's final database with their
+bad inputs (among them the spare check, the revision check and the mask list), the
+equivalence check against the thrice-patched RTL and `make handoff`, and last the
+rebuilt-view checks of releases 1.1, 1.2 and 1.3. It took 117 minutes with 8 threads on a
+machine shared with a CI run for 22 of them (run s14). It exits 0 when the sign-off ends
+PASS or OPEN and every own check, its bad-input test and the hand-off pass.
+`SIGNOFF_ARGS=--record` writes the sign-off's figures into `runs/signoff.csv`, and
+`SIGNOFF_RUN` names the run in the hand-off manifest.
 
 `make handoff` gathers the GDS, LEF, Liberty at SS and FF, the scan-inserted netlist,
 SPEF, the SDC of each mode and the timing and power reports into `build/handoff/` with a
 manifest (integration notes, section 11). `make eco2-plan` regenerates the spare plan from
-the 1.2 database, `make mutant-proofs` proves the mutant survivors, `make ir-phases` solves
+the 1.2 database, `make eco3-timing` tables the slack of every pin of ECO 3's nets on 1.3
+and 1.4, `make mask-list` lists the masks of ECO 3 against 1.3, `make mutant-proofs` proves
+the mutant survivors, `make ir-phases` solves
 the IR drop at every phase of the bump array, and `make power-breakdown`, `make
 logic-power` and `make clock-groups` split the power runs by part, unit and clock branch.
 
@@ -132,12 +153,12 @@ uses OpenROAD, OpenSTA, Verilator, KLayout, Yosys with SymbiYosys and Python 3.
 | `tb/` | the self-checking testbench, the SRAM and cell simulation models, the mutant notes |
 | `model/` | the bit-exact reference model, its self-test, the case generator and the cycle model |
 | `tests/` | case files (`tests/cases/`), own-check harnesses and their bad inputs, the mutant proofs |
-| `eco/` | ECO 1 as patches to release 1.1, ECO 2's patches and spare plan in `eco/eco2/`, the release hashes |
+| `eco/` | ECO 1 as patches to release 1.1, ECO 2's patches and spare plan in `eco/eco2/`, ECO 3's patches, connection plan and timing tables in `eco/eco3/`, the release hashes |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's own |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, threshold recovery, final, views, hand-off, both ECO stages |
-| `scripts/` | the project's own checks, the ECO patch and spare plan, the hand-off checks and manifest, and the analyses |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, threshold recovery, final, views, hand-off, the three ECO stages |
+| `scripts/` | the project's own checks, the ECO patch, spare plan, wiring splice and mask list, the hand-off checks and manifest, and the analyses |
 | `tools/` | the tool layer |
-| `signoff/` | the sign-off configurations of release 1.1, ECO 1 and ECO 2, locked limits and the pending list |
-| `views/` | the committed LEF, Liberty and SDC of release 1.1, of 1.2 in `views/eco1/` and of 1.3 in `views/eco2/` |
+| `signoff/` | the sign-off configurations of release 1.1 and of ECO 1 to ECO 3, locked limits and the pending list |
+| `views/` | the committed LEF, Liberty and SDC of release 1.1, of 1.2 in `views/eco1/`, of 1.3 in `views/eco2/` and of 1.4 in `views/eco3/` |
 | `doc/` | specification, interface, constraints, integration notes, design review |
 | `runs/` | the table of runs, a record of each run that decided something, pictures |
