@@ -13,8 +13,8 @@ from two TRPs in alternation. Each carries its own redundancy version and a weig
 from the SINR estimate of its TRP.
 
 The block is hardened flat in ASAP7 at 1,105.92 MHz (0.904 ns, nine times the 122.88 MHz
-sample rate). It contains eight ``fakeram_256x128`` single-port SRAMs and 57,480
-standard cells after synthesis, with 688 spare cells placed beside them (release 1.3, run s13). It accepts one 128-bit LLR word a cycle, sustained, which is 16 LLRs, or
+sample rate). It contains eight ``fakeram_256x128`` single-port SRAMs and 57,388
+standard cells after synthesis, with 688 spare cells placed beside them (release 1.4, run s14). It accepts one 128-bit LLR word a cycle, sustained, which is 16 LLRs, or
 12 at 64QAM. The first soft bit of a code block leaves at most 16 cycles after its final
 LLR when the final words meet no bank conflict.
 
@@ -1418,8 +1418,9 @@ only a shift input, which the multiplexer of the next scan flop ignores while ``
 ID bits [7:0] come from eight metal-programmable bit cells in ``revision_id``. Each bit has
 a TIEHIx1 and a TIELOx1 cell that abut in one row. The bit's net is wired to one of them,
 and the other's output is free. Release 1.3 reads revision 0x02, so bit 1 is on its tie-high
-cell and the others on their tie-low cells. The pairs stand beside the read data registers
-of bits 0 to 7, at about (28, 218) um in the APB corner.
+cell and the others on their tie-low cells. Release 1.4 reads 0x03, with bit 0 moved to its
+tie-high cell as well (section 10.2). The pairs stand beside the read data registers of
+bits 0 to 7, at about (28, 218) um in the APB corner.
 
 A flip moves the bit's via from the output pin of one cell to the pin of its twin, 0.162 um
 away, and the short M2 wire to it. It changes V1 and M2 and no base layer. Where the router

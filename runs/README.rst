@@ -79,6 +79,7 @@ e03c four pins shut  uncommitted  ECO route (failed)  --        --          --  
 e03d branch to drive uncommitted  ECO route           --        --          --        --                 2      --
 e03e six pins, M4    uncommitted  ECO final           --        --          --        --                 0      --
 e03 ECO 3            4c7328c      sign-off part       +16.65    --          8.26      --                 0      --
+s14 release 1.4      db10c01      sign-off (OPEN)     +16.65    --          8.26      --                 0      --
 ===================  ===========  ==================  ========  ==========  ========  =================  =====  ============
 
 Hold before the clock tree is with ideal clocks. The g runs give the figures
@@ -150,8 +151,11 @@ Records:
   (``e03_eco3_wiring.png``), the frozen check, the mask list, DRC on the changed windows,
   the figures before and after and the built change against the paper change of e02
   (e03a to e03e, e03).
+- ``s14_release.rst``: the release sign-off of 1.4 from a clean clone, with releases 1.1 to
+  1.3 rebuilt to their hashes, the own checks with the mask list, the hand-off and the
+  release verdict.
 
-The placed block of r00 and r05 and the routed blocks of f05 and s13 are shown in
+The placed block of r00 and r05 and the routed blocks of f05 and s14 are shown in
 ``r00_place.png``, ``r05_place.png``, ``f05_final.png`` and ``final.png``. Sign-off
 runs give setup at SS and hold as the worst over corners; their area is in their
 records.
