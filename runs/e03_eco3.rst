@@ -317,14 +317,63 @@ holds the nine tapped nets in the same way, but routes every net that loses a pi
 because the router cannot take out part of a held net. That moved the revision bit's M3,
 which the paper kept, while both stay on M1 to M3.
 
-9. Open and unchecked
----------------------
+9. The equivalence item of release 1.3
+--------------------------------------
+
+The sign-off's equivalence group left 46 of the 86 spare flops of release 1.3 undecided,
+and its row gave as cause that the synthesized netlist has no register to pair them with.
+That holds for all 86. Read against ``points.txt``, the group's counts and the final
+netlist, the flops fall into the groups given in the following table, on the database of
+release 1.3 (run s13) and, with the same 46 names, on that of ECO 3 (run s14).
+
+.. list-table:: Table 5. Spare flops in the equivalence group
+   :header-rows: 1
+   :widths: 30 40 18 12
+
+   * - QN drives the shift input of
+     - Clock at the group's reset run
+     - Verdict
+     - Flops
+   * - another spare flop
+     - any
+     - not compared
+     - 29
+   * - a functional register
+     - ungated APB clock leaf
+     - proved constant
+     - 4
+   * - a functional register
+     - gates whose enables take the reset
+     - proved constant
+     - 4
+   * - a functional register
+     - gates opened by the random start state
+     - proved constant
+     - 3
+   * - a functional register
+     - a leaf gate with a functional enable only
+     - undecided
+     - 46
+
+The counts agree with the group's report: 12,794 registers compared are the 12,725 register
+pairs, the 12 clock-gate latches in front of the SRAM clock pins and the 57 spare flops that
+shift into a functional register, and ``points.txt`` lists the 46. A spare flop whose output
+shifts into another spare meets a flop whose D is tied, so its output reaches nothing that
+the group compares. The 46 are flops whose only load is a shift input, which the next scan
+flop ignores with ``scan_en`` at 0, and whose clock does not run at reset, so the group
+finds no reset value for a register that it has no partner for. No spare flop is observable
+in functional mode, and no design fault was found. The rows of both configurations in
+``signoff/pending`` now give this cause. The three flops behind gates that the random start
+state opened may fall into the undecided group on another database.
+
+10. Open and unchecked
+----------------------
 
 The equivalence group of the sign-off leaves the 46 spare flops of release 1.3 that shift
 into a functional register undecided on this database too; none of them is used by ECO 3
 (``signoff/pending``). The equivalence checker proves the final netlist equal to the
 thrice-patched RTL with ``scan_en`` at 0. The refusal was simulated at gate level by the
-sign-off's gatesim group (24 of 24 runs from zeros and ones) and by the directed
+sign-off's gatesim group (24 of 24 runs from zeros and ones, run s14) and by the directed
 bench of the design review, and its failure on the ECO 2 RTL was seen in the bench's own
 runs (44 errors in ``test=registers``), which no make target repeats. The timing of the
 changed nets in section 10.4 of the specification comes from the flow's extraction; the
