@@ -65,7 +65,10 @@ interface specification, sections 6 and 7). It uses five spares of cluster c02 a
 revision bit 0 to its tie-high twin, reroutes 19 nets on M2 and M3, and keeps every cell of
 release 1.3, fill included, in its place and size. It needs five new masks, M1, V1, M2, V2
 and M3 (`make mask-list`); every base layer and every layer from V3 up keeps its mask of
-release 1.3. Its patches and plan lie in `eco/eco3/` (records e03 and s14).
+release 1.3. Its patches and plan lie in `eco/eco3/` (records e03 and s14). The hand-off
+of run s14 holds the GDS of release 1.4 with SHA-256 `f773080134f335f4...` (layout
+`6_final.def` `8a7fd91a306e9158...`), and `build/handoff/MANIFEST.tsv` lists every file
+with its hash.
 
 Release 1.3 is ECO 2 on the database of release 1.2, with 43 clusters of spare cells (688
 cells) and a metal-programmable revision in the base layers (specification, section 9;
