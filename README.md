@@ -115,9 +115,9 @@ synthesizes, floorplans and places the block, holds the placed design to its con
 macros, supplies, floorplan and scan targets and its IR sources to the M9 straps, proves
 the placed netlist equal to the RTL, and runs the early sign-off. The case and bench groups
 of ECO 1 and ECO 2 left CI when ECO 3's took their place, since ECO 3's copy holds their
-patches. It ends with a line `N passed, N failed`, and took 21.8 minutes on a clean clone
-of c1a2610 beside the release run (16 passed, 0 failed; the mutants of bench-signoff are
-open under their row in the pending list).
+patches. It ends with a line `N passed, N failed`, and took 17.8 minutes on a clean clone
+of a2dcbdc (16 passed, 0 failed; the mutants of bench-signoff are open under their row in
+the pending list), and 21.8 minutes on c1a2610 beside the release run.
 
 `make signoff` rebuilds release 1.1 from a clean build folder to GDS, applies ECO 1, holds
 1.1 and 1.2 to their release hashes and the spare plan to its generator, applies ECO 2 and
