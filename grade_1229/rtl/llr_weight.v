@@ -1,0 +1,62 @@
+// ----------------------------------------------------------------------------
+// llr_weight.v : sixteen-lane LLR weighting with saturation
+// ----------------------------------------------------------------------------
+
+module llr_weight (
+    input          clk,
+    input          test_enable,
+    input          advance,
+    input  [127:0] beat_data,
+    input  [4:0]   weight,
+    output [127:0] weighted
+);
+
+    // ========================================================================
+    // Lane arithmetic
+    // ========================================================================
+
+    wire        [127:0] weighted_next;
+    wire signed [5:0]   scale = {1'b0, weight};
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < 16; lane = lane + 1) begin : g_lane
+            wire signed [7:0]  llr     = beat_data[8*lane +: 8];
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire signed [13:0] product = llr * scale + 14'sd8;
+            /* verilator lint_on UNUSEDSIGNAL */
+
+            // Floor shift by four
+            wire signed [9:0]  shifted = product[13:4];
+
+            wire over  = (shifted > 10'sd127);
+            wire under = (shifted < -10'sd127);
+
+            assign weighted_next[8*lane +: 8] = over  ? 8'h7f :
+                                                under ? 8'h81 :
+                                                        shifted[7:0];
+        end
+    endgenerate
+
+    // ========================================================================
+    // Stage A data register
+    // ========================================================================
+
+    wire weight_clk;
+
+    clock_gate u_weight_gate (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (test_enable),
+        .gated_clk   (weight_clk)
+    );
+
+    reg [127:0] weighted_register;
+
+    always @(posedge weight_clk) begin
+        weighted_register <= weighted_next;
+    end
+
+    assign weighted = weighted_register;
+
+endmodule
