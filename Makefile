@@ -5,6 +5,8 @@
 
 include flow/flow.mk
 
+include grade_1229/grade.mk
+
 include ci.mk
 
 include scripts/mutant_proofs.mk

@@ -1,0 +1,83 @@
+# ----------------------------------------------------------------------------
+# grade.mk : the 1,228.8 MHz grade, built with the frozen flow
+# ----------------------------------------------------------------------------
+
+# The grade has its own RTL, constraints and flow settings in grade_1229/.
+# Its layout runs the frozen stage scripts from an assembled tree in
+# build/grade_1229, where the grade's constraints and its own stage scripts
+# stand in place of the first grade's, so flow/ and constraints/ stay as
+# they are. The same tree holds the grade's bench: the testbench of release
+# 1.4, as ECO 3's copy has it, with the grade's ID patch on top.
+GRADE_DIR    := grade_1229
+GRADE_TREE   := build/grade_1229
+GRADE_BUILD  := $(CURDIR)/build/harq_combiner_1229
+GRADE_CONFIG := signoff/harq_combiner_1229.toml
+GRADE_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DIR)/design.json"))["files"]))')
+GRADE_SDC    := $(GRADE_DIR)/constraints/func.sdc $(GRADE_DIR)/constraints/shift.sdc $(GRADE_DIR)/constraints/flow.sdc
+GRADE_FLOW   := $(sort $(wildcard $(GRADE_DIR)/flow/*.tcl))
+GRADE_PATCH  := $(GRADE_DIR)/id_bench.patch
+
+# The frozen flow's rules, with the grade's sources, build folder and tree.
+# Every stage's stamp takes the grade's constraints and stage scripts too.
+GRADE_MAKE    = $(MAKE) --no-print-directory -f Makefile BUILD=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL)" \
+                FUNC_SDC=$(GRADE_DIR)/constraints/func.sdc PNR_DIR=$(GRADE_TREE) \
+                LAYOUT_COMMON="flow/setup.tcl tools/layout.tcl $(GRADE_SDC) $(GRADE_FLOW)"
+
+.PHONY: grade-source grade-check-start grade-check-bench grade-test-check-bench grade-early
+
+# ----------------------------------------------------------------------------
+# Assembled tree
+# ----------------------------------------------------------------------------
+# Rebuilt only when an input's content changes, so a sign-off run reading
+# the bench is never left without it.
+GRADE_TREE_INPUTS = $(wildcard flow/*.tcl) tools/layout.tcl $(GRADE_SDC) $(GRADE_FLOW) $(GRADE_PATCH) \
+                    $(ECO3_SRC)/design.json $(wildcard $(ECO3_SRC)/tb/*.sv $(ECO3_SRC)/tb/*.v $(ECO3_SRC)/tb/cells/*.v)
+
+grade-source:
+	$(MAKE) --no-print-directory eco1-source eco3-source
+	@mkdir -p $(GRADE_TREE)
+	@sha256sum $(GRADE_TREE_INPUTS) > $(GRADE_TREE).inputs.new
+	@if cmp -s $(GRADE_TREE).inputs.new $(GRADE_TREE).inputs && test -f $(GRADE_TREE)/tb/harq_combiner_tb.sv; then \
+	    rm $(GRADE_TREE).inputs.new; \
+	else \
+	    rm -rf $(GRADE_TREE) && mkdir -p $(GRADE_TREE)/flow $(GRADE_TREE)/tools $(GRADE_TREE)/constraints && \
+	    cp flow/*.tcl $(GRADE_TREE)/flow/ && \
+	    if [ -n "$(GRADE_FLOW)" ]; then cp $(GRADE_FLOW) $(GRADE_TREE)/flow/; fi && \
+	    cp tools/layout.tcl $(GRADE_TREE)/tools/ && \
+	    cp $(GRADE_SDC) $(GRADE_TREE)/constraints/ && \
+	    cp -r $(ECO3_SRC)/tb $(GRADE_TREE)/tb && \
+	    patch -p1 --quiet --no-backup-if-mismatch -d $(GRADE_TREE) < $(GRADE_PATCH) && \
+	    mv $(GRADE_TREE).inputs.new $(GRADE_TREE).inputs && echo "grade tree assembled in $(GRADE_TREE)"; \
+	fi
+
+# Any target of the frozen flow, for the grade: make grade-place, grade-final
+grade-%: grade-source
+	$(GRADE_MAKE) $*
+
+# ----------------------------------------------------------------------------
+# Checks of the grade's sources
+# ----------------------------------------------------------------------------
+# The grade's RTL started as an exact copy of ECO 3's thrice-patched RTL, in
+# the commit that added the folder.
+GRADE_START := 42dcd5d
+
+grade-check-start: eco3-source
+	rm -rf $(GRADE_TREE).start && mkdir -p $(GRADE_TREE).start
+	git archive $(GRADE_START) $(GRADE_DIR)/rtl | tar -x -C $(GRADE_TREE).start
+	diff -r $(ECO3_SRC)/rtl $(GRADE_TREE).start/$(GRADE_DIR)/rtl
+	@echo "grade RTL at $(GRADE_START) equals the thrice-patched RTL of $(ECO3_SRC)"
+
+# The grade's bench patch changes the expected ID and nothing else.
+grade-check-bench:
+	python3 scripts/check_id_patch.py $(GRADE_PATCH)
+
+grade-test-check-bench:
+	@if python3 scripts/check_id_patch.py tests/cases/bad_id_bench.patch; then \
+	    echo "check_id_patch passed a patch that changes more than the ID"; exit 1; \
+	else \
+	    echo "check_id_patch failed the bad patch, as expected"; \
+	fi
+
+# Constraints and taps of the grade's placement
+grade-early: grade-place
+	signoff run $(GRADE_CONFIG) -j $(THREADS) --out build/signoff/harq_combiner_1229.early --early $(GRADE_BUILD)/3_place.def
