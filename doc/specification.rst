@@ -1607,3 +1607,131 @@ Each branch is routed as a net of its own between the new pins and the pin it re
 routed wiring is then spliced into the edit's DEF, a branch appended to its net's wiring,
 and the final step reads the result, checks it with the router's rule check and writes the
 database, DEF, netlist and GDS. The run record of ECO 3 gives the figures.
+
+11 The 1,228.8 MHz grade
+========================
+
+The second grade runs the core at 1,228.8 MHz (813.8 ps), ten times the sample rate, for a
+modem whose demapper and LDPC decoder run at that clock. It has the function, ports and
+register map of release 1.4, with its own netlist, layout and outline. Its RTL is a folder
+of its own that started as the RTL of release 1.4 (the frozen RTL with ECO 1 to 3 applied),
+and it reads ID 0x4851_0200. Every target of section 8 holds for it, with the period,
+the crossing bound of one core period and 1.67 mW for each SRAM scaled to its clock.
+
+11.1 Timing classes and fixes
+-----------------------------
+
+The budget at SS is 783.8 ps after the setup uncertainty. The RTL of release 1.4 was placed
+at 813.8 ps with scan, clock gates, 5% OCV and the uncertainty (run g01). Twenty endpoints
+failed, worst -52.2 ps, in the classes of the following table. Every other path had slack,
+among them the engines' read-modify-write loop, the dispatch and the reader.
+
+.. list-table:: Table 23. Failing classes of the first placement at 813.8 ps
+   :header-rows: 1
+   :widths: 26 26 8 10 8 22
+
+   * - Start
+     - End
+     - Count
+     - Worst
+     - Depth
+     - Fix
+   * - ``llr_input.llr_data_index``
+     - ``llr_weight.weighted_register``
+     - 6
+     - -52.2 ps
+     - 20
+     - saturation behind the register
+   * - ``row_tracker.head_weight``
+     - ``llr_weight.weighted_register``
+     - 7
+     - -42.4 ps
+     - 20
+     - saturation behind the register
+   * - ``desc_unit.pending_ncb``
+     - ``desc_unit.k_numerator``
+     - 5
+     - -50.4 ps
+     - 23
+     - numerator registered a cycle ahead
+   * - ``row_tracker.before_fill``
+     - ``row_tracker.stage_words``
+     - 1
+     - -6.9 ps
+     - 18
+     - none, within the placement margin
+   * - ``desc_unit.state``
+     - ``desc_unit.third_product``
+     - 1
+     - -2.5 ps
+     - 19
+     - none, within the placement margin
+
+The weighting register now holds each lane's rounded product (10 bits, 160 flops in place
+of 128), and the saturation to ±127 sits behind it, in front of the crossbar's lane
+selection, whose paths had 170 ps to spare. The multiply by the Q1.4 weight then has the
+cycle alone. The constant multiply of Ncb for the starting offset is registered in the
+cycle ahead of the divider's load, which is K_PREP for version 0 and K_OFFSET of the
+previous version for the others, so the computation of the four offsets takes the same
+cycles as before. Neither fix adds a cycle to any path of the data.
+
+11.2 Latency and throughput
+---------------------------
+
+No register stage is added on the path from the final beat to the first soft bit, so the
+latency stays that of section 3 and the bench figure ``output_latency_cycles`` is
+unchanged. The engines, dispatch and reader keep their stages, one word is accepted a
+cycle, and throughput in words per thousand cycles is that of the first grade. In time,
+the latency is 813.8 ps a cycle, 9.8 ns for 12 cycles.
+
+11.3 Forwarding window
+----------------------
+
+The engine keeps the depth of section 4.3: a word accepted in cycle t is read in t + 1,
+added in t + 2 and written in t + 3. Only the previous word of the same engine can still be
+ahead of the SRAM when the next word is added, so the forwarding window stays one word
+deep and the forwarding multiplexer and saturating add still close in one cycle. The
+hazard cases are given in the following table, and the engine's own testbench runs each of
+them against a reference.
+
+.. list-table:: Table 24. Hazard cases of the engine
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Outcome
+   * - the same address on two words in a row
+     - the second adds to the first's result
+   * - the same address with one or two other words between
+     - the later word reads the SRAM, which holds the earlier result
+   * - two addresses alternating
+     - each word reads its own address from the SRAM
+   * - saturation at +127 or -127 through the forwarding path
+     - the forwarded value is the saturated one
+   * - the same address with different byte masks
+     - bytes outside each mask keep their stored or forwarded value
+
+11.4 Reset and power-up order
+-----------------------------
+
+The reset cone is unchanged: each domain's synchronizer output is its synchronous reset,
+and no stage is added behind it, so the readies fall at the edges of the interface
+specification, table 13. The arming of the configuration capture (section 6) is counted in
+core cycles. The interface lets ``apb_presetn`` fall as late as 20 APB cycles after
+``rst_n`` rises, so the APB side can raise a request from its power-up state until about
+230 ns after ``rst_n`` rises, when its reset has passed its synchronizer. At 813.8 ps the
+sweep alone would arm the capture at about 260 cycles, 211.6 ns, inside that window. The
+grade's core therefore waits 64 cycles after its reset before it sweeps, and arms about
+327 cycles, 266 ns, after ``rst_n`` rises, 36 ns after the latest APB reset has acted. The
+wait delays CORE_READY by the same 64 cycles after a core reset. A testbench of its own
+raises a request at each APB cycle from 0 to 20 after ``rst_n`` rises, with the APB reset
+falling at the 20th, and checks that the next COMMIT is accepted.
+
+11.5 Identification
+-------------------
+
+The grade reads ID 0x4851_0200. ID bits [15:8] give the grade, 0x01 for 1,105.92 MHz and
+0x02 for 1,228.8 MHz, and bits [7:0] are the metal-programmable revision of section 9.5,
+which starts at 0x00 on this grade. No earlier part has read this value. The testbench of
+release 1.4 runs on the grade with one patch, which changes its expected ID and nothing
+else.
