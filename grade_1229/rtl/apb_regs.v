@@ -204,7 +204,7 @@ module apb_regs (
     always @(*) begin
         read_value = 32'd0;
         case (word_address)
-            ADDR_ID:          read_value = {24'h4851_01, revision};
+            ADDR_ID:          read_value = {24'h4851_02, revision};
             ADDR_STATUS:      read_value = {26'd0, readout_synced, block_open_synced, core_ready_synced,
                                             config_valid, pending_waiting_synced, commit_busy};
             ADDR_BASE_GRAPH:  read_value = {31'd0, base_graph};

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module revision_id #(
-    parameter [7:0] REVISION = 8'h03
+    parameter [7:0] REVISION = 8'h00
 ) (
     output [7:0] revision
 );
