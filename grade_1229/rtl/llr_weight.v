@@ -12,29 +12,22 @@ module llr_weight (
 );
 
     // ========================================================================
-    // Lane arithmetic
+    // Lane products
     // ========================================================================
 
-    wire        [127:0] weighted_next;
+    wire        [159:0] shifted_next;
     wire signed [5:0]   scale = {1'b0, weight};
 
     genvar lane;
     generate
-        for (lane = 0; lane < 16; lane = lane + 1) begin : g_lane
+        for (lane = 0; lane < 16; lane = lane + 1) begin : g_product
             wire signed [7:0]  llr     = beat_data[8*lane +: 8];
             /* verilator lint_off UNUSEDSIGNAL */
             wire signed [13:0] product = llr * scale + 14'sd8;
             /* verilator lint_on UNUSEDSIGNAL */
 
             // Floor shift by four
-            wire signed [9:0]  shifted = product[13:4];
-
-            wire over  = (shifted > 10'sd127);
-            wire under = (shifted < -10'sd127);
-
-            assign weighted_next[8*lane +: 8] = over  ? 8'h7f :
-                                                under ? 8'h81 :
-                                                        shifted[7:0];
+            assign shifted_next[10*lane +: 10] = product[13:4];
         end
     endgenerate
 
@@ -42,6 +35,9 @@ module llr_weight (
     // Stage A data register
     // ========================================================================
 
+    // The register holds each lane's rounded product before saturation, and
+    // the saturation follows it. The multiply then has the cycle alone at
+    // 1,228.8 MHz, and the crossbar stage behind it has the time to spare.
     wire weight_clk;
 
     clock_gate u_weight_gate (
@@ -51,12 +47,27 @@ module llr_weight (
         .gated_clk   (weight_clk)
     );
 
-    reg [127:0] weighted_register;
+    reg [159:0] shifted_register;
 
     always @(posedge weight_clk) begin
-        weighted_register <= weighted_next;
+        shifted_register <= shifted_next;
     end
 
-    assign weighted = weighted_register;
+    // ========================================================================
+    // Saturation
+    // ========================================================================
+
+    generate
+        for (lane = 0; lane < 16; lane = lane + 1) begin : g_lane
+            wire signed [9:0] shifted = shifted_register[10*lane +: 10];
+
+            wire over  = (shifted > 10'sd127);
+            wire under = (shifted < -10'sd127);
+
+            assign weighted[8*lane +: 8] = over  ? 8'h7f :
+                                           under ? 8'h81 :
+                                                   shifted[7:0];
+        end
+    endgenerate
 
 endmodule
