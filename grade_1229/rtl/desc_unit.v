@@ -164,19 +164,38 @@ module desc_unit (
     end
 
     // Numerator by constant multiply
+    // The product is registered a cycle ahead of K_SETUP, in K_PREP for
+    // version 0 and in K_OFFSET for the next one, because the multiply and
+    // the divider's load do not fit one cycle at 1,228.8 MHz.
     wire [20:0] ncb_wide = {5'd0, pending_ncb};
-    reg  [20:0] k_scaled_ncb;
+    wire [1:0]  scale_rv = (k_state == K_PREP) ? 2'd0 : k_rv + 2'd1;
+    reg  [20:0] k_scaled_next;
 
     always @(*) begin
-        case ({pending_bg, k_rv})
-            3'b001:  k_scaled_ncb = (ncb_wide << 4) + ncb_wide;
-            3'b010:  k_scaled_ncb = (ncb_wide << 5) + ncb_wide;
-            3'b011:  k_scaled_ncb = (ncb_wide << 6) - (ncb_wide << 3);
-            3'b101:  k_scaled_ncb = (ncb_wide << 3) + (ncb_wide << 2) + ncb_wide;
-            3'b110:  k_scaled_ncb = (ncb_wide << 4) + (ncb_wide << 3) + ncb_wide;
-            3'b111:  k_scaled_ncb = (ncb_wide << 5) + (ncb_wide << 3) + (ncb_wide << 1) + ncb_wide;
-            default: k_scaled_ncb = 21'd0;
+        case ({pending_bg, scale_rv})
+            3'b001:  k_scaled_next = (ncb_wide << 4) + ncb_wide;
+            3'b010:  k_scaled_next = (ncb_wide << 5) + ncb_wide;
+            3'b011:  k_scaled_next = (ncb_wide << 6) - (ncb_wide << 3);
+            3'b101:  k_scaled_next = (ncb_wide << 3) + (ncb_wide << 2) + ncb_wide;
+            3'b110:  k_scaled_next = (ncb_wide << 4) + (ncb_wide << 3) + ncb_wide;
+            3'b111:  k_scaled_next = (ncb_wide << 5) + (ncb_wide << 3) + (ncb_wide << 1) + ncb_wide;
+            default: k_scaled_next = 21'd0;
         endcase
+    end
+
+    wire scale_clk;
+
+    clock_gate u_scale_gate (
+        .clk         (clk),
+        .enable      ((k_state == K_PREP) || (k_state == K_OFFSET)),
+        .test_enable (test_enable),
+        .gated_clk   (scale_clk)
+    );
+
+    reg [20:0] k_scaled_ncb;
+
+    always @(posedge scale_clk) begin
+        k_scaled_ncb <= k_scaled_next;
     end
 
     // Restoring division
