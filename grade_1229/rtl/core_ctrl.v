@@ -160,12 +160,15 @@ module core_ctrl #(
     wire engines_idle   = (engine_busy == {NUM_ENGINES{1'b0}});
     wire pipeline_empty = tracker_idle && crossbar_empty && engines_idle;
     wire sweep_last;
+    wire wait_last;
 
     always @(*) begin
         state_next = state;
         case (state)
             S_RESET: begin
-                state_next = S_SWEEP;
+                if (wait_last) begin
+                    state_next = S_SWEEP;
+                end
             end
             S_SWEEP: begin
                 if (sweep_last) begin
@@ -220,6 +223,36 @@ module core_ctrl #(
             end
         end
     end
+
+    // ========================================================================
+    // Wait ahead of the sweep
+    // ========================================================================
+
+    // The core waits 64 cycles after its reset before it sweeps, so that it
+    // arms its capture about 327 cycles (266 ns) after rst_n rises. That is
+    // later than the APB reset can act (230 ns, the pin falling 20 APB cycles
+    // after rst_n rises), which the sweep alone no longer covers at this
+    // clock (212 ns).
+    wire wait_clk;
+
+    clock_gate u_wait_gate (
+        .clk         (clk),
+        .enable      ((state == S_RESET) || reset),
+        .test_enable (test_enable),
+        .gated_clk   (wait_clk)
+    );
+
+    reg [5:0] wait_counter;
+
+    always @(posedge wait_clk) begin
+        if (reset) begin
+            wait_counter <= 6'd0;
+        end else begin
+            wait_counter <= wait_counter + 6'd1;
+        end
+    end
+
+    assign wait_last = (wait_counter == 6'd63);
 
     // ========================================================================
     // Clear sweep
