@@ -32,6 +32,7 @@ def arguments():
     parser.add_argument("--label", required=True, help="what is simulated, for the figure (rtl, netlist)")
     parser.add_argument("--log", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--plusarg", action="append", default=[], help="a plusarg of the harness, such as +core_half_ns=0.4069")
     parser.add_argument("files", nargs="+")
     return parser.parse_args()
 
@@ -40,7 +41,7 @@ def check(args):
     for path in [args.harness] + args.files:
         if not os.path.isfile(path):
             raise OSError(f"no file {path}")
-    command = shlex.split(args.simulator) + ["reset_x_tb", args.harness] + args.files
+    command = shlex.split(args.simulator) + ["reset_x_tb", args.harness] + args.files + args.plusarg
     os.makedirs(os.path.dirname(args.log) or ".", exist_ok=True)
     with open(args.log, "w") as log:
         status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode

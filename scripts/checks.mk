@@ -102,13 +102,18 @@ check-scan: $(CHECK_NETLIST)
 # ----------------------------------------------------------------------------
 # Control outputs after reset, four-state
 # ----------------------------------------------------------------------------
+# Half the core period of the grade under check
+RESET_X_HALF_NS ?= 0.452
+
 check-reset-x-rtl:
 	python3 scripts/check_reset_x.py --simulator "$(CHECK_SIM_X)" --harness tests/reset_x_tb.sv --label rtl \
+	    --plusarg +core_half_ns=$(RESET_X_HALF_NS) \
 	    --log $(CHECK_WORK)/reset_x_rtl.log --out $(CHECK_OUT)/reset_x_rtl.txt \
 	    $(CHECK_RTL) $(BENCH_MODELS)
 
 check-reset-x-netlist: $(CHECK_SIM_NETLIST)
 	python3 scripts/check_reset_x.py --simulator "$(CHECK_SIM_X)" --harness tests/reset_x_tb.sv --label netlist \
+	    --plusarg +core_half_ns=$(RESET_X_HALF_NS) \
 	    --log $(CHECK_WORK)/reset_x_netlist.log --out $(CHECK_OUT)/reset_x_netlist.txt \
 	    $(CHECK_SIM_NETLIST) $(KIT_CELL_FILES) tb/fakeram_256x128.v
 

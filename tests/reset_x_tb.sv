@@ -6,7 +6,6 @@
 
 module reset_x_tb;
 
-  localparam real CORE_HALF_NS     = 0.452;
   localparam real APB_HALF_NS      = 5.0;
   localparam real CORE_RELEASE_NS  = 6.0;
   localparam real RESET_NS         = 200.0;
@@ -85,7 +84,15 @@ module reset_x_tb;
   // Clocks
   // --------------------------------------------------------------------------
 
-  always #(CORE_HALF_NS) clk = ~clk;
+  // Half the core period, 0.452 ns unless +core_half_ns gives another grade's
+  real core_half_ns = 0.452;
+
+  initial begin
+    void'($value$plusargs("core_half_ns=%f", core_half_ns));
+    $display("RESET_X core half period %0.4f ns", core_half_ns);
+  end
+
+  always #(core_half_ns) clk = ~clk;
 
   initial begin
     #3.217;
