@@ -6,8 +6,9 @@
 # Its layout runs the frozen stage scripts from an assembled tree in
 # build/grade_1229, where the grade's constraints and its own stage scripts
 # stand in place of the first grade's, so flow/ and constraints/ stay as
-# they are. The same tree holds the grade's bench: the testbench of release
-# 1.4, as ECO 3's copy has it, with the grade's ID patch on top.
+# they are. The same tree holds the grade's bench, which is the testbench of
+# release 1.4 as ECO 3's copy has it with the grade's ID patch on top, and
+# release 1.4's abstract, whose pins the grade's floorplan copies.
 GRADE_DIR    := grade_1229
 GRADE_TREE   := build/grade_1229
 GRADE_BUILD  := $(CURDIR)/build/harq_combiner_1229
@@ -15,22 +16,26 @@ GRADE_CONFIG := signoff/harq_combiner_1229.toml
 GRADE_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DIR)/design.json"))["files"]))')
 GRADE_SDC    := $(GRADE_DIR)/constraints/func.sdc $(GRADE_DIR)/constraints/shift.sdc $(GRADE_DIR)/constraints/flow.sdc
 GRADE_FLOW   := $(sort $(wildcard $(GRADE_DIR)/flow/*.tcl))
+GRADE_STAGES := $(filter-out $(GRADE_DIR)/flow/endpoints.tcl,$(GRADE_FLOW))
 GRADE_PATCH  := $(GRADE_DIR)/id_bench.patch
+GRADE_PINS   := views/eco3/harq_combiner.lef
 
 # The frozen flow's rules, with the grade's sources, build folder and tree.
-# Every stage's stamp takes the grade's constraints and stage scripts too.
+# Every stage's stamp takes the grade's constraints and stage scripts too,
+# though not its report scripts.
 GRADE_MAKE    = $(MAKE) --no-print-directory -f Makefile BUILD=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL)" \
                 FUNC_SDC=$(GRADE_DIR)/constraints/func.sdc PNR_DIR=$(GRADE_TREE) \
-                LAYOUT_COMMON="flow/setup.tcl tools/layout.tcl $(GRADE_SDC) $(GRADE_FLOW)"
+                LAYOUT_COMMON="flow/setup.tcl tools/layout.tcl $(GRADE_SDC) $(GRADE_STAGES) $(GRADE_PINS)"
 
-.PHONY: grade-source grade-check-start grade-check-bench grade-test-check-bench grade-early
+.PHONY: grade-source grade-check-start grade-check-bench grade-test-check-bench grade-early grade-views grade-checks \
+        grade-test-checks grade-check-lef grade-test-check-lef grade-ir-phases
 
 # ----------------------------------------------------------------------------
 # Assembled tree
 # ----------------------------------------------------------------------------
 # Rebuilt only when an input's content changes, so a sign-off run reading
 # the bench is never left without it.
-GRADE_TREE_INPUTS = $(wildcard flow/*.tcl) tools/layout.tcl $(GRADE_SDC) $(GRADE_FLOW) $(GRADE_PATCH) \
+GRADE_TREE_INPUTS = $(wildcard flow/*.tcl) tools/layout.tcl $(GRADE_SDC) $(GRADE_FLOW) $(GRADE_PATCH) $(GRADE_PINS) \
                     $(ECO3_SRC)/design.json $(wildcard $(ECO3_SRC)/tb/*.sv $(ECO3_SRC)/tb/*.v $(ECO3_SRC)/tb/cells/*.v)
 
 grade-source:
@@ -44,6 +49,7 @@ grade-source:
 	    cp flow/*.tcl $(GRADE_TREE)/flow/ && \
 	    if [ -n "$(GRADE_FLOW)" ]; then cp $(GRADE_FLOW) $(GRADE_TREE)/flow/; fi && \
 	    cp tools/layout.tcl $(GRADE_TREE)/tools/ && \
+	    mkdir -p $(GRADE_TREE)/$(dir $(GRADE_PINS)) && cp $(GRADE_PINS) $(GRADE_TREE)/$(GRADE_PINS) && \
 	    cp $(GRADE_SDC) $(GRADE_TREE)/constraints/ && \
 	    cp -r $(ECO3_SRC)/tb $(GRADE_TREE)/tb && \
 	    patch -p1 --quiet --no-backup-if-mismatch -d $(GRADE_TREE) < $(GRADE_PATCH) && \
@@ -81,3 +87,39 @@ grade-test-check-bench:
 # Constraints and taps of the grade's placement
 grade-early: grade-place
 	signoff run $(GRADE_CONFIG) -j $(THREADS) --out build/signoff/harq_combiner_1229.early --early $(GRADE_BUILD)/3_place.def
+
+# ----------------------------------------------------------------------------
+# Views and own checks of the grade's final database
+# ----------------------------------------------------------------------------
+GRADE_VIEWS  := build/views_1229
+GRADE_CHECKS := build/checks_1229
+GRADE_SIGNOFF := build/signoff/harq_combiner_1229
+GRADE_ON_FINAL = CHECK_STAGE=6_final VIEWS=$(GRADE_VIEWS) CHECK_OUT=$(GRADE_CHECKS) \
+                 CHECK_DESIGN_JSON=$(GRADE_DIR)/design.json CHECK_BENCH=$(GRADE_TREE)/tb/harq_combiner_tb.sv \
+                 CHECK_CONFIG=$(GRADE_CONFIG) IR_LIMITS=signoff/harq_combiner_1229.limits.toml \
+                 SIGNOFF_POWER=$(GRADE_SIGNOFF)/power/instances.tsv \
+                 RESET_X_HALF_NS=0.4069 POWER_PERIOD_NS=0.8138
+
+grade-views: grade-source
+	$(GRADE_MAKE) views VIEWS=$(GRADE_VIEWS)
+
+grade-checks: grade-source
+	$(GRADE_MAKE) checks $(GRADE_ON_FINAL)
+
+grade-test-checks:
+	$(GRADE_MAKE) test-checks $(GRADE_ON_FINAL)
+
+grade-ir-phases:
+	$(GRADE_MAKE) ir-phases $(GRADE_ON_FINAL)
+
+# The grade's abstract keeps release 1.4's pins on their edges, in order.
+grade-check-lef:
+	python3 scripts/check_lef_ports.py --reference $(GRADE_PINS) $(GRADE_VIEWS)/harq_combiner.lef
+
+# Two pins swapped and one moved to another edge
+grade-test-check-lef:
+	@if python3 scripts/check_lef_ports.py --reference $(GRADE_PINS) tests/cases/bad_lef_ports.lef; then \
+	    echo "check_lef_ports passed a bad abstract"; exit 1; \
+	else \
+	    echo "check_lef_ports failed the bad abstract, as expected"; \
+	fi

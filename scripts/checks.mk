@@ -43,6 +43,7 @@ CHECK_SPEF_tt ?= $(CHECK_SPEF)
 CHECK_SPEF_ff ?= $(CHECK_SPEF)
 CHECK_SPEFS    = $(foreach corner,ss tt ff,$(if $(CHECK_SPEF_$(corner)),--spef $(corner)=$(CHECK_SPEF_$(corner))))
 POWER_CORNER  ?= tt
+POWER_PERIOD_NS ?= 0.904
 
 # The bench, the sign-off configuration and the floorplan that the checks
 # read; an ECO names its patched bench and its own configuration.
@@ -138,7 +139,7 @@ check-power: $(CHECK_NETLIST)
 	python3 scripts/check_power.py --netlist $(CHECK_NETLIST) --bench $(CHECK_BENCH) \
 	    --harness tests/power_trace_tb.sv --cells $(CELL_MODELS) --sequential-cells tests/asap7_sequential_cells.v \
 	    --sram-model tb/fakeram_256x128.v --verilator $(VERILATOR) --layout-tool "$(CHECK_LAYOUT)" \
-	    --def $(CHECK_DEF) --sdc $(FUNC_SDC) --corner $(POWER_CORNER) \
+	    --def $(CHECK_DEF) --sdc $(FUNC_SDC) --corner $(POWER_CORNER) --period-ns $(POWER_PERIOD_NS) \
 	    $(if $(CHECK_SPEF_$(POWER_CORNER)),--spef $(CHECK_SPEF_$(POWER_CORNER))) \
 	    $(if $(POWER_IDEAL_CLOCK_PS),--ideal-clock-ps $(POWER_IDEAL_CLOCK_PS)) \
 	    --threads $(CHECK_THREADS) --work $(CHECK_WORK)/power --out $(CHECK_OUT)/power.txt
@@ -251,7 +252,9 @@ clock-groups: $(CHECK_NETLIST) $(foreach run,$(POWER_RUNS),$(CHECK_WORK)/power/$
 # ----------------------------------------------------------------------------
 # Reads the routed DEF and the instance power of the last sign-off run, so
 # that its phase reproduces the sign-off figure.
+IR_LIMITS ?= signoff/$(DESIGN).limits.toml
+
 ir-phases:
 	python3 scripts/ir_phases.py --def $(BUILD)/6_final.def --power $(SIGNOFF_POWER) \
-	    --limits signoff/$(DESIGN).limits.toml --jobs $(CHECK_THREADS) --work $(CHECK_WORK)/ir_phases \
+	    --limits $(IR_LIMITS) --jobs $(CHECK_THREADS) --work $(CHECK_WORK)/ir_phases \
 	    --out $(CHECK_OUT)/ir_phases.txt
