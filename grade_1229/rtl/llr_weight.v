@@ -15,7 +15,7 @@ module llr_weight (
     // Lane products
     // ========================================================================
 
-    wire        [159:0] shifted_next;
+    wire        [143:0] shifted_next;
     wire signed [5:0]   scale = {1'b0, weight};
 
     genvar lane;
@@ -26,8 +26,9 @@ module llr_weight (
             wire signed [13:0] product = llr * scale + 14'sd8;
             /* verilator lint_on UNUSEDSIGNAL */
 
-            // Floor shift by four
-            assign shifted_next[10*lane +: 10] = product[13:4];
+            // Floor shift by four. The product lies in -3960 to 3945, so nine
+            // bits hold the shifted value.
+            assign shifted_next[9*lane +: 9] = product[12:4];
         end
     endgenerate
 
@@ -47,7 +48,7 @@ module llr_weight (
         .gated_clk   (weight_clk)
     );
 
-    reg [159:0] shifted_register;
+    reg [143:0] shifted_register;
 
     always @(posedge weight_clk) begin
         shifted_register <= shifted_next;
@@ -59,10 +60,10 @@ module llr_weight (
 
     generate
         for (lane = 0; lane < 16; lane = lane + 1) begin : g_lane
-            wire signed [9:0] shifted = shifted_register[10*lane +: 10];
+            wire signed [8:0] shifted = shifted_register[9*lane +: 9];
 
-            wire over  = (shifted > 10'sd127);
-            wire under = (shifted < -10'sd127);
+            wire over  = (shifted > 9'sd127);
+            wire under = (shifted < -9'sd127);
 
             assign weighted[8*lane +: 8] = over  ? 8'h7f :
                                            under ? 8'h81 :
