@@ -123,3 +123,6 @@ grade-test-check-lef:
 	else \
 	    echo "check_lef_ports failed the bad abstract, as expected"; \
 	fi
+
+# Hazard benches of the grade: power-up order and engine forwarding
+include $(GRADE_DIR)/benches.mk
