@@ -674,3 +674,102 @@ final netlist, and failed with 41 errors on the RTL and netlist of release 1.3.
      - No fault in this build. The mask list gives M1, V1, M2, V2 and M3, and the new wiring
        in the DEF lies on M2, M3, V1 and V2. A change on M4 would pass the mask list
        (finding 46).
+
+3 The 1,228.8 MHz grade
+=======================
+
+The plan of the second grade (specification, section 11) was reviewed twice. Before any
+work, the plan and its drafted limits were worked against the project, and five faults
+were fixed before the limits were locked. After the trial placement, a reviewer who had no
+part in the plan was given only the requirements and section 11, and hunted faults in the
+timing fixes, the forwarding window, the power-up order and the ID. The findings of both
+are given in the following table, numbered after those of section 2.
+
+.. list-table:: Table 4. Findings of the reviews of the 1,228.8 MHz grade
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 52
+     - Grade parameters in the frozen RTL. The read-out start exists only in ECO 1's patch,
+       so an edit there stops ECO 1's patch and the rebuild of releases 1.2 to 1.4, and the
+       held testbench instantiates the top with default parameters.
+     - serious
+     - The grade's RTL is a folder of its own, first an exact copy of the thrice-patched RTL.
+       The frozen RTL, constraints and patches are unchanged.
+     - ``make grade-check-start``; releases 1.1 to 1.4 rebuilt to their hashes
+   * - 53
+     - The grade would read ID 0x4851_0103, the ID of release 1.4, and the next metal change
+       of either part would raise both to the same value.
+     - serious
+     - ID 0x4851_0200, with a bench patch that changes the expected ID and nothing else.
+     - ``make grade-check-bench`` and its bad patch; ``test=registers`` on the grade
+   * - 54
+     - Power-up race of finding 37 at 813.8 ps: the core arms at 211.6 ns, before the APB
+       reset can have acted (230 ns), so a request from the APB side's power-up state is
+       captured and every COMMIT is refused.
+     - serious
+     - The core waits 64 cycles before its first sweep and arms at 263.7 ns. The four-state
+       check runs at the grade's half period of 0.4069 ns.
+     - ``make grade-powerup``, and ``make grade-test-powerup`` with release 1.4's RTL
+       failing at the 22nd APB cycle; ``make grade-checks``
+   * - 55
+     - A register added behind the reset synchronizer would move the fall of the readies
+       from the third edge to the fourth, which the held bench checks.
+     - serious
+     - No stage is added in the reset cone. The trial placement had no failing path in it.
+     - ``test=registers`` on the grade's RTL and netlists
+   * - 56
+     - Holding release 1.4's outline leaves 179 um2 at 46%, less than one register stage
+       on the dispatch wires.
+     - serious
+     - The grade's outline is sized from its own netlist at 46%, with release 1.4's pins
+       on the same edges in the same order.
+     - ``make grade-check-lef`` and its bad abstract; the floorplan check on the grade
+   * - 57
+     - The forwarding window would need two words. With A in t, B in t + 1 and C in t + 2
+       at A's address, C reads before A's write and loses A's update.
+     - none
+     - Not a fault of the design. The engine accepts no word while one is in its add stage,
+       so C cannot come in t + 2, and after A and B the next word comes in t + 4, after
+       both writes. Section 11.3 now states the accept rule and the distances.
+     - ``make grade-engine-bench`` (one and two words between, alternating addresses),
+       ``test=wrap`` on the grade
+   * - 58
+     - The power-up bench raised requests only up to the 20th APB cycle, where release
+       1.4's capture is not yet armed, so it would pass without the fix.
+     - minor, fixed
+     - The bench commits at every APB cycle from 0 to 22 in 12 core-cycle phases. Release
+       1.4's RTL fails at the 22nd.
+     - ``make grade-test-powerup``
+   * - 59
+     - The weighting register held 10 bits a lane, and the tenth only repeats the ninth, so
+       16 flops serve no function and a mutant on them cannot be caught.
+     - minor, fixed
+     - Nine bits a lane, 144 flops.
+     - bench runs on the grade; mutants of the grade
+   * - 60
+     - The arming count did not add up: 260 and 64 cycles make 324, not 327.
+     - minor, fixed
+     - Section 11.4 gives 324 cycles, 263.7 ns, 33.7 ns after the latest APB reset. An
+       assertion of the exact CORE_READY cycle was not added, because the interface does
+       not fix that cycle.
+     - ``make grade-powerup``
+   * - 61
+     - Two classes of the trial (-6.9 and -2.5 ps) had no fix and nothing showed that they
+       would close after the tree and routing.
+     - minor
+     - Taken by the flow's repair: the grade's routed database met setup in flow
+       extraction (run g03). The sign-off figure stands in the run records.
+     - sign-off timing of the grade
+   * - 62
+     - The testbench's core clock for the grade was not stated, and power from activity at
+       904 ps would read about 10% low.
+     - minor, fixed
+     - Every bench run and power run of the grade is at 813.8 ps, from the grade's
+       design description and the power check's period.
+     - ``make grade-checks`` (power at 0.8138 ns)

@@ -1667,8 +1667,9 @@ among them the engines' read-modify-write loop, the dispatch and the reader.
      - 19
      - none, within the placement margin
 
-The weighting register now holds each lane's rounded product (10 bits, 160 flops in place
-of 128), and the saturation to ±127 sits behind it, in front of the crossbar's lane
+The weighting register now holds each lane's rounded product (9 bits, 144 flops in place
+of 128, since the product shifted by four lies in -248 to 246), and the saturation to ±127
+sits behind it, in front of the crossbar's lane
 selection, whose paths had 170 ps to spare. The multiply by the Q1.4 weight then has the
 cycle alone. The constant multiply of Ncb for the starting offset is registered in the
 cycle ahead of the divider's load, which is K_PREP for version 0 and K_OFFSET of the
@@ -1687,12 +1688,16 @@ the latency is 813.8 ps a cycle, 9.8 ns for 12 cycles.
 11.3 Forwarding window
 ----------------------
 
-The engine keeps the depth of section 4.3: a word accepted in cycle t is read in t + 1,
-added in t + 2 and written in t + 3. Only the previous word of the same engine can still be
-ahead of the SRAM when the next word is added, so the forwarding window stays one word
-deep and the forwarding multiplexer and saturating add still close in one cycle. The
-hazard cases are given in the following table, and the engine's own testbench runs each of
-them against a reference.
+The engine keeps the depth and the accept rule of section 4.3. A word accepted in cycle t
+is read at the SRAM in t + 1, added in t + 2 and written at the SRAM in t + 3, and the
+engine accepts no word while one is in its add stage. After a word accepted in t the next
+can come in t + 1, and the one after that no earlier than t + 4. Otherwise the next comes
+in t + 3 or later. A word accepted in t + 3 is read in t + 4, after the write of t + 3, so
+only a word accepted in the cycle after the previous one can meet that word's result
+before it is written. The forwarding window therefore stays one word deep, and the
+forwarding multiplexer and saturating add still close in one cycle. The hazard cases are
+given in the following table, and the engine's own testbench runs each of them against a
+reference.
 
 .. list-table:: Table 24. Hazard cases of the engine
    :header-rows: 1
@@ -1718,14 +1723,16 @@ The reset cone is unchanged: each domain's synchronizer output is its synchronou
 and no stage is added behind it, so the readies fall at the edges of the interface
 specification, table 13. The arming of the configuration capture (section 6) is counted in
 core cycles. The interface lets ``apb_presetn`` fall as late as 20 APB cycles after
-``rst_n`` rises, so the APB side can raise a request from its power-up state until about
-230 ns after ``rst_n`` rises, when its reset has passed its synchronizer. At 813.8 ps the
-sweep alone would arm the capture at about 260 cycles, 211.6 ns, inside that window. The
-grade's core therefore waits 64 cycles after its reset before it sweeps, and arms about
-327 cycles, 266 ns, after ``rst_n`` rises, 36 ns after the latest APB reset has acted. The
-wait delays CORE_READY by the same 64 cycles after a core reset. A testbench of its own
-raises a request at each APB cycle from 0 to 20 after ``rst_n`` rises, with the APB reset
-falling at the 20th, and checks that the next COMMIT is accepted.
+``rst_n`` rises, and the APB side takes two more of its edges to act on it, so it can raise
+a request from its power-up state until about 230 ns after ``rst_n`` rises. At 813.8 ps the
+sweep alone arms the capture about 260 cycles, 211.6 ns, after ``rst_n`` rises, inside that
+window. The grade's core therefore waits 64 cycles after its reset before it sweeps, and
+arms about 324 cycles, 263.7 ns, after ``rst_n`` rises, 33.7 ns after the latest APB reset
+has acted. The wait delays CORE_READY by the same 64 cycles after every core reset. A
+testbench of its own commits over APB at each APB cycle from 0 to 22 after ``rst_n`` rises,
+in 12 phases of one core cycle, with ``apb_presetn`` falling 200 ns after ``rst_n``. It then
+checks STATUS, a COMMIT, its capture and one code block. The RTL of release 1.4 fails it at
+the 22nd APB cycle, where its capture takes the request raised before the APB reset acted.
 
 11.5 Identification
 -------------------
@@ -1734,4 +1741,5 @@ The grade reads ID 0x4851_0200. ID bits [15:8] give the grade, 0x01 for 1,105.92
 0x02 for 1,228.8 MHz, and bits [7:0] are the metal-programmable revision of section 9.5,
 which starts at 0x00 on this grade. No earlier part has read this value. The testbench of
 release 1.4 runs on the grade with one patch, which changes its expected ID and nothing
-else.
+else. Its core clock is 813.8 ps in every run (``+period_ns=0.8138``), and so is the clock of
+the power runs whose activity gives the grade's power and IR drop.
