@@ -39,6 +39,7 @@ def arguments():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--out", required=True, help="mask list as TSV")
     parser.add_argument("--allowed", nargs="+", help="the masks that the plan of the change allows; any other fails")
+    parser.add_argument("--boxes", action="store_true", help="print the bounding box of each layer's changed shapes")
     return parser.parse_args()
 
 
@@ -324,7 +325,7 @@ def compare_wiring(start, new, start_top, new_top, origin, threads):
         if region.is_empty():
             continue
         area = region.area() * start.dbu * start.dbu
-        rows.append((key, area, windows_of(region, origin, step)))
+        rows.append((key, area, windows_of(region, origin, step), region.bbox()))
     return rows, text_misses
 
 
@@ -334,6 +335,15 @@ def compare_wiring(start, new, start_top, new_top, origin, threads):
 def window_text(windows, origin, dbu):
     return " ".join(f"{column},{row}@{origin.x * dbu + column * WINDOW_UM:g},{origin.y * dbu + row * WINDOW_UM:g}"
                     for column, row in windows)
+
+
+def micron_text(value, dbu):
+    return f"{value * dbu:.5f}".rstrip("0").rstrip(".")
+
+
+def box_text(box, dbu):
+    return (f"box {micron_text(box.left, dbu)},{micron_text(box.bottom, dbu)} "
+            f"{micron_text(box.right, dbu)},{micron_text(box.top, dbu)} um")
 
 
 def write_tsv(path, args, notes, result, rows, origin, dbu):
@@ -399,13 +409,15 @@ def check(args):
 
     rows = []
     layer_misses = []
-    for key, area, windows in found:
+    for key, area, windows, box in found:
         name, purpose = names.name(key)
         kind = names.kind(key)
         rows.append((key, name, purpose, kind, area, windows))
         lines.append(f"{label(key):<8s}{name:<9s}{purpose:<10s}{kind:<9s}{area:14.6f} um2 {len(windows):5d} windows"
                      f"  {'mask' if kind == 'metal' else 'FAIL'}")
         lines.append(f"{'':8s}{window_text(windows, origin, start.dbu)}")
+        if args.boxes:
+            lines.append(f"{'':8s}{box_text(box, start.dbu)}")
         if kind == "base":
             layer_misses.append(f"{label(key)} {name} {purpose} is below M1 or outside the metal stack")
         elif kind == "unmapped":

@@ -37,7 +37,8 @@ mask-list:
 # four sites east, an M4 wire that the plan does not allow, a gate stripe
 # drawn in the top, and an M2 wire with a V1
 # cut added and another M2 wire moved one track. The first three must fail
-# on their own change, the last must pass with V1 and M2 alone.
+# on their own change, the last must pass with V1 and M2 alone and give the
+# added cut's own box.
 test-mask-list:
 	python3 tests/cases/mask_list_cases.py --start $(MASKS_START) --out $(MASKS_CASES)
 	$(call expect_failure,masks_move_cell,$(MASKS_LIST) --new $(MASKS_CASES)/move_cell.gds \
@@ -56,7 +57,7 @@ test-mask-list:
 	    || { echo "masks did not report the gate stripe"; exit 1; }
 	@grep -qx "MASKS FAIL: 1 difference outside the metal and via masks" $(BAD_OUT)/masks_base_layer.log \
 	    || { echo "masks reported more than the gate stripe"; exit 1; }
-	@$(MASKS_LIST) --new $(MASKS_CASES)/metal_only.gds --out $(BAD_OUT)/masks_metal_only.tsv \
+	@$(MASKS_LIST) --new $(MASKS_CASES)/metal_only.gds --out $(BAD_OUT)/masks_metal_only.tsv --boxes \
 	    > $(BAD_OUT)/masks_metal_only.log 2>&1 \
 	    || { cat $(BAD_OUT)/masks_metal_only.log; echo "masks failed the metal-only copy"; exit 1; }
 	@cat $(BAD_OUT)/masks_metal_only.log
@@ -64,4 +65,6 @@ test-mask-list:
 	    || { echo "masks listed other masks than V1 and M2 for the metal-only copy"; exit 1; }
 	@grep -qP "^20\t0\tM2\t.*[\t ]10,12@100,120( |$$)" $(BAD_OUT)/masks_metal_only.tsv \
 	    || { echo "masks did not place the new M2 wire in window 10,12"; exit 1; }
+	@grep -A2 "^21/0 " $(BAD_OUT)/masks_metal_only.log | grep -qx " *box 101,120 101.018,120.018 um" \
+	    || { echo "masks did not give the box of the new V1 cut"; exit 1; }
 	@echo "masks listed V1 and M2 for the metal-only copy, as expected"
