@@ -197,9 +197,57 @@ and passes a metal-only copy with V1 and M2.
 6. DRC on the changed windows
 -----------------------------
 
-The sign-off's DRC runs on 97 of the die's 483 windows of 9.90 by 9.76 um, drawn anew by
-each seed. The change lies in windows (2, 22) and (3, 22) of that grid, x 19.8 to 39.6 um
-and y 214.6 to 224.4 um. The runs below, each on its own ``--out``, drew them.
+The sign-off's DRC runs on 97 of the die's 483 windows, a grid of 21 columns by 23 rows of
+9.90 by 9.755 um from the die's lower-left corner at (0, 0), and each seed draws its own
+sample. The file that the deck reads for a window holds the shapes that reach into the
+window and a margin of about 0.6 um around it, so the file of window (2, 22) spans x 19.19
+to 30.29 um and y 214.02 to 222.22 um on V2.
+
+The changed shapes were placed on that grid with ``scripts/mask_list.py --boxes``, which
+gives the bounding box of each layer's XOR of the ECO 3 GDS against that of release 1.3,
+with cells and placement held as in section 5. The boxes are given in the following table.
+They bound the drawn shapes, so they reach slightly beyond the window of centre lines in
+section 3.
+
+.. list-table:: Table 3. Changed shapes by layer
+   :header-rows: 1
+   :widths: 12 26 26 36
+
+   * - Layer
+     - Lower left (um)
+     - Upper right (um)
+     - Windows
+   * - M1
+     - 23.076, 215.224
+     - 31.410, 219.404
+     - (2, 22), (3, 22)
+   * - V1
+     - 23.076, 215.226
+     - 31.410, 219.402
+     - (2, 22), (3, 22)
+   * - M2
+     - 23.071, 214.956
+     - 31.415, 219.870
+     - (2, 22), (3, 22)
+   * - V2
+     - 23.184, 214.956
+     - 30.798, 219.870
+     - (2, 22), (3, 22)
+   * - M3
+     - 23.184, 214.951
+     - 30.798, 219.875
+     - (2, 22), (3, 22)
+
+The lowest changed shape, on M3, is at y = 214.951 um, 0.34 um above the lower edge of
+row 22 at y = 214.61 um, and no shape lies left of x = 23.07 um or right of x = 31.42 um.
+The change therefore lies in windows (2, 22) and (3, 22) alone. The mask list places it in
+its 10 um squares at y = 210 um (row 21), a coarser grid whose squares reach below the
+shapes. Window (3, 22) holds one V1 cut with its M1 pad at x 31.39 to 31.41 um, two V2 cuts
+and one M3 wire at x 30.78 to 30.80 um, and two M2 shapes from x 29.70 to 31.42 um, all
+between y 217.52 and 219.07 um. Every shape taken out lies in window (2, 22).
+
+The following runs drew the two windows. Each ran on its own ``--out`` on the ECO 3 GDS of
+this record (f773080134f335f4...).
 
 .. code-block:: text
 
@@ -210,14 +258,31 @@ and y 214.6 to 224.4 um. The runs below, each on its own ``--out``, drew them.
    PASS  drc          3 of 3 items passed, 4376 s
            note: the deck ran on 97 of the die's 483 windows; --seed draws others
 
-Seed 1 drew window (2, 22), checked as the cells of x 19.19 to 30.29 um and y 214.02 to
-222.22 um (``window73.gds`` of its run), and seed 11 drew window (3, 22), x 29.09 to 40.19
-um and y 214.02 to 222.68 um (``window74.gds``). Both passed, so every changed shape that the
-mask list finds lies in a window that the deck checked. Of the other draws that were looked at before
-their runs were stopped, seeds 5, 6 and 10 held window (2, 22), seed 9 window (3, 22), and
-seeds 2, 3, 4, 7 and 8 neither. The default draw of the release run s14 holds window
-(2, 22) as well. The stock markers that the deck does not judge are in the same rules as in
-release 1.3.
+The draws and verdicts are given in the following table. Seeds 5, 6, 9 and 10 were stopped
+once their windows had been read, and seeds 2, 3, 4, 7 and 8 drew neither window.
+
+.. list-table:: Table 4. DRC windows of the change
+   :header-rows: 1
+   :widths: 10 26 30 34
+
+   * - Window
+     - x, y (um)
+     - Drawn by
+     - Runs to the end
+   * - (2, 22)
+     - 19.80 to 29.70, 214.61 to 224.37
+     - seeds 1, 5, 6 and 10, default draw of run s14
+     - PASS with 0 violations, seed 1 (``window73.gds``) and run s14
+   * - (3, 22)
+     - 29.70 to 39.60, 214.61 to 224.37
+     - seeds 9 and 11
+     - PASS with 0 violations, seed 11 (``window74.gds``)
+
+Each added shape is held, layer by layer, in the file of window (2, 22) of seed 1 or of
+window (3, 22) of seed 11, and the shapes across x = 29.70 um are in both. No seed that was
+looked at draws both windows, so the whole change was checked in two runs, and neither found
+a violation. Window (3, 22) was checked to the end by seed 11 alone. The stock markers that
+the deck does not judge are in the same rules as in release 1.3.
 
 7. Figures before and after
 ---------------------------
@@ -228,7 +293,7 @@ exceptions,power,ir`` (run e03), and each passed. Its figures against release 1.
 s13) are given in the following table. The release run s14 gives the own checks' figures
 of the same database (``6_final.def`` 8a7fd91a306e9158...).
 
-.. list-table:: Table 3. Release 1.3 against ECO 3
+.. list-table:: Table 5. Release 1.3 against ECO 3
    :header-rows: 1
    :widths: 44 28 28
 
@@ -276,7 +341,7 @@ The built change follows section 7 of record e02 in its logic, its spares and ev
 its 29 pin moves: the same five spares of c02, the same nets tapped, the same two ``D`` pins
 moved, and the same spares left for later fixes. It differs in the following points.
 
-.. list-table:: Table 4. Paper and built change
+.. list-table:: Table 6. Paper and built change
    :header-rows: 1
    :widths: 24 38 38
 
@@ -326,7 +391,7 @@ That holds for all 86. Read against ``points.txt``, the group's counts and the f
 netlist, the flops fall into the groups given in the following table, on the database of
 release 1.3 (run s13) and, with the same 46 names, on that of ECO 3 (run s14).
 
-.. list-table:: Table 5. Spare flops in the equivalence group
+.. list-table:: Table 7. Spare flops in the equivalence group
    :header-rows: 1
    :widths: 30 40 18 12
 
