@@ -5,15 +5,19 @@
 # Steps in order; each is a make target and fails on its own. The mutant
 # proofs run beside the others at their own four jobs, from the patched
 # copies made once ahead of both lanes, so that no lane remakes them under the
-# other. Of the ECOs, the newest configuration's groups run: ECO 3's copy
-# holds the patches of ECO 1 and ECO 2 too.
-CI_STEPS       := model-test cases-current bench-signoff eco3-cases-current eco3-bench \
-                  place check-place \
-                  test-check-place check-bump-sources test-check-bump-sources check-floorplan test-check-floorplan \
-                  equivalence early
+# other. The RTL and layout gates run on the 1,228.8 MHz grade, whose sources
+# change. Release 1.4 keeps its bench (ECO 3's copy holds the patches of ECO 1
+# and ECO 2 too). The frozen design's own RTL and placement gates left CI for
+# the grade's, since its sources no longer change and the release run
+# rebuilds releases 1.1 to 1.4 to their hashes.
+CI_STEPS       := model-test cases-current grade-check-bench grade-test-check-bench grade-bench-signoff \
+                  eco3-cases-current eco3-bench grade-powerup grade-test-powerup grade-engine-bench \
+                  grade-test-engine-bench grade-place grade-check-place grade-test-check-place \
+                  grade-check-bump-sources test-check-bump-sources grade-check-floorplan test-check-floorplan \
+                  grade-test-check-lef grade-equivalence grade-early
 CI_PROOF_STEPS := mutant-proofs test-mutant-proofs
 
-.PHONY: ci eco3-cases-current eco3-bench $(filter-out place equivalence early check-floorplan test-check-floorplan,$(CI_STEPS))
+.PHONY: ci eco3-cases-current eco3-bench model-test cases-current bench-signoff check-place test-check-place
 
 # One lane of steps; the summary line goes to the file given
 define ci_lane

@@ -8,7 +8,8 @@
 # stand in place of the first grade's, so flow/ and constraints/ stay as
 # they are. The same tree holds the grade's bench, which is the testbench of
 # release 1.4 as ECO 3's copy has it with the grade's ID patch on top, and
-# release 1.4's abstract, whose pins the grade's floorplan copies.
+# release 1.4's abstract, whose pins the grade's floorplan copies, and the
+# bad constraints of the placement gate's test.
 GRADE_DIR    := grade_1229
 GRADE_TREE   := build/grade_1229
 GRADE_BUILD  := $(CURDIR)/build/harq_combiner_1229
@@ -28,6 +29,7 @@ GRADE_MAKE    = $(MAKE) --no-print-directory -f Makefile BUILD=$(GRADE_BUILD) RT
                 LAYOUT_COMMON="flow/setup.tcl tools/layout.tcl $(GRADE_SDC) $(GRADE_STAGES) $(GRADE_PINS)"
 
 .PHONY: grade-source grade-check-start grade-check-bench grade-test-check-bench grade-early grade-views grade-checks \
+        grade-bench-signoff grade-check-floorplan grade-check-bump-sources \
         grade-test-checks grade-check-lef grade-test-check-lef grade-ir-phases
 
 # ----------------------------------------------------------------------------
@@ -36,6 +38,7 @@ GRADE_MAKE    = $(MAKE) --no-print-directory -f Makefile BUILD=$(GRADE_BUILD) RT
 # Rebuilt only when an input's content changes, so a sign-off run reading
 # the bench is never left without it.
 GRADE_TREE_INPUTS = $(wildcard flow/*.tcl) tools/layout.tcl $(GRADE_SDC) $(GRADE_FLOW) $(GRADE_PATCH) $(GRADE_PINS) \
+                    tests/cases/bad_constraints.sdc \
                     $(ECO3_SRC)/design.json $(wildcard $(ECO3_SRC)/tb/*.sv $(ECO3_SRC)/tb/*.v $(ECO3_SRC)/tb/cells/*.v)
 
 grade-source:
@@ -50,6 +53,7 @@ grade-source:
 	    if [ -n "$(GRADE_FLOW)" ]; then cp $(GRADE_FLOW) $(GRADE_TREE)/flow/; fi && \
 	    cp tools/layout.tcl $(GRADE_TREE)/tools/ && \
 	    mkdir -p $(GRADE_TREE)/$(dir $(GRADE_PINS)) && cp $(GRADE_PINS) $(GRADE_TREE)/$(GRADE_PINS) && \
+	    mkdir -p $(GRADE_TREE)/tests/cases && cp tests/cases/bad_constraints.sdc $(GRADE_TREE)/tests/cases/ && \
 	    cp $(GRADE_SDC) $(GRADE_TREE)/constraints/ && \
 	    cp -r $(ECO3_SRC)/tb $(GRADE_TREE)/tb && \
 	    patch -p1 --quiet --no-backup-if-mismatch -d $(GRADE_TREE) < $(GRADE_PATCH) && \
@@ -84,9 +88,26 @@ grade-test-check-bench:
 	    echo "check_id_patch failed the bad patch, as expected"; \
 	fi
 
+# ----------------------------------------------------------------------------
+# Gates of every landing
+# ----------------------------------------------------------------------------
+# The sign-off groups that need only the sources, on the grade's RTL and bench
+grade-bench-signoff: grade-source
+	signoff run $(GRADE_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/harq_combiner_1229.bench
+
 # Constraints and taps of the grade's placement
 grade-early: grade-place
 	signoff run $(GRADE_CONFIG) -j $(THREADS) --out build/signoff/harq_combiner_1229.early --early $(GRADE_BUILD)/3_place.def
+
+# Floorplan and scan targets, with the grade's floorplan settings
+grade-check-floorplan: grade-place
+	python3 scripts/check_floorplan.py --floorplan $(GRADE_BUILD)/2_floorplan.def --placed $(GRADE_BUILD)/3_place.def \
+	    --settings $(GRADE_DIR)/flow/floorplan.tcl
+
+# The [power] table of the grade's configuration against its straps
+grade-check-bump-sources: grade-place
+	python3 signoff/bump_sources.py --check $(GRADE_CONFIG) $(GRADE_BUILD)/3_place.def
 
 # ----------------------------------------------------------------------------
 # Views and own checks of the grade's final database
