@@ -7,9 +7,10 @@ SYNTH = SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
         SYNTH_OUT=$(BUILD) SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
 
 # Layout: laypnr runs a Tcl stage of flow/, from PNR_DIR when one is given
-# (the 1,228.8 MHz grade's assembled tree, whose BUILD is then absolute)
+# (the 1,228.8 MHz grade's assembled tree, whose BUILD is then absolute).
+# env changes the folder, so settings given ahead of PNR reach the tool.
 PNR_DIR ?=
-PNR = $(if $(PNR_DIR),cd $(PNR_DIR) && )FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(BUILD)/synth.v laypnr -exit
+PNR = $(if $(PNR_DIR),env --chdir=$(PNR_DIR) )FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(BUILD)/synth.v laypnr -exit
 
 # Simulation: Poppy compiles and runs the testbench in one call
 SIM = poppy sim
