@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
-# spare_plan.py : ECO 2 spare clusters and revision bit cells
+# spare_plan.py : spare clusters and revision bit cells of a plan
 # ----------------------------------------------------------------------------
 import argparse
 import collections
 import math
+import os
 import re
 import sys
 
@@ -220,6 +221,26 @@ def cluster_mix(counts, cells):
     return top, mix
 
 
+def plan_mix(path):
+    """The gate mix of an earlier plan's cluster_mix line, so that a second
+    design gets the same clusters."""
+    found = None
+    with open(path) as source:
+        for line in source:
+            if line.startswith("# cluster_mix "):
+                found = dict(item.rsplit("=", 1) for item in line.split()[2:])
+    if found is None:
+        raise SystemExit(f"spare_plan: no cluster_mix line in {path}")
+    fixed = {FLOP_CELL: FLOPS_PER_CLUSTER, TIE_LOW: TIES_PER_CLUSTER}
+    for cell, slots in fixed.items():
+        if int(found.pop(cell, 0)) != slots:
+            raise SystemExit(f"spare_plan: {path} has another count of {cell} than {slots}")
+    mix = [(function_of(cell), cell, int(slots)) for cell, slots in found.items()]
+    if sum(slots for _, _, slots in mix) != GATES_PER_CLUSTER:
+        raise SystemExit(f"spare_plan: the mix of {path} does not fill {GATES_PER_CLUSTER} gate slots")
+    return mix
+
+
 # ----------------------------------------------------------------------------
 # Clusters
 # ----------------------------------------------------------------------------
@@ -365,8 +386,41 @@ def arguments():
     parser.add_argument("--lef", required=True, help="LEF of the SRAM")
     parser.add_argument("--cell-lef", required=True, help="LEF of the cells of the spares")
     parser.add_argument("--start-hash", required=True, help="hash of the start DEF, for the header")
+    parser.add_argument("--start-label", default="the final database of release 1.2",
+                        help="what the start DEF is, for the header")
+    parser.add_argument("--title", default="ECO 2 spare clusters and revision bit cells", help="header title")
+    parser.add_argument("--spare-prefix", default="eco2_spare_", help="prefix of the spare cells and tie nets")
+    parser.add_argument("--mix-from", help="earlier plan whose cluster mix is taken instead of the netlist's")
+    parser.add_argument("--revision-in-netlist", action="store_true",
+                        help="the netlist holds the revision bit cells and read path, so the plan leaves them out")
     parser.add_argument("--out", required=True)
     return parser.parse_args()
+
+
+def revision_rows(row, read_registers, revision_place):
+    """Rows of the revision bit cells of ECO 2 and their read path."""
+    for bit in range(8):
+        value = (REVISION >> bit) & 1
+        high_pins = f"H=eco2_revision_bit{bit}" if value else "H=-"
+        low_pins = "L=-" if value else f"L=eco2_revision_bit{bit}"
+        row(f"eco2_revision_high{bit}", TIE_HIGH, "revision", revision_place, high_pins)
+        row(f"eco2_revision_low{bit}", TIE_LOW, "revision", revision_place, low_pins)
+    for name, cell in REVISION_GATES:
+        if name == "eco2_revision_or_low":
+            pins = ";".join(f"{pin}=port:apb_paddr[{bit}]" for pin, bit in zip("ABCDE", range(2, 7))) + ";Y=eco2_revision_or_low_net"
+        elif name == "eco2_revision_or_high":
+            pins = ";".join(f"{pin}=port:apb_paddr[{bit}]" for pin, bit in zip("ABCDE", range(7, 12))) + ";Y=eco2_revision_or_high_net"
+        elif name == "eco2_revision_zero":
+            pins = "A=eco2_revision_or_low_net;B=eco2_revision_or_high_net;Y=eco2_revision_zero_net"
+        elif name == "eco2_revision_select":
+            pins = f"A=eco2_revision_zero_net;B=was:{read_registers[0]}/D;Y=eco2_revision_select_net"
+        elif name == "eco2_revision_select_inv":
+            pins = "A=eco2_revision_select_net;Y=eco2_revision_select_inv_net"
+        else:
+            bit = int(name[-1])
+            pins = (f"A1=eco2_revision_select_net;A2=eco2_revision_bit{bit};"
+                    f"B1=eco2_revision_select_inv_net;B2=was:{read_registers[bit]}/D;Y=to:{read_registers[bit]}/D")
+        row(name, cell, "revision", revision_place, pins)
 
 
 def main():
@@ -377,6 +431,8 @@ def main():
 
     counts, cells = control_functions(netlist)
     top, mix = cluster_mix(counts, cells)
+    if args.mix_from:
+        mix = plan_mix(args.mix_from)
     cluster_cells = sum(slots for _, _, slots in mix) + FLOPS_PER_CLUSTER + TIES_PER_CLUSTER
     count = round(SPARE_SHARE * placed / cluster_cells)
 
@@ -399,20 +455,21 @@ def main():
     reach = float(nearest.max())
     reach_outside = float(nearest[~in_channel].max())
 
-    read_registers = {}
-    for name, (cell, x, y) in layout["components"].items():
-        match = re.match(r"^u_apb_regs\.read_data\[([0-7])\]", name)
-        if match:
-            read_registers[int(match.group(1))] = name
-    read_places = [(layout["components"][name][1] / layout["dbu"], layout["components"][name][2] / layout["dbu"])
-                   for name in read_registers.values()]
-    if len(read_places) != 8:
-        raise SystemExit(f"spare_plan: {len(read_places)} read data registers of bits 0 to 7 found, 8 expected")
-    revision_seed = (sum(p[0] for p in read_places) / 8, sum(p[1] for p in read_places) / 8)
-    grown = [(box[0] - CLEARANCE_UM, box[1] - CLEARANCE_UM, box[2] + CLEARANCE_UM, box[3] + CLEARANCE_UM)
-             for box in halos + channels]
-    usable = [sample for sample in samples if not any(inside(sample, box) for box in grown)]
-    revision_place = min(usable, key=lambda sample: (distance(sample, revision_seed), sample))
+    if not args.revision_in_netlist:
+        read_registers = {}
+        for name, (cell, x, y) in layout["components"].items():
+            match = re.match(r"^u_apb_regs\.read_data\[([0-7])\]", name)
+            if match:
+                read_registers[int(match.group(1))] = name
+        read_places = [(layout["components"][name][1] / layout["dbu"], layout["components"][name][2] / layout["dbu"])
+                       for name in read_registers.values()]
+        if len(read_places) != 8:
+            raise SystemExit(f"spare_plan: {len(read_places)} read data registers of bits 0 to 7 found, 8 expected")
+        revision_seed = (sum(p[0] for p in read_places) / 8, sum(p[1] for p in read_places) / 8)
+        grown = [(box[0] - CLEARANCE_UM, box[1] - CLEARANCE_UM, box[2] + CLEARANCE_UM, box[3] + CLEARANCE_UM)
+                 for box in halos + channels]
+        usable = [sample for sample in samples if not any(inside(sample, box) for box in grown)]
+        revision_place = min(usable, key=lambda sample: (distance(sample, revision_seed), sample))
 
     leaves = clock_leaves(layout)
     enables = enable_nets(layout)
@@ -420,23 +477,27 @@ def main():
         raise SystemExit("spare_plan: no gated clock leaf or scan enable net found")
 
     lines = []
-    lines.append("# spare_plan.tsv : ECO 2 spare clusters and revision bit cells")
-    lines.append(f"# Generated by scripts/spare_plan.py from the final database of release 1.2 "
-                 f"(6_final.def {args.start_hash}); do not edit by hand.")
+    lines.append(f"# {os.path.basename(args.out)} : {args.title}")
+    lines.append(f"# Generated by scripts/spare_plan.py from {args.start_label} "
+                 f"({os.path.basename(args.def_path)} {args.start_hash}); do not edit by hand.")
     lines.append(f"# placed_cells {placed}")
     lines.append(f"# control_functions " + " ".join(f"{function}={number}" for function, number in top))
+    if args.mix_from:
+        lines.append(f"# cluster_mix_from {args.mix_from}")
     lines.append(f"# cluster_mix " + " ".join(f"{cell}={slots}" for _, cell, slots in mix)
                  + f" {FLOP_CELL}={FLOPS_PER_CLUSTER} {TIE_LOW}={TIES_PER_CLUSTER}")
     lines.append(f"# clusters {len(clusters)} of {cluster_cells} cells, {len(clusters) * cluster_cells} spare cells")
     lines.append(f"# distance_um {math.ceil(reach)}")
     lines.append(f"# distance_outside_channels_um {math.ceil(reach_outside)}")
     lines.append(f"# tolerance_um {TOLERANCE_UM:g}")
-    lines.append(f"# revision 0x{REVISION:02x}")
+    if not args.revision_in_netlist:
+        lines.append(f"# revision 0x{REVISION:02x}")
     for index, box in enumerate(channels):
         lines.append(f"# keepout channel{index} {box[0]:.2f} {box[1]:.2f} {box[2]:.2f} {box[3]:.2f}")
     for index, (place, tag) in enumerate(clusters, start=1):
         lines.append(f"# cluster c{index:02d} {place[0]:.2f} {place[1]:.2f} {tag}")
-    lines.append(f"# cluster revision {revision_place[0]:.2f} {revision_place[1]:.2f} u_apb_regs")
+    if not args.revision_in_netlist:
+        lines.append(f"# cluster revision {revision_place[0]:.2f} {revision_place[1]:.2f} u_apb_regs")
     lines.append("instance\tcell\tcluster\tx_um\ty_um\tpins")
 
     def row(instance, cell, cluster, place, pins):
@@ -454,13 +515,13 @@ def main():
 
     for index, (place, tag) in enumerate(clusters, start=1):
         cluster = f"c{index:02d}"
-        ties = [f"eco2_spare_{cluster}_tie{tie}" for tie in range(TIES_PER_CLUSTER)]
+        ties = [f"{args.spare_prefix}{cluster}_tie{tie}" for tie in range(TIES_PER_CLUSTER)]
         load = [0] * TIES_PER_CLUSTER
         gates = []
         for function, cell, slots in mix:
             for slot in range(slots):
-                gates.append((f"eco2_spare_{cluster}_{function.lower()}{slot}", cell))
-        flops = [f"eco2_spare_{cluster}_flop{flop}" for flop in range(FLOPS_PER_CLUSTER)]
+                gates.append((f"{args.spare_prefix}{cluster}_{function.lower()}{slot}", cell))
+        flops = [f"{args.spare_prefix}{cluster}_flop{flop}" for flop in range(FLOPS_PER_CLUSTER)]
         tie_of = {}
         for name, cell in sorted(gates, key=lambda gate: -len(inputs_of[gate[1]])):
             tie = load.index(min(load))
@@ -484,28 +545,8 @@ def main():
             row(name, FLOP_CELL, cluster, place,
                 f"CLK={clock};D={ties[tie_of[name]]}_net;SE={enable};SI=chain;QN=chain")
 
-    for bit in range(8):
-        value = (REVISION >> bit) & 1
-        high_pins = f"H=eco2_revision_bit{bit}" if value else "H=-"
-        low_pins = "L=-" if value else f"L=eco2_revision_bit{bit}"
-        row(f"eco2_revision_high{bit}", TIE_HIGH, "revision", revision_place, high_pins)
-        row(f"eco2_revision_low{bit}", TIE_LOW, "revision", revision_place, low_pins)
-    for name, cell in REVISION_GATES:
-        if name == "eco2_revision_or_low":
-            pins = ";".join(f"{pin}=port:apb_paddr[{bit}]" for pin, bit in zip("ABCDE", range(2, 7))) + ";Y=eco2_revision_or_low_net"
-        elif name == "eco2_revision_or_high":
-            pins = ";".join(f"{pin}=port:apb_paddr[{bit}]" for pin, bit in zip("ABCDE", range(7, 12))) + ";Y=eco2_revision_or_high_net"
-        elif name == "eco2_revision_zero":
-            pins = "A=eco2_revision_or_low_net;B=eco2_revision_or_high_net;Y=eco2_revision_zero_net"
-        elif name == "eco2_revision_select":
-            pins = f"A=eco2_revision_zero_net;B=was:{read_registers[0]}/D;Y=eco2_revision_select_net"
-        elif name == "eco2_revision_select_inv":
-            pins = "A=eco2_revision_select_net;Y=eco2_revision_select_inv_net"
-        else:
-            bit = int(name[-1])
-            pins = (f"A1=eco2_revision_select_net;A2=eco2_revision_bit{bit};"
-                    f"B1=eco2_revision_select_inv_net;B2=was:{read_registers[bit]}/D;Y=to:{read_registers[bit]}/D")
-        row(name, cell, "revision", revision_place, pins)
+    if not args.revision_in_netlist:
+        revision_rows(row, read_registers, revision_place)
 
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
