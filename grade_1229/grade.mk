@@ -23,14 +23,17 @@ GRADE_PINS   := views/eco3/harq_combiner.lef
 
 # The frozen flow's rules, with the grade's sources, build folder and tree.
 # Every stage's stamp takes the grade's constraints and stage scripts too,
-# though not its report scripts.
+# though not its report scripts. The layout tool reads the constraints of
+# the tree (SDC_DIR), which are the grade's. The route starts from the spare
+# stage (spares.mk) rather than from the clock tree.
 GRADE_MAKE    = $(MAKE) --no-print-directory -f Makefile BUILD=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL)" \
-                FUNC_SDC=$(GRADE_DIR)/constraints/func.sdc PNR_DIR=$(GRADE_TREE) \
-                LAYOUT_COMMON="flow/setup.tcl tools/layout.tcl $(GRADE_SDC) $(GRADE_STAGES) $(GRADE_PINS)"
+                FUNC_SDC=$(GRADE_DIR)/constraints/func.sdc SDC_DIR=constraints PNR_DIR=$(GRADE_TREE) \
+                LAYOUT_COMMON="flow/setup.tcl tools/layout.tcl $(GRADE_SDC) $(GRADE_STAGES) $(GRADE_PINS)" \
+                STAMP_route='$$(BUILD)/4_1_spares.def $$(LAYOUT_COMMON) flow/route.tcl'
 
 .PHONY: grade-source grade-check-start grade-check-bench grade-test-check-bench grade-early grade-views grade-checks \
         grade-bench-signoff grade-check-floorplan grade-check-bump-sources \
-        grade-test-checks grade-check-lef grade-test-check-lef grade-ir-phases
+        grade-test-checks grade-check-lef grade-test-check-lef grade-ir-phases releases-rebuilt
 
 # ----------------------------------------------------------------------------
 # Assembled tree
@@ -112,7 +115,7 @@ grade-check-bump-sources: grade-place
 # ----------------------------------------------------------------------------
 # Views and own checks of the grade's final database
 # ----------------------------------------------------------------------------
-GRADE_VIEWS  := build/views_1229
+GRADE_VIEWS  := $(CURDIR)/build/views_1229
 GRADE_CHECKS := build/checks_1229
 GRADE_SIGNOFF := build/signoff/harq_combiner_1229
 GRADE_ON_FINAL = CHECK_STAGE=6_final VIEWS=$(GRADE_VIEWS) CHECK_OUT=$(GRADE_CHECKS) \
@@ -147,3 +150,26 @@ grade-test-check-lef:
 
 # Hazard benches of the grade: power-up order and engine forwarding
 include $(GRADE_DIR)/benches.mk
+
+# Spare clusters and revision bits between the clock tree and the route
+include $(GRADE_DIR)/spares.mk
+
+# ----------------------------------------------------------------------------
+# Releases 1.1 to 1.4
+# ----------------------------------------------------------------------------
+# The frozen design and its three ECOs, rebuilt from this commit and held to
+# the DEF hashes of their releases. Run from a clean clone at the frozen
+# thread count (8), since the layouts repeat only at a fixed count.
+RELEASE_14_HASH := 8a7fd91a306e9158fb0a3affebd4f5d583e34333de2fac9dd378d0a75a82edda
+
+releases-rebuilt:
+	$(MAKE) --no-print-directory final eco1-source eco2-source eco3-source
+	$(MAKE) --no-print-directory eco1-synth eco2-synth eco3-synth
+	$(MAKE) --no-print-directory eco1
+	$(call RELEASE_HASH,$(BUILD)/6_final.def)
+	$(call RELEASE_HASH,$(ECO_BUILD)/6_final.def)
+	$(MAKE) --no-print-directory eco2
+	$(call RELEASE_HASH,$(ECO2_BUILD)/6_final.def)
+	$(MAKE) --no-print-directory eco3
+	echo "$(RELEASE_14_HASH)  $(ECO3_BUILD)/6_final.def" | sha256sum -c
+	@echo "releases 1.1 to 1.4 rebuilt to their hashes"
