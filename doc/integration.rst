@@ -597,7 +597,8 @@ domain, so the domain's clock must run while the pin is low. Each synchronizer h
 reset for two cycles after the pin rises. At power-up both pins must be low, and ``apb_presetn``
 must fall no later than 20 ``apb_pclk`` cycles after ``rst_n`` rises, because the core
 ignores configuration requests only until its first sweep has ended (about 235 ns after
-``rst_n`` rises). The domains are reset independently. A reset of
+``rst_n`` rises). The 1,228.8 MHz grade waits 64 cycles before that sweep and ignores them
+for about 264 ns, with the same rule for ``apb_presetn``. The domains are reset independently. A reset of
 one domain alone leaves the other running, with the outcome given in the interface
 specification, section 10.
 

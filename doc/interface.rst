@@ -316,8 +316,8 @@ is refused (section 7), from ECO 3 on.
    * - 0x000
      - ID
      - RO
-     - 0x4851_0103
-     - identification, [7:0] revision
+     - 0x4851_0103, 0x4851_0200 on the 1,228.8 MHz grade
+     - identification, [15:8] grade, [7:0] revision
    * - 0x004
      - CONTROL
      - WO
@@ -383,8 +383,11 @@ LATENCY, EVENT bit 10 and IRQ_ENABLE bit 10 were added by ECO 1, which also rais
 revision in ID bits [7:0] from 0x00 to 0x01. ECO 2 raised it to 0x02 and made each of the
 eight bits metal-programmable (specification, section 9.5), so a later metal-only change
 can raise it again without a change of the base layers. ECO 3, a metal-only change,
-raised it to 0x03 (specification, section 10). ID bits [31:8] are 0x4851_01 in
-every revision. ID reads known from the first access after an APB reset.
+raised it to 0x03 (specification, section 10). ID bits [31:16] are 0x4851 on every part,
+and bits [15:8] give the speed grade, 0x01 for 1,105.92 MHz and 0x02 for 1,228.8 MHz
+(specification, section 11). The 1,228.8 MHz grade starts at revision 0x00, so it reads
+0x4851_0200, a value that no earlier part has read. Software tells the grades apart by ID
+bits [15:8] alone. ID reads known from the first access after an APB reset.
 
 The bits of STATUS are given in the following table. Bits 1, 3, 4 and 5 come from the core
 through two-flop synchronizers and follow it a few APB cycles late.
@@ -738,8 +741,10 @@ pins must be low, and ``apb_presetn`` must fall no later than 20 ``apb_pclk`` cy
 follows its reset, and acknowledges an earlier request without a capture, so a request that
 the APB side raises from its power-up state before its reset acts is not taken. A COMMIT
 accepted during that sweep is acknowledged the same way, and its set is captured by the
-recapture after the sweep (section 7). A reset of one domain alone leaves the other
-running, with the outcome given in the following table.
+recapture after the sweep (section 7). On the 1,228.8 MHz grade the core waits 64 cycles
+after its reset before the sweep, so CORE_READY rises 64 cycles later than on the first
+grade after every core reset (specification, section 11.4). A reset of one domain alone
+leaves the other running, with the outcome given in the following table.
 
 .. list-table:: Table 13. Reset of one domain alone
    :header-rows: 1
