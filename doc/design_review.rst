@@ -764,7 +764,7 @@ are given in the following table, numbered after those of section 2.
        would close after the tree and routing.
      - minor
      - Taken by the flow's repair: the grade's routed database met setup in flow
-       extraction (run g03). The sign-off figure stands in the run records.
+       extraction (run h03). The sign-off figure stands in the run records.
      - sign-off timing of the grade
    * - 62
      - The testbench's core clock for the grade was not stated, and power from activity at

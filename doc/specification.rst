@@ -1622,7 +1622,7 @@ the crossing bound of one core period and 1.67 mW for each SRAM scaled to its cl
 -----------------------------
 
 The budget at SS is 783.8 ps after the setup uncertainty. The RTL of release 1.4 was placed
-at 813.8 ps with scan, clock gates, 5% OCV and the uncertainty (run g01). Twenty endpoints
+at 813.8 ps with scan, clock gates, 5% OCV and the uncertainty (run h01). Twenty endpoints
 failed, worst -52.2 ps, in the classes of the following table. Every other path had slack,
 among them the engines' read-modify-write loop, the dispatch and the reader.
 
