@@ -19,6 +19,8 @@ BITS = 8
 TIE_PIN = {"high": "H", "low": "L"}
 TIE_CELL = {"high": "TIEHI", "low": "TIELO"}
 TWIN = {"high": "low", "low": "high"}
+CELLS = "eco2_revision_{level}{bit}"
+BIT_NET = "eco2_revision_bit{bit}"
 
 
 class NetlistError(Exception):
@@ -34,6 +36,9 @@ def arguments():
     parser.add_argument("--flip", default=",".join(str(bit) for bit in range(BITS)),
                         help="comma-separated revision bits to move to the other tie cell")
     parser.add_argument("--source", help="revision_id.v whose REVISION parameter must match the expected ID")
+    parser.add_argument("--cells", default=CELLS, help="tie cells of a bit, a pattern of {level} (high, low) and {bit}")
+    parser.add_argument("--bit-net", default=BIT_NET,
+                        help="net of a bit, a pattern of {bit}; empty for the net of the tie cell that drives it")
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--timeout", type=float, default=600.0, help="seconds allowed for one simulation")
     parser.add_argument("--work", required=True)
@@ -61,25 +66,39 @@ def instance(text, name):
     return match, match.group(1), pins
 
 
+def verilog_name(name):
+    """A hierarchical or bus name is written as an escaped identifier."""
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name
+
+
 def statement(cell, name, pins):
     connections = ",\n    ".join(f".{pin}({net})" for pin, net in pins.items() if net)
     return f" {cell} {name} ({connections});"
 
 
-def move_bit(text, bit):
+def move_bit(text, bit, cell_pattern=CELLS, net_pattern=BIT_NET):
     """Moves the bit's net from its tie cell to the unused twin and returns the
-    new text and the move, as a metal-only change of the revision would."""
-    net = f"eco2_revision_bit{bit}"
-    if not re.search(rf"^[ \t]*wire[ \t]+{net}[ \t]*;", text, re.M):
+    new text and the move, as a metal-only change of the revision would.
+    Without a net pattern the bit's net is the one its tie cell drives."""
+    net = verilog_name(net_pattern.format(bit=bit)) if net_pattern else None
+    if net and not re.search(rf"^[ \t]*wire[ \t]+{re.escape(net)}[ \t]*;", text, re.M):
         raise NetlistError(f"no net {net}")
 
     cells = {}
     for level in ("high", "low"):
-        name = f"eco2_revision_{level}{bit}"
-        match, cell, pins = instance(text, name)
+        name = cell_pattern.format(level=level, bit=bit)
+        match, cell, pins = instance(text, verilog_name(name))
         if not cell.startswith(TIE_CELL[level]):
             raise NetlistError(f"{name} is a {cell}, not a {TIE_CELL[level]} cell")
         cells[level] = (name, match, cell, pins)
+
+    if net is None:
+        tied = [cells[level][3][TIE_PIN[level]] for level in cells if cells[level][3].get(TIE_PIN[level])]
+        if len(tied) != 1:
+            raise NetlistError(f"{len(tied)} tie cells of bit {bit} drive a net, one expected")
+        net = tied[0]
+        if not re.search(rf"^[ \t]*wire[ \t]+{re.escape(net)}[ \t]*;", text, re.M):
+            raise NetlistError(f"no net {net}")
 
     drivers = [level for level in cells if cells[level][3].get(TIE_PIN[level]) == net]
     if not drivers:
@@ -97,7 +116,7 @@ def move_bit(text, bit):
         name, match, cell, pins = cells[level]
         pins = dict(pins)
         pins[TIE_PIN[level]] = pin_net
-        edits.append((match.start(), match.end(), statement(cell, name, pins)))
+        edits.append((match.start(), match.end(), statement(cell, verilog_name(name), pins)))
     for start, end, replacement in sorted(edits, reverse=True):
         text = text[:start] + replacement + text[end:]
     move = f"{cells[driver][0]}.{TIE_PIN[driver]} to {twin_name}.{TIE_PIN[twin]}"
@@ -140,7 +159,7 @@ def flip_run(args, text, source, bit):
     label = f"bit{bit}"
     expected = args.expect ^ (1 << bit)
     try:
-        flipped, move = move_bit(text, bit)
+        flipped, move = move_bit(text, bit, args.cells, args.bit_net)
     except NetlistError as error:
         return False, f"{label} FAIL: {error}"
     netlist = os.path.join(args.work, f"revision_{label}.v")

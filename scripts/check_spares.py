@@ -26,6 +26,9 @@ SCAN_FLOP = re.compile(r"^SDFH")
 TIE = re.compile(r"^TIE(HI|LO)")
 SPECIAL = re.compile(r"^(-$|chain$|was:|to:|port:)")
 READ_REGISTER = "u_apb_regs.read_data[{bit}]"
+SPARE_PREFIX = "eco2_spare_"
+REVISION_PREFIX = "eco2_revision_"
+REVISION_BITS = 8
 SAMPLE_UM = 1.0
 MAX_HOPS = 64
 
@@ -252,7 +255,9 @@ def read_def(path, components=True):
 FACTS = ("distance_um", "distance_outside_channels_um", "tolerance_um", "revision")
 
 
-def read_plan(path):
+def read_plan(path, revision_in_plan=True):
+    """Without revision_in_plan the bit cells are the netlist's own, so the
+    plan holds neither their rows nor a '# revision' line."""
     facts = {}
     clusters = {}
     rows = []
@@ -295,8 +300,12 @@ def read_plan(path):
                 pins.append((pin, value))
             rows.append({"instance": instance, "cell": cell, "cluster": cluster, "pins": pins})
     for fact in FACTS:
-        if fact not in facts:
+        if fact not in facts and (revision_in_plan or fact != "revision"):
             raise InputError(f"{path}: no '# {fact}' line")
+    if not revision_in_plan:
+        if "revision" in facts or any(row["cluster"] == "revision" for row in rows):
+            raise InputError(f"{path}: revision rows or a '# revision' line, but the bit cells are named as "
+                             f"the netlist's own")
     if header is None or not rows:
         raise InputError(f"{path}: no cell rows")
     names = [row["instance"] for row in rows]
@@ -601,9 +610,11 @@ def check_instances(layout, macros, clusters, rows, tolerance):
     return text, found, centres
 
 
-def check_pins(graph, rows, start, start_nets, kept=None, new_nets=None):
+def check_pins(graph, rows, start, start_nets, kept=None, new_nets=None, fresh=(SPARE_PREFIX, REVISION_PREFIX),
+               start_label="release 1.2"):
     """With kept, the pins of the start database, planned nets must be nets of
-    the start database or the new nets of the listed moves."""
+    the start database or the new nets of the listed moves. Otherwise a net
+    named with a prefix of fresh must be new and every other one must exist."""
     macros = graph.macros
     driver_of = {}
     for row in rows:
@@ -629,39 +640,91 @@ def check_pins(graph, rows, start, start_nets, kept=None, new_nets=None):
                 if kept is not None:
                     if not SPECIAL.match(net) and net not in start_nets and net not in new_nets:
                         found.append(f"{inst}/{name}: {net} is neither a net of the start database nor listed new")
-                elif net.startswith("eco2_") and net in start_nets:
-                    found.append(f"{inst}/{name}: {net} already existed in release 1.2")
-                elif not SPECIAL.match(net) and not net.startswith("eco2_") and net not in start_nets:
-                    found.append(f"{inst}/{name}: {net} is not a net of release 1.2")
+                elif net.startswith(fresh) and net in start_nets:
+                    found.append(f"{inst}/{name}: {net} already existed in {start_label}")
+                elif not SPECIAL.match(net) and not net.startswith(fresh) and net not in start_nets:
+                    found.append(f"{inst}/{name}: {net} is not a net of {start_label}")
     return f"{planned_pins} planned pins of the present cells, {len(found)} not as planned", found
 
 
-def check_revision(graph, rows, planned_revision):
+def bit_twins(cells, bit):
+    """Tie-high and tie-low cell of a bit named by the netlist's pattern,
+    each with its output pin."""
+    return [(cells.format(bit=bit, level="high"), "H"), (cells.format(bit=bit, level="low"), "L")]
+
+
+def netlist_bit(graph, macros, bit, twins):
+    """The net of a bit whose cells are the netlist's own, which is the
+    output net of the one twin that drives loads, or None; and the misses of
+    the pair. The twins must abut in one row, so that a flip needs only the
+    short wire between their outputs."""
     layout = graph.layout
     found = []
-    bits = sorted({int(row["instance"][len("eco2_revision_high"):]) for row in rows
-                   if re.match(r"^eco2_revision_high\d+$", row["instance"])})
+    for (name, _), kind in zip(twins, ("TIEHI", "TIELO")):
+        if name not in layout.components:
+            found.append(f"bit {bit}: {name} is missing")
+        elif not graph.cell(name).startswith(kind):
+            found.append(f"bit {bit}: {name} is {graph.cell(name)}, not a {kind} cell")
+        elif layout.components[name][1] is None:
+            found.append(f"bit {bit}: {name} is not placed")
+    if found:
+        return None, found
+
+    (high, _), (low, _) = twins
+    (high_x, high_y, _), (low_x, low_y, _) = layout.components[high][1], layout.components[low][1]
+    high_width = round(macros[graph.cell(high)]["size"][0] * layout.dbu)
+    low_width = round(macros[graph.cell(low)]["size"][0] * layout.dbu)
+    if high_y != low_y or (high_x + high_width != low_x and low_x + low_width != high_x):
+        found.append(f"bit {bit}: {high} at ({high_x} {high_y}) and {low} at ({low_x} {low_y}) do not abut in one row")
+
+    nets = [graph.net_of(*twin) for twin in twins]
+    loaded = [net for net in nets if net is not None and graph.loads[net]]
+    if len(loaded) != 1:
+        found.append(f"bit {bit}: {len(loaded)} of its tie cells drive loads, one expected")
+        return None, found
+    return loaded[0], found
+
+
+def check_revision(graph, rows, planned_revision, cells=None):
+    """With cells, a pattern of {level} and {bit}, the bit cells are the
+    netlist's own and the plan holds none of them."""
+    layout = graph.layout
+    found = []
+    if cells:
+        bits = list(range(REVISION_BITS))
+    else:
+        bits = sorted({int(row["instance"][len("eco2_revision_high"):]) for row in rows
+                       if re.match(r"^eco2_revision_high\d+$", row["instance"])})
     if planned_revision >> len(bits):
         raise InputError(f"revision 0x{planned_revision:02x} needs more than the {len(bits)} bits of the plan")
     by_name = {row["instance"]: row for row in rows}
     revision = 0
     known = True
     for bit in bits:
-        net = f"eco2_revision_bit{bit}"
-        twins = [(f"eco2_revision_high{bit}", "H"), (f"eco2_revision_low{bit}", "L")]
-        in_plan = [twin for twin in twins if twin[0] in by_name and (twin[1], net) in by_name[twin[0]]["pins"]]
-        if len(in_plan) != 1:
-            raise InputError(f"plan: bit {bit} has {len(in_plan)} tie cells on {net}")
-        planned, other = (twins[0], twins[1]) if planned_revision >> bit & 1 else (twins[1], twins[0])
-        if in_plan[0] != planned:
-            found.append(f"bit {bit}: the plan ties {net} to {pin_list(in_plan)}, "
-                         f"revision 0x{planned_revision:02x} needs {pin_list([planned])}")
+        if cells:
+            twins = bit_twins(cells, bit)
+            planned, other = (twins[0], twins[1]) if planned_revision >> bit & 1 else (twins[1], twins[0])
+            net, misses = netlist_bit(graph, graph.macros, bit, twins)
+            found.extend(misses)
+            if net is None:
+                known = False
+                continue
+        else:
+            net = f"eco2_revision_bit{bit}"
+            twins = [(f"eco2_revision_high{bit}", "H"), (f"eco2_revision_low{bit}", "L")]
+            in_plan = [twin for twin in twins if twin[0] in by_name and (twin[1], net) in by_name[twin[0]]["pins"]]
+            if len(in_plan) != 1:
+                raise InputError(f"plan: bit {bit} has {len(in_plan)} tie cells on {net}")
+            planned, other = (twins[0], twins[1]) if planned_revision >> bit & 1 else (twins[1], twins[0])
+            if in_plan[0] != planned:
+                found.append(f"bit {bit}: the plan ties {net} to {pin_list(in_plan)}, "
+                             f"revision 0x{planned_revision:02x} needs {pin_list([planned])}")
+            if net not in layout.nets:
+                found.append(f"bit {bit}: no net {net}")
+                known = False
+                continue
 
         # Tie cell
-        if net not in layout.nets:
-            found.append(f"bit {bit}: no net {net}")
-            known = False
-            continue
         drivers = graph.drivers[net]
         if len(drivers) != 1 or drivers[0][0] == "PIN" or not TIE.match(graph.cell(drivers[0][0])):
             found.append(f"bit {bit}: {net} is driven by {pin_list(drivers)}, one tie cell expected")
@@ -809,12 +872,14 @@ def check_distance(layout, macros, sites, clusters, rows, centres, facts):
     return text, found
 
 
-def check_threshold(layout, rows):
+def check_threshold(layout, rows, spare_prefix=SPARE_PREFIX, bit_cells=()):
+    """Spares and bit cells of the plan, and bit cells named apart from it."""
     found = []
     checked = 0
-    for row in rows:
-        inst = row["instance"]
-        if not re.match(r"^eco2_(spare_|revision_high|revision_low)", inst) or inst not in layout.components:
+    names = [row["instance"] for row in rows
+             if row["instance"].startswith((spare_prefix, REVISION_PREFIX + "high", REVISION_PREFIX + "low"))]
+    for inst in names + list(bit_cells):
+        if inst not in layout.components:
             continue
         checked += 1
         cell = layout.components[inst][0]
@@ -950,7 +1015,7 @@ def clock_source(graph, net):
     return None, gates
 
 
-def unused_spares(graph, rows, moves):
+def unused_spares(graph, rows, moves, spare_prefix=SPARE_PREFIX):
     """Spare cells of each cluster that no listed pin touches."""
     used = {move["instance"] for move in moves}
     clusters = {}
@@ -960,7 +1025,7 @@ def unused_spares(graph, rows, moves):
         clusters.setdefault(row["cluster"], []).append(row)
     lines = []
     for cluster, members in sorted(clusters.items()):
-        prefix = f"eco2_spare_{cluster}_"
+        prefix = f"{spare_prefix}{cluster}_"
         free = [row for row in members if row["instance"] not in used]
         names = []
         for row in free:
@@ -986,6 +1051,11 @@ def arguments():
     parser.add_argument("--lef", action="append", required=True, help="cell and SRAM LEF files")
     parser.add_argument("--connections", help="pin moves of a metal-only change on the start DEF")
     parser.add_argument("--revision", help="revision the tie cells read, or a source with its REVISION parameter")
+    parser.add_argument("--spare-prefix", default=SPARE_PREFIX, help="prefix of the spare cells and their tie nets")
+    parser.add_argument("--revision-cells",
+                        help="bit cells of the netlist itself, a pattern of {level} (high, low) and {bit}; the plan "
+                             "then holds no revision rows and --revision gives the revision")
+    parser.add_argument("--start-label", default="release 1.2", help="name of the start DEF in the report")
     parser.add_argument("--out", required=True)
     return parser.parse_args()
 
@@ -1017,7 +1087,13 @@ def check(args):
     for path in [args.plan, args.def_path, args.start] + args.lef + ([args.connections] if args.connections else []):
         if not os.path.isfile(path):
             raise InputError(f"no file {path}")
-    facts, clusters, rows = read_plan(args.plan)
+    if args.revision_cells:
+        if args.revision is None:
+            raise InputError("--revision-cells needs --revision, since the plan holds no revision")
+        for field in ("{bit}", "{level}"):
+            if field not in args.revision_cells:
+                raise InputError(f"--revision-cells {args.revision_cells} has no {field}")
+    facts, clusters, rows = read_plan(args.plan, revision_in_plan=not args.revision_cells)
     revision = facts["revision"] if args.revision is None else read_revision(args.revision)
     macros, sites = read_lefs(args.lef)
     for row in rows:
@@ -1057,14 +1133,17 @@ def check(args):
         group("unchanged", *check_unchanged(layout, start_layout, moves))
         group("inputs", *check_inputs(graph, rows, moves))
     else:
-        group("pins", *check_pins(graph, rows, start, start_nets))
-    group("revision", *check_revision(graph, rows, revision))
+        fresh = (args.spare_prefix,) if args.revision_cells else (args.spare_prefix, REVISION_PREFIX)
+        group("pins", *check_pins(graph, rows, start, start_nets, fresh=fresh, start_label=args.start_label))
+    group("revision", *check_revision(graph, rows, revision, args.revision_cells))
     group("distance", *check_distance(layout, macros, sites, clusters, rows, centres, facts))
     group("keep-outs", *check_keep_outs(layout, macros, rows))
-    group("threshold", *check_threshold(layout, rows))
+    bit_cells = [name for bit in range(REVISION_BITS) for name, _ in bit_twins(args.revision_cells, bit)] \
+        if args.revision_cells else []
+    group("threshold", *check_threshold(layout, rows, args.spare_prefix, bit_cells))
 
     if moves:
-        lines.extend(unused_spares(graph, rows, moves))
+        lines.extend(unused_spares(graph, rows, moves, args.spare_prefix))
     lines.extend(misses)
     lines.append("SPARES PASS" if not misses else f"SPARES FAIL: {len(misses)} misses")
     check_report.write(args.out, lines)
