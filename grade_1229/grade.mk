@@ -173,3 +173,6 @@ releases-rebuilt:
 	$(MAKE) --no-print-directory eco3
 	echo "$(RELEASE_14_HASH)  $(ECO3_BUILD)/6_final.def" | sha256sum -c
 	@echo "releases 1.1 to 1.4 rebuilt to their hashes"
+
+# Spare and revision checks with the grade's names
+include $(GRADE_DIR)/checks.mk
