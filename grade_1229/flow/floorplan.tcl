@@ -53,11 +53,15 @@ if {[llength $macros] != 8} {
     error "expected eight SRAMs, found [llength $macros]"
 }
 
-# The width gives 46% starting utilization over the grade's own netlist.
+# The width was derived at the grade's RTL freeze (run h05) from its netlist
+# at 46%: 3,826 sites, 206.60 um. The outline is fixed since then, so a later
+# netlist keeps that width and the utilization that it gives is reported; the
+# floorplan check holds it to 46% within half a point.
+set frozen_sites 3826
 set core_rows  [expr {int(ceil((2 * $macro_height + 2 * $macro_halo + $spine_height) / $row_height))}]
 set core_height [expr {$core_rows * $row_height}]
 set derived_sites [expr {int(ceil(($cell_area + $macro_area) / ($utilization * $core_height) / $site_width))}]
-set core_sites $derived_sites
+set core_sites $frozen_sites
 set core_width [expr {$core_sites * $site_width}]
 set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 set aspect [expr {$core_height / $core_width}]

@@ -165,7 +165,7 @@ puts "vt: $total_slvt SLVT to LVT, $total_lvt LVT to RVT"
 # Slew guard
 # ----------------------------------------------------------------------------
 # At 813.8 ps the routed repair leaves some nets close to the slew limit, and
-# a driver swapped to a weaker flavour can stretch one past it (run g03). The
+# a driver swapped to a weaker flavour can stretch one past it (run h03). The
 # kept swap that drives each violating pin goes back, until none is left.
 for {set round 0} {$round < 5} {incr round} {
     with_output_to_variable violators {report_check_types -max_slew -max_capacitance -violators}
