@@ -8,7 +8,7 @@
 # before the latest APB reset has acted, and an engine without forwarding.
 BENCH_OUT      := build/grade_benches
 BENCH_PERIOD    = $(shell python3 -c 'import json; print(json.load(open("$(GRADE_DIR)/design.json"))["clocks"][0]["period_ns"])')
-BENCH_MODELS    = tb/fakeram_256x128.v $(wildcard tb/cells/*.v) \
+GRADE_BENCH_MODELS = tb/fakeram_256x128.v $(wildcard tb/cells/*.v) \
                   $(ECO3_SRC)/tb/cells/TIEHIx1_ASAP7_75t_R.v $(ECO3_SRC)/tb/cells/TIELOx1_ASAP7_75t_R.v
 ENGINE_PORTS    = $(GRADE_DIR)/rtl/bank_port.v $(GRADE_DIR)/rtl/sram_bank.v $(GRADE_DIR)/rtl/clock_gate.v \
                   tb/fakeram_256x128.v tb/cells/ICGx1_ASAP7_75t_R.v
@@ -48,10 +48,10 @@ endef
 # Power-up order
 # ----------------------------------------------------------------------------
 grade-powerup: eco3-source
-	$(call bench_pass,powerup,powerup_tb $(GRADE_RTL) $(BENCH_MODELS) tests/powerup_tb.sv +period_ns=$(BENCH_PERIOD))
+	$(call bench_pass,powerup,powerup_tb $(GRADE_RTL) $(GRADE_BENCH_MODELS) tests/powerup_tb.sv +period_ns=$(BENCH_PERIOD))
 
 grade-test-powerup: eco3-source
-	$(call bench_fail,powerup_release_1.4,powerup_tb $(ECO3_RTL) $(BENCH_MODELS) tests/powerup_tb.sv \
+	$(call bench_fail,powerup_release_1.4,powerup_tb $(ECO3_RTL) $(GRADE_BENCH_MODELS) tests/powerup_tb.sv \
 	    +period_ns=$(BENCH_PERIOD))
 
 # ----------------------------------------------------------------------------
