@@ -19,6 +19,26 @@ harq_combiner,setup_slack_ns,0.026513
 harq_combiner,synth_cells,57307
 harq_combiner,timed_endpoints,54558
 harq_combiner,wire_length_um,816482
+harq_combiner_1229,bench_cycles,37727
+harq_combiner_1229,bench_llr_words_per_kcycle,993
+harq_combiner_1229,bench_output_latency_bank_conflict_cycles,23
+harq_combiner_1229,bench_output_latency_cycles,11
+harq_combiner_1229,bench_readout_words_per_kcycle,1000
+harq_combiner_1229,bench_window_end_ns,29852
+harq_combiner_1229,bench_window_start_ns,950
+harq_combiner_1229,cell_area_um2,11036.8
+harq_combiner_1229,core_area_um2,45463.2
+harq_combiner_1229,die_area_um2,47325
+harq_combiner_1229,excepted_endpoints,2012
+harq_combiner_1229,exceptions,24
+harq_combiner_1229,hold_slack_ns,0.009916
+harq_combiner_1229,max_delays_ns,0.8138
+harq_combiner_1229,period_ns,0.8138
+harq_combiner_1229,power_mw,31.7589
+harq_combiner_1229,setup_slack_ns,-0.078803
+harq_combiner_1229,synth_cells,59355
+harq_combiner_1229,timed_endpoints,55147
+harq_combiner_1229,wire_length_um,855279
 harq_combiner_eco1,bench_cycles,37622
 harq_combiner_eco1,bench_llr_words_per_kcycle,993
 harq_combiner_eco1,bench_output_latency_bank_conflict_cycles,23
