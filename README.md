@@ -75,6 +75,45 @@ cells) and a metal-programmable revision in the base layers (specification, sect
 integration notes, section 12). Releases 1.1, 1.2 and 1.3 rebuild with their `6_final.def`
 hashes in `eco/releases.sha256`, each checked in `make signoff` once its own build has run.
 
+## The 1,228.8 MHz grade (work in progress)
+
+A second speed grade, `harq_combiner_1229`, runs the core at 1,228.8 MHz (813.8 ps) with the
+function, ports and register map of release 1.4, on a netlist, layout and outline of its
+own (specification, section 11). Its RTL is in `grade_1229/rtl`, which started as an exact
+copy of release 1.4's RTL, and it reads ID 0x4851_0200. Its RTL and outline are frozen:
+die 210.924 x 224.37 um (47,325.0 um2), core 206.60 x 220.05 um, 46.0% starting
+utilization. It is not released and not signed off. Release 1.4 stays the product at
+1,105.92 MHz, and releases 1.1 to 1.4 rebuild to their hashes from the same commit
+(`make releases-rebuilt`). The following table gives its targets against its first full
+pass, run h05 (record `runs/h01_grade_1229.rst`), against release 1.4 (run s14).
+
+| Target | Bound | Grade (run h05) | Release 1.4 (run s14) |
+|---|---|---|---|
+| Setup at SS, functional mode | 0 ps slack at 813.8 ps | **-10.5 ps (open)**, 8 endpoints | +16.6 ps at 904 ps |
+| Setup at SS, scan shift | 0 ps slack | **-78.8 ps (open)**, 163 endpoints, raw reset through the scan bypass | met |
+| Hold at SS and FF | 0 ps slack | +27.2 ps at SS, +9.9 ps at FF | +8.3 ps |
+| Sustained input | 990 words per 1,000 cycles | 993 | 993 |
+| Final LLR to first soft bit | 16 cycles | 11 (23 with the bank conflict) | 11 (23) |
+| Size | about 50,000 cells | 59,355 synthesized, 74,520 placed with 704 spare cells | 57,388, 70,337 |
+| Clock insertion delay | 350 ps | 332.7 ps | 323.7 ps |
+| Clock skew | 80 ps | **87.5 ps (open)**, the spare flops hung on the finished tree | 74.1 ps |
+| SLVT share | at most 28% | 5.2% | 3.5% |
+| Flops behind clock gates | at least 90% | 99.4% | 99.4% |
+| Idle standard-cell power | at most 15% of full load | 4.5% | 4.0% |
+| Partial-load standard-cell power | at most 40% of full load | 39.0% (4.560 of 11.678 mW) | 38.8% |
+| Total power, workload at TT | -- | 31.76 mW (SRAMs at 1.67 mW each) | 27.95 mW |
+| Static IR drop per rail | 2% | 1.85% VDD, 0.91% VSS | 1.45%, 0.68% |
+| Starting utilization, aspect | 46%, at most 1.3 | 46.0%, 1.065 | 46.1%, 1.081 |
+| Router violations, DRC, LVS | clean | 0, DRC and LVS pass (DRC on 102 of 506 windows) | 0, pass |
+| Ports | release 1.4's edges and order | 448 pins in place (`make grade-check-lef`) | -- |
+| Mutants | 85% of 30 | **25 of 30 (open)**, the survivors of release 1.1, proved by own check | 25 of 30 |
+
+Its sign-off on h05 ended SIGNOFF FAIL with 25 checks passed and slack, equiv and mutants
+failed; those three now stand under rows in `signoff/pending`, with the clock skew and the
+reach of one spare row point (`make grade-check-spares`). The grade builds with `make
+grade-gds`, any stage of the flow as `make grade-STAGE`, its views with `make
+grade-views`, and its own checks with `make grade-checks`.
+
 ## What stays open
 
 The block is **not signed off**. The sign-off of run s14 ended SIGNOFF OPEN: 27 checks
@@ -107,17 +146,18 @@ check on the 1.1 netlist, whose race release 1.2 fixed.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the model's self-test, checks that the case files
-are what the generator writes, runs the sign-off groups that need only the sources (lock,
-design, bench, coverage, mutants), runs ECO 3's case and bench checks on its patched copy,
-runs the own proofs of the mutant survivors and their bad cases in a lane of their own,
-synthesizes, floorplans and places the block, holds the placed design to its constraints,
-macros, supplies, floorplan and scan targets and its IR sources to the M9 straps, proves
-the placed netlist equal to the RTL, and runs the early sign-off. The case and bench groups
-of ECO 1 and ECO 2 left CI when ECO 3's took their place, since ECO 3's copy holds their
-patches. It ends with a line `N passed, N failed`, and took 17.8 minutes on a clean clone
-of a2dcbdc (16 passed, 0 failed; the mutants of bench-signoff are open under their row in
-the pending list), and 21.8 minutes on c1a2610 beside the release run.
+The test command is `make ci`. It runs the model's self-test and checks that the case files
+are what the generator writes. On the 1,228.8 MHz grade it checks that the bench patch
+changes the ID alone, runs the sign-off groups that need only the sources (lock, design,
+bench, coverage, mutants), the power-up and engine forwarding benches with their bad
+inputs, synthesizes, floorplans and places the grade, holds the placed design to its
+constraints, macros, supplies, floorplan and scan targets and its IR sources to the M9
+straps, proves the placed netlist equal to the RTL, and runs the early sign-off. It runs
+ECO 3's case and bench checks on its patched copy, which is release 1.4's bench, and the
+own proofs of the mutant survivors and their bad cases in a lane of their own. The
+frozen design's own RTL and placement gates left CI for the grade's, because its sources
+no longer change and `make releases-rebuilt` and the release run rebuild releases 1.1 to
+1.4 to their hashes. It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds release 1.1 from a clean build folder to GDS, applies ECO 1, holds
 1.1 and 1.2 to their release hashes and the spare plan to its generator, applies ECO 2 and
@@ -153,6 +193,7 @@ uses OpenROAD, OpenSTA, Verilator, KLayout, Yosys with SymbiYosys and Python 3.
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
+| `grade_1229/` | the 1,228.8 MHz grade: its RTL, constraints at 813.8 ps, design description, bench ID patch, the stage scripts that differ from `flow/` (floorplan, spares, route, threshold recovery) and its make files |
 | `tb/` | the self-checking testbench, the SRAM and cell simulation models, the mutant notes |
 | `model/` | the bit-exact reference model, its self-test, the case generator and the cycle model |
 | `tests/` | case files (`tests/cases/`), own-check harnesses and their bad inputs, the mutant proofs |
@@ -161,7 +202,7 @@ uses OpenROAD, OpenSTA, Verilator, KLayout, Yosys with SymbiYosys and Python 3.
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, threshold recovery, final, views, hand-off, the three ECO stages |
 | `scripts/` | the project's own checks, the ECO patch, spare plan, wiring splice and mask list, the hand-off checks and manifest, and the analyses |
 | `tools/` | the tool layer |
-| `signoff/` | the sign-off configurations of release 1.1 and of ECO 1 to ECO 3, locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.1, of ECO 1 to ECO 3 and of the 1,228.8 MHz grade, locked limits and the pending list |
 | `views/` | the committed LEF, Liberty and SDC of release 1.1, of 1.2 in `views/eco1/`, of 1.3 in `views/eco2/` and of 1.4 in `views/eco3/` |
 | `doc/` | specification, interface, constraints, integration notes, design review |
 | `runs/` | the table of runs, a record of each run that decided something, pictures |
