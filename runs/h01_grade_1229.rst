@@ -159,6 +159,7 @@ LEF ports                             448 pins on release 1.4's edges, in order 
 Spares                                704 present, pins as planned, one row point  FAIL
                                       28.02 um from a cluster (28 allowed)
 Revision                              reads 0x48510200, every bit flips by metal   pass
+IR drop at every bump phase           worst 1.92% VDD, 1.54% VSS of 72 solves      pass
 ====================================  ===========================================  ======
 
 The skew comes from the spare stage. Its flops hang on leaf nets of the finished tree, and

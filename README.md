@@ -102,7 +102,7 @@ pass, run h05 (record `runs/h01_grade_1229.rst`), against release 1.4 (run s14).
 | Idle standard-cell power | at most 15% of full load | 4.5% | 4.0% |
 | Partial-load standard-cell power | at most 40% of full load | 39.0% (4.560 of 11.678 mW) | 38.8% |
 | Total power, workload at TT | -- | 31.76 mW (SRAMs at 1.67 mW each) | 27.95 mW |
-| Static IR drop per rail | 2% | 1.85% VDD, 0.91% VSS | 1.45%, 0.68% |
+| Static IR drop per rail | 2% | 1.85% VDD, 0.91% VSS; worst phase of the bump array 1.92% VDD, 1.54% VSS (`make grade-ir-phases`) | 1.45%, 0.68%; 1.52%, 1.20% |
 | Starting utilization, aspect | 46%, at most 1.3 | 46.0%, 1.065 | 46.1%, 1.081 |
 | Router violations, DRC, LVS | clean | 0, DRC and LVS pass (DRC on 102 of 506 windows) | 0, pass |
 | Ports | release 1.4's edges and order | 448 pins in place (`make grade-check-lef`) | -- |
@@ -157,7 +157,11 @@ ECO 3's case and bench checks on its patched copy, which is release 1.4's bench,
 own proofs of the mutant survivors and their bad cases in a lane of their own. The
 frozen design's own RTL and placement gates left CI for the grade's, because its sources
 no longer change and `make releases-rebuilt` and the release run rebuild releases 1.1 to
-1.4 to their hashes. It ends with a line `N passed, N failed`.
+1.4 to their hashes. It ends with a line `N passed, N failed`. On a clean clone of
+bd17ecb it gave 23 passed, 0 failed (the grade's mutants open under their row) in 30.1
+minutes, over the 20 minutes that CI aims at: the grade's sign-off groups of the sources
+took 16.8 of them, most of it in mutants, beside an IR analysis at three jobs on the same
+machine. Bringing that lane back under 20 minutes is open.
 
 `make signoff` rebuilds release 1.1 from a clean build folder to GDS, applies ECO 1, holds
 1.1 and 1.2 to their release hashes and the spare plan to its generator, applies ECO 2 and
