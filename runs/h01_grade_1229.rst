@@ -171,7 +171,8 @@ fixes are part of the grade's closure.
 7. What was not run
 -------------------
 
-The hash of h05 was not yet repeated by a second build at 8 threads. The equivalence
+A second build at 8 threads, from the commit that fixed the outline at 3,826 sites, wrote
+the same ``6_final.def`` (``e813f52c944f9dc4...``), so the grade's database repeats. The equivalence
 group's 48 spare flops were not grouped one by one as release 1.3's were. DRC ran on the
 default draw of windows only. The SRAM views are typical only, so every figure that rests
 on them is an estimate.
