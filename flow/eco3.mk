@@ -49,12 +49,13 @@ ifneq ($(BUILD),$(ECO3_BUILD))
 ECO3_START  := $(abspath $(ECO2_BUILD))/6_final
 ECO3_LAYOUT := $(ECO3_BUILD)/6_final.def
 ECO3_SDC    := $(ECO3_SRC)/constraints/func.sdc
+ECO3_ENV    := ECO_NAME=eco3 ECO_START_LABEL="release 1.3"
 
-STAMP_eco3_edit   := $(ECO3_START).odb $(ECO3_CONNECTIONS) $(ECO3_SHUT_PINS) $(LAYOUT_COMMON) flow/eco3_edit.tcl
-STAMP_eco3_route  := $(ECO3_BUILD)/9_1_edit.def $(ECO3_BUILD)/9_1_edit.routes $(LAYOUT_COMMON) flow/eco3_route.tcl
+STAMP_eco3_edit   := $(ECO3_START).odb $(ECO3_CONNECTIONS) $(ECO3_SHUT_PINS) $(LAYOUT_COMMON) flow/metal_eco_edit.tcl
+STAMP_eco3_route  := $(ECO3_BUILD)/9_1_edit.def $(ECO3_BUILD)/9_1_edit.routes $(LAYOUT_COMMON) flow/metal_eco_route.tcl
 STAMP_eco3_splice := $(ECO3_BUILD)/9_1_edit.def $(ECO3_BUILD)/9_2_scratch.def scripts/splice_wiring.py flow/eco3.mk
 STAMP_eco3_final  := $(ECO3_BUILD)/9_3_splice.def $(LAYOUT_COMMON) $(ECO3_SDC) flow/eco1_constraints.tcl \
-                     flow/eco3_final.tcl
+                     flow/metal_eco_final.tcl
 
 $(ECO3_BUILD)/%.stamp: $$(STAMP_$$*) FORCE
 	@mkdir -p $(@D)
@@ -71,32 +72,32 @@ $(ECO3_LAYOUT): export FLOW_FUNC_SDC := $(ECO3_SDC)
 eco3-edit: $(ECO3_BUILD)/9_1_edit.def
 $(ECO3_BUILD)/9_1_edit.routes: $(ECO3_BUILD)/9_1_edit.def
 $(ECO3_BUILD)/9_1_edit.def: $(ECO3_BUILD)/eco3_edit.stamp
-	FLOW_START=$(ECO3_START) ECO3_CONNECTIONS=$(ECO3_CONNECTIONS) ECO3_SHUT_PINS=$(ECO3_SHUT_PINS) \
-	    $(PNR) flow/eco3_edit.tcl \
+	FLOW_START=$(ECO3_START) ECO_CONNECTIONS=$(ECO3_CONNECTIONS) ECO_SHUT_PINS=$(ECO3_SHUT_PINS) \
+	    $(ECO3_ENV) $(PNR) flow/metal_eco_edit.tcl \
 	    > $(ECO3_BUILD)/eco3_edit.log 2>&1 || (tail -20 $(ECO3_BUILD)/eco3_edit.log; exit 1)
 
 eco3-route: $(ECO3_BUILD)/9_2_scratch.def
 $(ECO3_BUILD)/9_2_scratch.def: $(ECO3_BUILD)/eco3_route.stamp
-	$(PNR) flow/eco3_route.tcl > $(ECO3_BUILD)/eco3_route.log 2>&1 \
+	$(ECO3_ENV) $(PNR) flow/metal_eco_route.tcl > $(ECO3_BUILD)/eco3_route.log 2>&1 \
 	    || (tail -20 $(ECO3_BUILD)/eco3_route.log; exit 1)
 
 eco3-splice: $(ECO3_BUILD)/9_3_splice.def
 $(ECO3_BUILD)/9_3_splice.def: $(ECO3_BUILD)/eco3_splice.stamp
 	python3 scripts/splice_wiring.py --edit $(ECO3_BUILD)/9_1_edit.def --scratch $(ECO3_BUILD)/9_2_scratch.def \
-	    --routes $(ECO3_BUILD)/9_1_edit.routes --layers M1 M2 M3 VIA12 VIA23 --out $@ \
+	    --routes $(ECO3_BUILD)/9_1_edit.routes --eco eco3 --layers M1 M2 M3 VIA12 VIA23 --out $@ \
 	    > $(ECO3_BUILD)/eco3_splice.log 2>&1 \
 	    || (cat $(ECO3_BUILD)/eco3_splice.log; exit 1)
 
 eco3-final: $(ECO3_LAYOUT)
 $(ECO3_LAYOUT): $(ECO3_BUILD)/eco3_final.stamp
-	$(PNR) flow/eco3_final.tcl > $(ECO3_BUILD)/eco3_final.log 2>&1 || (tail -20 $(ECO3_BUILD)/eco3_final.log; exit 1)
+	$(ECO3_ENV) $(PNR) flow/metal_eco_final.tcl > $(ECO3_BUILD)/eco3_final.log 2>&1 || (tail -20 $(ECO3_BUILD)/eco3_final.log; exit 1)
 
 # Slack, slew and load on every pin of the changed nets, on release 1.3 and
 # on ECO 3, for the plan's timing table
 ECO3_TIMED_NETS = $(ECO3_BUILD)/reports/eco3_nets.txt
 ECO3_TIMING     = FLOW_LABEL="release $(1)" FLOW_DATABASE=$(2)/6_final FLOW_FUNC_SDC=$(3)/constraints/func.sdc \
                   FLOW_NETS=$(ECO3_TIMED_NETS) FLOW_REPORT=$(ECO3_BUILD)/reports/eco3_nets_$(1).tsv \
-                  $(PNR) flow/eco3_timing.tcl > $(ECO3_BUILD)/eco3_timing_$(1).log 2>&1 \
+                  $(ECO3_ENV) $(PNR) flow/metal_eco_timing.tcl > $(ECO3_BUILD)/eco3_timing_$(1).log 2>&1 \
                   || (tail -20 $(ECO3_BUILD)/eco3_timing_$(1).log; exit 1)
 
 eco3-timing: $(ECO3_LAYOUT)

@@ -8,7 +8,7 @@ ECO 3 moves 29 pins on the final database of release 1.3, whose ``6_final.def`` 
 release run rebuilds with its hash (274b50741fd7c001...). The plan is the connection list
 ``eco/eco3/connections.tsv`` and the list of pins that a branch must not reach,
 ``eco/eco3/shut_pins.tsv`` (specification, section 10). The stage runs in four steps of
-``flow/eco3_*.tcl`` and ``scripts/splice_wiring.py``, each of which writes its database,
+``flow/metal_eco_*.tcl`` and ``scripts/splice_wiring.py``, each of which writes its database,
 in about 90 s at 8 threads, most of it reading and writing the 139 MB DEF. Its log lines
 are the following.
 

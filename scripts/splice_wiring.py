@@ -5,7 +5,7 @@
 """Put the wiring of the nets routed in a scratch session into the edit's DEF.
 
 A net routed whole takes the scratch wiring in place of none. A branch net
-(eco3_branch_NAME) adds its wiring to NAME, whose own wiring stays. Every
+(ECO_branch_NAME) adds its wiring to NAME, whose own wiring stays. Every
 other line of the edit's DEF is kept as it is.
 """
 
@@ -52,6 +52,7 @@ def main():
     parser.add_argument("--scratch", required=True)
     parser.add_argument("--routes", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--eco", required=True, help="name of the ECO, the prefix of its branch nets")
     parser.add_argument("--layers", nargs="+", required=True, help="routing and via layers the change may use")
     args = parser.parse_args()
 
@@ -73,7 +74,7 @@ def main():
     for name, route in plan:
         if name not in edit_nets:
             sys.exit(f"splice_wiring: {name} is not in {args.edit}")
-        source = name if route == "whole" else "eco3_branch_" + name
+        source = name if route == "whole" else args.eco + "_branch_" + name
         if source not in scratch_nets:
             sys.exit(f"splice_wiring: {source} is not in {args.scratch}")
         new_wiring = wiring(scratch, *scratch_nets[source])

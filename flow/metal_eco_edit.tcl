@@ -1,7 +1,10 @@
 # ----------------------------------------------------------------------------
-# eco3_edit.tcl : metal-only connection edit of ECO 3
+# metal_eco_edit.tcl : metal-only connection edit of an ECO
 # ----------------------------------------------------------------------------
 source flow/setup.tcl
+
+set eco         $::env(ECO_NAME)
+set start_label $::env(ECO_START_LABEL)
 
 read_db $::env(FLOW_START).odb
 set block [ord::get_db_block]
@@ -15,7 +18,7 @@ proc start_instance {name} {
             return $inst
         }
     }
-    error "eco3: no instance $name in the release 1.3 database"
+    error "$::eco: no instance $name in the $::start_label database"
 }
 
 proc centre {box} {
@@ -26,7 +29,7 @@ proc centre {box} {
 # Plan
 # ----------------------------------------------------------------------------
 set shut {}
-set in [open $::env(ECO3_SHUT_PINS)]
+set in [open $::env(ECO_SHUT_PINS)]
 while {[gets $in line] >= 0} {
     if {$line ne "" && ![string match "#*" $line] && ![string match "pin\t*" $line]} {
         dict set shut [lindex [split $line \t] 0] 1
@@ -35,14 +38,14 @@ while {[gets $in line] >= 0} {
 close $in
 
 set rows {}
-set in [open $::env(ECO3_CONNECTIONS)]
+set in [open $::env(ECO_CONNECTIONS)]
 while {[gets $in line] >= 0} {
     if {$line eq "" || [string match "#*" $line] || [string match "instance\t*" $line]} {
         continue
     }
     set fields [split $line \t]
     if {[llength $fields] != 4} {
-        error "eco3: connection line not read: $line"
+        error "$eco: connection line not read: $line"
     }
     lappend rows $fields
 }
@@ -51,9 +54,10 @@ close $in
 # ----------------------------------------------------------------------------
 # Connections
 # ----------------------------------------------------------------------------
-# Every pin must hold the net that the plan gives for release 1.3 before it
-# moves. New nets take the prefix eco3_, and a name that the release holds
-# stops the stage, so that no pin joins an existing net by mistake.
+# Every pin must hold the net that the plan gives for the start database
+# before it moves. New nets take the ECO's name as prefix, and a name that
+# the start holds stops the stage, so that no pin joins an existing net by
+# mistake.
 set cut  {}
 set gain {}
 set created {}
@@ -65,12 +69,12 @@ foreach row $rows {
     lassign $row name pin from to
     set iterm [[start_instance $name] findITerm $pin]
     if {$iterm eq "NULL"} {
-        error "eco3: no pin $name/$pin"
+        error "$eco: no pin $name/$pin"
     }
     set net [$iterm getNet]
     set held [expr {$net eq "NULL" ? "-" : [$net getName]}]
     if {$held ne $from} {
-        error "eco3: $name/$pin is on $held, the plan says $from"
+        error "$eco: $name/$pin is on $held, the plan says $from"
     }
     if {$from ne "-"} {
         $iterm disconnect
@@ -79,10 +83,10 @@ foreach row $rows {
     if {$to eq "-"} {
         continue
     }
-    if {[string match eco3_* $to]} {
+    if {[string match ${eco}_* $to]} {
         if {![dict exists $created $to]} {
             if {[$block findNet $to] ne "NULL"} {
-                error "eco3: net $to is in the release 1.3 database already"
+                error "$eco: net $to is in the $start_label database already"
             }
             dict set created $to [odb::dbNet_create $block $to]
         }
@@ -90,7 +94,7 @@ foreach row $rows {
     } else {
         set target [$block findNet $to]
         if {$target eq "NULL"} {
-            error "eco3: no net $to in the release 1.3 database"
+            error "$eco: no net $to in the $start_label database"
         }
     }
     $iterm connect $target
@@ -136,11 +140,11 @@ foreach name [lsort [concat [dict keys $cut] [dict keys $gain]]] {
         }
     }
     if {$best eq ""} {
-        error "eco3: net $name has no pin to reach"
+        error "$eco: net $name has no pin to reach"
     }
     set names [lmap iterm $new_pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
     puts $out [join [list $name branch [join $names ,] [[$best getInst] getName]/[[$best getMTerm] getName]] \t]
-    puts [format "eco3: %s gains %s, branch to %s/%s at %.2f um" $name [join $names ,] \
+    puts [format "$eco: %s gains %s, branch to %s/%s at %.2f um" $name [join $names ,] \
         [[$best getInst] getName] [[$best getMTerm] getName] [expr {double($best_distance) / $dbu}]]
 }
 close $out
@@ -160,7 +164,7 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
-            error "eco3: [$inst getName]/[[$iterm getMTerm] getName] floats"
+            error "$eco: [$inst getName]/[[$iterm getMTerm] getName] floats"
         }
     }
 }
@@ -171,10 +175,10 @@ dict for {name net} $created {
         if {[$iterm isOutputSignal]} { incr drivers } else { incr loads }
     }
     if {$drivers != 1 || $loads < 1} {
-        error "eco3: new net $name has $drivers drivers and $loads loads"
+        error "$eco: new net $name has $drivers drivers and $loads loads"
     }
 }
-puts "eco3: [llength $rows] pins moved, [dict size $created] nets added, [array size listed] nets to route"
+puts "$eco: [llength $rows] pins moved, [dict size $created] nets added, [array size listed] nets to route"
 
 write_stage 9_1_edit
 write_verilog $build_dir/9_1_edit.v

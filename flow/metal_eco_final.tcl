@@ -1,7 +1,9 @@
 # ----------------------------------------------------------------------------
-# eco3_final.tcl : final database, checks and timing of ECO 3
+# metal_eco_final.tcl : final database, checks and timing of a metal ECO
 # ----------------------------------------------------------------------------
 source flow/setup.tcl
+
+set eco $::env(ECO_NAME)
 
 read_def $build_dir/9_3_splice.def
 source flow/eco1_constraints.tcl
@@ -17,12 +19,12 @@ set in [open $build_dir/reports/final_drc.rpt]
 set faults [regexp -all {violation type:} [read $in]]
 close $in
 if {$faults} {
-    error "eco3: $faults rule faults in the final database"
+    error "$eco: $faults rule faults in the final database"
 }
 check_placement -verbose
 set faults [check_routed_wiring]
 if {![string is integer -strict $faults] || $faults} {
-    error "eco3: wiring check gave $faults"
+    error "$eco: wiring check gave $faults"
 }
 
 # ----------------------------------------------------------------------------
