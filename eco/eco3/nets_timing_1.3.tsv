@@ -1,4 +1,4 @@
-# written by flow/eco3_timing.tcl from 6_final.odb of release 1.3, flow extraction
+# written by flow/metal_eco_timing.tcl from 6_final.odb of release 1.3, flow extraction
 net	pin	direction	corner	setup_ps	hold_ps	slew_ps	net_load_ff
 _014374_	_060531_/B	input	slow	4588.21	245.87	42.85	1.218
 _014374_	_060531_/B	input	fast	4785.69	117.01	42.85	1.404

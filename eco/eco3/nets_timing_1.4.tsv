@@ -1,4 +1,4 @@
-# written by flow/eco3_timing.tcl from 6_final.odb of release 1.4, flow extraction
+# written by flow/metal_eco_timing.tcl from 6_final.odb of release 1.4, flow extraction
 net	pin	direction	corner	setup_ps	hold_ps	slew_ps	net_load_ff
 _014374_	_060531_/B	input	slow	4576.27	257.02	54.71	2.138
 _014374_	_060531_/B	input	fast	4779.89	122.04	54.71	2.404
