@@ -7,7 +7,7 @@
 # build/grade_1229, where the grade's constraints and its own stage scripts
 # stand in place of the first grade's, so flow/ and constraints/ stay as
 # they are. The same tree holds the grade's bench, which is the testbench of
-# release 1.4 as ECO 3's copy has it with the grade's ID patch on top, and
+# release 1.5 as ECO 4's copy has it with the grade's ID patch on top, and
 # release 1.4's abstract, whose pins the grade's floorplan copies, and the
 # bad constraints of the placement gate's test.
 GRADE_DIR    := grade_1229
@@ -42,10 +42,10 @@ GRADE_MAKE    = $(MAKE) --no-print-directory -f Makefile BUILD=$(GRADE_BUILD) RT
 # the bench is never left without it.
 GRADE_TREE_INPUTS = $(wildcard flow/*.tcl) tools/layout.tcl $(GRADE_SDC) $(GRADE_FLOW) $(GRADE_PATCH) $(GRADE_PINS) \
                     tests/cases/bad_constraints.sdc \
-                    $(ECO3_SRC)/design.json $(wildcard $(ECO3_SRC)/tb/*.sv $(ECO3_SRC)/tb/*.v $(ECO3_SRC)/tb/cells/*.v)
+                    $(ECO4_SRC)/design.json $(wildcard $(ECO4_SRC)/tb/*.sv $(ECO4_SRC)/tb/*.v $(ECO4_SRC)/tb/cells/*.v)
 
 grade-source:
-	$(MAKE) --no-print-directory eco1-source eco3-source
+	$(MAKE) --no-print-directory eco1-source eco4-source
 	@mkdir -p $(GRADE_TREE)
 	@sha256sum $(GRADE_TREE_INPUTS) > $(GRADE_TREE).inputs.new
 	@if cmp -s $(GRADE_TREE).inputs.new $(GRADE_TREE).inputs && test -f $(GRADE_TREE)/tb/harq_combiner_tb.sv; then \
@@ -58,7 +58,7 @@ grade-source:
 	    mkdir -p $(GRADE_TREE)/$(dir $(GRADE_PINS)) && cp $(GRADE_PINS) $(GRADE_TREE)/$(GRADE_PINS) && \
 	    mkdir -p $(GRADE_TREE)/tests/cases && cp tests/cases/bad_constraints.sdc $(GRADE_TREE)/tests/cases/ && \
 	    cp $(GRADE_SDC) $(GRADE_TREE)/constraints/ && \
-	    cp -r $(ECO3_SRC)/tb $(GRADE_TREE)/tb && \
+	    cp -r $(ECO4_SRC)/tb $(GRADE_TREE)/tb && \
 	    patch -p1 --quiet --no-backup-if-mismatch -d $(GRADE_TREE) < $(GRADE_PATCH) && \
 	    mv $(GRADE_TREE).inputs.new $(GRADE_TREE).inputs && echo "grade tree assembled in $(GRADE_TREE)"; \
 	fi
@@ -157,10 +157,9 @@ include $(GRADE_DIR)/spares.mk
 # ----------------------------------------------------------------------------
 # Releases 1.1 to 1.4
 # ----------------------------------------------------------------------------
-# The frozen design and its three ECOs, rebuilt from this commit and held to
-# the DEF hashes of their releases. Run from a clean clone at the frozen
-# thread count (8), since the layouts repeat only at a fixed count.
-RELEASE_14_HASH := 8a7fd91a306e9158fb0a3affebd4f5d583e34333de2fac9dd378d0a75a82edda
+# The frozen design and its first three ECOs, rebuilt from this commit and
+# held to the DEF hashes of their releases. Run from a clean clone at the
+# frozen thread count (8), since the layouts repeat only at a fixed count.
 
 releases-rebuilt:
 	$(MAKE) --no-print-directory final eco1-source eco2-source eco3-source
@@ -171,7 +170,7 @@ releases-rebuilt:
 	$(MAKE) --no-print-directory eco2
 	$(call RELEASE_HASH,$(ECO2_BUILD)/6_final.def)
 	$(MAKE) --no-print-directory eco3
-	echo "$(RELEASE_14_HASH)  $(ECO3_BUILD)/6_final.def" | sha256sum -c
+	$(call RELEASE_HASH,$(ECO3_BUILD)/6_final.def)
 	@echo "releases 1.1 to 1.4 rebuilt to their hashes"
 
 # Spare and revision checks with the grade's names

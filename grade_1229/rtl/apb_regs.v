@@ -66,30 +66,32 @@ module apb_regs (
         .q     (snap_req_synced)
     );
 
+    // The core's levels do not change with the APB reset, so their
+    // synchronizers keep them through it and are valid in the first access.
     sync_2ff u_core_ready_sync (
         .clk   (clk),
-        .reset (reset),
+        .reset (1'b0),
         .d     (status_core_ready_async),
         .q     (core_ready_synced)
     );
 
     sync_2ff u_block_open_sync (
         .clk   (clk),
-        .reset (reset),
+        .reset (1'b0),
         .d     (status_block_open_async),
         .q     (block_open_synced)
     );
 
     sync_2ff u_readout_sync (
         .clk   (clk),
-        .reset (reset),
+        .reset (1'b0),
         .d     (status_readout_async),
         .q     (readout_synced)
     );
 
     sync_2ff u_pending_waiting_sync (
         .clk   (clk),
-        .reset (reset),
+        .reset (1'b0),
         .d     (status_pending_waiting_async),
         .q     (pending_waiting_synced)
     );

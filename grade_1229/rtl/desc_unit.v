@@ -401,8 +401,13 @@ module desc_unit (
     end
 
     // Sequencer state
+    // An abandoning FIRST chooses its set when ABANDONED is raised, so a set
+    // captured during the sweep waits for the next FIRST.
+    reg  abandon_keep;
+    wire take_pending = waiting_flag && !abandon_keep;
+
     wire activate = (state == D_WAIT) && ctrl_idle && !cfg_capture &&
-                    (!waiting_flag || k_ready);
+                    (!take_pending || k_ready);
 
     always @(posedge clk) begin
         if (reset) begin
@@ -508,6 +513,7 @@ module desc_unit (
             open_flag     <= 1'b0;
             waiting_flag  <= 1'b0;
             captured_flag <= 1'b0;
+            abandon_keep  <= 1'b0;
         end else begin
             if (activate) begin
                 open_flag <= 1'b1;
@@ -519,8 +525,14 @@ module desc_unit (
 
             if (cfg_capture) begin
                 waiting_flag <= 1'b1;
-            end else if (activate) begin
+            end else if (activate && !abandon_keep) begin
                 waiting_flag <= 1'b0;
+            end
+
+            if ((state == D_DRAIN) && !record_valid && open_flag && !waiting_flag) begin
+                abandon_keep <= 1'b1;
+            end else if (activate) begin
+                abandon_keep <= 1'b0;
             end
 
             if (cfg_capture) begin
@@ -551,7 +563,7 @@ module desc_unit (
 
     clock_gate u_active_gate (
         .clk         (clk),
-        .enable      (activate && waiting_flag),
+        .enable      (activate && take_pending),
         .test_enable (test_enable),
         .gated_clk   (active_clk)
     );
