@@ -149,20 +149,20 @@ include flow/eco2.mk
 
 include flow/eco3.mk
 
+include flow/eco4.mk
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The release is ECO 3's database. Every stage of the frozen design is
+# The release is ECO 4's database. Every stage of the frozen design is
 # rebuilt from an empty build folder, ECO 1 is applied to its final database,
-# ECO 2 to ECO 1's and ECO 3 to ECO 2's, and each earlier layout is held to
-# the hash of its release once its own build has run. The sign-off command
-# then runs on ECO 3's configuration, the project's own checks run on its
-# final database with the thrice-patched bench, each check is shown to fail
-# on its bad input, the masks of the change are listed against release 1.3,
-# and the hand-off is built from it. The committed views of releases 1.1 to
-# 1.3 are held by their own configurations' rebuilt checks.
-# SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv, and
-# SIGNOFF_RUN names the run in the hand-off manifest.
+# ECO 2 to ECO 1's, ECO 3 to ECO 2's and ECO 4 to ECO 3's, and each earlier
+# layout is held to the hash of its release once its own build has run. The
+# sign-off command then runs on ECO 4's configuration, the project's own
+# checks run on its final database with the four times patched bench, each
+# check is shown to fail on its bad input, the masks of the change are listed
+# against release 1.4, and the hand-off is built from it. The committed views
+# of releases 1.1 to 1.4 are held by their own configurations' rebuilt checks.
 SIGNOFF_ARGS ?=
 SIGNOFF_RUN  ?= unrecorded
 ECO_CONFIG   := signoff/$(DESIGN)_eco1.toml
@@ -176,6 +176,10 @@ ECO3_CONFIG  := signoff/$(DESIGN)_eco3.toml
 ECO3_VIEWS   := build/views_eco3
 ECO3_CHECKS  := build/checks_eco3
 ECO3_SIGNOFF := build/signoff/$(DESIGN)_eco3
+ECO4_CONFIG  := signoff/$(DESIGN)_eco4.toml
+ECO4_VIEWS   := build/views_eco4
+ECO4_CHECKS  := build/checks_eco4
+ECO4_SIGNOFF := build/signoff/$(DESIGN)_eco4
 # A make call on an ECO's folder takes its final DEF and GDS as they are,
 # since the frozen flow's rules would otherwise rebuild them there.
 ECO_AS_BUILD  = BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_final.def -o $(ECO_BUILD)/6_final.gds \
@@ -184,22 +188,27 @@ ECO2_AS_BUILD = BUILD=$(ECO2_BUILD) -o $(ECO2_BUILD)/6_final.def -o $(ECO2_BUILD
                 FUNC_SDC=$(ECO2_SRC)/constraints/func.sdc
 ECO3_AS_BUILD = BUILD=$(ECO3_BUILD) -o $(ECO3_BUILD)/6_final.def -o $(ECO3_BUILD)/6_final.gds \
                 FUNC_SDC=$(ECO3_SRC)/constraints/func.sdc
-ECO3_ON_FINAL = CHECK_STAGE=6_final $(ECO3_AS_BUILD) VIEWS=$(ECO3_VIEWS) CHECK_OUT=$(ECO3_CHECKS) \
-                CHECK_DESIGN_JSON=$(ECO3_SRC)/design.json CHECK_BENCH=$(ECO3_SRC)/tb/harq_combiner_tb.sv \
-                CHECK_CONFIG=$(ECO3_CONFIG) FLOORPLAN_BUILD=$(BUILD) SIGNOFF_POWER=$(ECO3_SIGNOFF)/power/instances.tsv \
-                HANDOFF_CHECKS=$(ECO3_CHECKS) HANDOFF_REPORT=$(ECO3_SIGNOFF)/report.json \
-                SPARES_DEF=$(ECO3_BUILD)/6_final.def SPARES_START=$(ECO2_BUILD)/6_final.def \
-                SPARES_CONNECTIONS=$(ECO3_CONNECTIONS) SPARES_REVISION=$(ECO3_SRC)/rtl/revision_id.v \
-                REVISION_EXPECT=0x48510103 REVISION_PREVIOUS=0x48510102 REVISION_SOURCE=$(ECO3_SRC)/rtl/revision_id.v
-ECO3_OWN      = checks test-checks check-spares test-check-spares check-revision test-check-revision \
+ECO4_AS_BUILD = BUILD=$(ECO4_BUILD) -o $(ECO4_BUILD)/6_final.def -o $(ECO4_BUILD)/6_final.gds \
+                FUNC_SDC=$(ECO4_SRC)/constraints/func.sdc
+ECO4_ON_FINAL = CHECK_STAGE=6_final $(ECO4_AS_BUILD) VIEWS=$(ECO4_VIEWS) CHECK_OUT=$(ECO4_CHECKS) \
+                CHECK_DESIGN_JSON=$(ECO4_SRC)/design.json CHECK_BENCH=$(ECO4_SRC)/tb/harq_combiner_tb.sv \
+                CHECK_CONFIG=$(ECO4_CONFIG) FLOORPLAN_BUILD=$(BUILD) SIGNOFF_POWER=$(ECO4_SIGNOFF)/power/instances.tsv \
+                HANDOFF_CHECKS=$(ECO4_CHECKS) HANDOFF_REPORT=$(ECO4_SIGNOFF)/report.json \
+                SPARES_DEF=$(ECO4_BUILD)/6_final.def SPARES_START=$(ECO3_BUILD)/6_final.def \
+                SPARES_CONNECTIONS=$(ECO4_CONNECTIONS) SPARES_REVISION=$(ECO4_SRC)/rtl/revision_id.v \
+                REVISION_EXPECT=0x48510104 REVISION_PREVIOUS=0x48510103 REVISION_SOURCE=$(ECO4_SRC)/rtl/revision_id.v \
+                MASKS_START=$(ECO3_BUILD)/6_final.gds MASKS_NEW=$(ECO4_BUILD)/6_final.gds MASKS_OUT=$(ECO4_BUILD)/masks \
+                MASKS_ALLOWED="M1 V1 M2 V2 M3 V3 M4 V4 M5"
+ECO4_OWN      = checks test-checks check-spares test-check-spares check-revision test-check-revision \
                 mask-list test-mask-list
 RELEASE_HASH  = grep ' $(1)$$' eco/releases.sha256 | sha256sum -c
 
 signoff:
 	rm -rf $(BUILD) $(VIEWS) $(HANDOFF) build/checks $(ECO_SRC) $(ECO_BUILD) $(ECO_VIEWS) $(ECO2_SRC) $(ECO2_BUILD) \
-	    $(ECO2_VIEWS) $(ECO2_CHECKS) $(ECO3_SRC) $(ECO3_BUILD) $(ECO3_VIEWS) $(ECO3_CHECKS)
-	$(MAKE) --no-print-directory final eco1-source eco2-source eco3-source
-	$(MAKE) --no-print-directory eco1-synth eco2-synth eco3-synth
+	    $(ECO2_VIEWS) $(ECO2_CHECKS) $(ECO3_SRC) $(ECO3_BUILD) $(ECO3_VIEWS) $(ECO3_CHECKS) $(ECO4_SRC) $(ECO4_BUILD) \
+	    $(ECO4_VIEWS) $(ECO4_CHECKS)
+	$(MAKE) --no-print-directory final eco1-source eco2-source eco3-source eco4-source
+	$(MAKE) --no-print-directory eco1-synth eco2-synth eco3-synth eco4-synth
 	$(MAKE) --no-print-directory eco1
 	@status=0; \
 	$(call RELEASE_HASH,$(BUILD)/6_final.def) > $(BUILD)/releases.log 2>&1 || status=1; \
@@ -211,19 +220,22 @@ signoff:
 	$(MAKE) --no-print-directory eco2
 	@$(call RELEASE_HASH,$(ECO2_BUILD)/6_final.def) >> $(BUILD)/releases.log 2>&1; status=$$?; \
 	tail -1 $(BUILD)/releases.log; exit $$status
-	$(MAKE) --no-print-directory eco3 eco3-image
-	$(MAKE) --no-print-directory views image-final $(ECO3_AS_BUILD) VIEWS=$(ECO3_VIEWS)
+	$(MAKE) --no-print-directory eco3
+	@$(call RELEASE_HASH,$(ECO3_BUILD)/6_final.def) >> $(BUILD)/releases.log 2>&1; status=$$?; \
+	tail -1 $(BUILD)/releases.log; exit $$status
+	$(MAKE) --no-print-directory eco4 eco4-image
+	$(MAKE) --no-print-directory views image-final $(ECO4_AS_BUILD) VIEWS=$(ECO4_VIEWS)
 	@status=0; \
-	signoff run $(ECO3_CONFIG) -j $(THREADS) --out $(ECO3_SIGNOFF) $(SIGNOFF_ARGS) > $(ECO3_BUILD)/signoff.log 2>&1 || status=1; \
-	tail -1 $(ECO3_BUILD)/signoff.log; \
-	for step in $(ECO3_OWN); do \
-	    $(MAKE) --no-print-directory $$step $(ECO3_ON_FINAL) > $(ECO3_BUILD)/$$step.log 2>&1 || status=1; \
-	    echo "$$step: $$(tail -1 $(ECO3_BUILD)/$$step.log)"; \
+	signoff run $(ECO4_CONFIG) -j $(THREADS) --out $(ECO4_SIGNOFF) $(SIGNOFF_ARGS) > $(ECO4_BUILD)/signoff.log 2>&1 || status=1; \
+	tail -1 $(ECO4_BUILD)/signoff.log; \
+	for step in $(ECO4_OWN); do \
+	    $(MAKE) --no-print-directory $$step $(ECO4_ON_FINAL) > $(ECO4_BUILD)/$$step.log 2>&1 || status=1; \
+	    echo "$$step: $$(tail -1 $(ECO4_BUILD)/$$step.log)"; \
 	done; \
-	$(MAKE) --no-print-directory eco3-equivalence > $(ECO3_BUILD)/equivalence.log 2>&1 || status=1; \
-	tail -1 $(ECO3_BUILD)/equivalence.log; \
-	$(MAKE) --no-print-directory handoff $(ECO3_ON_FINAL) HANDOFF_RUN=$(SIGNOFF_RUN) > $(ECO3_BUILD)/handoff.log 2>&1 || status=1; \
-	tail -1 $(ECO3_BUILD)/handoff.log; \
+	$(MAKE) --no-print-directory eco4-equivalence > $(ECO4_BUILD)/equivalence.log 2>&1 || status=1; \
+	tail -1 $(ECO4_BUILD)/equivalence.log; \
+	$(MAKE) --no-print-directory handoff $(ECO4_ON_FINAL) HANDOFF_RUN=$(SIGNOFF_RUN) > $(ECO4_BUILD)/handoff.log 2>&1 || status=1; \
+	tail -1 $(ECO4_BUILD)/handoff.log; \
 	$(MAKE) --no-print-directory views VIEWS=$(VIEWS) > $(BUILD)/views_rebuilt.log 2>&1 || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only rebuilt --out $(SIGNOFF_OUT).rebuilt > $(BUILD)/rebuilt.log 2>&1 || status=1; \
 	echo "release 1.1 views: $$(tail -1 $(BUILD)/rebuilt.log)"; \
@@ -233,13 +245,16 @@ signoff:
 	$(MAKE) --no-print-directory views $(ECO2_AS_BUILD) VIEWS=$(ECO2_VIEWS) > $(ECO2_BUILD)/views_rebuilt.log 2>&1 || status=1; \
 	signoff run $(ECO2_CONFIG) -j $(THREADS) --only rebuilt --out $(ECO2_SIGNOFF).rebuilt > $(ECO2_BUILD)/rebuilt.log 2>&1 || status=1; \
 	echo "release 1.3 views: $$(tail -1 $(ECO2_BUILD)/rebuilt.log)"; \
-	echo "release 1.1 layout: $(BUILD)/6_final.def; release 1.2: $(ECO_BUILD)/6_final.def; release 1.3: $(ECO2_BUILD)/6_final.def"; \
-	echo "ECO 3 layout:  $(ECO3_BUILD)/6_final.def, $(ECO3_BUILD)/6_final.odb, $(ECO3_BUILD)/6_final.gds"; \
-	echo "reports:       $(ECO3_BUILD)/reports/"; \
-	echo "views:         $(ECO3_VIEWS)/"; \
-	echo "sign-off:      $(ECO3_SIGNOFF)/report.json (log $(ECO3_BUILD)/signoff.log)"; \
-	echo "own checks:    $(ECO3_BUILD)/<check>.log, figures in $(ECO3_CHECKS)/, masks in $(ECO3_BUILD)/masks/"; \
-	echo "hand-off:      $(HANDOFF)/, manifest $(HANDOFF)/MANIFEST.tsv (log $(ECO3_BUILD)/handoff.log)"; \
+	$(MAKE) --no-print-directory views $(ECO3_AS_BUILD) VIEWS=$(ECO3_VIEWS) > $(ECO3_BUILD)/views_rebuilt.log 2>&1 || status=1; \
+	signoff run $(ECO3_CONFIG) -j $(THREADS) --only rebuilt --out $(ECO3_SIGNOFF).rebuilt > $(ECO3_BUILD)/rebuilt.log 2>&1 || status=1; \
+	echo "release 1.4 views: $$(tail -1 $(ECO3_BUILD)/rebuilt.log)"; \
+	echo "release 1.1 layout: $(BUILD)/6_final.def; release 1.2: $(ECO_BUILD)/6_final.def; release 1.3: $(ECO2_BUILD)/6_final.def; release 1.4: $(ECO3_BUILD)/6_final.def"; \
+	echo "ECO 4 layout:  $(ECO4_BUILD)/6_final.def, $(ECO4_BUILD)/6_final.odb, $(ECO4_BUILD)/6_final.gds"; \
+	echo "reports:       $(ECO4_BUILD)/reports/"; \
+	echo "views:         $(ECO4_VIEWS)/"; \
+	echo "sign-off:      $(ECO4_SIGNOFF)/report.json (log $(ECO4_BUILD)/signoff.log)"; \
+	echo "own checks:    $(ECO4_BUILD)/<check>.log, figures in $(ECO4_CHECKS)/, masks in $(ECO4_BUILD)/masks/"; \
+	echo "hand-off:      $(HANDOFF)/, manifest $(HANDOFF)/MANIFEST.tsv (log $(ECO4_BUILD)/handoff.log)"; \
 	exit $$status
 
 # The frozen design alone, as release 1.1 was signed off
@@ -289,6 +304,17 @@ $(ECO3_BUILD)/$(DESIGN)_eco3_wiring.png: $(ECO3_BUILD)/6_final.def scripts/eco_w
 	python3 scripts/eco_wiring_picture.py --start $(ECO2_BUILD)/6_final.def --final $(ECO3_BUILD)/6_final.def --out $@ \
 	    --lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	        $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# The wiring that ECO 4 changed, over its cells
+eco4-image: $(ECO4_BUILD)/$(DESIGN)_eco4_wiring.png
+$(ECO4_BUILD)/$(DESIGN)_eco4_wiring.png: $(ECO4_BUILD)/6_final.def scripts/eco_wiring_picture.py
+	python3 scripts/eco_wiring_picture.py --start $(ECO3_BUILD)/6_final.def --final $(ECO4_BUILD)/6_final.def --out $@ \
+	    --lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	        $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# ECO 4's final netlist against the four times patched RTL
+eco4-equivalence:
+	BUILD=$(ECO4_BUILD) DESIGN=$(DESIGN) RTL_FILES="$(ECO4_RTL)" THREADS=$(THREADS) EQUIV_DB=$(ECO4_BUILD)/6_final.odb $(EQUIV)
 
 # ECO 3's final netlist against the thrice-patched RTL
 eco3-equivalence:
