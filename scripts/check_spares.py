@@ -1049,7 +1049,8 @@ def arguments():
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF with the spares")
     parser.add_argument("--start", required=True, help="release 1.2, or the DEF a listed change starts from")
     parser.add_argument("--lef", action="append", required=True, help="cell and SRAM LEF files")
-    parser.add_argument("--connections", help="pin moves of a metal-only change on the start DEF")
+    parser.add_argument("--connections", nargs="+",
+                        help="pin moves of metal-only changes in order; the last is the change on the start DEF")
     parser.add_argument("--revision", help="revision the tie cells read, or a source with its REVISION parameter")
     parser.add_argument("--spare-prefix", default=SPARE_PREFIX, help="prefix of the spare cells and their tie nets")
     parser.add_argument("--revision-cells",
@@ -1084,7 +1085,7 @@ def start_nets_of(path, rows):
 
 
 def check(args):
-    for path in [args.plan, args.def_path, args.start] + args.lef + ([args.connections] if args.connections else []):
+    for path in [args.plan, args.def_path, args.start] + args.lef + (args.connections or []):
         if not os.path.isfile(path):
             raise InputError(f"no file {path}")
     if args.revision_cells:
@@ -1106,7 +1107,13 @@ def check(args):
                 raise InputError(f"plan: {row['instance']}/{pin} is 'chain', which only SI and QN can be")
     # A metal-only change starts from the final database of the spares, so
     # 'was:' pins keep their start nets instead of tracing an older release.
-    moves = read_connections(args.connections) if args.connections else []
+    # Earlier changes are part of the start database, so their moves are
+    # taken into the plan before the last change is checked against it.
+    moves = []
+    for path in args.connections or []:
+        if moves:
+            rows = moved_plan(rows, moves, macros)
+        moves = read_connections(path)
     if moves:
         rows = moved_plan(rows, moves, macros)
         start_layout = read_def(args.start)
@@ -1116,7 +1123,7 @@ def check(args):
     layout = read_def(args.def_path)
     graph = Graph(layout, macros)
 
-    source = f"{args.plan} and {args.connections}" if moves else args.plan
+    source = f"{args.plan} and {' then '.join(args.connections)}" if moves else args.plan
     lines = [f"spares: {args.def_path} against {source}"]
     misses = []
 
