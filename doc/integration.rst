@@ -594,8 +594,8 @@ Each clock domain has its own reset pin, as given in the following table.
 
 Each pin drives a two-flop synchronizer whose output is the synchronous reset of its
 domain, so the domain's clock must run while the pin is low. Each synchronizer holds its
-reset for two cycles after the pin rises. At power-up both pins must be low, and ``apb_presetn``
-must fall no later than 20 ``apb_pclk`` cycles after ``rst_n`` rises, because the core
+reset for two cycles after the pin rises. At power-up ``rst_n`` must be low, and ``apb_presetn``
+must be low or fall no later than 20 ``apb_pclk`` cycles after ``rst_n`` rises, because the core
 ignores configuration requests only until its first sweep has ended (about 235 ns after
 ``rst_n`` rises). The 1,228.8 MHz grade waits 64 cycles before that sweep and ignores them
 for about 264 ns, with the same rule for ``apb_presetn``. The domains are reset independently. A reset of

@@ -379,6 +379,8 @@ is refused (section 7), from ECO 3 on.
      - 0
      - [7:0] LAST, latency of the latest read-out, saturating at 255 (section 6.1)
 
+Bits outside the fields are not stored and read 0. A COMMIT checks the stored fields.
+
 LATENCY, EVENT bit 10 and IRQ_ENABLE bit 10 were added by ECO 1, which also raised the
 revision in ID bits [7:0] from 0x00 to 0x01. ECO 2 raised it to 0x02 and made each of the
 eight bits metal-programmable (specification, section 9.5), so a later metal-only change
@@ -390,7 +392,7 @@ and bits [15:8] give the speed grade, 0x01 for 1,105.92 MHz and 0x02 for 1,228.8
 bits [15:8] alone. ID reads known from the first access after an APB reset.
 
 The bits of STATUS are given in the following table. Bits 1, 3, 4 and 5 come from the core
-through two-flop synchronizers and follow it a few APB cycles late.
+through two-flop synchronizers and follow it within three ``apb_pclk`` cycles.
 
 .. list-table:: Table 5. STATUS bits
    :header-rows: 1
@@ -469,7 +471,9 @@ cycle later.
 BLOCK_COUNT and REPETITION_COUNT show the counts of the core as of its last snapshot. A
 repetition counts when the core has checked its descriptor and kept it, ahead of its
 beats, and a code block counts when its read-out ends. The core sends a snapshot when the
-handshake is idle and an event, a count or LAST has changed since the previous one.
+handshake is idle and an event, a count or LAST has changed since the previous one. A core
+event, BLOCK_COUNT, REPETITION_COUNT or LAST reaches its register within four ``apb_pclk``
+cycles of its change when no snapshot is in flight, and within nine otherwise.
 
 An access takes two cycles with no wait state. ``apb_pready`` comes from a flop that is 0
 while the APB domain is in reset and 1 otherwise, so no transfer completes while the
@@ -490,9 +494,10 @@ This section was added by ECO 1. LAST is the latency of a code block's read-out 
 cycles. With the final beat transferred at edge t0 and ``soft_tvalid`` first 1 after edge
 t1, LAST = t1 - t0, capped at 255. The final beat is the beat that ends the final
 repetition of the block, which is beat B, or the beat with ``llr_tlast`` where that comes
-early (section 9). In the pipeline of the specification, table 4, t1 = t0 + 11, so LAST is
-11 when the final words meet no bank conflict and the final beat is taken at once. The
-testbench's ``output_latency_cycles`` is the same count.
+early (section 9). In the pipeline of the specification, table 4, t1 = t0 + 10, so LAST is
+10 when the final words meet no bank conflict, the final beat is taken at once and each
+engine takes at most one final word. It is 11 when one engine takes two final words (banks e
+and e + 4). The testbench's ``output_latency_cycles`` is the same count.
 
 The core counts LAST from the transfer of the final beat. A beat that waits in the input
 skid register keeps counting there, because the core takes its age in cycles when the
@@ -520,8 +525,8 @@ until the synchronized acknowledge has dropped. The request rises at least one c
 the COMMITTED copy was loaded. The core copies only the COMMITTED copy, which changes only
 at an accepted COMMIT and has no reset.
 
-The pending set becomes the active set at the next FIRST descriptor that is processed. If no
-set was captured since the last FIRST, the active set stays. CONFIG_WAITING is 1 from the
+The pending set becomes the active set at the next FIRST descriptor that is processed and
+kept. A discarded FIRST leaves the set waiting. If no set was captured since the last FIRST, the active set stays. CONFIG_WAITING is 1 from the
 capture until that FIRST. After each capture the core computes the starting offsets of the
 four redundancy versions in 35 cycles, counted from the capture, and a FIRST descriptor
 waits for them. The
@@ -529,8 +534,8 @@ active set serves the code block from its FIRST descriptor to the end of its rea
 
 A COMMIT checks the configuration against the limits given in the following table. An
 out-of-range configuration is not committed, the access returns ``apb_pslverr`` = 1, and
-EVENT.BAD_CONFIG is set. With NFILL = FE - FS and NP = Ncb - NFILL, the limits allow at most
-one jump among eight consecutive LLRs of a row.
+EVENT.BAD_CONFIG is set at the edge that ends its access phase. With NFILL = FE - FS and
+NP = Ncb - NFILL, the limits allow at most one jump among eight consecutive LLRs of a row.
 
 .. list-table:: Table 7. Configuration limits checked at COMMIT
    :header-rows: 1
@@ -553,9 +558,9 @@ one jump among eight consecutive LLRs of a row.
 
 A write to a read-only register is refused at all times, and some other accesses are
 refused while a commit is in progress. A refused access returns ``apb_pslverr`` = 1 in its
-access phase, sets EVENT.REFUSED and writes nothing. The cases are given in the following
-table, whose first row was added by ECO 3. CONFIG_WAITING is taken as STATUS shows it, through its
-synchronizer.
+access phase, sets EVENT.REFUSED at the edge that ends its access phase and writes
+nothing. The cases are given in the following table, whose first row was added by ECO 3.
+CONFIG_WAITING is taken as STATUS shows it, through its synchronizer.
 
 .. list-table:: Table 8. Refused accesses
    :header-rows: 1
@@ -716,8 +721,9 @@ The other malformed cases and their outcomes are given in the following table.
      - Outcome
    * - FIRST = 1 while a code block is open (its final repetition never came)
      - ABANDONED
-     - The words already accepted for the open block are applied, a clear sweep of 256
-       cycles runs, and the new block starts. Nothing is read out for the abandoned
+     - The words already accepted for the open block are applied. Repetitions of the open
+       block kept before the FIRST take all their beats and are applied before the sweep. A
+       clear sweep of 256 cycles runs, and the new block starts. Nothing is read out for the abandoned
        block, and LATENCY is unchanged. ``llr_tready`` and ``desc_ready`` are 0 during the
        sweep, and CORE_READY stays 1.
    * - ``llr_tlast`` on a beat before beat B
@@ -735,10 +741,10 @@ The other malformed cases and their outcomes are given in the following table.
 10 Resets
 =========
 
-Each reset pin must be held low for at least two cycles of its own clock. At power-up both
-pins must be low, and ``apb_presetn`` must fall no later than 20 ``apb_pclk`` cycles after
-``rst_n`` rises. The core captures no configuration until three cycles after the sweep that
-follows its reset, and acknowledges an earlier request without a capture, so a request that
+Each reset pin must be held low for at least two cycles of its own clock. At power-up
+``rst_n`` must be low, and ``apb_presetn`` must be low or fall no later than 20 ``apb_pclk``
+cycles after ``rst_n`` rises. The core captures no configuration until three cycles after
+the sweep that follows its reset, and acknowledges an earlier request without a capture, so a request that
 the APB side raises from its power-up state before its reset acts is not taken. A COMMIT
 accepted during that sweep is acknowledged the same way, and its set is captured by the
 recapture after the sweep (section 7). On the 1,228.8 MHz grade the core waits 64 cycles

@@ -269,7 +269,9 @@ Stage B writes the row words and contains only multiplexers. The dispatch grant 
 registered, so arbitration and the wide word multiplexers in front of the engines fall in
 separate cycles. The stages from the final LLR beat to the first soft-bit beat are given in
 the following table, for final words that meet no bank conflict. The final words meet no
-bank conflict when no two of the words completed by the final beat fall in one bank.
+bank conflict when no two of the words that are complete but not yet applied when the final
+beat is taken, those completed at that edge and the final beat's own words among them, fall
+in one bank.
 
 .. list-table:: Table 4. Latency from the final LLR beat to the first soft bit
    :header-rows: 1
@@ -282,67 +284,63 @@ bank conflict when no two of the words completed by the final beat fall in one b
      - ``llr_input``
      - the final beat is in the input skid register
    * - 2
-     - ``llr_weight``, ``row_tracker``
-     - weighting register and lane information (stage A)
+     - ``llr_weight``, ``row_tracker``, ``drm_crossbar``
+     - weighting register and lane information (stage A), row words written, final words
+       complete at the end of the cycle (stage B)
    * - 3
-     - ``drm_crossbar``
-     - row words written, final words complete at the end of the cycle (stage B)
-   * - 4
      - ``engine_dispatch``
      - arbitration, grant register loaded
-   * - 5
+   * - 4
      - ``engine_dispatch``, ``combine_engine``
      - word selected, engine register and bank-port read register loaded
-   * - 6
+   * - 5
      - ``bank_port``
      - read held at the SRAM, read at the end of the cycle
-   * - 7
+   * - 6
      - ``combine_engine``
      - read data, forwarding, saturating add, bank-port write register loaded
-   * - 8
+   * - 7
      - ``bank_port``, ``core_ctrl``
      - write held at the SRAM, engines empty, read-out started
-   * - 9
+   * - 8
      - ``buffer_reader``
      - first read issued, bank-port read register loaded
-   * - 10
+   * - 9
      - ``bank_port``
      - first read of the reader held at the SRAM
-   * - 11
+   * - 10
      - ``buffer_reader``
      - read data, filler substitution
-   * - 12
+   * - 11
      - ``buffer_reader``
      - output register, ``soft_tvalid`` high
 
 Cycle 1 follows the edge at which the final beat is transferred, and ``soft_tvalid`` is
-first sampled high at the end of cycle 12. This leaves four cycles of margin against the
+first sampled high at the end of cycle 11. This leaves five cycles of margin against the
 budget of 16. The word held in the grant register counts as engine busy, so the read-out
 cannot start while a granted word is still on its way to an engine.
 
 The testbench reports the figure as ``output_latency_cycles``, taken over the code blocks
 whose final words meet no bank conflict, and prints the worst case over all blocks beside
 it. The case generator marks every LAST descriptor whose final beat puts two words in one
-bank. The figure measures 9 to 14 cycles. The worst case is 23 cycles, when the final
-words of the eight aligned rows of a 256QAM repetition all fall in one bank. That bank's
-single-port SRAM then takes eight reads and eight writes, 16 cycles by themselves, before
-the read-out can start.
+bank. The figure measures 9 to 14 cycles. With a bank conflict LAST has no bound below its
+saturation at 255.
 
 ECO 1 makes the latency of each read-out visible as LATENCY.LAST, with the event LATE when
-it is over 16 (interface specification, section 6.1). The field is sized from the
-longest latency that the design can reach. Without waiting at the input, the latency is
-the pipeline of table 4 and the bank-conflict delay, at most 23 cycles. The final beat can
-also wait in the input skid register: for its descriptor, which may come any time later,
-or, in a block of one beat, behind the read-out of the block before, which takes ceil(Ncb /
-16) cycles and any number more while ``soft_tready`` is 0. No bound exists, so LAST
-saturates, in 8 bits at 255, which is more than ten times the pipeline's worst case. Each entry of
-the LLR skid register counts the age of its beat up to 255 (``llr_age0``, ``llr_age1``),
-and ``core_ctrl`` starts its count at that age plus 1 when the tracker takes the beat that
-ends the final repetition. The count runs until the read-out has started and adds the three
-cycles of the reader's pipeline, so LAST = 11 in the case of table 4. Those three cycles
-hold only with an empty output buffer, so the read-out also waits until the reader has been
-idle for a cycle, which costs nothing unless ``soft_tready`` has held words of the previous
-block at the port.
+it is over 16 (interface specification, section 6.1). The field is sized from the longest
+latency that the design can reach. Without waiting at the input, the latency is the
+pipeline of table 4 and the bank-conflict delay. The final beat can also wait in the input
+skid register: for its descriptor, which may come any time later, or, in a block of one
+beat, behind the read-out of the block before, which takes ceil(Ncb / 16) cycles and any
+number more while ``soft_tready`` is 0. No bound exists, so LAST saturates, in 8 bits at
+255. Each entry of the LLR skid register counts the age of its beat up to 255
+(``llr_age0``, ``llr_age1``), and ``core_ctrl`` starts its count at that age plus 1 when
+the tracker takes the beat that ends the final repetition. The count runs until the
+read-out has started and adds the three cycles of the reader's pipeline, so LAST = 10 in
+the case of table 4, with at most one final word on each engine, and 11 when one engine
+takes two final words (banks e and e + 4). Those three cycles hold only with an empty
+output buffer, so the read-out also waits until the reader has been idle for a cycle, which
+costs nothing unless ``soft_tready`` has held words of the previous block at the port.
 
 4 Memories and ordering
 =======================
@@ -551,9 +549,10 @@ descriptor is taken from the queue, so the unit keeps up with back-to-back repet
 The throughput figure ``llr_words_per_kcycle`` counts accepted beats per thousand cycles
 from the first beat of a code block's first repetition to the last beat of its final
 repetition, and any gap between repetitions counts against it. The read-out between code
-blocks is not counted. Its length is stated in the interface specification, section 5.
-The run ``test=workload`` gives 995 at four engines, against the target of 990 (Engine
-count after the first synthesis, table 1).
+blocks is not counted, and its length is stated in the interface specification, section 5.
+When that first beat enters the input buffers during the previous read-out, the window
+starts when that read-out ends. The run ``test=workload`` gives 995 at four engines,
+against the target of 990 (Engine count after the first synthesis, table 1).
 
 The cycle model of the row registers and engines (``model/throughput_model.py``) checks the
 slot count apart from the RTL. It feeds one beat a cycle, stalls a beat when a row lacks
@@ -1204,7 +1203,7 @@ table.
      - one input word a cycle
      - ``llr_words_per_kcycle`` of ``test=workload``, at least 990
    * - Final LLR to first soft bit, no bank conflict
-     - 16 cycles (12 designed)
+     - 16 cycles (11 designed)
      - ``output_latency_cycles`` of the testbench
    * - Cells
      - about 50,000 placed
@@ -1683,7 +1682,7 @@ No register stage is added on the path from the final beat to the first soft bit
 latency stays that of section 3 and the bench figure ``output_latency_cycles`` is
 unchanged. The engines, dispatch and reader keep their stages, one word is accepted a
 cycle, and throughput in words per thousand cycles is that of the first grade. In time,
-the latency is 813.8 ps a cycle, 9.8 ns for 12 cycles.
+the latency is 813.8 ps a cycle, 9.0 ns for 11 cycles.
 
 11.3 Forwarding window
 ----------------------
