@@ -6,18 +6,18 @@
 # proofs run beside the others at their own four jobs, from the patched
 # copies made once ahead of both lanes, so that no lane remakes them under the
 # other. The RTL and layout gates run on the 1,228.8 MHz grade, whose sources
-# change. Release 1.4 keeps its bench (ECO 3's copy holds the patches of ECO 1
-# and ECO 2 too). The frozen design's own RTL and placement gates left CI for
+# change. Release 1.5 keeps its bench (ECO 4's copy holds the patches of ECO 1
+# to ECO 3 too). The frozen design's own RTL and placement gates left CI for
 # the grade's, since its sources no longer change and the release run
-# rebuilds releases 1.1 to 1.4 to their hashes.
+# rebuilds releases 1.1 to 1.4 to their hashes before it applies ECO 4.
 CI_STEPS       := model-test cases-current grade-check-bench grade-test-check-bench grade-bench-signoff \
-                  eco3-cases-current eco3-bench grade-powerup grade-test-powerup grade-engine-bench \
+                  eco4-cases-current eco4-bench grade-powerup grade-test-powerup grade-engine-bench \
                   grade-test-engine-bench grade-place grade-check-place grade-test-check-place \
                   grade-check-bump-sources test-check-bump-sources grade-check-floorplan test-check-floorplan \
                   grade-test-check-lef grade-equivalence grade-early
 CI_PROOF_STEPS := mutant-proofs test-mutant-proofs
 
-.PHONY: ci eco3-cases-current eco3-bench model-test cases-current bench-signoff check-place test-check-place
+.PHONY: ci eco4-cases-current eco4-bench model-test cases-current bench-signoff check-place test-check-place
 
 # One lane of steps; the summary line goes to the file given
 define ci_lane
@@ -38,9 +38,9 @@ endef
 ci:
 	@mkdir -p $(BUILD)
 	@rm -f $(BUILD)/ci_main.result $(BUILD)/ci_proofs.result $(BUILD)/ci_proofs.log
-	@$(MAKE) --no-print-directory eco1-source eco2-source eco3-source > /dev/null || echo "0 1 eco-sources" > $(BUILD)/ci_proofs.result
+	@$(MAKE) --no-print-directory eco1-source eco2-source eco3-source eco4-source > /dev/null || echo "0 1 eco-sources" > $(BUILD)/ci_proofs.result
 	@if [ ! -f $(BUILD)/ci_proofs.result ]; then \
-	    ( $(call ci_lane,$(CI_PROOF_STEPS),-o $(ECO_SRC)/design.json -o $(ECO2_SRC)/design.json -o $(ECO3_SRC)/design.json,$(BUILD)/ci_proofs.result) ) \
+	    ( $(call ci_lane,$(CI_PROOF_STEPS),-o $(ECO_SRC)/design.json -o $(ECO2_SRC)/design.json -o $(ECO3_SRC)/design.json -o $(ECO4_SRC)/design.json,$(BUILD)/ci_proofs.result) ) \
 	        > $(BUILD)/ci_proofs.log 2>&1 & \
 	fi; \
 	$(call ci_lane,$(CI_STEPS),,$(BUILD)/ci_main.result); \
@@ -81,20 +81,21 @@ bench-signoff:
 	    --out build/signoff/$(DESIGN).bench
 
 # ----------------------------------------------------------------------------
-# ECO 3 on its patched copy
+# ECO 4 on its patched copy
 # ----------------------------------------------------------------------------
 # The copy's case files are what its generator writes, and its bench passes
-# on the thrice-patched RTL. The groups of ECO 1 and ECO 2 left CI for these.
-eco3-cases-current: eco3-source
-	rm -rf $(BUILD)/eco3_cases
-	python3 $(ECO3_SRC)/model/generate_cases.py $(BUILD)/eco3_cases > /dev/null
-	@for file in $(ECO3_SRC)/tests/cases/*.mem; do \
-	    cmp -s $$file $(BUILD)/eco3_cases/$$(basename $$file) || { echo "$$file is not what the generator writes"; exit 1; }; \
+# on the four times patched RTL. The groups of the earlier ECOs left CI for
+# these.
+eco4-cases-current: eco4-source
+	rm -rf $(BUILD)/eco4_cases
+	python3 $(ECO4_SRC)/model/generate_cases.py $(BUILD)/eco4_cases > /dev/null
+	@for file in $(ECO4_SRC)/tests/cases/*.mem; do \
+	    cmp -s $$file $(BUILD)/eco4_cases/$$(basename $$file) || { echo "$$file is not what the generator writes"; exit 1; }; \
 	done
 	@echo "every case file of the patched copy is current"
 
-eco3-bench: eco3-source
-	signoff run $(ECO3_CONFIG) -j $(THREADS) --only design,bench --out $(ECO3_SIGNOFF).bench
+eco4-bench: eco4-source
+	signoff run $(ECO4_CONFIG) -j $(THREADS) --only design,bench --out $(ECO4_SIGNOFF).bench
 
 # ----------------------------------------------------------------------------
 # Placement gate

@@ -94,9 +94,11 @@ grade-test-check-bench:
 # ----------------------------------------------------------------------------
 # Gates of every landing
 # ----------------------------------------------------------------------------
-# The sign-off groups that need only the sources, on the grade's RTL and bench
+# The sign-off groups that need only the sources, on the grade's RTL and
+# bench. The mutant group takes about 17 minutes, most of the time CI aims
+# at, so it runs in the grade's whole sign-off and not here.
 grade-bench-signoff: grade-source
-	signoff run $(GRADE_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	signoff run $(GRADE_CONFIG) -j $(THREADS) --only lock,design,bench,coverage \
 	    --out build/signoff/harq_combiner_1229.bench
 
 # Constraints and taps of the grade's placement
