@@ -201,5 +201,30 @@ swap_scan_flops
 # ----------------------------------------------------------------------------
 source flow/pdn.tcl
 
+# ----------------------------------------------------------------------------
+# Revision bits
+# ----------------------------------------------------------------------------
+# Repair folds an inverter on a tie cell into a tie cell of the other level,
+# which would leave the ID bit off the cells that a metal change flips. Each
+# bit's net and the gates that synthesis put on it are kept as written.
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match {u_apb_regs.u_revision.g_bit*} [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+            continue
+        }
+        $net setDoNotTouch 1
+        foreach load [$net getITerms] {
+            [$load getInst] setDoNotTouch 1
+            incr kept
+        }
+    }
+}
+puts "floorplan: $kept cells on the revision bit nets kept from repair"
+
 write_stage 2_floorplan
 report_design_area
