@@ -80,11 +80,16 @@ e03d branch to drive uncommitted  ECO route           --        --          --  
 e03e six pins, M4    uncommitted  ECO final           --        --          --        --                 0      --
 e03 ECO 3            4c7328c      sign-off part       +16.65    --          8.26      --                 0      --
 s14 release 1.4      db10c01      sign-off (OPEN)     +16.65    --          8.26      --                 0      --
+e04a nearest pins    uncommitted  ECO route (failed)  --        --          --        --                 --     --
+e04b one pin shut    uncommitted  ECO route (failed)  --        --          --        --                 8      --
+e04 ECO 4            c31049c      sign-off (FAIL)     +16.65    --          8.26      --                 0      --
 h01 grade trial      a118767      placement           -52.19    -421.18     -12.52    --                 --     21555
 h02 grade RTL fixes  1b2a155      placement           -21.58    -67.45      -12.15    --                 --     --
 h03 grade outline    e3874a9      threshold (failed)  +1.1      0.00        --        --                 0      --
 h04 grade full pass  2ae9380      final               0.00      0.00        7.03      --                 0      22315
 h05 grade spares     8e749b8      final               -0.12     -0.27       10.03     --                 0      22472
+h06a grade mends     uncommitted  spares (failed)     --        --          --        --                 --     --
+h06 grade mends      e135453      final               +4.88     0.00        8.75      --                 0      --
 ===================  ===========  ==================  ========  ==========  ========  =================  =====  ============
 
 The h runs are those of the 1,228.8 MHz grade, at 813.8 ps. Their setup and hold come from
@@ -161,9 +166,14 @@ Records:
 - ``s14_release.rst``: the release sign-off of 1.4 from a clean clone, with releases 1.1 to
   1.3 rebuilt to their hashes, the own checks with the mask list, the hand-off and the
   release verdict.
+- ``e04_eco4.rst``: ECO 4, the metal-only mends of the configuration handshake on the
+  release 1.4 database, the runs of its route step, the changed wiring
+  (``e04_eco4_wiring.png``), the frozen check and masks, the timing of the changed nets and
+  the sign-off and own checks on its database (e04a, e04b, e04).
 - ``h01_grade_1229.rst``: the 1,228.8 MHz grade from its trial placement with release
   1.4's RTL, through the RTL fixes by failing class, its own outline and the first full
-  passes to the sign-off of h05 (``h05_final.png``), and its RTL freeze (h01 to h05).
+  passes to the sign-off of h05 (``h05_final.png``), its RTL freeze, and the layout of
+  the handshake mends with the sign-off's timing groups (h01 to h06).
 
 The placed block of r00 and r05 and the routed blocks of f05 and s14 are shown in
 ``r00_place.png``, ``r05_place.png``, ``f05_final.png`` and ``final.png``. Sign-off

@@ -176,3 +176,65 @@ the same ``6_final.def`` (``e813f52c944f9dc4...``), so the grade's database repe
 group's 48 spare flops were not grouped one by one as release 1.3's were. DRC ran on the
 default draw of windows only. The SRAM views are typical only, so every figure that rests
 on them is an estimate.
+
+8. The handshake mends (h06)
+----------------------------
+
+The grade's RTL takes the two mends of ECO 4: the four status synchronizers of the register
+file take no APB reset, and an abandoning FIRST keeps the set it had when ABANDONED was
+raised. Its bench is ECO 4's with the grade's ID, so it carries the handshake tests, which
+fail on the grade's RTL before the mend and pass after it.
+
+The first build of the mended RTL stopped in the spare stage:
+
+.. code-block:: text
+
+   spares: 1 pins of the read path put back on their revision bit nets
+   Error: spares.tcl, 126 spares: neither tie cell of revision bit 1 drives a load
+
+Synthesis now reads five revision bits (1, 3, 5, 6 and 7) through an inverter, and the
+placement's repair folded each inverter and its tie-low cell into a tie-high cell, so the
+bit no longer came from the cells that a metal change flips. The grade's floorplan stage
+now marks each bit's net and the 17 cells on those nets as kept from repair, and the second
+build ran to the end at 8 threads:
+
+.. code-block:: text
+
+   floorplan: 17 cells on the revision bit nets kept from repair
+   spares: 0 pins of the read path put back on their revision bit nets
+   spares: 8 bit cells created, revision 0x00 read from the tie cells
+   [INFO DRT-0199]   Number of violations = 0.
+
+The flow's final report gives setup +4.88 ps and hold +8.75 ps. The sign-off's timing
+groups alone ran on it (``signoff run signoff/harq_combiner_1229.toml --only
+slack,clocks,electrical``), and both modes now meet setup:
+
+.. list-table:: Table 5. Timing of h05 and h06 (sign-off, SS)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - h05
+     - h06
+   * - Setup, functional mode
+     - -10.5 ps
+     - +2.3 ps
+   * - Setup, scan shift
+     - -78.8 ps
+     - +65.5 ps
+   * - Hold, worst corner
+     - +9.9 ps
+     - +8.2 ps
+   * - clocks and electrical groups
+     - pass
+     - pass
+
+The worst shift path is still ``rst_n`` through the reset bypass, now to
+``u_buffer_reader.head_data[47]``. The gain was not traced to one cause: the netlist and
+the placement both changed with the RTL, and the layout still times the functional mode
+only. The two slack rows of the pending list were removed, since nothing fails under them.
+The final DEF of h06 has the hash ``08a7a04139aff49b...``.
+
+The rest of the sign-off and the own checks (clock tree, spares, revision, power and IR)
+were not run on h06, so the grade's figures for them are those of h05, on the RTL before
+the mends.
