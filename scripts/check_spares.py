@@ -1110,10 +1110,12 @@ def check(args):
     # Earlier changes are part of the start database, so their moves are
     # taken into the plan before the last change is checked against it.
     moves = []
+    all_moves = []
     for path in args.connections or []:
         if moves:
             rows = moved_plan(rows, moves, macros)
         moves = read_connections(path)
+        all_moves.extend(moves)
     if moves:
         rows = moved_plan(rows, moves, macros)
         start_layout = read_def(args.start)
@@ -1150,7 +1152,7 @@ def check(args):
     group("threshold", *check_threshold(layout, rows, args.spare_prefix, bit_cells))
 
     if moves:
-        lines.extend(unused_spares(graph, rows, moves, args.spare_prefix))
+        lines.extend(unused_spares(graph, rows, all_moves, args.spare_prefix))
     lines.extend(misses)
     lines.append("SPARES PASS" if not misses else f"SPARES FAIL: {len(misses)} misses")
     check_report.write(args.out, lines)
