@@ -11,10 +11,10 @@ gds = "build/harq_combiner_eco4/6_final.gds"
 # The start is the routed, filled database of release 1.4. ECO 4 is a
 # metal-only change: every cell keeps its place, size and orientation, fill
 # included. The router was held to M2 and M3, and its vias to V1 and V2; the
-# pads of V1 lie on M1. Five of the nets that lose a pin (two reset nets, a
-# clock leaf of the modulo register and revision bits 1 and 2) had wiring on
-# M4 or M5, which goes with their old route, so V3 to M5 change as well and
-# V5 is the lowest layer held.
+# pads of V1 lie on M1. Three of the nets that lose a pin (the two reset
+# nets and a clock leaf of the modulo register) had wiring on M4 or M5, which
+# goes with their old route, so V3 to M5 change as well and V5 is the lowest
+# layer held.
 [frozen]
 start = "build/harq_combiner_eco3/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
@@ -23,20 +23,20 @@ except = ["eco2_spare_c05_flop0"]
 reason = "the spare flop that holds the abandon choice moves from a leaf of the modulo register's gated clock to a leaf of the descriptor unit's clock, the clock of the waiting flag beside it"
 
 # The ECO's own targets, from the plan. The count takes only cells with a
-# connected pin, so the revision's change from 0x03 to 0x04 reads as three
-# cells added (eco2_revision_low0, low1 and high2) and three removed
-# (eco2_revision_high0, high1 and low2), although all six stand in the base
-# layers of release 1.3. The seven spares used (eco2_spare_c05_flop0, inv0,
-# inv1, inv2, ao320, ao321 and ao210) were connected before, to their
-# cluster's tie nets and, for the flop, to a clock leaf. The plan reroutes 23
-# nets: 6 new, 11 that lose a pin and 6 that only gain a branch.
+# connected pin, so the revision's change from 0x03 to 0x0B reads as one cell
+# added (eco2_revision_high3) and one removed (eco2_revision_low3), although
+# both stand in the base layers of release 1.3. The seven spares used
+# (eco2_spare_c05_flop0, inv0, inv1, inv2, ao320, ao321 and ao210) were
+# connected before, to their cluster's tie nets and, for the flop, to a clock
+# leaf. The plan reroutes 21 nets: 6 new, 9 that lose a pin and 6 that only
+# gain a branch.
 [[goal]]
 figure = "cells_added"
-max = 3
+max = 1
 
 [[goal]]
 figure = "cells_removed"
-max = 3
+max = 1
 
 [[goal]]
 figure = "cells_moved"
@@ -48,7 +48,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 23
+max = 21
 
 # hand-off views of ECO 4, held to the ones rebuilt from its database
 [[rebuilt]]

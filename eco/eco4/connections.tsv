@@ -40,9 +40,5 @@ eco2_spare_c05_ao321	B1	eco2_spare_c05_tie1_net	_050972_
 eco2_spare_c05_ao321	B2	eco2_spare_c05_tie1_net	_050972_
 eco2_spare_c05_ao321	Y	-	eco4_waiting_next
 u_desc_unit.waiting_flag$_SDFFE_PP0P_	D	_050972_	eco4_waiting_next
-eco2_revision_high0	H	eco2_revision_bit0	-
-eco2_revision_low0	L	-	eco2_revision_bit0
-eco2_revision_high1	H	eco2_revision_bit1	-
-eco2_revision_low1	L	-	eco2_revision_bit1
-eco2_revision_low2	L	eco2_revision_bit2	-
-eco2_revision_high2	H	-	eco2_revision_bit2
+eco2_revision_low3	L	eco2_revision_bit3	-
+eco2_revision_high3	H	-	eco2_revision_bit3

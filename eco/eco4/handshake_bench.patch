@@ -6,7 +6,7 @@ diff -ruN a/tb/harq_combiner_tb.sv b/tb/harq_combiner_tb.sv
    localparam logic [11:0] ADDRESS_LATENCY          = 12'h030;
  
 -  localparam logic [31:0] ID_VALUE         = 32'h4851_0103;
-+  localparam logic [31:0] ID_VALUE         = 32'h4851_0104;
++  localparam logic [31:0] ID_VALUE         = 32'h4851_010B;
    localparam logic [31:0] LIFT_SIZE_RESET  = 32'd384;
    localparam logic [31:0] NCB_RESET        = 32'd25344;
  

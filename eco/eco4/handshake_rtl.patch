@@ -99,7 +99,7 @@ diff -ruN a/rtl/revision_id.v b/rtl/revision_id.v
  
  module revision_id #(
 -    parameter [7:0] REVISION = 8'h03
-+    parameter [7:0] REVISION = 8'h04
++    parameter [7:0] REVISION = 8'h0B
  ) (
      output [7:0] revision
  );

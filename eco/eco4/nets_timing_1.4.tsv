@@ -108,18 +108,10 @@ clknet_leaf_13__014345_	u_desc_unit.no_first_pulse$_SDFF_PP0_/CLK	input	slow	122
 clknet_leaf_13__014345_	u_desc_unit.no_first_pulse$_SDFF_PP0_/CLK	input	fast	483.26	24.67	18.34	3.050
 clknet_leaf_13__014345_	u_desc_unit.waiting_flag$_SDFFE_PP0P_/CLK	input	slow	393.47	62.2	18.34	2.629
 clknet_leaf_13__014345_	u_desc_unit.waiting_flag$_SDFFE_PP0P_/CLK	input	fast	632.41	19.15	18.34	3.050
-eco2_revision_bit0	eco2_revision_mux0/A2	input	slow	-	-	0.18	0.690
-eco2_revision_bit0	eco2_revision_mux0/A2	input	fast	-	-	0.18	0.744
-eco2_revision_bit0	eco2_revision_high0/H	output	slow	-	-	0.00	0.690
-eco2_revision_bit0	eco2_revision_high0/H	output	fast	-	-	0.00	0.744
-eco2_revision_bit1	eco2_revision_mux1/A2	input	slow	-	-	0.23	0.606
-eco2_revision_bit1	eco2_revision_mux1/A2	input	fast	-	-	0.23	0.660
-eco2_revision_bit1	eco2_revision_high1/H	output	slow	-	-	0.00	0.606
-eco2_revision_bit1	eco2_revision_high1/H	output	fast	-	-	0.00	0.660
-eco2_revision_bit2	eco2_revision_mux2/A2	input	slow	-	-	0.27	0.739
-eco2_revision_bit2	eco2_revision_mux2/A2	input	fast	-	-	0.27	0.792
-eco2_revision_bit2	eco2_revision_low2/L	output	slow	-	-	0.00	0.739
-eco2_revision_bit2	eco2_revision_low2/L	output	fast	-	-	0.00	0.792
+eco2_revision_bit3	eco2_revision_mux3/A2	input	slow	-	-	0.17	0.675
+eco2_revision_bit3	eco2_revision_mux3/A2	input	fast	-	-	0.17	0.729
+eco2_revision_bit3	eco2_revision_low3/L	output	slow	-	-	0.00	0.675
+eco2_revision_bit3	eco2_revision_low3/L	output	fast	-	-	0.00	0.729
 eco2_spare_c02_tie0_net	eco2_spare_c02_inv0/A	input	slow	-	-	1.93	5.609
 eco2_spare_c02_tie0_net	eco2_spare_c02_inv0/A	input	fast	-	-	1.93	6.578
 eco2_spare_c02_tie0_net	eco2_spare_c02_inv1/A	input	slow	-	-	1.95	5.609

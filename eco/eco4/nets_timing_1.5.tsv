@@ -15,34 +15,34 @@ _012609_	eco2_spare_c05_ao210/A1	input	fast	598.11	133.5	89.59	4.446
 _012609_	eco2_spare_c05_ao210/A2	input	slow	326.18	273.2	89.59	3.974
 _012609_	eco2_spare_c05_ao210/A2	input	fast	599.87	132.75	89.59	4.446
 _039370_	_085405_/B	input	slow	9615.68	228.82	73.58	10.646
-_039370_	_085405_/B	input	fast	9801.69	98.73	73.58	11.336
+_039370_	_085405_/B	input	fast	9801.69	98.72	73.58	11.336
 _039370_	_085398_/B	input	slow	9615.34	229.22	73.56	10.646
 _039370_	_085398_/B	input	fast	9801.62	98.77	73.56	11.336
 _039370_	_085307_/B	input	slow	9584.85	238.21	73.40	10.646
 _039370_	_085307_/B	input	fast	9789.21	109.59	73.40	11.336
-_039370_	_085306_/B	input	slow	9584.61	238.42	73.40	10.646
-_039370_	_085306_/B	input	fast	9789.1	109.7	73.40	11.336
-_039370_	_085293_/A	input	slow	9490.95	345.98	73.55	10.646
+_039370_	_085306_/B	input	slow	9584.62	238.42	73.40	10.646
+_039370_	_085306_/B	input	fast	9789.1	109.69	73.40	11.336
+_039370_	_085293_/A	input	slow	9490.96	345.98	73.55	10.646
 _039370_	_085293_/A	input	fast	9743.13	162.76	73.55	11.336
 _039370_	_084375_/B	input	slow	9584.88	238.79	73.37	10.646
 _039370_	_084375_/B	input	fast	9788.86	110.49	73.37	11.336
-_039370_	_084359_/B	input	slow	9578.8	242.25	73.38	10.646
-_039370_	_084359_/B	input	fast	9785.71	112.53	73.38	11.336
+_039370_	_084359_/B	input	slow	9578.81	242.25	73.38	10.646
+_039370_	_084359_/B	input	fast	9785.72	112.53	73.38	11.336
 _039370_	_084358_/B	input	slow	9582.97	241.76	73.40	10.646
 _039370_	_084358_/B	input	fast	9787.46	113.04	73.40	11.336
-_039370_	_084301_/B	input	slow	9503.63	334.0	73.22	10.646
+_039370_	_084301_/B	input	slow	9503.64	334.0	73.22	10.646
 _039370_	_084301_/B	input	fast	9750.99	154.51	73.22	11.336
-_039370_	_084299_/B	input	slow	9502.94	334.34	73.22	10.646
+_039370_	_084299_/B	input	slow	9502.95	334.34	73.22	10.646
 _039370_	_084299_/B	input	fast	9750.81	154.62	73.22	11.336
 _039370_	_084297_/B	input	slow	9504.08	333.49	73.20	10.646
 _039370_	_084297_/B	input	fast	9751.36	154.06	73.20	11.336
-_039370_	_084274_/Y	output	slow	9490.95	228.82	73.16	10.646
-_039370_	_084274_/Y	output	fast	9743.13	98.73	73.16	11.336
-_039374_	_084278_/Y	output	slow	9240.66	377.83	47.31	1.821
+_039370_	_084274_/Y	output	slow	9490.96	228.82	73.16	10.646
+_039370_	_084274_/Y	output	fast	9743.13	98.72	73.16	11.336
+_039374_	_084278_/Y	output	slow	9240.66	377.82	47.31	1.821
 _039374_	_084278_/Y	output	fast	9615.24	174.12	47.31	2.025
-_039374_	_085407_/A	input	slow	9422.71	377.83	47.31	1.821
+_039374_	_085407_/A	input	slow	9422.71	377.82	47.31	1.821
 _039374_	_085407_/A	input	fast	9708.19	174.12	47.31	2.025
-_039374_	load_slew34403/A	input	slow	9240.66	444.25	47.31	1.821
+_039374_	load_slew34403/A	input	slow	9240.66	444.24	47.31	1.821
 _039374_	load_slew34403/A	input	fast	9615.24	206.22	47.31	2.025
 _047063_	_091589_/Y	output	slow	129.69	182.4	34.01	4.229
 _047063_	_091589_/Y	output	fast	480.03	82.85	34.01	4.361
@@ -106,18 +106,10 @@ clknet_leaf_13__014345_	u_desc_unit.waiting_flag$_SDFFE_PP0P_/CLK	input	slow	323
 clknet_leaf_13__014345_	u_desc_unit.waiting_flag$_SDFFE_PP0P_/CLK	input	fast	598.11	26.82	23.02	4.515
 clknet_leaf_13__014345_	eco2_spare_c05_flop0/CLK	input	slow	328.06	91.74	23.07	4.010
 clknet_leaf_13__014345_	eco2_spare_c05_flop0/CLK	input	fast	600.12	20.53	23.07	4.515
-eco2_revision_bit0	eco2_revision_mux0/A2	input	slow	-	-	0.20	0.765
-eco2_revision_bit0	eco2_revision_mux0/A2	input	fast	-	-	0.20	0.819
-eco2_revision_bit0	eco2_revision_low0/L	output	slow	-	-	0.00	0.765
-eco2_revision_bit0	eco2_revision_low0/L	output	fast	-	-	0.00	0.819
-eco2_revision_bit1	eco2_revision_mux1/A2	input	slow	-	-	0.15	0.623
-eco2_revision_bit1	eco2_revision_mux1/A2	input	fast	-	-	0.15	0.677
-eco2_revision_bit1	eco2_revision_low1/L	output	slow	-	-	0.00	0.623
-eco2_revision_bit1	eco2_revision_low1/L	output	fast	-	-	0.00	0.677
-eco2_revision_bit2	eco2_revision_mux2/A2	input	slow	-	-	0.41	0.965
-eco2_revision_bit2	eco2_revision_mux2/A2	input	fast	-	-	0.41	1.018
-eco2_revision_bit2	eco2_revision_high2/H	output	slow	-	-	0.00	0.965
-eco2_revision_bit2	eco2_revision_high2/H	output	fast	-	-	0.00	1.018
+eco2_revision_bit3	eco2_revision_mux3/A2	input	slow	-	-	0.17	0.640
+eco2_revision_bit3	eco2_revision_mux3/A2	input	fast	-	-	0.17	0.694
+eco2_revision_bit3	eco2_revision_high3/H	output	slow	-	-	0.00	0.640
+eco2_revision_bit3	eco2_revision_high3/H	output	fast	-	-	0.00	0.694
 eco2_spare_c02_tie0_net	eco2_spare_c02_inv0/A	input	slow	-	-	2.96	9.590
 eco2_spare_c02_tie0_net	eco2_spare_c02_inv0/A	input	fast	-	-	2.96	10.751
 eco2_spare_c02_tie0_net	eco2_spare_c02_inv1/A	input	slow	-	-	2.98	9.590
@@ -238,37 +230,37 @@ eco4_waiting_next	eco2_spare_c05_ao321/Y	output	slow	101.69	137.47	32.82	1.425
 eco4_waiting_next	eco2_spare_c05_ao321/Y	output	fast	464.45	60.0	32.82	1.516
 eco4_waiting_next	u_desc_unit.waiting_flag$_SDFFE_PP0P_/D	input	slow	101.69	137.47	32.83	1.425
 eco4_waiting_next	u_desc_unit.waiting_flag$_SDFFE_PP0P_/D	input	fast	464.45	60.0	32.83	1.516
-net34403	load_slew34403/Y	output	slow	9240.66	444.25	72.91	12.626
+net34403	load_slew34403/Y	output	slow	9240.66	444.24	72.91	12.626
 net34403	load_slew34403/Y	output	fast	9615.24	206.22	72.91	14.548
-net34403	_084381_/A	input	slow	9337.27	445.33	72.94	12.626
+net34403	_084381_/A	input	slow	9337.28	445.32	72.94	12.626
 net34403	_084381_/A	input	fast	9666.04	206.49	72.94	14.548
 net34403	_084279_/A	input	slow	9240.66	517.12	74.01	12.626
-net34403	_084279_/A	input	fast	9615.24	244.21	74.01	14.548
+net34403	_084279_/A	input	fast	9615.24	244.2	74.01	14.548
 net34403	_084371_/A	input	slow	9335.75	446.31	73.92	12.626
 net34403	_084371_/A	input	fast	9662.0	209.68	73.92	14.548
-net34403	_084372_/A	input	slow	9333.25	447.9	74.94	12.626
+net34403	_084372_/A	input	slow	9333.26	447.89	74.94	12.626
 net34403	_084372_/A	input	fast	9659.91	210.69	74.94	14.548
-net34403	_084373_/A	input	slow	9332.51	448.31	75.09	12.626
-net34403	_084373_/A	input	fast	9659.47	210.87	75.09	14.548
-net34403	_084382_/A	input	slow	9338.24	444.54	73.15	12.626
-net34403	_084382_/A	input	fast	9665.22	206.8	73.15	14.548
-net34403	_084390_/A	input	slow	9333.27	447.74	74.79	12.626
+net34403	_084373_/A	input	slow	9332.52	448.31	75.09	12.626
+net34403	_084373_/A	input	fast	9659.48	210.87	75.09	14.548
+net34403	_084382_/A	input	slow	9338.25	444.53	73.15	12.626
+net34403	_084382_/A	input	fast	9665.22	206.79	73.15	14.548
+net34403	_084390_/A	input	slow	9333.28	447.74	74.79	12.626
 net34403	_084390_/A	input	fast	9660.07	210.55	74.79	14.548
-net34403	_084391_/A	input	slow	9332.09	448.71	75.16	12.626
+net34403	_084391_/A	input	slow	9332.1	448.71	75.16	12.626
 net34403	_084391_/A	input	fast	9659.17	211.18	75.16	14.548
-net34403	_084392_/A	input	slow	9332.7	448.55	75.15	12.626
+net34403	_084392_/A	input	slow	9332.71	448.55	75.15	12.626
 net34403	_084392_/A	input	fast	9659.5	211.21	75.15	14.548
-net34403	_085302_/A	input	slow	9336.2	445.51	73.68	12.626
+net34403	_085302_/A	input	slow	9336.21	445.51	73.68	12.626
 net34403	_085302_/A	input	fast	9662.75	208.87	73.68	14.548
-net34403	_085303_/A	input	slow	9333.21	448.05	75.31	12.626
+net34403	_085303_/A	input	slow	9333.22	448.05	75.31	12.626
 net34403	_085303_/A	input	fast	9659.65	210.85	75.31	14.548
-net34403	_085304_/A	input	slow	9331.8	448.6	75.30	12.626
-net34403	_085304_/A	input	fast	9658.95	211.18	75.30	14.548
-net34403	_085305_/A	input	slow	9332.69	448.31	75.31	12.626
+net34403	_085304_/A	input	slow	9331.81	448.59	75.30	12.626
+net34403	_085304_/A	input	fast	9658.96	211.18	75.30	14.548
+net34403	_085305_/A	input	slow	9332.7	448.31	75.31	12.626
 net34403	_085305_/A	input	fast	9659.4	210.96	75.31	14.548
-net34403	_085308_/A	input	slow	9338.69	444.25	73.01	12.626
+net34403	_085308_/A	input	slow	9338.7	444.24	73.01	12.626
 net34403	_085308_/A	input	fast	9666.07	206.22	73.01	14.548
-net34403	_085309_/A	input	slow	9331.1	450.0	75.23	12.626
+net34403	_085309_/A	input	slow	9331.1	449.99	75.23	12.626
 net34403	_085309_/A	input	fast	9658.54	212.44	75.23	14.548
 net35256	load_slew35256/Y	output	slow	129.99	478.99	75.66	13.030
 net35256	load_slew35256/Y	output	fast	471.97	254.69	75.66	13.472
