@@ -573,10 +573,11 @@ are given in the following table, numbered after those of section 1.
        the ID of release 1.1. The revision check holds the netlist to the expected value and
        the REVISION parameter only, so it cannot tell an expected value that repeats an
        earlier release.
-     - minor, open
+     - minor, fixed
      - The specification gives each later revision as a value never issued that one flip of
-       a bit on its own track reaches from the one before (0x0B by bit 3 from 0x03). The
-       revision check fails on an expected ID that an earlier release carries.
+       a bit on its own track reaches from the one before (0x0B by bit 3 from 0x03), and ECO
+       4 took 0x0B. The revision check fails on an expected ID that an earlier release
+       carries.
      - revision check of the review with each bit moved
    * - 50
      - The bench's check that PSLVERR is high only in an access phase ran from time 0. In

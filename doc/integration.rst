@@ -13,10 +13,11 @@ its north edge, and the scan pins lie on its south edge. The ports and their beh
 given in the interface specification, and the function in the specification.
 
 The outline was fixed at RTL freeze (run s04). The figures of the block as it stands are
-those of run s14, the release run of release 1.4, which is ``make signoff`` on a clean clone
-of commit db10c01. Release 1.4 is ECO 3 applied to the routed database of release 1.3. ECO 3
-changes wires and vias on M1 to M3 only, so every cell of release 1.3, fill included, keeps
-its place and size, and no port changes. The figures are given in the following table.
+those of run s15, the release run of release 1.5, which is ``make signoff`` on a clean clone
+of commit 595ccb9. Release 1.5 is ECO 4 applied to the routed database of release 1.4,
+which is ECO 3 on that of release 1.3. ECO 3 and ECO 4 change wires and vias on M1 to M5
+only, so every cell of release 1.3, fill included, keeps its place and size, and no port
+changes. The figures are given in the following table.
 
 .. list-table:: Table 1. Outline and size
    :header-rows: 1
@@ -27,29 +28,29 @@ its place and size, and no port changes. The figures are given in the following 
      - Run
    * - Die
      - 207.90 x 224.37 um, 46,646 um2
-     - s14
+     - s15
    * - Core
      - 203.58 x 220.05 um (3,770 sites by 815 rows), 2.16 um inside the die on each side
-     - s14
+     - s15
    * - Aspect ratio, starting utilization
      - 1.081, 46.1%
-     - s14
+     - s15
    * - Placed utilization
      - 47.4% after placement, 49.5% in the final database
-     - s14
+     - s15
    * - Standard cells
-     - 57,388 synthesized from the RTL of release 1.4, 70,337 placed with the clock tree,
+     - 57,311 synthesized from the RTL of release 1.5, 70,337 placed with the clock tree,
        buffers, hold, port and spare cells
-     - s14
+     - s15
    * - Flops
-     - 12,811, all of them scan flops, 86 of them spare flops
-     - s14
+     - 12,811, all of them scan flops, 86 of them spare flops, one of which ECO 4 uses
+     - s15
    * - Signal layers
      - M2 to M7 used, M1 to M7 allowed
-     - s14
+     - s15
    * - Power layers
      - M8 and M9, which carry nothing else
-     - s14
+     - s15
 
 The SRAMs stand in two rows of four along the south and north edges of the core. The
 standard cells of the input side lie in a band between the west edge and the first SRAM
@@ -101,7 +102,7 @@ the pin placer chooses. The bits of a bus therefore do not follow their index al
 edge, and the chip's wiring must take each position from the LEF. The inputs that the block
 never reads (``desc_data[31]``, ``desc_data[63:34]``, ``apb_pwdata[31:16]`` and
 ``apb_paddr[1:0]``) lie at the ends of their regions. The positions are those of the
-abstract of run s14. No ECO changed a pin, so they equal those of release 1.1. Most of
+abstract of run s15. No ECO changed a pin, so they equal those of release 1.1. Most of
 them moved from those of release 1.0 with the netlist of release 1.1, and a new netlist can
 reorder the pins within their regions again, so the LEF of the release is the reference.
 
@@ -287,17 +288,18 @@ x = 41.100 um. The clocks of both modes are given in the following table.
 The tree of ``clk`` starts at one SLVT BUFx24 at the pin and runs through the group gates
 that stand beside it (the specification, section 7.4). The SRAM clock pins are clocked
 ahead of the registers so that the SRAM inputs meet hold, by 16 to 50 ps against the
-register mean at SS in run s14, as in release 1.3. The insertion delay is at most 350 ps
-and the skew at most 80 ps at every corner, over every register and SRAM clock pin of
-``clk``, with 320 ps as the design target for insertion.
+register mean at SS in run s15, as in releases 1.3 and 1.4. The insertion delay is at most
+350 ps and the skew at most 80 ps at every corner, over every register and SRAM clock pin
+of ``clk``, with 320 ps as the design target for insertion.
 
 The project's clock check measures both on the final database with extracted parasitics,
 over the 12,581 clock pins of ``clk``, 8 of them SRAM pins, on the hand-off SPEF. ECO 3
-did not touch the tree, and the figures of run s14 equal those of run s13 to 0.1 ps. They
-are given in the following table, with the late arrivals under the derates of the
-constraints and without them.
+did not touch the tree, and ECO 4 only moved the clock pin of one spare flop between two
+leaves of the descriptor unit, so the figures of run s15 equal those of runs s13 and s14 to
+0.1 ps. They are given in the following table, with the late arrivals under the derates of
+the constraints and without them.
 
-.. list-table:: Table 8. Insertion delay and skew of ``clk`` (run s14)
+.. list-table:: Table 8. Insertion delay and skew of ``clk`` (run s15)
    :header-rows: 1
    :widths: 12 18 18 14 38
 
@@ -337,7 +339,7 @@ pulse width and the minimum and maximum clock-tree path from the pin, as tables 
 input transition. Each input that reaches a register carries its setup and hold against its
 clock, and each output its delay from the clock edge. The views are nominal at their
 corner: they are written without the design-wide on-chip variation derates of the
-constraints, and the chip applies its own. In the views of run s14 the rising clock-tree
+constraints, and the chip applies its own. In the views of run s15 the rising clock-tree
 path of ``clk`` at an input transition of 20 ps is 214.3 to 294.3 ps at SS and 129.8 to
 186.8 ps at FF. The shortest path ends at an SRAM clock pin, which the block clocks early
 on purpose, and the longest at a crossbar register, as in table 8. The views written up
@@ -435,9 +437,9 @@ asserts this rule in simulation (the interface specification, section 6). The re
 have no input delay. Their paths to the first synchronizer flop are bounded to one core
 period (904 ps), and in ``shift`` the paths from the reset pins are bounded the same way
 (the timing constraints, section 5). In the hand-off SDC each budget names the clock pin
-of one register of the block as its reference. Sign-off timing of run s14, which covers
+of one register of the block as its reference. Sign-off timing of run s15, which covers
 these paths, passed with a worst setup slack of +16.6 ps at SS and a worst hold slack
-of +8.3 ps at FF, as in release 1.3.
+of +8.3 ps at FF, as in releases 1.3 and 1.4.
 
 5 Power
 =======
@@ -504,8 +506,10 @@ phase of the array, and runs s10, s12, s13 and s14 measured it again on the bloc
 releases 1.1 to 1.4. The rows were moved north over the 80 um period of a net's rows, and
 the bumps of each net were put on either strap of each pair of its straps, which are the
 only two distinct x phases. On the block of release 1.4 every phase gives the drop of
-release 1.3 at the same cells, since ECO 3 moved no cell and changed no supply wiring. The
-results are given in the following table.
+release 1.3 at the same cells, since ECO 3 moved no cell and changed no supply wiring.
+ECO 4 moved no cell and changed no supply wiring either, and at the sign-off phase the block
+of release 1.5 gives the drop of release 1.4 at the same cells (run s15), so the phases are
+given for release 1.4 (run s14). The results are given in the following table.
 
 .. list-table:: Table 13. Static IR drop
    :header-rows: 1
@@ -520,7 +524,7 @@ results are given in the following table.
      - 1.45% (10.1 mV)
      - 0.68% (4.7 mV)
      - VDD (4.67, 7.29), VSS (144.56, 141.48)
-     - s14
+     - s14, s15
    * - Worst of 72 phases
      - 1.52% (10.6 mV)
      - 1.20% (8.4 mV)
@@ -538,16 +542,17 @@ strap of each pair, and that of VSS moves them 25 um north on the other straps, 
 release 1.1 (run s10). At every phase at least 0.48% of VDD's 2% is left for a chip grid.
 A chip whose
 bumps stand elsewhere can measure the drop with its own positions. They are the
-``[power]`` table of the sign-off configuration (``signoff/harq_combiner_eco3.toml`` for
-release 1.4, the same as for release 1.3), written by ``signoff/bump_sources.py``, whose
-``--shift`` and ``--odd`` options give the phases of run i03, and nothing else changes.
+``[power]`` table of the sign-off configuration (``signoff/harq_combiner_eco4.toml`` for
+release 1.5, the same as for releases 1.3 and 1.4), written by
+``signoff/bump_sources.py``, whose ``--shift`` and ``--odd`` options give the phases of run
+i03, and nothing else changes.
 ``make ir-phases`` solves every phase.
 
 The power of the three activity runs, at the typical corner with extracted parasitics, is
-given in the following table. The figures of run s14 equal those of release 1.3 to the
-microwatt. The SRAM figures rest on the kit's typical-only power view (section 9).
+given in the following table. The figures of run s15 equal those of releases 1.3 and 1.4
+to the microwatt. The SRAM figures rest on the kit's typical-only power view (section 9).
 
-.. list-table:: Table 14. Power (run s14)
+.. list-table:: Table 14. Power (run s15)
    :header-rows: 1
    :widths: 40 18 18 24
 
@@ -639,8 +644,8 @@ must not write them.
    * - 0x000
      - ID
      - RO
-     - reads 0x4851_0103 with ECO 3, 0x4851_0102 with ECO 2, 0x4851_0101 with ECO 1,
-       0x4851_0100 before
+     - reads 0x4851_010B with ECO 4, 0x4851_0103 with ECO 3, 0x4851_0102 with ECO 2,
+       0x4851_0101 with ECO 1, 0x4851_0100 before
    * - 0x004
      - CONTROL
      - WO
@@ -809,10 +814,10 @@ new flops to chains 0, 3, 4, 5 and 7, and ECO 2 its 86 spare flops to every chai
 the core chains and 4 to chain 7, so the core chains hold 1,784 to 1,808 flops.
 ``scan_out`` is tied low in the RTL, so only the netlist of the hand-off has working
 chains. The SRAMs are not on the chains. ECO 3 used no spare flop and changed no shift
-link, so the chains of release 1.4 are those of release 1.3. They are given in the
-following table.
+link. ECO 4 uses one spare flop, which keeps its place and its shift link, so the chains of
+releases 1.4 and 1.5 are those of release 1.3. They are given in the following table.
 
-.. list-table:: Table 19. Scan chains (releases 1.3 and 1.4)
+.. list-table:: Table 19. Scan chains (releases 1.3 to 1.5)
    :header-rows: 1
    :widths: 10 14 12 24 20 20
 
@@ -873,12 +878,12 @@ following table.
 
 The ASAP7 scan flop (``SDFHx1_ASAP7_75t_R``) has only an inverted output, which feeds the
 shift input of the next flop. Each flop therefore inverts the bit that it passes on, and
-the inverters between flops add their own inversions. In releases 1.3 and 1.4 chains 0, 1,
+the inverters between flops add their own inversions. In releases 1.3 to 1.5 chains 0, 1,
 3, 4 and 7 are non-inverting from ``scan_in`` to ``scan_out``, and chains 2, 5 and 6, each
 with an odd number of flops and an even number of inverters, are inverting. Chains 2 and 3
 changed polarity from release 1.2, since ECO 2 added an odd number of flops to each. The
 shift check of the own checks moved 96 bits through each chain of the final netlist of run
-s14 with none wrong. The pattern generator must take the order and the polarity of every
+s15 with none wrong. The pattern generator must take the order and the polarity of every
 flop from the scan-inserted netlist.
 
 9 SRAM views
@@ -901,13 +906,14 @@ named ``fakeram_256x128``.
 10 Checks judged in part
 ========================
 
-The block is not signed off. ``make signoff`` on a clean clone of the release commit
-db10c01 (run s14) ended with SIGNOFF OPEN, with 27 groups passed and two open, mutants and
-equiv, each of which stands open under its row in ``signoff/pending``. ``signoff run
---release`` on the same database ended SIGNOFF FAIL, with the same two items as its only
-failed checks (release record of run s14). Every own check of the project met its target,
-partial-load power among them. The checks that sign-off judges only in
-part are given in the following table.
+The block is not signed off. The whole sign-off ran on a database of ECO 4 that differs
+from release 1.5 in the wiring of revision bits 0 to 3 alone (run e04). It passed 28 groups
+and failed mutants and equiv, each of which stands open under its row in
+``signoff/pending``, and record, which takes the row of figures that the release run s15
+writes (``make signoff`` on a clean clone of the release commit 595ccb9). ``signoff run
+--release`` was not run on release 1.5. Every own check of the project met its target,
+partial-load power among them. The checks that sign-off judges only in part are given in
+the following table.
 
 .. list-table:: Table 20. Checks judged in part
    :header-rows: 1
@@ -918,59 +924,65 @@ part are given in the following table.
      - Not judged
      - Run
    * - DRC
-     - the deck on 97 of the die's 483 windows, window (2, 22) of the change among them,
-       and in two further runs of the group on the same GDS with seeds 1 and 11, which drew
-       windows (2, 22) and (3, 22), so that the whole change was checked, with 0 violations
-       in each; the router's check on the whole die with 0 violations
-     - the deck on the other windows
-     - s14, e03
+     - the deck on 97 of the die's 483 windows with 0 violations, among them windows
+       (2, 21), (2, 22), (3, 19) and (4, 22), four of the 16 that the box of ECO 4's change
+       reaches; the router's check on the whole die with 0 violations
+     - the deck on the other windows, the other 12 of ECO 4's box among them; the two
+       windows of ECO 3 were checked whole on the GDS of release 1.4 (record e03)
+     - e04, s15
    * - LVS
      - the metal and vias of the GDS traced to the cells' pins
      - a device comparison, because the kit has no LVS deck
-     - s14
+     - s15
    * - Antenna
      - not applicable in the sign-off
      - every antenna rule
-     - s14
+     - s15
    * - SRAM
      - typical views under a 10% derate
      - the SRAM at SS and FF, and its layout
-     - s14
+     - s15
    * - IR drop
-     - static drop at TT at the sign-off phase, and at all 72 phases of the bump array
+     - static drop at TT at the sign-off phase, and at all 72 phases of the bump array on
+       release 1.4, whose cells and supply wiring ECO 4 kept
      - other corners, current density, a checkerboard array, the 1 um shift steps of run
-       i03 on the blocks of releases 1.1 to 1.4
-     - s14
+       i03 on the blocks of releases 1.1 to 1.5
+     - s14, s15
    * - Crossings
      - the structure of every crossing in ``func``
      - a search showing that the chains keep out of the crossing registers in ``shift``
-     - s14
+     - s15
    * - Clock gating
      - the gated design against the model by the testbench
      - an equivalence proof against the RTL without group and unit gates, which gave no
        answer for the group gates
-     - s14, p03
+     - s15, p03
    * - Equivalence
      - the outputs, macro inputs, register clocks and resets and the other next states of
-       the final netlist against the synthesized one, and the final netlist against the RTL
-       of release 1.4 with ``scan_en`` at 0 by the project's equivalence check
-     - the next states of 46 of the 86 spare flops, none of which ECO 3 uses. They are the
-       spare flops whose ``QN`` drives the shift input of a functional register and whose
-       leaf clock gate has no reset term in its enable, so the group's reset run never
-       clocks their tie value in. No spare flop is observable with ``scan_en`` at 0, and the
-       RTL comparison covers these by 20,000 random cycles.
-     - s14
+       the final netlist against the synthesized one, every functional register among them,
+       ``abandon_keep`` (``eco2_spare_c05_flop0``) and the four status synchronizers
+       included; the final netlist against the RTL of release 1.5 with ``scan_en`` at 0 by
+       the sign-off's RTL comparison, with the spare flops' points on 20,000 random cycles
+     - the next states of 45 of the 86 spare flops, none of which ECO 4 uses. They are of
+       the class of release 1.4's 46, the spare flops whose ``QN`` drives the shift input of
+       a functional register and whose leaf clock gate has no reset term in its enable,
+       though not grouped one by one. No spare flop is observable with ``scan_en`` at 0.
+       The project's equivalence check ends without an answer on the netlist of release
+       1.5 (``make eco4-equivalence``).
+     - e04, s15
    * - Mutants
      - 25 of 30 caught against 26, and 17 of 20 of the control draw against 14
-     - the five survivors 20, 24, 25, 27 and 28. The project's own proofs show each of
-       them to change no output from reset on the RTL of release 1.4.
-     - s14, m01
+     - the five survivors 20, 25, 27, 28 and 31. The project's own proofs show each of
+       them to change no output from reset on the RTL of release 1.5, and the sign-off's
+       proof shows mutant 24 equivalent.
+     - e04, s15, m01
    * - Repeatability
      - the same DEF files from two builds at the same thread count, and the same final DEF
        and GDS from two builds of each of the layouts of releases 1.1 to 1.4. Run s14 also
-       rebuilt the final DEFs of releases 1.1, 1.2 and 1.3 bit for bit.
+       rebuilt the final DEFs of releases 1.1, 1.2 and 1.3 bit for bit, and ECO 3 rebuilds
+       to its release hash through the stage scripts that it shares with ECO 4.
      - builds at different thread counts
-     - r06, s10, s12, s13, s14
+     - r06, s10, s12, s13, s14, e04
 
 The following weak points remain.
 
@@ -979,13 +991,13 @@ The following weak points remain.
   setup slack on the layout of release 1.1 (run p08).
 - The repair of ECO 1 runs under the frozen placement, so the cone of the copied read-out
   start keeps the sizes that the repair gave it in place. That cone holds the worst setup
-  path of ``func`` at SS, with +16.6 ps (run s14).
+  path of ``func`` at SS, with +16.6 ps (run s15).
 - The test that clears an event while records wait and the QM 6 length check run inside
   ``test=registers``, because the sign-off allows twelve bench runs.
 - On the tree of release 1.0 the clock check gave 339 ps of insertion at SS (run s09),
   while build g15 of run p05, judged with parasitics extracted by a script of its own, gave
   315 ps on nearly the same tree. The 24 ps between them were not traced, and the
-  comparison was not repeated on the trees of releases 1.1 to 1.4.
+  comparison was not repeated on the trees of releases 1.1 to 1.5.
 - The Liberty views leave out the timing exceptions that end on a pin, as the model writer
   does. They therefore give ``rst_n`` and ``apb_presetn`` plain setup and hold checks,
   where the block bounds each raw reset by one ``clk`` period with its hold cut, so the
@@ -1044,27 +1056,32 @@ Each Liberty view is written in a timing session that holds its corner alone, fr
 functional constraints without their ``set_driving_cell`` lines and design-wide derates,
 on the extraction that the SPEF hands off. Each SDC file is written
 in a timing session of its own mode's constraints, names no install path and sources no
-file. Committed copies of the LEF, both Liberty files and both SDC files of release 1.4
-stand in ``views/eco3/``, and the sign-off of run s14 held them equal to the rebuilt ones.
-Those of release 1.3 stay in ``views/eco2/``, those of release 1.2 in ``views/eco1/`` and
-those of release 1.1 in ``views/``. The SDC files of release 1.4 equal those of release
-1.3, and its LEF differs only in the order in which it lists the supply pins. Its Liberty
-views differ from those of release 1.3 only on arcs of the ``apb_pclk`` domain, which
-ECO 3 rewired. The largest changes are the setup of ``apb_pwdata[0]``, 300.2 ps at SS and
-132.2 ps at FF against 217.4 and 91.2 ps, and the minimum period of ``apb_pclk``, 1,484.8 ps
-at SS and 721.1 ps at FF against 1,403.3 and 680.6 ps. Both stay far inside the APB period
-of 10 ns and its budget of 5 ns.
+file. Committed copies of the LEF, both Liberty files and both SDC files of release 1.5
+stand in ``views/eco4/``, and the sign-off of run s15 held them equal to the rebuilt ones.
+Those of release 1.4 stay in ``views/eco3/``, those of release 1.3 in ``views/eco2/``, those
+of release 1.2 in ``views/eco1/`` and those of release 1.1 in ``views/``. The SDC files of
+release 1.5 equal those of releases 1.3 and 1.4. Its LEF has the pins of release 1.4 and
+differs from it only in obstructions on M3, M4 and M5 beside the change. Its Liberty views
+differ from those of release 1.4 by about 1 ps on arcs of the ``apb_pclk`` domain and by
+less than 0.1 ps on those of ``clk``, and the minimum period of ``apb_pclk`` is 1,485.2 ps
+at SS and 721.3 ps at FF. The views of release 1.4 differ from those of release 1.3 on arcs
+of the ``apb_pclk`` domain, which ECO 3 rewired, most in the setup of ``apb_pwdata[0]``,
+300.2 ps at SS and 132.2 ps at FF against 217.4 and 91.2 ps, and in the minimum period of
+``apb_pclk``, 1,484.8 ps at SS and 721.1 ps at FF against 1,403.3 and 680.6 ps. These stay
+far inside the APB period of 10 ns and its budget of 5 ns.
 
 Two own checks stand beside the hand-off. The first reads the hand-off SDC into a fresh
 timing session with only the hand-off netlist, SPEF and the kit, and must give the
 sign-off's worst setup and hold slack at SS within 1 ps in each mode. It also fails an SDC
 that names an absolute path or reads another file. The second compares the Liberty views
 with the timer on the final database over named port paths at SS and FF, and must agree
-within 2% or 2 ps. In run s14 the first gave exactly the sign-off's worst slacks at SS,
-which are +16.6 ps of setup in ``func``, +109.8 ps in ``shift`` and +27.3 ps of hold in
-each mode, as in release 1.3. The sign-off's worst hold over all corners is the FF figure
-of +8.3 ps. The second found all 72 arcs of its nine ports in agreement, the largest
-difference being 3.0 ps on an output arc of about 400 ps.
+within 2% or 2 ps. The sign-off's worst slacks at SS on release 1.5 are +16.6 ps of setup
+in ``func``, +103.1 ps in ``shift`` and +27.3 ps of hold in each mode, and its worst hold
+over all corners is the FF figure of +8.3 ps (run s15). The ``shift`` figure is 6.7 ps below
+that of release 1.4, on the reset path that ECO 4 loaded (the specification, section 12.4).
+On release 1.4 (run s14) the first check gave exactly the sign-off's worst slacks at SS, and
+the second found all 72 arcs of its nine ports in agreement, the largest difference being
+3.0 ps on an output arc of about 400 ps.
 
 The GDS is written without timestamps, so two builds of one layout give the same bytes. Two
 builds of the layout of release 1.1 gave the same SHA-256, b751d4d48f4f9b16..., which the
@@ -1072,7 +1089,9 @@ manifest of run s10 lists. Two builds of the layout of release 1.2 gave the same
 bc060ad5bfb43aa1..., which the manifest of run s12 lists. Two builds of the layout of
 release 1.3 gave the same SHA-256, 370914636fde4b1b..., which the manifest of run s13
 lists. Two builds of the layout of release 1.4 gave the same SHA-256, f773080134f335f4...,
-which the manifest of run s14 lists.
+which the manifest of run s14 lists. The GDS of release 1.5 has SHA-256
+d0e9682e6850d3e4..., and its final DEF 5cf098b339ac5d42..., which the release hashes
+hold.
 
 The kit's clock gates pass the falling clock edge under a condition of their enables, and
 OpenSTA drops every other arc from ``CLK`` to ``GCLK``, the rising one too, once case
@@ -1083,19 +1102,20 @@ arc, as the sign-off and the first check do in run-time copies of the kit's sequ
 views. On the database of release 1.0 (run s08) the layout tool's own extraction gave 7.7%
 more wire capacitance than the hand-off SPEF, and timing the block on it missed the
 sign-off's setup slack by 5 ps. This comparison was not repeated on the layouts of
-releases 1.1 to 1.4.
+releases 1.1 to 1.5.
 
 12 Spare cells and metal-only changes
 =====================================
 
-This section was added by ECO 2 and extended by ECO 3. Release 1.3 placed 43 clusters of
-spare cells and a metal-programmable revision in its base layers, so that a fix after
-tapeout needs new metal masks only, and release 1.4 is the first such fix. The plan, the
+This section was added by ECO 2 and extended by ECO 3 and ECO 4. Release 1.3 placed 43
+clusters of spare cells and a metal-programmable revision in its base layers, so that a fix
+after tapeout needs new metal masks only. Release 1.4 is the first such fix and release 1.5
+the second. The plan, the
 cluster mix and the pin connections are given in the specification, section 9, and every
 spare cell is named in ``eco/eco2/spare_plan.tsv``. The spares are given in the following
 table.
 
-.. list-table:: Table 22. Spares of release 1.4
+.. list-table:: Table 22. Spares of release 1.5
    :header-rows: 1
    :widths: 34 40 26
 
@@ -1103,8 +1123,9 @@ table.
      - Value
      - Source
    * - Clusters
-     - 43 of 16 cells, 688 cells, RVT, of which 5 of cluster c02 are used by ECO 3
-     - spare plan, spare check of run s14
+     - 43 of 16 cells, 688 cells, RVT, of which 5 of cluster c02 are used by ECO 3 and 7 of
+       cluster c05 by ECO 4
+     - spare plan, spare checks of runs s14 and s15
    * - Gates of a cluster
      - 5 INVx1, 2 AO32x1, AO221x1, AO33x2, AO21x1, AND2x2, OA21x2
      - spare plan
@@ -1112,19 +1133,21 @@ table.
      - 2 SDFHx1 on gated core leaf nets or APB clock leaves, in the scan chains
      - spare plan
    * - Ties of a cluster
-     - 2 TIELOx1, each on at most 19 pins
-     - spare plan
+     - 2 TIELOx1, each on at most 19 pins as placed; ECO 4 adds the reset inputs of eight
+       NOR2 gates, six on the ``tie0`` net of c05 (21 pins) and two on that of c02 (14 pins)
+     - spare plan, connection plan of ECO 4
    * - Reach
      - every row within 66 um of a cluster, 29 um outside the SRAM channels
      - spare plan
    * - Revision
-     - ID bits [7:0], 0x03 (0x02 in release 1.3), eight abutting tie-high and tie-low pairs
-       at about (28, 218) um
-     - specification, sections 9.5 and 10.2
+     - ID bits [7:0], 0x0B (0x03 in release 1.4, 0x02 in release 1.3), eight abutting
+       tie-high and tie-low pairs at about (28, 218) um
+     - specification, sections 9.5, 10.2 and 12.2
 
 A metal-only change takes its cells from the nearest clusters. Each input that it uses is
-cut from its tie net and joined to the new net, each output that it uses gets a net, and a
-spare flop keeps its clock, shift enable and chain. Such a change reroutes on M1 to M7 and
+cut from its tie net and joined to the new net, and each output that it uses gets a net. A
+spare flop keeps its shift enable and chain, and keeps its clock unless the fix needs
+another leaf of the same domain, as ECO 4 did. Such a change reroutes on M1 to M7 and
 adds vias from V1 upward, and changes no base layer. It is timed, extracted and checked as
 a layout change, and the frozen check of the sign-off with ``base_layers`` kept shows that
 the base layers are unchanged. A flip of one revision bit changes V1 and M2 over 0.162 um
@@ -1135,9 +1158,9 @@ the new shift links. They leave every pin, the outline and the place of every ce
 release 1.2 unchanged, and their clock and power figures are those of the README.
 
 After ECO 3 cluster c02, at (24.22, 218.02) um in the APB corner, keeps nine spare cells
-and its two tie cells, as given in the following table. The other 42 clusters keep all
-their spares. The spare check of run s14 lists the unused spares of every cluster with the
-clock root of each flop.
+and its two tie cells, as given in the following table. The spare check lists the unused
+spares of every cluster with the clock root of each flop, and on release 1.5 it gives nine
+of the fourteen spares of c02 as unused.
 
 .. list-table:: Table 23. Spares left in cluster c02
    :header-rows: 1
@@ -1162,11 +1185,37 @@ clock root of each flop.
        gates of ``u_core_ctrl``), for a fix in the core domain
    * - ``tie0``, ``tie1``
      - TIELOx1
-     - tie the inputs of the unused spares
+     - tie the inputs of the unused spares, and ``tie0`` the reset inputs of two NOR2 gates
+       of the status synchronizers (ECO 4)
 
-The revision counts in binary, so undoing the flip of bit 0 would read the ID of release 1.3
-again. The next revision must take a value never issued that one flip on the bit's own
-track reaches, such as 0x0B by bit 3 (the specification, section 10.2).
+After ECO 4 cluster c05, at (30.23, 196.69) um beside the descriptor unit, keeps seven
+spare cells and its two tie cells, as given in the following table. The other 41 clusters
+keep all their spares.
+
+.. list-table:: Table 24. Spares left in cluster c05
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cells (``eco2_spare_c05_``)
+     - Type
+     - Use
+   * - ``inv3``, ``inv4``
+     - INVx1
+     - free
+   * - ``ao2210``, ``ao330``, ``and20``, ``oa210``
+     - AO221x1, AO33x2, AND2x2, OA21x2
+     - free
+   * - ``flop1``
+     - SDFHx1
+     - on ``clknet_leaf_9_apb_pclk``, an APB clock leaf, for a fix in the APB domain
+   * - ``tie0``, ``tie1``
+     - TIELOx1
+     - tie the inputs of the unused spares, and ``tie0`` the reset inputs of six NOR2 gates
+       of the status synchronizers
+
+ECO 4 took revision 0x0B by one flip of bit 3 on its own track. The next revision must
+take a value never issued that one flip on the bit's own track reaches from 0x0B, such as
+0x1B by bit 4 (the specification, section 12.2).
 
 12.1 How ECO 3 was made
 -----------------------
@@ -1182,7 +1231,7 @@ its new pins to a pin that it already had. The five nets that lost a pin and the
 nets were routed whole. The router was held to M2 and M3. The figures of the change are
 given in the following table.
 
-.. list-table:: Table 24. ECO 3 on the database of release 1.3
+.. list-table:: Table 25. ECO 3 on the database of release 1.3
    :header-rows: 1
    :widths: 34 56 10
 
@@ -1221,3 +1270,63 @@ instance of the 1.3 GDS, fill included, to the 1.4 GDS, and then compares the to
 shapes layer by layer. Every base layer and every layer from V3 up therefore keeps its
 mask of release 1.3. The SRAMs are streamed as empty cells, so their own layers rest on the
 frozen placement of their instances.
+
+12.2 How ECO 4 was made
+-----------------------
+
+ECO 4 was made on the routed database of release 1.4 by the connection plan of the
+specification, section 12, with the stage scripts of ECO 3, which take the ECO's name and
+start database from the environment. It moved 37 pins: the reset inputs of the eight NOR2
+gates in front of the status synchronizer flops to the ``tie0`` nets of c05 (six) and c02
+(two), 24 pins of seven spares of c05 (the spare flop's ``D`` and ``CLK``, three INVx1, two
+AO32x1 and an AO21x1), the two pins of ``waiting_flag``'s output that formed ``activate``
+and the active set's clock enable, the ``D`` of ``waiting_flag``, and revision bit 3 from
+its tie-low to its tie-high cell. The route ran in a scratch session in which every other
+net was held as special wiring. Each of the six tapped nets kept its wiring of release 1.4
+and took a branch from its new pins to a pin that it already had, and four pins that the
+held nets shut in were passed over for the next. The 9 nets that lost a pin and the 6 new
+nets were routed whole. The router was held to M2 and M3. The figures of
+the change are given in the following table.
+
+.. list-table:: Table 26. ECO 4 on the database of release 1.4
+   :header-rows: 1
+   :widths: 34 56 10
+
+   * - Figure
+     - Value
+     - Run
+   * - Pins moved, nets added
+     - 37, 6
+     - s15
+   * - Nets rerouted
+     - 21: 6 branches of tapped nets and 15 nets routed whole
+     - s15
+   * - Layers changed
+     - M1 (the landing pads of V1), V1, M2, V2 and M3 by the new wiring, and V3, M4, V4 and
+       M5 where three nets routed whole lost their old wiring
+     - s15
+   * - Router's check of the final database
+     - 0 rule violations, 0 wiring faults
+     - s15
+   * - Frozen check
+     - 18 of 18 items: ports, pins, pin order, outline, placement, base layers and every
+       layer from V5 to Pad unchanged, and the clock tree with the one listed move of
+       ``eco2_spare_c05_flop0``'s clock pin
+     - s15
+   * - Cells added, removed, moved, resized
+     - 1, 1, 0, 0
+     - s15
+   * - Masks to make (``make mask-list``)
+     - M1, V1, M2, V2, M3, V3, M4, V4 and M5, each changed within the 10 um windows of
+       columns 1 to 3 and rows 19 to 22
+     - s15
+
+The three nets that lost wiring on M4 or M5 are the reset nets ``_039370_`` and
+``_039374_`` and the clock leaf ``clknet_leaf_0__014337_``. A net that loses a pin is
+routed whole, so those pieces went with the old route, and the new route lies on M2 and M3.
+The frozen check counts only cells with a connected pin, so it counts
+``eco2_revision_high3`` as added and ``eco2_revision_low3`` as removed. Both stand in place
+in the base layers of release 1.3.
+The seven spares were connected before, to their tie nets and, for the flop, to a clock
+leaf, and count as neither. Every base layer keeps its mask of release 1.3, and every layer
+from V5 up its mask of release 1.4.

@@ -316,7 +316,7 @@ is refused (section 7), from ECO 3 on.
    * - 0x000
      - ID
      - RO
-     - 0x4851_0103, 0x4851_0200 on the 1,228.8 MHz grade
+     - 0x4851_010B, 0x4851_0200 on the 1,228.8 MHz grade
      - identification, [15:8] grade, [7:0] revision
    * - 0x004
      - CONTROL
@@ -326,7 +326,7 @@ is refused (section 7), from ECO 3 on.
    * - 0x008
      - STATUS
      - RO
-     - 0x0000_0000
+     - 0 in bits 0 and 2
      - table 5
    * - 0x00C
      - BASE_GRAPH
@@ -385,14 +385,16 @@ LATENCY, EVENT bit 10 and IRQ_ENABLE bit 10 were added by ECO 1, which also rais
 revision in ID bits [7:0] from 0x00 to 0x01. ECO 2 raised it to 0x02 and made each of the
 eight bits metal-programmable (specification, section 9.5), so a later metal-only change
 can raise it again without a change of the base layers. ECO 3, a metal-only change,
-raised it to 0x03 (specification, section 10). ID bits [31:16] are 0x4851 on every part,
-and bits [15:8] give the speed grade, 0x01 for 1,105.92 MHz and 0x02 for 1,228.8 MHz
-(specification, section 11). The 1,228.8 MHz grade starts at revision 0x00, so it reads
-0x4851_0200, a value that no earlier part has read. Software tells the grades apart by ID
+raised it to 0x03 (specification, section 10), and ECO 4, the next one, raised it to 0x0B
+(specification, section 12). ID bits [31:16] are 0x4851 on every part, and bits [15:8]
+give the speed grade, 0x01 for 1,105.92 MHz and 0x02 for 1,228.8 MHz (specification,
+section 11). The 1,228.8 MHz grade starts at revision 0x00, so it reads 0x4851_0200, a
+value that no earlier part has read. Software tells the grades apart by ID
 bits [15:8] alone. ID reads known from the first access after an APB reset.
 
 The bits of STATUS are given in the following table. Bits 1, 3, 4 and 5 come from the core
-through two-flop synchronizers and follow it within three ``apb_pclk`` cycles.
+through two-flop synchronizers and follow it within three ``apb_pclk`` cycles. The APB
+reset does not clear them.
 
 .. list-table:: Table 5. STATUS bits
    :header-rows: 1

@@ -13,9 +13,10 @@ from two TRPs in alternation. Each carries its own redundancy version and a weig
 from the SINR estimate of its TRP.
 
 The block is hardened flat in ASAP7 at 1,105.92 MHz (0.904 ns, nine times the 122.88 MHz
-sample rate). It contains eight ``fakeram_256x128`` single-port SRAMs and 57,388
-standard cells after synthesis, with 688 spare cells placed beside them (release 1.4, run s14). It accepts one 128-bit LLR word a cycle, sustained, which is 16 LLRs, or
-12 at 64QAM. The first soft bit of a code block leaves at most 16 cycles after its final
+sample rate). It contains eight ``fakeram_256x128`` single-port SRAMs and 57,311
+standard cells after synthesis, with 688 spare cells placed beside them (release 1.5, run
+s15). It accepts one 128-bit LLR word a cycle, sustained, which is 16 LLRs, or 12 at
+64QAM. The first soft bit of a code block leaves at most 16 cycles after its final
 LLR when the final words meet no bank conflict.
 
 Each repetition is announced by a 64-bit descriptor and carried on a 128-bit AXI4-Stream
@@ -631,8 +632,9 @@ The domains exchange three kinds of information. A commit crosses from the APB d
 the core by a four-phase request and acknowledge, and the core copies the held COMMITTED
 copy only on the synchronized rising request. Core events and counters cross the other way
 by a snapshot handshake of the same kind. Four status levels cross through two-flop
-synchronizers. Data that crosses with a handshake is held stable from before the request
-until the acknowledge, which makes the request synchronizer its qualifier.
+synchronizers, which have no reset because the levels belong to the core. Data that
+crosses with a handshake is held stable from before the request until the acknowledge,
+which makes the request synchronizer its qualifier.
 
 A reset of one domain alone leaves the other running. A core reset aborts the code block
 and any read-out, loses the words in flight, and clears the buffer by a sweep of 256 cycles
@@ -1418,8 +1420,9 @@ ID bits [7:0] come from eight metal-programmable bit cells in ``revision_id``. E
 a TIEHIx1 and a TIELOx1 cell that abut in one row. The bit's net is wired to one of them,
 and the other's output is free. Release 1.3 reads revision 0x02, so bit 1 is on its tie-high
 cell and the others on their tie-low cells. Release 1.4 reads 0x03, with bit 0 moved to its
-tie-high cell as well (section 10.2). The pairs stand beside the read data registers of
-bits 0 to 7, at about (28, 218) um in the APB corner.
+tie-high cell as well (section 10.2). Release 1.5 reads 0x0B, with bit 3 moved to its
+tie-high cell too (section 12.2). The pairs stand beside the read data registers of bits 0
+to 7, at about (28, 218) um in the APB corner.
 
 A flip moves the bit's via from the output pin of one cell to the pin of its twin, 0.162 um
 away, and the short M2 wire to it. It changes V1 and M2 and no base layer. Where the router
@@ -1530,14 +1533,15 @@ The 29 pin moves, each with the net that it leaves and the net that it joins, st
 connection plan of the ECO, which the stage reads. Revision bit 0 moves from
 ``eco2_revision_low0`` to ``eco2_revision_high0``, so ID reads 0x4851_0103, and the tie-low
 cell keeps its output open as every unused twin does. The revision counts in binary, so
-undoing this flip would read the ID of release 1.3 again. A later revision should therefore
+undoing this flip would read the ID of release 1.3 again. A later revision must therefore
 take a value never issued that one flip on the bit's own track reaches, such as 0x0B by
-bit 3 (design review, finding 49).
+bit 3 (design review, finding 49). Release 1.5 takes 0x0B (section 12.2).
 
 After the change cluster c02 keeps 11 spares: four inverters, AO221, AND2, OA21, two
 tie cells and the two spare flops. ``eco2_spare_c02_flop0`` on the APB clock leaf of the
 refusal flops stays free for an APB-domain fix, and ``eco2_spare_c02_flop1`` on a gated
-core leaf for a core-domain fix. The other 42 clusters are untouched.
+core leaf for a core-domain fix. ECO 3 leaves the other 42 clusters untouched, and ECO 4
+uses cluster c05 and the tie net of c02 (section 12.2).
 
 10.3 Wiring
 -----------
@@ -1612,10 +1616,11 @@ database, DEF, netlist and GDS. The run record of ECO 3 gives the figures.
 
 The second grade runs the core at 1,228.8 MHz (813.8 ps), ten times the sample rate, for a
 modem whose demapper and LDPC decoder run at that clock. It has the function, ports and
-register map of release 1.4, with its own netlist, layout and outline. Its RTL is a folder
-of its own that started as the RTL of release 1.4 (the frozen RTL with ECO 1 to 3 applied),
-and it reads ID 0x4851_0200. Every target of section 8 holds for it, with the period,
-the crossing bound of one core period and 1.67 mW for each SRAM scaled to its clock.
+register map of release 1.5, with its own netlist, layout and outline. Its RTL is a folder
+of its own that started as the RTL of release 1.4 (the frozen RTL with ECO 1 to 3 applied)
+and carries the two mends of ECO 4 (section 12.1), and it reads ID 0x4851_0200. Every
+target of section 8 holds for it, with the period, the crossing bound of one core period
+and 1.67 mW for each SRAM scaled to its clock.
 
 11.1 Timing classes and fixes
 -----------------------------
@@ -1739,6 +1744,209 @@ the 22nd APB cycle, where its capture takes the request raised before the APB re
 The grade reads ID 0x4851_0200. ID bits [15:8] give the grade, 0x01 for 1,105.92 MHz and
 0x02 for 1,228.8 MHz, and bits [7:0] are the metal-programmable revision of section 9.5,
 which starts at 0x00 on this grade. No earlier part has read this value. The testbench of
-release 1.4 runs on the grade with one patch, which changes its expected ID and nothing
+release 1.5 runs on the grade with one patch, which changes its expected ID and nothing
 else. Its core clock is 813.8 ps in every run (``+period_ns=0.8138``), and so is the clock of
 the power runs whose activity gives the grade's power and IR drop.
+
+12 Metal-only change of release 1.5
+===================================
+
+This section was added by ECO 4, the second change made on the spares, on the routed
+database of release 1.4. ECO 4 makes STATUS and the refusal of a COMMIT valid in the first
+APB access after an APB reset, makes an abandoning FIRST keep the set that it had when
+ABANDONED was raised, and raises the revision to 0x0B. Every cell of release 1.4, fill
+included, keeps its place, size and orientation, and no cell is added or removed. The new
+wiring lies on M2 and M3, and nine masks change, M1 to M5 and V1 to V4 (section 12.3). The
+interface specification gives the behaviour (sections 6, 7, 8 and 10).
+
+12.1 Function
+-------------
+
+The four two-flop synchronizers that carry the core's levels into the APB domain
+(``u_core_ready_sync``, ``u_block_open_sync``, ``u_readout_sync`` and
+``u_pending_waiting_sync``) have no reset. The levels belong to the core, which an APB reset
+does not change, so the synchronizers hold them through the reset. STATUS bits 1, 3, 4 and
+5 and the decisions of the setup phase that read them, the refusal of a COMMIT while
+CONFIG_WAITING = 1 among them, are therefore valid in an access whose setup phase falls in
+the first cycle after an APB reset, and in one that starts during the reset. The recapture
+still starts only on a rising edge of the synchronized CORE_READY (``core_ready_previous``).
+Such an edge can follow the end of an APB reset, but CONFIG_VALID is then 0, so no
+recapture follows.
+
+An abandoning FIRST chooses its set when it is processed, at the edge at which D_DRAIN
+raises ABANDONED. If no set is waiting then, the register ``abandon_keep`` is set, and the
+FIRST opens its block on the active set. A set captured later, during the clear sweep or
+while the FIRST waits in D_WAIT, stays pending with CONFIG_WAITING = 1 and becomes active
+at the next FIRST. ``abandon_keep`` is cleared when a FIRST is taken (``activate``) and by
+the core reset. In the RTL it forms the condition for taking the pending set:
+
+.. code-block:: verilog
+
+   reg  abandon_keep;
+   wire take_pending = waiting_flag && !abandon_keep;
+
+   if ((state == D_DRAIN) && !record_valid && open_flag && !waiting_flag)
+       abandon_keep <= 1'b1;
+   else if (activate)
+       abandon_keep <= 1'b0;
+
+``take_pending`` stands in place of ``waiting_flag`` in ``activate``, where a FIRST that
+takes a set waits for its offsets, and in the enable of the active set's clock gate.
+``waiting_flag`` is cleared at ``activate`` only while ``abandon_keep`` is 0. A FIRST that
+finds no block open, the one that waits for a read-out among them, leaves
+``abandon_keep`` at 0 and takes a set captured before it is taken, as before.
+
+12.2 Gates
+----------
+
+In the 1.4 netlist each synchronizer flop has a NOR2 gate in front of its ``D`` that
+applies the APB reset (``_039370_``, ``_039374_`` or its buffered copy ``net34403``). The
+reset input of each of the eight gates moves to a tie-low net, which turns the gate into an
+inverter of the data. Six take the tie net ``eco2_spare_c05_tie0_net`` and two (``_085411_``
+and ``_084432_``) ``eco2_spare_c02_tie0_net``, the nearest tie nets.
+
+``abandon_keep`` is built on seven spares of cluster c05 (30.23, 196.69 um), the cluster of
+the descriptor unit about 5 um from ``waiting_flag``. Its nets are those of the 1.4
+netlist, with the following meanings: ``_012609_`` is ``waiting_flag``'s ``QN``, so
+!waiting, ``_050974_`` is the ``D`` of ``block_start_pulse``, start and no reset, where
+start is ``activate``, ``_047063_`` is the ``D`` of ``abandoned_pulse``, raise and no reset,
+``net35256`` is !reset, and ``_050972_`` is the old ``D`` of ``waiting_flag``. The spares
+form the following functions, in which a semicolon separates the terms of an AND-OR gate:
+
+.. code-block:: text
+
+   keep_next = AO32(keep, !reset, !(start & !reset); raise & !reset, !waiting)
+   take_n    = AO21(!waiting, !waiting; keep)
+   waiting D = AO32(waiting, keep, start & !reset; old D, old D)
+
+``take_n`` is !``take_pending``. The new ``D`` of ``waiting_flag`` holds the flag when a
+FIRST is taken with ``abandon_keep`` set and is the old ``D`` otherwise, which already sets
+the flag at a capture, clears it at ``activate`` and applies the reset. The spares and their
+new connections are given in the following table.
+
+.. list-table:: Table 25. Spares of ECO 4
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Spare
+     - Cell
+     - Function
+   * - ``eco2_spare_c05_flop0``
+     - SDFHx1
+     - ``abandon_keep``, ``D`` on ``eco4_keep_next``, ``CLK`` moved from
+       ``clknet_leaf_0__014337_`` to ``clknet_leaf_13__014345_``, ``QN`` (!keep) on its
+       shift link ``eco2_spare_c05_flop0_shift``
+   * - ``eco2_spare_c05_inv0``
+     - INVx1
+     - keep from ``eco2_spare_c05_flop0_shift``, net ``eco4_keep``
+   * - ``eco2_spare_c05_inv1``
+     - INVx1
+     - waiting from ``_012609_``, net ``eco4_waiting``
+   * - ``eco2_spare_c05_inv2``
+     - INVx1
+     - !(start & !reset) from ``_050974_``, net ``eco4_start_n``
+   * - ``eco2_spare_c05_ao320``
+     - AO32x1
+     - ``eco4_keep``, ``net35256`` and ``eco4_start_n``, or ``_047063_`` and ``_012609_``,
+       net ``eco4_keep_next`` to ``abandon_keep`` ``D``
+   * - ``eco2_spare_c05_ao210``
+     - AO21x1
+     - both inputs of A on ``_012609_``, B on ``eco4_keep``, net ``eco4_take_n`` in place of
+       ``_012609_`` at the two gates that form ``activate`` and the active set's clock
+       enable (``_060901_`` B2, ``_095150_`` A)
+   * - ``eco2_spare_c05_ao321``
+     - AO32x1
+     - ``eco4_waiting``, ``eco4_keep`` and ``_050974_``, or both B inputs on the old ``D``
+       net ``_050972_``, net ``eco4_waiting_next`` to ``waiting_flag`` ``D``
+
+The spare flop's own leaf, ``clknet_leaf_0__014337_``, belongs to the gated clock of the
+modulo register, which opens only when that register loads. Its clock pin therefore moves to
+``clknet_leaf_13__014345_``, the leaf of the descriptor group's clock that clocks
+``waiting_flag`` beside it, as section 9.4 allows. The flop keeps its shift enable
+and its place in the scan chain, and its ``QN`` drives ``inv0`` beside the next shift
+input. Each input pin of the spares leaves its tie net for a signal, so no spare input
+floats. The 37 pin moves stand in the connection plan of the ECO, which the stage reads.
+
+Revision bit 3 moves from ``eco2_revision_low3`` to its tie-high twin
+``eco2_revision_high3``, so ID reads 0x4851_010B. This is one flip on the bit's own track
+to a value never issued, as section 10.2 requires. The values issued are 0x00, 0x01, 0x02,
+0x03 and 0x0B. The next revision must take a value never issued that one flip on the bit's
+own track reaches from 0x0B, such as 0x1B by bit 4. Bits 2 and 6 are off their tracks
+(design review, finding 39), and moving bit 3 back would read 0x03, the revision of
+release 1.4.
+
+After the change cluster c05 keeps seven spares (``inv3``, ``inv4``, AO221, AO33, AND2,
+OA21 and ``flop1``) and its two tie cells. Its ``tie0`` net ties 21 inputs and the
+``tie0`` net of c02 ties 14, within the fanout bound of 32. ``eco2_spare_c05_flop1`` is on
+the APB clock leaf ``clknet_leaf_9_apb_pclk``, so c05 has no free spare flop on the core
+clock. Cluster c02 keeps the spares of section 10.2, and the
+other 41 clusters are untouched.
+
+12.3 Wiring and masks
+---------------------
+
+Nets are routed as in section 10.3. A net that loses a pin is routed whole, and a net that
+only gains pins keeps its wiring of release 1.4 and takes a branch from its new pins to a
+pin that it already has. The change reroutes 21 nets: the 6 new nets, 9 that lose a pin
+and 6 that gain a branch. Four of the nearest pins of the tapped nets are shut in by the
+held net, with no access point or an M2 fault, and their branches go to the next pin. These
+four pins are listed with the plan.
+
+The router is held to M2 and M3, and its vias to V1 and V2. Three nets that lose a pin had
+wiring on M4 or M5 in release 1.4 (``_039370_``, ``_039374_`` and
+``clknet_leaf_0__014337_``), which goes with their old route. The change therefore takes the
+masks of M1 (the landing pads of V1), V1, M2, V2, M3, V3, M4, V4 and M5, nine in all.
+V5 and every layer above it, and every base layer, keep their masks. The frozen check of
+the sign-off holds the base layers and each layer from V5 to Pad to release 1.4, with the
+clock-pin move of the spare flop as its one listed change, and the mask list compares the
+two GDS files layer by layer. The change lies within x 15.7 to 39.9 um and y 187.2 to
+224.4 um.
+
+12.4 Timing
+-----------
+
+The stage runs no timing or antenna repair, as in section 10.4. ECO 4 changes nets of the
+core clock, so setup counts as well as hold. The slack of every pin of the 21 nets at SS
+and FF, with its slew and the net's load, is tabled by ``make eco4-timing`` for release 1.4
+(270 rows) and for ECO 4 (276 rows), and the tables are kept with the plan. The figures
+that bound the change are given in the following table.
+
+.. list-table:: Table 26. Timing of the changed nets (flow extraction)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.4
+     - ECO 4
+   * - worst setup slack through a changed net, SS
+     - 42.56 ps (``clknet_leaf_13__014345_``, at ``accepted_pulse``)
+     - 38.26 ps (the same)
+   * - worst hold slack through a changed net, FF
+     - 19.15 ps (``_012609_``)
+     - 19.56 ps (``clknet_leaf_0__014337_``, at ``modulo_divisor[18]``)
+   * - setup slack at ``D`` of ``abandon_keep`` and ``waiting_flag``, SS
+     - none, 175.37 ps
+     - 95.70 ps, 101.69 ps
+   * - hold slack at ``D`` of ``abandon_keep`` and ``waiting_flag``, FF
+     - none, 60.43 ps
+     - 55.01 ps, 60.00 ps
+   * - largest slew on a changed net
+     - 94.1 ps (``_039374_``)
+     - 89.6 ps (``_012609_``)
+   * - largest load of a changed net, SS
+     - 13.2 fF (``net34403``)
+     - 13.0 fF (``net35256``)
+
+The worst setup and hold of the sign-off, +16.6 ps at SS and +8.3 ps at FF, lie outside the
+change and are those of release 1.4. The worst setup of ``shift`` at SS, on the reset path
+from ``rst_n`` to ``u_core_ctrl.accept_flag`` that is bounded by one core period, fell from
++109.8 to +103.1 ps, because that path passes ``net35256``, which gained a pin and a branch.
+
+12.5 The stage
+--------------
+
+ECO 4 runs the four steps of section 10.5 on the final database of release 1.4: the edit,
+the route in a scratch session, the splice and the final step. The stage scripts are those
+of ECO 3, which take the ECO's name and start database from the environment, and ECO 3
+rebuilds through them to its release hash. The route reads the shut pins with the plan. The
+run record of ECO 4 gives the figures.
