@@ -90,14 +90,17 @@ test-check-spares-eco3:
 	$(if $(SPARES_CONNECTIONS),@$(MAKE) --no-print-directory test-check-spares-moved)
 
 # The change's own list with one pin sent to another listed net, against the
-# real database
+# real database. Where several changes are given, the last one is damaged.
+SPARES_LAST    = $(lastword $(SPARES_CONNECTIONS))
+SPARES_EARLIER = $(filter-out $(SPARES_LAST),$(SPARES_CONNECTIONS))
+
 test-check-spares-moved:
 	@test -n "$(SPARES_CONNECTIONS)" || { echo "test-check-spares-moved needs SPARES_CONNECTIONS"; exit 1; }
 	@mkdir -p $(BAD_OUT)
-	python3 tests/cases/connections_damage.py $(SPARES_CONNECTIONS) $(BAD_OUT)/spares_moved.tsv \
+	python3 tests/cases/connections_damage.py $(SPARES_LAST) $(BAD_OUT)/spares_moved.tsv \
 	    > $(BAD_OUT)/spares_moved_pin.txt
 	$(call expect_failure,spares_moved,python3 scripts/check_spares.py --plan $(SPARES_PLAN) --def $(SPARES_DEF) \
-	    --start $(SPARES_START) $(SPARES_LEFS) --connections $(BAD_OUT)/spares_moved.tsv \
+	    --start $(SPARES_START) $(SPARES_LEFS) --connections $(SPARES_EARLIER) $(BAD_OUT)/spares_moved.tsv \
 	    $(if $(SPARES_REVISION),--revision $(SPARES_REVISION)) --out $(BAD_OUT)/spares_moved.txt)
 	@grep -qF "$$(cat $(BAD_OUT)/spares_moved_pin.txt) is on" $(BAD_OUT)/spares_moved.txt \
 	    && grep -qx "SPARES FAIL: 1 misses" $(BAD_OUT)/spares_moved.txt \
