@@ -235,6 +235,29 @@ the placement both changed with the RTL, and the layout still times the function
 only. The two slack rows of the pending list were removed, since nothing fails under them.
 The final DEF of h06 has the hash ``08a7a04139aff49b...``.
 
-The rest of the sign-off and the own checks (clock tree, spares, revision, power and IR)
-were not run on h06, so the grade's figures for them are those of h05, on the RTL before
-the mends.
+The own checks then ran on h06 (``make grade-views``, ``make grade-checks``, ``make
+grade-check-spares`` and ``make grade-check-revision``), as given in the following table.
+
+====================================  ===========================================  ======
+Check                                 Result (run h06)                             Verdict
+====================================  ===========================================  ======
+Scan shift                            8 chains, 12,855 flops, at 100 MHz           pass
+Four-state reset, RTL and netlist     0 of 23 control bits unknown, ID 0x48510200  pass
+Clock insertion and skew              337.0 ps and 82.2 ps at SS (78.2 ps without  FAIL
+                                      derates)
+SLVT share                            4.7% of 74,941 cells                         pass
+Flops behind clock gates              99.4% of 12,855                              pass
+Idle and partial load                 4.4% and 38.9% of full load                  pass
+Floorplan and scan targets            chains, layers, outline                      pass
+Bump sources                          table matches the M9 straps                  pass
+Spares                                pins as planned; a row point outside the     FAIL
+                                      channels 29.32 um from a cluster (29
+                                      allowed)
+Revision                              reads 0x48510200, every bit flips by metal   pass
+====================================  ===========================================  ======
+
+The latest clock pin is now a crossbar data flop and the earliest an SRAM clock pin, so the
+skew no longer comes from a spare flop. Both misses stand under their rows in
+``signoff/pending``. The whole sign-off (beyond its timing groups) and the IR phases were
+not run on h06, so the grade's figures for them are those of h05, on the RTL before the
+mends.
