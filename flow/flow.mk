@@ -198,7 +198,7 @@ ECO4_ON_FINAL = CHECK_STAGE=6_final $(ECO4_AS_BUILD) VIEWS=$(ECO4_VIEWS) CHECK_O
                 SPARES_CONNECTIONS="$(ECO3_CONNECTIONS) $(ECO4_CONNECTIONS)" SPARES_REVISION=$(ECO4_SRC)/rtl/revision_id.v \
                 REVISION_EXPECT=0x4851010b REVISION_PREVIOUS=0x48510103 REVISION_SOURCE=$(ECO4_SRC)/rtl/revision_id.v \
                 MASKS_START=$(ECO3_BUILD)/6_final.gds MASKS_NEW=$(ECO4_BUILD)/6_final.gds MASKS_OUT=$(ECO4_BUILD)/masks \
-                MASKS_ALLOWED="M1 V1 M2 V2 M3 V3 M4 V4 M5"
+                MASKS_ALLOWED="M1 V1 M2 V2 M3 V3 M4 V4 M5" MASKS_UPPER=M6
 ECO4_OWN      = checks test-checks check-spares test-check-spares check-revision test-check-revision \
                 mask-list test-mask-list
 RELEASE_HASH  = grep ' $(1)$$' eco/releases.sha256 | sha256sum -c

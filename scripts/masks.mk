@@ -17,6 +17,7 @@ MASKS_OUT    ?= $(ECO3_BUILD)/masks
 MASKS_TECH   := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 MASKS_CASES  := $(BAD_OUT)/masks
 MASKS_ALLOWED ?= M1 V1 M2 V2 M3
+MASKS_UPPER   ?= M4
 MASKS_LIST    = python3 scripts/mask_list.py --start $(MASKS_START) --tech $(MASKS_TECH) --threads $(CHECK_THREADS) \
                 --allowed $(MASKS_ALLOWED)
 
@@ -34,13 +35,13 @@ mask-list:
 # Bad inputs and a metal-only copy
 # ----------------------------------------------------------------------------
 # The copies are made from the start GDS at each run: one scan flop moved
-# four sites east, an M4 wire that the plan does not allow, a gate stripe
-# drawn in the top, and an M2 wire with a V1
+# four sites east, a wire on an upper layer that the plan does not allow
+# (MASKS_UPPER), a gate stripe drawn in the top, and an M2 wire with a V1
 # cut added and another M2 wire moved one track. The first three must fail
 # on their own change, the last must pass with V1 and M2 alone and give the
 # added cut's own box.
 test-mask-list:
-	python3 tests/cases/mask_list_cases.py --start $(MASKS_START) --out $(MASKS_CASES)
+	python3 tests/cases/mask_list_cases.py --start $(MASKS_START) --out $(MASKS_CASES) --upper $(MASKS_UPPER)
 	$(call expect_failure,masks_move_cell,$(MASKS_LIST) --new $(MASKS_CASES)/move_cell.gds \
 	    --out $(BAD_OUT)/masks_move_cell.tsv)
 	@grep -qF "miss placement: instance $$(cat $(MASKS_CASES)/move_cell.instance) " $(BAD_OUT)/masks_move_cell.log \
@@ -49,8 +50,8 @@ test-mask-list:
 	    || { echo "masks reported more than the moved flop"; exit 1; }
 	$(call expect_failure,masks_upper_metal,$(MASKS_LIST) --new $(MASKS_CASES)/upper_metal.gds \
 	    --out $(BAD_OUT)/masks_upper_metal.tsv)
-	@grep -q "^miss masks: M4 is not a mask that the plan allows" $(BAD_OUT)/masks_upper_metal.log \
-	    || { echo "masks did not report the M4 wire"; exit 1; }
+	@grep -q "^miss masks: $(MASKS_UPPER) is not a mask that the plan allows" $(BAD_OUT)/masks_upper_metal.log \
+	    || { echo "masks did not report the $(MASKS_UPPER) wire"; exit 1; }
 	$(call expect_failure,masks_base_layer,$(MASKS_LIST) --new $(MASKS_CASES)/base_layer.gds \
 	    --out $(BAD_OUT)/masks_base_layer.tsv)
 	@grep -q "^miss layers: 7/0 Gate drawing is below M1" $(BAD_OUT)/masks_base_layer.log \

@@ -16,7 +16,7 @@ GATE = (7, 0)
 M2 = (20, 0)
 V1 = (21, 0)
 M2_PITCH_UM = 0.036
-M4 = (40, 0)
+UPPER = {"M4": (40, 0), "M6": (60, 0)}
 
 
 def micron(layout, value):
@@ -38,6 +38,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True)
     parser.add_argument("--out", required=True, help="folder for the copies")
+    parser.add_argument("--upper", choices=sorted(UPPER), default="M4", help="layer of the upper-metal copy")
     args = parser.parse_args()
 
     layout = db.Layout()
@@ -66,11 +67,12 @@ def main():
     write(layout, os.path.join(args.out, "base_layer.gds"))
     top.shapes(layout.layer(*GATE)).erase(gate)
 
-    # Upper metal: an M4 wire beside cluster c02, a mask that ECO 3's plan
-    # does not allow
-    upper = top.shapes(layout.layer(*M4)).insert(box(layout, 24.0, 218.0, 26.0, 218.024))
+    # Upper metal: a wire beside cluster c02 on a layer that the plan does
+    # not allow
+    upper_layer = layout.layer(*UPPER[args.upper])
+    upper = top.shapes(upper_layer).insert(box(layout, 24.0, 218.0, 26.0, 218.024))
     write(layout, os.path.join(args.out, "upper_metal.gds"))
-    top.shapes(layout.layer(*M4)).erase(upper)
+    top.shapes(upper_layer).erase(upper)
 
     # Metal only: an M2 wire with a V1 cut in window 10,12, the first M2
     # wire of 1 to 5 um one track north, and a second VIA12 on an
