@@ -39,7 +39,7 @@ changes. The figures are given in the following table.
      - 47.4% after placement, 49.5% in the final database
      - s15
    * - Standard cells
-     - 57,311 synthesized from the RTL of release 1.5, 70,337 placed with the clock tree,
+     - 57,262 synthesized from the RTL of release 1.5, 70,337 placed with the clock tree,
        buffers, hold, port and spare cells
      - s15
    * - Flops
@@ -906,13 +906,11 @@ named ``fakeram_256x128``.
 10 Checks judged in part
 ========================
 
-The block is not signed off. The whole sign-off ran on a database of ECO 4 that differs
-from release 1.5 in the wiring of revision bits 0 to 3 alone (run e04). It passed 28 groups
-and failed mutants and equiv, each of which stands open under its row in
-``signoff/pending``, and record, which takes the row of figures that the release run s15
-writes (``make signoff`` on a clean clone of the release commit 595ccb9). ``signoff run
---release`` was not run on release 1.5. Every own check of the project met its target,
-partial-load power among them. The checks that sign-off judges only in part are given in
+The block is not signed off. The release run s15 (``make signoff`` on a clean clone of the
+release commit 595ccb9) ended SIGNOFF OPEN: 27 groups passed, and mutants and equiv stand
+open under their rows in ``signoff/pending``. ``signoff run --release`` was not run on
+release 1.5. Every own check of the project met its target, partial-load power among them;
+the equivalence checker of the flow gives no answer on ECO 4. The checks that sign-off judges only in part are given in
 the following table.
 
 .. list-table:: Table 20. Checks judged in part

@@ -13,7 +13,7 @@ from two TRPs in alternation. Each carries its own redundancy version and a weig
 from the SINR estimate of its TRP.
 
 The block is hardened flat in ASAP7 at 1,105.92 MHz (0.904 ns, nine times the 122.88 MHz
-sample rate). It contains eight ``fakeram_256x128`` single-port SRAMs and 57,311
+sample rate). It contains eight ``fakeram_256x128`` single-port SRAMs and 57,262
 standard cells after synthesis, with 688 spare cells placed beside them (release 1.5, run
 s15). It accepts one 128-bit LLR word a cycle, sustained, which is 16 LLRs, or 12 at
 64QAM. The first soft bit of a code block leaves at most 16 cycles after its final
