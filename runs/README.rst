@@ -65,8 +65,8 @@ v02 threshold 20 ps  uncommitted  threshold recovery  0.00      0.00        7.41
 f10 g21 routed       7811fdb      final               0.00      0.00        7.06      --                 --     --
 v03 threshold floor  uncommitted  sign-off slack      +26.5     --          7.4       --                 --     --
 s10 release          70d745c      sign-off (OPEN)     +26.51    --          7.44      --                 0      --
-e01a gates on counter uncommitted  ECO final           +17.43    --          8.15      --                 0      --
-e01b gates on leaves  uncommitted  ECO final           --        --          --        --                 0      --
+e01a counter gates   uncommitted  ECO final           +17.43    --          8.15      --                 0      --
+e01b leaf gates      uncommitted  ECO final           --        --          --        --                 0      --
 e01 ECO 1            a35e3c7      ECO final           +19.49    --          8.25      --                 0      --
 s11 ECO 1 release    a35e3c7      sign-off (FAIL)     +19.49    --          8.25      --                 0      --
 s12 release 1.2      ffe84f9      sign-off (OPEN)     +16.80    --          8.25      --                 0      --
@@ -76,13 +76,15 @@ s13 release 1.3      ed30080      sign-off (OPEN)     +16.65    --          8.26
 e03a nearest pins    uncommitted  ECO route (failed)  --        --          --        --                 --     --
 e03b two pins shut   uncommitted  ECO route           --        --          --        --                 9      --
 e03c four pins shut  uncommitted  ECO route (failed)  --        --          --        --                 --     --
-e03d branch to drive uncommitted  ECO route           --        --          --        --                 2      --
+e03d to driver       uncommitted  ECO route           --        --          --        --                 2      --
 e03e six pins, M4    uncommitted  ECO final           --        --          --        --                 0      --
 e03 ECO 3            4c7328c      sign-off part       +16.65    --          8.26      --                 0      --
 s14 release 1.4      db10c01      sign-off (OPEN)     +16.65    --          8.26      --                 0      --
 e04a nearest pins    uncommitted  ECO route (failed)  --        --          --        --                 --     --
 e04b one pin shut    uncommitted  ECO route (failed)  --        --          --        --                 8      --
-e04 ECO 4            c31049c      sign-off (FAIL)     +16.65    --          8.26      --                 0      --
+e04 ECO 4 at 0x04    c31049c      sign-off (FAIL)     +16.65    --          8.26      --                 0      --
+e04c ECO 4 at 0x0B   595ccb9      ECO final           --        --          --        --                 0      --
+s15 release 1.5      595ccb9      sign-off (OPEN)     +16.65    --          8.26      --                 0      --
 h01 grade trial      a118767      placement           -52.19    -421.18     -12.52    --                 --     21555
 h02 grade RTL fixes  1b2a155      placement           -21.58    -67.45      -12.15    --                 --     --
 h03 grade outline    e3874a9      threshold (failed)  +1.1      0.00        --        --                 0      --
@@ -169,13 +171,17 @@ Records:
 - ``e04_eco4.rst``: ECO 4, the metal-only mends of the configuration handshake on the
   release 1.4 database, the runs of its route step, the changed wiring
   (``e04_eco4_wiring.png``), the frozen check and masks, the timing of the changed nets and
-  the sign-off and own checks on its database (e04a, e04b, e04).
+  the sign-off and own checks on its database, and the move of its revision to 0x0B (e04a,
+  e04b, e04, e04c).
+- ``s15_release.rst``: the release sign-off of 1.5 from a clean clone, with releases 1.1 to
+  1.4 rebuilt to their hashes, the own checks with the mask list, the hand-off and what
+  failed in the run.
 - ``h01_grade_1229.rst``: the 1,228.8 MHz grade from its trial placement with release
   1.4's RTL, through the RTL fixes by failing class, its own outline and the first full
   passes to the sign-off of h05 (``h05_final.png``), its RTL freeze, and the layout of
   the handshake mends with the sign-off's timing groups (h01 to h06).
 
-The placed block of r00 and r05 and the routed blocks of f05 and s14 are shown in
+The placed block of r00 and r05 and the routed blocks of f05 and s15 are shown in
 ``r00_place.png``, ``r05_place.png``, ``f05_final.png`` and ``final.png``. Sign-off
 runs give setup at SS and hold as the worst over corners; their area is in their
 records.

@@ -23,7 +23,7 @@ The RTL patch (``eco/eco4/handshake_rtl.patch``) ties the reset of the four sync
 to 0, and latches the abandoning FIRST's choice of set in a new register,
 ``abandon_keep``, set when ABANDONED is raised with no set waiting and cleared when the
 FIRST is taken. It replaces ``waiting_flag`` in ``activate``, in the enable of the active
-set's clock gate and in the clear of ``waiting_flag``. The revision goes to 0x04. Both
+set's clock gate and in the clear of ``waiting_flag``. The revision goes to 0x0B. Both
 tests pass on the patched RTL in both simulators, and so does every other run of the bench.
 A first form of the latch, which loaded ``!waiting_flag`` at each ABANDONED, differed from
 the gates in states that no run reaches, so the register is set and cleared instead.
@@ -31,7 +31,7 @@ the gates in states that no run reaches, so the register is set and cleared inst
 2. Stage
 --------
 
-The connection list ``eco/eco4/connections.tsv`` moves 41 pins on the final database of
+The connection list ``eco/eco4/connections.tsv`` moves 37 pins on the final database of
 release 1.4, which ``make releases-rebuilt`` rebuilds to its hash (8a7fd91a...). The stage
 runs the scripts of ECO 3, now ``flow/metal_eco_*.tcl`` with the ECO's name from the
 environment, and ECO 3 rebuilds through them to the same hash. The eight NOR2 gates that
@@ -40,8 +40,12 @@ c05 and two from c02. Seven spares of cluster c05, about 5 um from ``waiting_fla
 the latch: ``flop0`` holds it, with its clock pin moved from a leaf of the modulo register's
 gated clock to the leaf of the descriptor unit's clock that also clocks ``waiting_flag``,
 and ``inv0``, ``inv1``, ``inv2``, ``ao320``, ``ao321`` and ``ao210`` form its next state,
-the inverted take condition and the new next state of ``waiting_flag``. Revision bits 0 and
-1 go to their tie-low cells and bit 2 to its tie-high cell.
+the inverted take condition and the new next state of ``waiting_flag``. Revision bit 3
+goes from its tie-low to its tie-high cell, so ID reads 0x4851_010B. That is one flip on
+the bit's own track to a value never issued, the specification's rule for a new revision.
+The first form of the stage took 0x04 by flipping bits 0 to 2, which broke that rule
+(undoing bit 2 alone would read release 1.1's ID), and it moved 41 pins and rerouted 23
+nets; the sign-off of section 5 ran on that form.
 
 .. code-block:: text
 
@@ -51,10 +55,10 @@ the inverted take condition and the new next state of ``waiting_flag``. Revision
    eco4: eco2_spare_c02_tie0_net gains _085411_/A,_084432_/B, branch to eco2_spare_c02_inv3/A at 8.79 um
    eco4: eco2_spare_c05_flop0_shift gains eco2_spare_c05_inv0/A, branch to eco2_spare_c05_flop0/QN at 0.09 um
    eco4: net35256 gains eco2_spare_c05_ao320/A2, branch to _095162_/A at 14.42 um
-   eco4: 41 pins moved, 6 nets added, 23 nets to route
-   eco4: 23 nets to route, 6 of them branches
+   eco4: 37 pins moved, 6 nets added, 21 nets to route
+   eco4: 21 nets to route, 6 of them branches
    eco4: 12 router faults, each a branch against its own net's via on the pin it reaches
-   splice_wiring: 23 nets spliced into build/harq_combiner_eco4/9_3_splice.def
+   splice_wiring: 21 nets spliced into build/harq_combiner_eco4/9_3_splice.def
    [INFO DRT-9903] check_drc: 0 violations.
    [INFO DRT-9905] check_wiring: 0 faults.
 
@@ -86,31 +90,31 @@ blue, added wiring in red, and the kept wiring of the changed nets in grey.
 3. Frozen check and masks
 -------------------------
 
-Five nets that lose a pin had wiring on M4 or M5 in release 1.4: the two reset nets
-``_039370_`` and ``_039374_``, the clock leaf ``clknet_leaf_0__014337_`` and revision bits
-1 and 2. A net that loses a pin is routed whole, so those pieces went with the old route and
-the new route lies on M2 and M3. The sign-off's frozen check therefore holds V5 and up, and
-the mask list gives nine masks, against five for ECO 3.
+Three nets that lose a pin had wiring on M4 or M5 in release 1.4: the two reset nets
+``_039370_`` and ``_039374_`` and the clock leaf ``clknet_leaf_0__014337_``. A net that loses
+a pin is routed whole, so those pieces went with the old route and the new route lies on M2
+and M3. The sign-off's frozen check therefore holds V5 and up, and the mask list gives nine
+masks, against five for ECO 3. The lines below are those of the stage as committed.
 
 .. code-block:: text
 
    PASS  frozen       18 of 18 items passed
            note: clock_tree: frozen.except allows 1 changes
-   cells_added 3 (goal at most 3)   cells_removed 3 (3)   cells_moved 0 (0)
-   cells_resized 0 (0)              nets_rerouted 23 (at most 23)
+   goals (frozen, --only): cells_added 1, cells_removed 1, cells_moved 0, cells_resized 0,
+   nets_rerouted 21, each within its bound
    masks       M1 V1 M2 V2 M3 V3 M4 V4 M5
    MASKS PASS: 9 masks to make
 
 The clock-tree change is the spare flop's move from one leaf to another. The picture's
 window, x 15.7 to 39.9 um and y 187.2 to 224.4 um, holds every change, and the mask list
 places it in the 10 um windows of columns 1 to 3 and rows 19 to 22. A
-partial rip-up that kept the old M4 and M5 pieces of those five nets would have held V3 to
+partial rip-up that kept the old M4 and M5 pieces of those three nets would have held V3 to
 M5; the stage scripts do not have one.
 
 4. Timing of the changed nets
 -----------------------------
 
-``make eco4-timing`` gives the slack, slew and load of every pin of the 23 nets on release
+``make eco4-timing`` gives the slack, slew and load of every pin of the 21 nets on release
 1.4 and on ECO 4 (``eco/eco4/nets_timing_1.4.tsv`` and ``_1.5.tsv``, flow extraction).
 
 .. list-table:: Table 2. Changed nets, worst over their pins
@@ -136,8 +140,10 @@ The worst setup is the clock leaf that gained the spare flop, ending at
 5. Sign-off and own checks
 --------------------------
 
-The whole sign-off ran on the ECO 4 database of this record, in the working build at
-commit c31049c, with 8 jobs: SIGNOFF FAIL, 28 passed, failed mutants, equiv and record.
+The whole sign-off ran on the first form of the stage (revision 0x04, 41 pins), in the
+working build at commit c31049c, with 8 jobs: SIGNOFF FAIL, 28 passed, failed mutants,
+equiv and record. The committed form differs from it in revision bits 0 to 3 alone, and
+the release run s15 signed it off whole.
 
 .. code-block:: text
 
@@ -159,10 +165,12 @@ reset and the latch match the resynthesized RTL. The survivors of the mutant dra
 on ECO 4's copy pass (``make mutant-proofs``, ``*_eco4``). Both failures stand under
 pending rows. The record check passes once the release run has written its row.
 
-The own checks on the same database passed: spares (717 planned cells, 41 listed pins,
-every unlisted pin as in release 1.4), revision (0x04, every bit flips), scan shift (8
-chains), four-state reset on the RTL and the netlist (ID 0x48510104), clock tree
-(insertion 324 ps, skew 74 ps), SLVT 3.5% and gated flops 99.4%.
+The own checks on the same database passed: spares, revision (0x04, every bit flips), scan
+shift (8 chains), four-state reset on the RTL and the netlist (ID 0x48510104), clock tree
+(insertion 324 ps, skew 74 ps), SLVT 3.5%, gated flops 99.4%, idle and partial load 4.0%
+and 38.8%. On the committed form the spare check (37 listed pins, every unlisted pin as in
+release 1.4), the revision check (0x4851010b, every bit flips), the mask list and the
+frozen check passed.
 
 6. Not done or not met
 ----------------------

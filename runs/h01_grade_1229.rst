@@ -1,5 +1,5 @@
-h01 to h05: the 1,228.8 MHz grade from trial placement to its first full pass
-============================================================================
+h01 to h06: the 1,228.8 MHz grade from trial placement to the handshake mends
+=============================================================================
 
 1. Trial placement (h01)
 ------------------------

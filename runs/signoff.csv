@@ -99,3 +99,23 @@ harq_combiner_eco3,setup_slack_ns,0.016648
 harq_combiner_eco3,synth_cells,57388
 harq_combiner_eco3,timed_endpoints,54966
 harq_combiner_eco3,wire_length_um,826697
+harq_combiner_eco4,bench_cycles,37622
+harq_combiner_eco4,bench_llr_words_per_kcycle,993
+harq_combiner_eco4,bench_output_latency_bank_conflict_cycles,23
+harq_combiner_eco4,bench_output_latency_cycles,11
+harq_combiner_eco4,bench_readout_words_per_kcycle,1000
+harq_combiner_eco4,bench_window_end_ns,33023
+harq_combiner_eco4,bench_window_start_ns,961
+harq_combiner_eco4,cell_area_um2,10726.5
+harq_combiner_eco4,core_area_um2,44797.8
+harq_combiner_eco4,die_area_um2,46646.5
+harq_combiner_eco4,excepted_endpoints,1980
+harq_combiner_eco4,exceptions,24
+harq_combiner_eco4,hold_slack_ns,0.00826
+harq_combiner_eco4,max_delays_ns,0.904
+harq_combiner_eco4,period_ns,0.904
+harq_combiner_eco4,power_mw,27.9532
+harq_combiner_eco4,setup_slack_ns,0.016648
+harq_combiner_eco4,synth_cells,57262
+harq_combiner_eco4,timed_endpoints,54967
+harq_combiner_eco4,wire_length_um,826787
