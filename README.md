@@ -184,8 +184,7 @@ which is release 1.5's bench, and the own proofs of the mutant survivors and the
 cases in a lane of their own. The frozen design's own RTL and placement gates left CI for
 the grade's, because its sources no longer change and `make releases-rebuilt` and the
 release run rebuild releases 1.1 to 1.4 to their hashes. It ends with a line `N passed, N
-failed`. On a clean clone of b071c82 it gave 23 passed, 0 failed in 16.6 minutes, beside the
-release run s15 on the same machine.
+failed`. On a clean clone of 49db929 it gave 23 passed, 0 failed in 17.6 minutes.
 
 `make signoff` rebuilds release 1.1 from a clean build folder to GDS, applies ECO 1, holds
 1.1 and 1.2 to their release hashes and the spare plan to its generator, applies ECO 2 and
